@@ -1,0 +1,274 @@
+Interface of colorsep
+=====================
+
+``colorsep`` takes 8-bit CMYK pixels on a 32-bit valid/ready link, interpolates
+eight output channels from a nonuniform 4D grid held in eight SRAM banks, limits
+the total ink, and sends the result on a 64-bit valid/ready link. Software loads
+the grid, the breakpoints, the reciprocals and the ink limit over a 32-bit
+AHB-Lite slave on the fabric clock. This page gives everything that can be seen
+at the ports and registers, and is the reference that the testbench and the
+model are written from.
+
+Ports
+-----
+
+======================  ====  =====  =========  ==========================================
+Port                    Dir   Width  Clock      Meaning
+======================  ====  =====  =========  ==========================================
+``pix_clk``             in    1                 pixel clock, 85 MHz
+``pix_rst_n``           in    1                 pixel-domain reset, active low, asynchronous
+``pix_in_valid``        in    1      pix_clk    a pixel is offered
+``pix_in_data``         in    32     pix_clk    ``{K, Y, M, C}``, C in bits 7:0
+``pix_in_ready``        out   1      pix_clk    the pixel is taken when valid and ready are high
+``pix_out_valid``       out   1      pix_clk    a result is offered
+``pix_out_data``        out   64     pix_clk    channel n in bits 8n+7:8n
+``pix_out_ready``       in    1      pix_clk    the result is taken when valid and ready are high
+``hclk``                in    1                 fabric clock, 50 MHz, asynchronous to pix_clk
+``hresetn``             in    1                 fabric reset, active low
+``ahb_hsel``            in    1      hclk       slave select
+``ahb_haddr``           in    15     hclk       byte address in the 32 KB window
+``ahb_htrans``          in    2      hclk       IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``          in    1      hclk       write when high
+``ahb_hsize``           in    3      hclk       only 2 (word) is accepted
+``ahb_hburst``          in    3      hclk       ignored
+``ahb_hprot``           in    4      hclk       ignored
+``ahb_hwdata``          in    32     hclk       write data
+``ahb_hready``          in    1      hclk       bus ready from the interconnect
+``ahb_hrdata``          out   32     hclk       read data
+``ahb_hreadyout``       out   1      hclk       slave ready
+``ahb_hresp``           out   1      hclk       0 OKAY, 1 ERROR
+``scan_en``             in    1                 scan shift enable
+``scan_mode``           in    1                 test mode
+``scan_in``             in    9                 chain inputs, 0 to 7 on pix_clk, 8 on hclk
+``scan_out``            out   9                 chain outputs
+======================  ====  =====  =========  ==========================================
+
+Output channels, in order from bit 0: C, M, Y, K, orange (O), green (G),
+violet (V) and a spare channel (S). All eight are computed alike by
+interpolation. K is the only channel that the base limiter leaves unscaled.
+
+In functional use ``scan_en`` and ``scan_mode`` are held low. ``scan_out`` is
+then undefined.
+
+Pixel stream
+------------
+
+A pixel is accepted in a cycle of ``pix_clk`` in which ``pix_in_valid`` and
+``pix_in_ready`` are both high. ``pix_in_ready`` is driven from a register.
+It is low
+
+* while the pixel domain is in reset,
+* in the three cycles after each accepted pixel, so that pixels are at least
+  four cycles apart,
+* while the output buffer has no free entry for every pixel in flight, counting
+  the one that would be accepted,
+* while ``CTRL.HOLD`` is set,
+* from the cycle after a write or a table read arrives in the pixel domain until
+  that access has been made.
+
+A result is offered on ``pix_out_valid`` exactly 20 cycles after its pixel was
+accepted, when the output buffer is empty and ``pix_out_ready`` is high. The
+latency is never less than 20 cycles, and with back-pressure a result waits
+in the buffer. Results leave in the order in which their pixels were accepted,
+and none is ever dropped. ``pix_out_data`` is stable while ``pix_out_valid`` is
+high and ``pix_out_ready`` is low.
+
+The output buffer holds nine results. A source that is never idle and a sink
+that is always ready give one result every four cycles. ``pix_out_ready`` can
+stay low for up to twelve cycles without slowing the stream.
+
+Computation of a result
+-----------------------
+
+The result depends only on the pixel and on the configuration that held in the
+cycle in which the pixel was accepted. All arithmetic is on unsigned integers.
+
+Axis location
+~~~~~~~~~~~~~
+
+Each axis a (C, M, Y, K) has ``n`` nodes with breakpoints ``bp[0..n-1]`` and
+reciprocals ``recip[0..n-2]``. C, M and Y have from 2 to 6 nodes and K from 2
+to 9. ``bp[0]`` is 0. Software writes breakpoints that increase strictly and
+``recip[i] = min(65535, 65536 / (bp[i+1] - bp[i]))`` rounded down. For an axis
+value x (0 to 255):
+
+* ``last`` is true when ``x >= bp[n-1]``.
+* If ``last``, the interval is ``i = n-2`` and the fraction ``f = 255``.
+* Otherwise ``i`` is the number of breakpoints ``bp[j]``, j from 1 to n-2, with
+  ``x >= bp[j]``, and ``f = min(255, ((x - bp[i]) * recip[i]) >> 8)``.
+
+For increasing breakpoints, ``i`` is the interval with ``bp[i] <= x < bp[i+1]``.
+Breakpoints that do not increase give results that follow these formulas, but
+have no meaning. The fraction is exact to within one step of 1/256 of the
+interval. On the last breakpoint the fraction is 255, so the top node of an axis
+is reached to within 1/256 of its interval. An interval of width 1 only ever
+has offset 0, so its reciprocal has no effect.
+
+Vertex weights
+~~~~~~~~~~~~~~
+
+The cell has 16 vertices ``v = {dk, dc, dm, dy}`` (``dk`` in bit 3, ``dy`` in
+bit 0), where a 0 selects the low node ``i`` and a 1 the high node ``i+1`` of
+that axis. The factor of an axis is ``256 - f`` for the low node and ``f`` for
+the high node. With ``P`` the product of the four factors,
+
+``w[v] = min(65535, (P + 32768) >> 16)``
+
+The product is exact, up to 2^32, before the rounding. Only the all-low vertex
+of a pixel whose four fractions are 0 reaches the saturation, and then
+``(node * 65535 + 32768) >> 16`` equals the node for every 8-bit node, so a
+pixel on a grid node returns the node exactly.
+
+Interpolation
+~~~~~~~~~~~~~
+
+Node ``(c, m, y, k)`` holds eight 8-bit channel values ``T[c][m][y][k][ch]``
+(see Table memory). For each channel,
+
+``ch_i = min(255, (sum over v of w[v] * T[ic+dc][im+dm][iy+dy][ik+dk][ch] + 32768) >> 16)``
+
+with the sum exact (at most 28 bits).
+
+Ink limit
+~~~~~~~~~
+
+Let ``K = ch_i[3]``, ``S`` the sum of the seven other interpolated channels (0 to
+1785) and ``A = max(0, LIMIT - K)``.
+
+* If ``S <= A`` the result is the eight interpolated channels unchanged. This
+  includes ``S = 0``.
+* Otherwise ``q = floor(256 * A / S)``, which is 0 to 255, and every channel but
+  K becomes ``floor(ch_i * q / 256)``. K is passed unchanged.
+
+With ``A = 0`` and ``S > 0``, every channel but K becomes 0.
+
+Resets
+------
+
+``pix_rst_n`` and ``hresetn`` are asserted asynchronously. ``hresetn`` must be
+released synchronously to ``hclk``, as AHB-Lite requires. ``pix_rst_n`` may be
+released at any time, and is released into the pixel logic through a
+synchronizer, two ``pix_clk`` cycles later. Each reset must be held low for at
+least 60 ns, which is three ``hclk`` periods, so that each domain sees the
+other's reset.
+
+``pix_rst_n`` alone
+
+* clears the pipeline and the output buffer, so that results in flight are lost,
+* sets every register to its reset value, with ``CTRL.HOLD`` set,
+* leaves the table contents as they were, except that a table write caught by
+  the reset is either made at its own address or not made at all,
+* holds ``pix_in_ready`` and ``pix_out_valid`` low from its assertion until at
+  least two ``pix_clk`` cycles after its release.
+
+No pixel is accepted after ``pix_rst_n`` until software has cleared
+``CTRL.HOLD``, so results are never made from a configuration that was lost in
+the reset.
+
+``hresetn`` alone returns the AHB slave to idle and leaves the stream running.
+It never disturbs the pixel domain, whose logic sees it only through a
+synchronizer.
+
+An access that is in progress when either reset is asserted is made once or not
+at all. While either domain is in reset, and until the release of both resets
+has reached both domains (at most six ``hclk`` cycles after the later release),
+every NONSEQ or SEQ transfer to the slave ends with an ERROR response and has no
+effect. The slave captures the first transfer after ``hresetn`` is released, and
+answers it with ERROR while the pixel domain is not yet ready.
+
+AHB-Lite slave
+--------------
+
+The slave decodes ``ahb_haddr[14:0]`` when ``ahb_hsel``, ``ahb_hready`` and a
+NONSEQ or SEQ ``ahb_htrans`` are sampled together. IDLE and BUSY transfers get
+a zero-wait OKAY. Only word transfers with ``ahb_haddr[1:0] = 0`` are accepted.
+Any other size or alignment ends with a two-cycle ERROR response and has no
+effect.
+
+Every accepted transfer crosses into the pixel domain, so each one has wait
+states, about six ``hclk`` cycles for a register read. A write or a table read
+also waits until the pipeline is empty. Write data is taken from the data phase
+as usual. On an ERROR response the slave first drives ``ahb_hreadyout`` low with
+``ahb_hresp`` high for one cycle, then high with ``ahb_hresp`` high. One
+transfer is handled at a time, so accesses are made in bus order.
+
+Address map
+~~~~~~~~~~~
+
+===================  ==========================================================
+Address              Contents
+===================  ==========================================================
+0x0000 to 0x3FFF     table memory: bank ``haddr[13:11]``, word ``haddr[10:2]``
+0x4000 to 0x7FFF     registers, below; other offsets read 0 and ignore writes
+===================  ==========================================================
+
+Registers
+~~~~~~~~~
+
+Reserved bits read 0 and ignore writes.
+
+===========  ============  ======  ===========  ===========================================================
+Address      Name          Access  Reset        Fields
+===========  ============  ======  ===========  ===========================================================
+0x4000       CTRL          RW      0x0000_0001  bit 0 HOLD: while set, no pixel is accepted
+0x4004       STATUS        RO      0x0000_0000  bit 0 EMPTY: no accepted pixel is still before the output buffer;
+                                                bits 11:8 OUT_COUNT: results in the output buffer
+0x4008       LIMIT         RW      0x0000_07FF  bits 10:0 ink limit
+0x400C       NODES         RW      0x0000_2222  bits 3:0 C, 7:4 M, 11:8 Y, 15:12 K node counts
+0x4010       (reserved)    RO      0x0000_0000  reserved for channel protection in the next stepping
+0x4020       BP_C0         RW      0            bytes 0 to 3: ``bp[0..3]`` of C
+0x4024       BP_C1         RW      0            bytes 0 to 1: ``bp[4..5]`` of C
+0x4030       BP_M0, BP_M1  RW      0            as for C, at 0x4030 and 0x4034
+0x4040       BP_Y0, BP_Y1  RW      0            as for C, at 0x4040 and 0x4044
+0x4050       BP_K0 to 2    RW      0            bytes of 0x4050, 0x4054, 0x4058: ``bp[0..8]`` of K
+0x4100       RECIP_C[i]    RW      0            bits 15:0 ``recip[i]`` of C at 0x4100 + 4i, i = 0 to 4
+0x4140       RECIP_M[i]    RW      0            as for C
+0x4180       RECIP_Y[i]    RW      0            as for C
+0x41C0       RECIP_K[i]    RW      0            bits 15:0 ``recip[i]`` of K at 0x41C0 + 4i, i = 0 to 7
+===========  ============  ======  ===========  ===========================================================
+
+Byte ``j`` of a breakpoint word is bits ``8j+7:8j``. ``bp[0]`` always reads 0
+and ignores writes, and so do the bytes above the axis's last breakpoint.
+
+A node count written outside its range is stored as the nearest count in the
+range: 2 to 6 for C, M and Y, 2 to 9 for K. It reads back as stored.
+
+Table memory
+~~~~~~~~~~~~
+
+Node ``(c, m, y, k)`` lies in bank ``b = {c[0], m[0], y[0]}`` (c[0] in bit 2)
+at the two words
+
+``word = ((c >> 1) * 9 + (m >> 1) * 3 + (y >> 1)) * 18 + k * 2 + w``
+
+where word ``w = 0`` holds C, M, Y and K in bytes 0 to 3, and ``w = 1`` holds O,
+G, V and S in bytes 0 to 3. The largest word address in use is 485. Words 486 to
+511 can be written and read, and are never used by the computation. The tables
+are not initialized by any reset.
+
+Ordering and conflicts
+----------------------
+
+* A write (register or table) or a table read that arrives in the pixel domain
+  holds ``pix_in_ready`` low from the next cycle until every pixel accepted up
+  to and including the cycle of its arrival has reached the output buffer, and
+  is then made. Those pixels use the old configuration, every later pixel the
+  new one. A pixel accepted in the cycle in which the request arrives is one of
+  the earlier pixels.
+* Register reads are made at once, without holding the stream, and return the
+  value at that time.
+* The output buffer keeps draining while an access waits, so an access waits at
+  most 20 ``pix_clk`` cycles for the pipeline, whatever ``pix_out_ready`` does.
+* Software that changes several words of the configuration sets ``CTRL.HOLD``
+  first and clears it after the last write, so that no pixel is computed with
+  a mixture of old and new values. Without the hold the stream can resume
+  between two writes.
+* A table read returns the word as last written.
+
+Spare and test logic
+--------------------
+
+Scan shift runs both clocks at 25 MHz with ``scan_mode`` and ``scan_en`` high.
+While ``scan_mode`` is high, the reset synchronizers are held inactive, and while
+``scan_en`` is high every clock gate is open. The SRAM contents are outside the
+scan chains.
