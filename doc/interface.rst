@@ -67,9 +67,9 @@ It is low
   that access has been made.
 
 A result is offered on ``pix_out_valid`` exactly 20 cycles after its pixel was
-accepted, when the output buffer is empty and ``pix_out_ready`` is high. The
-latency is never less than 20 cycles, and with back-pressure a result waits
-in the buffer. Results leave in the order in which their pixels were accepted,
+accepted when the output buffer holds no earlier result. The latency is never
+less than 20 cycles, and behind earlier results that the sink has not taken a
+result waits in the buffer. Results leave in the order in which their pixels were accepted,
 and none is ever dropped. ``pix_out_data`` is stable while ``pix_out_valid`` is
 high and ``pix_out_ready`` is low.
 
@@ -98,9 +98,10 @@ value x (0 to 255):
   ``x >= bp[j]``, and ``f = min(255, ((x - bp[i]) * recip[i]) >> 8)``.
 
 For increasing breakpoints, ``i`` is the interval with ``bp[i] <= x < bp[i+1]``.
-Breakpoints that do not increase give results that follow these formulas, but
-have no meaning. The fraction is exact to within one step of 1/256 of the
-interval. On the last breakpoint the fraction is 255, so the top node of an axis
+Breakpoints that do not increase give results that follow these formulas, with
+the offset ``x - bp[i]`` taken modulo 256, but have no meaning. Because the
+reciprocal is rounded down, the fraction is ``floor(256 * offset / width)`` or up
+to two steps of 1/256 below it. On the last breakpoint the fraction is 255, so the top node of an axis
 is reached to within 1/256 of its interval. An interval of width 1 only ever
 has offset 0, so its reciprocal has no effect.
 
@@ -170,10 +171,10 @@ It never disturbs the pixel domain, whose logic sees it only through a
 synchronizer.
 
 An access that is in progress when either reset is asserted is made once or not
-at all. While either domain is in reset, and until the release of both resets
-has reached both domains (at most six ``hclk`` cycles after the later release),
-every NONSEQ or SEQ transfer to the slave ends with an ERROR response and has no
-effect. The slave captures the first transfer after ``hresetn`` is released, and
+at all. While the pixel domain is in reset, and after any reset until the
+release of both resets has reached both domains (at most six ``hclk`` cycles
+after the later release), every NONSEQ or SEQ transfer to the slave ends with an
+ERROR response and has no effect. The slave captures the first transfer after ``hresetn`` is released, and
 answers it with ERROR while the pixel domain is not yet ready.
 
 AHB-Lite slave
@@ -211,7 +212,7 @@ Reserved bits read 0 and ignore writes.
 Address      Name          Access  Reset        Fields
 ===========  ============  ======  ===========  ===========================================================
 0x4000       CTRL          RW      0x0000_0001  bit 0 HOLD: while set, no pixel is accepted
-0x4004       STATUS        RO      0x0000_0000  bit 0 EMPTY: no accepted pixel is still before the output buffer;
+0x4004       STATUS        RO      0x0000_0001  bit 0 EMPTY: no accepted pixel is still before the output buffer;
                                                 bits 11:8 OUT_COUNT: results in the output buffer
 0x4008       LIMIT         RW      0x0000_07FF  bits 10:0 ink limit
 0x400C       NODES         RW      0x0000_2222  bits 3:0 C, 7:4 M, 11:8 Y, 15:12 K node counts
@@ -228,7 +229,8 @@ Address      Name          Access  Reset        Fields
 ===========  ============  ======  ===========  ===========================================================
 
 Byte ``j`` of a breakpoint word is bits ``8j+7:8j``. ``bp[0]`` always reads 0
-and ignores writes, and so do the bytes above the axis's last breakpoint.
+and ignores writes, and so do the bytes above ``bp[5]`` of C, M and Y and above
+``bp[8]`` of K, whatever the node count.
 
 A node count written outside its range is stored as the nearest count in the
 range: 2 to 6 for C, M and Y, 2 to 9 for K. It reads back as stored.
