@@ -172,9 +172,10 @@ synchronizer.
 
 An access that is in progress when either reset is asserted is made once or not
 at all. While the pixel domain is in reset, and after any reset until the
-release of both resets has reached both domains (at most six ``hclk`` cycles
-after the later release), every NONSEQ or SEQ transfer to the slave ends with an
-ERROR response and has no effect. The slave captures the first transfer after ``hresetn`` is released, and
+release of both resets has reached both domains, every NONSEQ or SEQ transfer
+to the slave ends with an ERROR response and has no effect. A transfer whose
+address phase is sampled at the sixth ``hclk`` edge after the later release, or
+later, is carried. The slave captures the first transfer after ``hresetn`` is released, and
 answers it with ERROR while the pixel domain is not yet ready.
 
 AHB-Lite slave
@@ -186,9 +187,11 @@ a zero-wait OKAY. Only word transfers with ``ahb_haddr[1:0] = 0`` are accepted.
 Any other size or alignment ends with a two-cycle ERROR response and has no
 effect.
 
-Every accepted transfer crosses into the pixel domain, so each one has wait
-states, about six ``hclk`` cycles for a register read. A write or a table read
-also waits until the pipeline is empty. Write data is taken from the data phase
+Every accepted transfer crosses into the pixel domain with a four-phase
+request and acknowledge, so each one has wait states: five for a register read
+or write, five or six for a table write and six or seven for a table read when
+the pipeline is empty. A write or a table read also waits until the pipeline is
+empty, which adds up to twelve ``hclk`` cycles. Write data is taken from the data phase
 as usual. On an ERROR response the slave first drives ``ahb_hreadyout`` low with
 ``ahb_hresp`` high for one cycle, then high with ``ahb_hresp`` high. One
 transfer is handled at a time, so accesses are made in bus order.
