@@ -1,0 +1,78 @@
+# Layout settings of colorsep, by stage
+
+# Files
+set design colorsep
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/layout"}]
+set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set sram_lef $kit_dir/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+set track_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
+set slow_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+# The layout's copy of the SRAM view drops the 0.04 ns pin slew limit that
+# no cell meets, which would stop repair at the slow corner.
+set sram_lib $kit_dir/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+if {[info exists ::env(SRAM_LIB_LAYOUT)]} {
+  set sram_lib $::env(SRAM_LIB_LAYOUT)
+}
+set rc_file $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
+
+# Floorplan
+set site unithd
+set target_utilization 0.46
+set utilization_tolerance 0.005
+set aspect_ratio 1.3
+set core_margin 10.0
+set west_column_offset 500.0
+set east_column_offset 300.0
+set column_edge_gap 80.0
+set column_macro_gap 110.0
+set macro_row_grid 6.9
+set macro_top_offset 0.8
+set macro_halo 2.0
+set short_row_limit 14.0
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14.0
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set signal_layers met1-met4
+set clock_layers met3-met4
+set supply_layer met5
+
+# Power grid
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 40.0
+set strap5_width 3.2
+set strap5_pitch 60.0
+set macro_straps_least 3
+
+# Placement
+set dont_use_cells {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+set place_density 0.62
+set channel_density 40
+set driver_reach 10.0
+set fence_clearance 30.0
+set fabric_region_height 300.0
+set west_modules {u_pixel_input u_locate_c u_locate_m u_locate_y u_locate_k u_config_regs u_bank_addr_gen}
+set fabric_modules {u_ahb_slave u_cfg_cdc}
+set spine_modules {u_weight_gen u_vertex_xbar u_accum_tree}
+set east_modules {u_ink_limiter u_pixel_output}
+set unfenced_registers {u_pixel_input.stage_q*}
+
+# Scan
+set pixel_chains 8
+set chain_column_width 60.0
+set scan_enable_fanout 24
+set scan_enable_buffer sky130_fd_sc_hd__buf_8
+
+# Clock tree
+set clock_buffer sky130_fd_sc_hd__clkbuf_16
+set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set leaf_skew 0.25
+set trunk_step 1300.0
+set arm_step 1300.0
+set insertion_limit 3.5
+set skew_limit 0.6
