@@ -110,19 +110,25 @@ while {[llength $frontier] > 0} {
 }
 
 # Regions
-# The fences follow the data flow: locators, configuration and address
-# generation west of the macros with the AHB slave at the south end, the
-# weight generator, crossbar and tree in the spine, the limiter and output
-# buffer east. The table banks stay outside them, beside their macros.
-proc make_region {name box modules} {
+# The fences follow the data flow: the input register and the locators at
+# mid height beside the west column, level with the input pins and the
+# weight generator, configuration west of the macros with the AHB slave at
+# the south end, the weight generator, crossbar and tree in the spine, the
+# limiter and output buffer east. The table banks and the address logic
+# stay outside them, beside their macros.
+proc make_region {name boxes modules} {
   upvar #0 cell_module cell_module
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  lassign $box x1 y1 x2 y2
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set box_area 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set box_area [expr {$box_area + ($x2 - $x1) * ($y2 - $y1)}]
+  }
   set group [odb::dbGroup_create $region $name]
   set members 0
   set area 0.0
@@ -134,21 +140,27 @@ proc make_region {name box modules} {
     }
   }
   set area [expr {$area / $dbu / $dbu}]
-  set share [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]
-  puts [format "region %s: %d cells, %.0f um2, %.1f %% of (%.1f %.1f) to (%.1f %.1f)" \
-    $name $members $area $share $x1 $y1 $x2 $y2]
+  set share [expr {100.0 * $area / $box_area}]
+  puts [format "region %s: %d cells, %.0f um2, %.1f %% of %.0f um2 in %s" \
+    $name $members $area $share $box_area [lmap box $boxes {format "(%.1f %.1f %.1f %.1f)" {*}$box}]]
   if {$members == 0} {
     error "region $name holds no cell"
   }
 }
 set west_edge [expr {$column_x1(west) - $macro_halo - $fence_clearance}]
 set fabric_top [expr {$core_y1 + $fabric_region_height}]
-make_region west [list $core_x1 $fabric_top $west_edge $core_y2] $west_modules
-make_region fabric [list $core_x1 $core_y1 $west_edge $fabric_top] $fabric_modules
-make_region spine [list [expr {$column_x2(west) + $macro_halo + $fence_clearance}] $core_y1 \
-  [expr {$column_x1(east) - $macro_halo - $fence_clearance}] $core_y2] $spine_modules
-make_region east [list [expr {$column_x2(east) + $macro_halo + $fence_clearance}] $core_y1 \
-  $core_x2 $core_y2] $east_modules
+set locate_x1 [expr {$west_edge - $locate_region_width}]
+set locate_y1 [expr {($core_y1 + $core_y2 - $locate_region_height) / 2}]
+set locate_y2 [expr {$locate_y1 + $locate_region_height}]
+make_region locate [list [list $locate_x1 $locate_y1 $west_edge $locate_y2]] $locate_modules
+make_region west [list [list $core_x1 $fabric_top $west_edge $locate_y1] \
+  [list $core_x1 $locate_y1 $locate_x1 $locate_y2] \
+  [list $core_x1 $locate_y2 $west_edge $core_y2]] $west_modules
+make_region fabric [list [list $core_x1 $core_y1 $west_edge $fabric_top]] $fabric_modules
+make_region spine [list [list [expr {$column_x2(west) + $macro_halo + $fence_clearance}] $core_y1 \
+  [expr {$column_x1(east) - $macro_halo - $fence_clearance}] $core_y2]] $spine_modules
+make_region east [list [list [expr {$column_x2(east) + $macro_halo + $fence_clearance}] $core_y1 \
+  $core_x2 $core_y2]] $east_modules
 set free_cells 0
 foreach inst [$block getInsts] {
   if {![info exists cell_module($inst)] && ![$inst isFixed]} {
@@ -304,6 +316,17 @@ foreach region [$block getRegions] {
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }
+detailed_placement
+
+# Repair at placement
+# Ports get buffers of their own, then nets over the slew, load, fanout and
+# length limits are buffered, and setup is repaired on wire estimates from
+# the placement. Clocks are still ideal, so hold is left to the clock tree
+# stage.
+estimate_parasitics -placement
+buffer_ports
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

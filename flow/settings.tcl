@@ -56,11 +56,16 @@ set channel_density 40
 set driver_reach 10.0
 set fence_clearance 30.0
 set fabric_region_height 300.0
-set west_modules {u_pixel_input u_locate_c u_locate_m u_locate_y u_locate_k u_config_regs u_bank_addr_gen}
+set locate_modules {u_pixel_input u_locate_c u_locate_m u_locate_y u_locate_k}
+set locate_region_width 250.0
+set locate_region_height 500.0
+set west_modules {u_config_regs u_bank_addr_gen}
 set fabric_modules {u_ahb_slave u_cfg_cdc}
 set spine_modules {u_weight_gen u_vertex_xbar u_accum_tree}
 set east_modules {u_ink_limiter u_pixel_output}
 set unfenced_registers {u_pixel_input.stage_q*}
+set max_wire_length 600.0
+set setup_margin 0.0
 
 # Scan
 set pixel_chains 8
