@@ -75,9 +75,12 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_8
 
 # Clock tree
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
-set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set leaf_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_inverter sky130_fd_sc_hd__clkinv_16
+set clock_gate sky130_fd_sc_hd__sdlclkp_4
+set leaf_fanout 24
+set leaf_span 160.0
+set branch_fanout 8
 set leaf_skew 0.25
-set trunk_step 1300.0
-set arm_step 1300.0
 set insertion_limit 3.5
 set skew_limit 0.6
