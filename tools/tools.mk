@@ -1,0 +1,56 @@
+# Tool commands, included by the Makefile
+
+# Versions, part of every stage's digest
+TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
+
+# Synthesis: synthesize OUT_DIR,SDC,RTL_FILES
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) 2>&1 | tee $(1)/synth.log
+
+# Layout: run_layout SCRIPT,LOG
+run_layout = laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
+
+# Equivalence: prove_equal NETLIST,STAGES_DIR,WORK_DIR
+# The checker refuses paths through a link and inputs in its working folder, so it runs in
+# the real folder with its inputs in in/. Scan outputs leave both designs, and scan_en is
+# held low, so the netlist is compared in functional mode. Cells without connections (taps)
+# have no logic and no timing view, so the netlist's copy drops them.
+# The reference reads past the end of the output buffer's nine entries as x, which no state
+# after reset reaches, so an x of the reference may match any value. Both resets are held for
+# eight cycles, long enough for each to pass the other domain's synchronizers.
+define prove_equal
+rm -rf $(3)
+mkdir -p $(3)/in
+gatesyn ref --top colorsep --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
+    --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(RTL)
+perl -0pe 's/\bscan_out\s*,\s*//; s/,\s*scan_out\b(?=[\s,)])//; s/\boutput\s+\[8:0\]\s+scan_out\s*;/wire [8:0] scan_out;/; s/^\s*\S+\s+\S+\s*\(\s*\);\s*\n//mg' \
+    $(1) > $(3)/in/netlist.v
+cp -r $(2) $(3)/in/stages
+printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+    "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+    "verilog_design1_top: colorsep" \
+    "verilog_design2_top: colorsep" \
+    "liberty_files: ['$(SLOW_LIB)', '$(SRAM_LIB)']" \
+    "mode: replace" \
+    "golden_x: dont_care" \
+    "coarse_cells: true" \
+    "clock: [pix_clk, hclk]" \
+    "control_rule: off" \
+    "reset: {pix_rst_n: 0, hresetn: 0}" \
+    "reset_cycles: 8" \
+    "constants: {scan_en: 0}" \
+    "hints: ['in/stages']" \
+    "threads: $(THREADS)" \
+    "budget_wall_s: $(EQUIVALENCE_SECONDS)" \
+    "report_json: report.json" \
+    "log_file: eqcheck.log" > $(3)/job.yaml
+cd "$$(realpath $(3))" && eqcheck --config job.yaml
+endef
+
+# Tools on the path, with their versions
+tool_versions:
+	@for tool in gatesyn laypnr eqcheck signoff; do \
+	    command -v $$tool > /dev/null || { echo "$$tool is not on the path" >&2; exit 1; }; \
+	    $$tool --version; \
+	done
