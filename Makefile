@@ -1,0 +1,179 @@
+# colorsep build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+THREADS := 4
+EQUIVALENCE_SECONDS := 1800
+
+export NUM_THREADS := $(THREADS)
+export OMP_NUM_THREADS := $(THREADS)
+
+# Sources
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/colorsep_func.sdc
+SDC_SHIFT := constraints/colorsep_shift.sdc
+SIGNOFF_CONFIG := signoff/colorsep.toml
+
+# Kit views
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIB := $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+VIEWS := $(BUILD)/views
+LAYOUT_SRAM_LIB := $(VIEWS)/$(notdir $(SRAM_LIB))
+
+include tools/tools.mk
+
+all: synth
+
+# Digests
+# A stage runs again when the content of its inputs or its settings change, never for a date
+# alone: its digest file is rewritten only when the digest differs.
+# digest NAME,FILES,SETTINGS
+define digest
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; echo '$(TOOL_VERSIONS)'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Test cases from the reference model
+model cases:
+	python3 model/gen_cases.py --out tests/cases
+	git diff --exit-code -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)"
+
+# Testbench
+bench:
+	bash tb/run_bench.sh
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/colorsep.v
+
+$(eval $(call digest,synth,$(RTL) tools/synth.tcl $(SDC_FUNC) scripts/cell_counts.tcl,threads=$(THREADS)))
+
+synth: $(NETLIST)
+
+$(NETLIST): $(STAMPS)/synth.sum
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),$(SDC_FUNC),$(RTL))
+	tclsh scripts/cell_counts.tcl $@ $(SLOW_LIB) $(SRAM_LIB) | tee $(SYNTH_DIR)/cell_counts.txt
+
+# Run-time SRAM view for the layout
+# The kit's view limits the slew at the address and mask pins to 0.04 ns, which no cell meets at
+# the slow corner and which stops repair there. The layout reads this copy without that limit;
+# the constraints keep a design-wide limit and sign-off still reads the kit's view.
+views: $(LAYOUT_SRAM_LIB)
+
+$(LAYOUT_SRAM_LIB): $(SRAM_LIB)
+	mkdir -p $(@D)
+	sed '/^\s*max_transition\s*:\s*0\.04\s*;/d' $< > $@
+	! grep -q 'max_transition *: *0\.04' $@
+
+# Layout stages
+# Each stage reads the database of the one before and saves its own, so a change restarts the
+# flow from the first stage whose inputs changed.
+LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_STAGES := floorplan power_grid scan_swap place clock_tree
+MISSING_STAGES := route final
+PLACED := $(LAYOUT_DIR)/4_place
+
+export BUILD_DIR := $(LAYOUT_DIR)
+export SDC_FILE := $(SDC_FUNC)
+
+# layout_stage STAGE,DATABASE,INPUT,MORE_FILES
+define layout_stage
+$(eval $(call digest,$(1),flow/$(1).tcl flow/settings.tcl $(3) $(4),threads=$(THREADS)))
+
+$(1): $(LAYOUT_DIR)/$(2).odb
+
+$(LAYOUT_DIR)/$(2).odb: $(STAMPS)/$(1).sum
+	mkdir -p $(LAYOUT_DIR)
+	NETLIST=$(NETLIST) IN_DB=$(3) OUT_DB=$$@ $$(call run_layout,flow/$(1).tcl,$(LAYOUT_DIR)/$(2).log)
+endef
+
+$(eval $(call layout_stage,floorplan,1_floorplan,$(NETLIST)))
+$(eval $(call layout_stage,power_grid,2_power_grid,$(LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,scan_swap,3_scan_swap,$(LAYOUT_DIR)/2_power_grid.odb))
+$(eval $(call layout_stage,place,4_place,$(LAYOUT_DIR)/3_scan_swap.odb,flow/scan_chains.tcl flow/clock_trace.tcl $(SDC_FUNC)))
+$(eval $(call layout_stage,clock_tree,5_clock_tree,$(PLACED).odb,$(SDC_FUNC)))
+
+# The placement and clock tree scripts write their DEF beside their database.
+$(PLACED).def: $(PLACED).odb
+	test -s $@
+
+# The stages after placement have no script yet, so their targets stop here.
+$(MISSING_STAGES):
+	@echo "layout stage $@: flow/$@.tcl is not written yet" >&2
+	@exit 1
+
+layout: final
+
+# Netlist of a stage, for the equivalence check
+$(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb
+	IN_DB=$< VERILOG_FILE=$@ $(call run_layout,scripts/write_views.tcl,$(LAYOUT_DIR)/$*.views.log)
+
+# Equivalence of the flow's last placed netlist with the RTL
+EQUIVALENCE_NETLIST := $(PLACED).v
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+
+equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST)
+	$(call prove_equal,$(EQUIVALENCE_NETLIST),$(SYNTH_DIR)/stages,$(EQUIVALENCE_DIR))
+
+# Constraints and taps on the placed design
+early: $(PLACED).def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out $(BUILD)/signoff/early
+
+# Constraints of both modes, macros and supplies on the placed design
+placed_checks: $(PLACED).odb $(LAYOUT_SRAM_LIB)
+	SDC_FILE=$(SDC_FUNC) SRAM_LIB_LAYOUT=$(LAYOUT_SRAM_LIB) IN_DB=$(PLACED).odb $(call run_layout,scripts/ci_placed.tcl,$(PLACED).func_checks.log)
+	SDC_FILE=$(SDC_SHIFT) SRAM_LIB_LAYOUT=$(LAYOUT_SRAM_LIB) IN_DB=$(PLACED).odb $(call run_layout,scripts/ci_placed.tcl,$(PLACED).shift_checks.log)
+
+# Floorplan and scan targets on the placed design
+FLOORPLAN_CHECK := $(firstword $(wildcard scripts/check_floorplan*.tcl))
+
+floorplan_check: $(PLACED).odb
+	@test -n "$(FLOORPLAN_CHECK)" || { echo "floorplan check: scripts/check_floorplan.tcl is not written yet" >&2; exit 1; }
+	IN_DB=$(PLACED).odb $(call run_layout,$(FLOORPLAN_CHECK),$(PLACED).floorplan_check.log)
+
+# Continuous integration
+# Every step runs, and the closing line counts them. The steps after placement read its
+# database, so they fail without running when placement has failed.
+CI_STEPS := tool_versions ci_signoff place equivalence early placed_checks floorplan_check
+
+ci_signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+
+ci:
+	@passed=0; failed=0; placed=1; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if [ $$placed = 0 ]; then \
+	        echo "ci: $$step failed, placement did not finish"; failed=$$((failed + 1)); \
+	    elif $(MAKE) --no-print-directory $$step; then \
+	        echo "ci: $$step passed"; passed=$$((passed + 1)); \
+	    else \
+	        echo "ci: $$step failed"; failed=$$((failed + 1)); \
+	        if [ $$step = place ]; then placed=0; fi; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Full sign-off from a clean build
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equivalence $(BUILD)/signoff $(STAMPS)
+
+FORCE:
+
+.PHONY: all model cases bench synth views layout $(LAYOUT_STAGES) $(MISSING_STAGES) equivalence early \
+    placed_checks floorplan_check tool_versions ci_signoff ci signoff clean FORCE

@@ -1,0 +1,47 @@
+{
+  "top": "colorsep",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_512x32_1rw1r.sv",
+    "rtl/pixel_input.sv",
+    "rtl/config_regs.sv",
+    "rtl/axis_locator.sv",
+    "rtl/weight_gen.sv",
+    "rtl/bank_addr_gen.sv",
+    "rtl/table_bank.sv",
+    "rtl/vertex_xbar.sv",
+    "rtl/accum_tree.sv",
+    "rtl/limit_divider.sv",
+    "rtl/ink_limiter.sv",
+    "rtl/pixel_output.sv",
+    "rtl/ahb_slave.sv",
+    "rtl/cfg_cdc.sv",
+    "rtl/colorsep.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "pix_clk", "period_ns": 11.764, "target_ns": 11.764},
+    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "hresetn", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "colorsep_tb",
+    "files": ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/colorsep_tb_pkg.sv", "tb/colorsep_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/colorsep_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/colorsep_func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
