@@ -142,6 +142,10 @@ floorplan_check: $(PLACED).odb
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "floorplan check: scripts/check_floorplan.tcl is not written yet" >&2; exit 1; }
 	IN_DB=$(PLACED).odb $(call run_layout,$(FLOORPLAN_CHECK),$(PLACED).floorplan_check.log)
 
+# Loop comparison of the divide step with its first revision
+loop:
+	bash tests/loop/compare.sh
+
 # Continuous integration
 # Every step runs, and the closing line counts them. The steps after placement read its
 # database, so they fail without running when placement has failed.
@@ -175,5 +179,5 @@ clean:
 
 FORCE:
 
-.PHONY: all model cases bench synth views layout $(LAYOUT_STAGES) $(MISSING_STAGES) equivalence early \
+.PHONY: all model cases bench loop synth views layout $(LAYOUT_STAGES) $(MISSING_STAGES) equivalence early \
     placed_checks floorplan_check tool_versions ci_signoff ci signoff clean FORCE
