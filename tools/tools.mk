@@ -7,7 +7,7 @@ TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) 2>&1 | tee $(1)/synth.log
 
 # Layout: run_layout SCRIPT,LOG
-run_layout = laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
+run_layout = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit -log $(2) $(1)
 
 # Equivalence: prove_equal NETLIST,STAGES_DIR,WORK_DIR
 # The checker refuses paths through a link and inputs in its working folder, so it runs in
