@@ -8,9 +8,10 @@ SHELL := /bin/bash
 BUILD := build
 STAMPS := $(BUILD)/stamps
 THREADS := 4
+LAYOUT_THREADS := 8
 EQUIVALENCE_SECONDS := 1800
 
-export NUM_THREADS := $(THREADS)
+export NUM_THREADS := $(LAYOUT_THREADS)
 export OMP_NUM_THREADS := $(THREADS)
 
 # Sources
@@ -80,20 +81,21 @@ $(LAYOUT_SRAM_LIB): $(SRAM_LIB)
 # Each stage reads the database of the one before and saves its own, so a change restarts the
 # flow from the first stage whose inputs changed.
 LAYOUT_DIR := $(BUILD)/layout
-LAYOUT_STAGES := floorplan power_grid scan_swap place clock_tree
+LAYOUT_STAGES := floorplan power_grid scan_swap place clock_tree post_cts
 MISSING_STAGES := route final
 PLACED := $(LAYOUT_DIR)/4_place
 
 export BUILD_DIR := $(LAYOUT_DIR)
 export SDC_FILE := $(SDC_FUNC)
+export SRAM_LIB_LAYOUT := $(LAYOUT_SRAM_LIB)
 
 # layout_stage STAGE,DATABASE,INPUT,MORE_FILES
 define layout_stage
-$(eval $(call digest,$(1),flow/$(1).tcl flow/settings.tcl $(3) $(4),threads=$(THREADS)))
+$(eval $(call digest,$(1),flow/$(1).tcl flow/settings.tcl $(3) $(4),threads=$(LAYOUT_THREADS)))
 
 $(1): $(LAYOUT_DIR)/$(2).odb
 
-$(LAYOUT_DIR)/$(2).odb: $(STAMPS)/$(1).sum
+$(LAYOUT_DIR)/$(2).odb: $(STAMPS)/$(1).sum | $(LAYOUT_SRAM_LIB)
 	mkdir -p $(LAYOUT_DIR)
 	NETLIST=$(NETLIST) IN_DB=$(3) OUT_DB=$$@ $$(call run_layout,flow/$(1).tcl,$(LAYOUT_DIR)/$(2).log)
 endef
@@ -102,7 +104,8 @@ $(eval $(call layout_stage,floorplan,1_floorplan,$(NETLIST)))
 $(eval $(call layout_stage,power_grid,2_power_grid,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,scan_swap,3_scan_swap,$(LAYOUT_DIR)/2_power_grid.odb))
 $(eval $(call layout_stage,place,4_place,$(LAYOUT_DIR)/3_scan_swap.odb,flow/scan_chains.tcl flow/clock_trace.tcl $(SDC_FUNC)))
-$(eval $(call layout_stage,clock_tree,5_clock_tree,$(PLACED).odb,$(SDC_FUNC)))
+$(eval $(call layout_stage,clock_tree,5_clock_tree,$(PLACED).odb,$(SDC_FUNC) flow/clock_trace.tcl))
+$(eval $(call layout_stage,post_cts,6_post_cts,$(LAYOUT_DIR)/5_clock_tree.odb,$(SDC_FUNC)))
 
 # The placement and clock tree scripts write their DEF beside their database.
 $(PLACED).def: $(PLACED).odb

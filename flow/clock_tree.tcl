@@ -35,21 +35,13 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[microns [$box xMin]] < $middle_x} {
       set west_x2 [expr {max($west_x2, [microns [$box xMax]])}]
-      set west_x1 [microns [$box xMin]]
     } else {
       set east_x1 [expr {min($east_x1, [microns [$box xMin]])}]
-      set east_x2 [microns [$box xMax]]
     }
   }
 }
 set spine_x [expr {($west_x2 + $east_x1) / 2}]
-set column_x [list [expr {($core_x1 + $west_x1) / 2}] $spine_x [expr {($east_x2 + $core_x2) / 2}]]
-set core_height [expr {$core_y2 - $core_y1}]
-set middle_y [expr {$core_y1 + $core_height / 2}]
-set tap_y {}
-for {set row 0} {$row < 4} {incr row} {
-  lappend tap_y [expr {$core_y1 + (2 * $row + 1) * $core_height / 8}]
-}
+set middle_y [expr {($core_y1 + $core_y2) / 2}]
 
 # Clock gates
 # The wrapper's small gate is slow into any wire (0.73 ns into 50 fF at ss,
@@ -72,51 +64,15 @@ foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
   }
 }
 
-# Sink groups
-# Each group of sinks is driven through a branch and a leaf level. The
-# registers behind a gate form one group. Sinks on the port's net that no
-# gate drives (control flops, synchronizers, macro clock pins) form one group
-# for each tap, behind a buffer that stands in for the gate's delay, so that
-# gated and ungated sinks pass the same stages.
+# Places and clusters
+# Sinks are split at the median of the longer side of their box until a part
+# has few enough members and a small enough box. A member is a list whose
+# first item is a pin or a list of pins and whose next two are its place.
 proc pin_place {iterm} {
   set box [$iterm getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
-proc nearest_tap {x y} {
-  global taps
-  set best 0
-  set best_distance ""
-  for {set tap 0} {$tap < [llength $taps]} {incr tap} {
-    lassign [lindex $taps $tap] tap_x tap_y
-    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $tap
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-set taps {}
-foreach x $column_x {
-  foreach y $tap_y {
-    lappend taps [list $x $y]
-  }
-}
-set ungated {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && [lsearch -exact $pixel_gates [$iterm getInst]] < 0} {
-    lappend ungated $iterm
-  }
-}
-foreach iterm $ungated {
-  lappend ungated_sinks([nearest_tap {*}[pin_place $iterm]]) $iterm
-}
-
-# Clusters
-# Sinks are split at the median of the longer side of their box until a part
-# has few enough pins and a small enough box. Each part is a list of
-# {iterm x y}.
 proc split_sinks {points most span} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
@@ -140,186 +96,183 @@ proc middle {points} {
   }
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc place_at {inst x y} {
+  $inst setLocation [dbu [expr {$x - [microns [[$inst getMaster] getWidth]] / 2}]] [dbu $y]
+  $inst setPlacementStatus PLACED
+}
 
-# Branch and leaf buffers
-# Leaves are placed at the middle of their registers, branches at the middle
-# of their leaves, and a group of several branches gets a root buffer at
-# its driver. Returns the number of branches.
-set leaf_cells {}
-proc build_leaves {iterms name driver} {
-  global clock_buffer leaf_fanout leaf_span branch_fanout leaf_cells
-  set points [lmap iterm $iterms {concat $iterm [pin_place $iterm]}]
+# Leaves
+# The sinks of each gate are split into leaves of at most leaf_fanout pins
+# within leaf_span. The gate moves to the middle of its first leaf, and each
+# other leaf gets a copy of the gate at its middle, on the same clock, enable
+# and test enable, so a gate never drives a long wire and every register
+# sees exactly one gate below the taps. leaf_clusters returns the leaves of
+# a list of sinks as {sinks x y}.
+proc leaf_clusters {iterms} {
+  global leaf_fanout leaf_span
+  set points [lmap iterm $iterms {concat [list $iterm] [pin_place $iterm]}]
   set leaves {}
-  set count 0
   foreach cluster [split_sinks $points $leaf_fanout $leaf_span] {
-    set pins [lmap point $cluster {sta::db_to_sta_pin [lindex $point 0]}]
-    set inst [insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [middle $cluster] \
-      -buffer_name ${name}_leaf_$count -net_name ${name}_leaf_$count]
-    lappend leaf_cells $inst
-    set input [sta::sta_to_db_pin [get_pins -of_objects $inst -filter "direction == input"]]
-    lappend leaves [concat $input [middle $cluster]]
-    incr count
+    lappend leaves [concat [list [lmap point $cluster {lindex $point 0}]] [middle $cluster]]
   }
-  set branches [split_sinks $leaves $branch_fanout inf]
-  set branch 0
-  foreach group $branches {
-    set pins [lmap point $group {sta::db_to_sta_pin [lindex $point 0]}]
-    set place [expr {[llength $branches] == 1 ? [pin_place $driver] : [middle $group]}]
-    lappend leaf_cells [insert_buffer -buffer_cell $clock_buffer -load_pins $pins \
-      -location $place -buffer_name ${name}_branch_$branch -net_name ${name}_branch_$branch]
-    incr branch
-  }
-  if {[llength $branches] > 1} {
-    set pins {}
-    foreach iterm [[$driver getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend pins [sta::db_to_sta_pin $iterm]
-      }
-    }
-    lappend leaf_cells [insert_buffer -buffer_cell $clock_buffer -load_pins $pins \
-      -location [pin_place $driver] -buffer_name ${name}_root -net_name ${name}_root]
-  }
-  return [llength $branches]
+  return $leaves
 }
-
-# Gates beside their registers
-# A gate moves to the middle of its registers, so that the strong tap drives
-# the long wire to it and the gate drives only its own branch.
+set ungated {}
+foreach iterm [loads_of $clock_net] {
+  if {[lsearch -exact $pixel_gates [$iterm getInst]] < 0} {
+    lappend ungated $iterm
+  }
+}
+set leaf_inputs {}
+set gate_copies {}
 foreach gate $pixel_gates {
-  set points {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend points [concat $iterm [pin_place $iterm]]
-    }
-  }
-  lassign [middle $points] x y
-  $gate setLocation [dbu [expr {$x - [microns [[$gate getMaster] getWidth]] / 2}]] [dbu $y]
-}
-detailed_placement
-
-# Leaves behind the gates
-# A group that needs more than one branch gets a root buffer beside its gate
-# and hangs on the arm of its column, two inverters above the taps, which
-# makes up for its extra stage.
-set group 0
-array unset arm_sinks
-foreach gate $pixel_gates {
-  set loads {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set branches [build_leaves $loads clk_group_$group [$gate findITerm GCLK]]
-  set input [$gate findITerm CLK]
-  lassign [pin_place $input] x y
-  if {$branches > 1} {
-    set nearest 0
-    foreach column {1 2} {
-      if {abs($x - [lindex $column_x $column]) < abs($x - [lindex $column_x $nearest])} {
-        set nearest $column
+  set output_net [[$gate findITerm GCLK] getNet]
+  set copy 0
+  foreach leaf [leaf_clusters [loads_of $output_net]] {
+    lassign $leaf sinks x y
+    if {$copy == 0} {
+      set driver $gate
+    } else {
+      set driver [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$copy"]
+      foreach pin {CLK GATE SCE} {
+        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
+      set net [odb::dbNet_create $block "[$output_net getName]_copy_$copy"]
+      $net setSigType CLOCK
+      [$driver findITerm GCLK] connect $net
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend gate_copies $driver
     }
-    lappend arm_sinks($nearest) $input
-  } else {
-    lappend tap_sinks([nearest_tap $x $y]) $input
+    place_at $driver $x $y
+    lappend leaf_inputs [$driver findITerm CLK]
+    incr copy
   }
-  incr group
 }
 
-# Leaves of the ungated sinks
-foreach tap [lsort -integer [array names ungated_sinks]] {
-  set points [lmap iterm $ungated_sinks($tap) {concat $iterm [pin_place $iterm]}]
-  set pins [lmap iterm $ungated_sinks($tap) {sta::db_to_sta_pin $iterm}]
-  set inst [insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [middle $points] \
-    -buffer_name clk_group_$group -net_name clk_group_$group]
-  lappend leaf_cells $inst
-  set net [[sta::sta_to_db_inst $inst] findITerm X]
-  set loads {}
-  foreach iterm [[$net getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  build_leaves $loads clk_group_$group $net
-  lappend tap_sinks($tap) [[sta::sta_to_db_inst $inst] findITerm A]
-  incr group
+# Ungated sinks
+# Sinks on the port's net that no gate drives (control flops, synchronizers,
+# macro clock pins, collected before the copies) are split into leaves the same way, and each leaf gets a
+# buffer that stands in for the gate's delay.
+set stand_ins {}
+foreach leaf [leaf_clusters $ungated] {
+  lassign $leaf sinks x y
+  set name clk_ungated_[llength $stand_ins]
+  set inst [insert_buffer -buffer_cell $stand_in_buffer -load_pins [lmap iterm $sinks {sta::db_to_sta_pin $iterm}] \
+    -location [list $x $y] -buffer_name $name -net_name $name]
+  lappend stand_ins [sta::sta_to_db_inst $inst]
+  lappend leaf_inputs [[sta::sta_to_db_inst $inst] findITerm A]
 }
-puts [format "clock leaves: %d groups, %d branch and leaf buffers" $group [llength $leaf_cells]]
+puts [format "clock leaves: %d gates, %d copies of them, %d stand-ins" \
+  [llength $pixel_gates] [llength $gate_copies] [llength $stand_ins]]
 
-# Tree inverters
-# Each call puts an inverter at the given place, moves the given loads from
-# the port's net to its output and ties its input to the port's net, so the
-# tree grows from the leaves up. Every path from the port passes the same
-# number of inverters, so the sinks see the port's polarity. The new nets
-# are marked as clock nets, so that the estimates price them on the clock
-# layers; otherwise they are priced as met1 signal wires.
+# Tree cells
+# Each call puts a cell at the given place, moves the given loads from the
+# port's net to its output and ties its input to the port's net, so the
+# tree grows from the leaves up. Every path from the port passes one trunk,
+# arm, sector and tap inverter, so the sinks see the port's polarity. The
+# new nets are marked as clock nets, so that the estimates price them on the
+# clock layers; otherwise they are priced as met1 signal wires.
 set tree_cells {}
 set tree_nets {}
-proc tree_inverter {loads x y name} {
-  global block clock_net tree_cells tree_nets clock_inverter
-  set master [[ord::get_db] findMaster $clock_inverter]
+proc tree_cell {master_name loads x y name} {
+  global block clock_net tree_cells tree_nets
+  set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2}]] [dbu $y]
-  $inst setPlacementStatus PLACED
+  place_at $inst $x $y
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   foreach load $loads {
     $load disconnect
     $load connect $net
   }
-  [$inst findITerm A] connect $clock_net
-  [$inst findITerm Y] connect $net
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $clock_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
   lappend tree_cells $inst
   lappend tree_nets $net
-  return [$inst findITerm A]
-}
-
-# Taps and columns
-# Each column has a north and a south driver beside the middle channel, each
-# driving two taps.
-array unset arm_inputs
-for {set column 0} {$column < 3} {incr column} {
-  set x [lindex $column_x $column]
-  foreach half {south north} rows {{0 1} {2 3}} {
-    set tap_inputs {}
-    foreach row $rows {
-      set tap [expr {4 * $column + $row}]
-      if {![info exists tap_sinks($tap)]} {
-        puts [format "clock tap %d: (%.0f, %.0f), no sinks, left out" $tap $x [lindex $tap_y $row]]
-        continue
-      }
-      lappend tap_inputs [tree_inverter $tap_sinks($tap) $x [lindex $tap_y $row] clk_tap_${column}_${row}]
-      puts [format "clock tap %d: (%.0f, %.0f), %d sinks" $tap $x [lindex $tap_y $row] [llength $tap_sinks($tap)]]
-    }
-    if {[llength $tap_inputs] > 0} {
-      set y [expr {$half eq "south" ? $middle_y - 10.0 : $middle_y + 10.0}]
-      lappend arm_inputs($column) [tree_inverter $tap_inputs $x $y clk_column_${column}_$half]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
     }
   }
 }
 
-# Arms
-# One inverter at the centre drives each arm, so the trunk sees three small
-# inputs and each arm driver only its own wire.
-set centre_inputs {}
-for {set column 0} {$column < 3} {incr column} {
-  if {[info exists arm_sinks($column)]} {
-    lappend arm_inputs($column) {*}$arm_sinks($column)
-  }
-  lappend centre_inputs [tree_inverter $arm_inputs($column) [expr {$spine_x - 20.0 + 20.0 * $column}] \
-    [expr {$middle_y - 30.0}] clk_arm_$column]
+# Taps
+# The gates, copies and stand-ins are split into taps of at most
+# clock_tap_fanout within clock_tap_span, each driven by an inverter at
+# their middle.
+set points [lmap iterm $leaf_inputs {concat [list $iterm] [pin_place $iterm]}]
+set taps {}
+foreach cluster [split_sinks $points $clock_tap_fanout $clock_tap_span] {
+  lassign [middle $cluster] x y
+  set input [tree_cell $clock_tap_cell [lmap point $cluster {lindex $point 0}] $x $y clk_tap_[llength $taps]]
+  lappend taps [list $input $x $y]
 }
 
-# Trunk
-# One inverter at the clock pin drives the whole trunk to the centre. The
-# trunk wire runs on met3 and met4, whose resistance is low enough that a
-# strong driver beats repeaters, and the port's own driver sees only the
-# inverter's input.
+# Sectors and arms
+# The taps of each column's south and north half, and of each quarter of
+# the height in the west column, are split into sectors of at most
+# clock_sector_fanout, each driven by an inverter at their middle. The
+# sectors of one part hang on an arm inverter: at the centre of the spine
+# for the spine and the east, at the middle of its taps in the west.
+set band_height [expr {($core_y2 - $core_y1) / 4}]
+foreach tap $taps {
+  lassign $tap input x y
+  if {$x < $west_x2} {
+    set part 0,[expr {min(3, int(($y - $core_y1) / $band_height))}]
+  } else {
+    set part [expr {$x > $east_x1 ? 2 : 1}],[expr {$y < $middle_y ? 0 : 1}]
+  }
+  lappend part_taps($part) $tap
+}
+set sectors 0
+foreach part [lsort [array names part_taps]] {
+  lassign [split $part ,] column row
+  set arm_inputs {}
+  foreach members [split_sinks $part_taps($part) $clock_sector_fanout inf] {
+    lassign [middle $members] x y
+    lappend arm_inputs [tree_cell $clock_sector_cell [lmap member $members {lindex $member 0}] $x $y \
+      clk_sector_$sectors]
+    puts [format "clock sector %d: (%.0f, %.0f), %d taps" $sectors $x $y [llength $members]]
+    incr sectors
+  }
+  if {$column == 0} {
+    lassign [middle $part_taps($part)] x y
+    lappend west_inputs [tree_cell $clock_arm_cell $arm_inputs $x $y clk_arm_${column}_$row]
+  } else {
+    set x [expr {$spine_x - 30.0 + 20.0 * $column}]
+    set y [expr {$middle_y - 40.0 + 30.0 * $row}]
+    set cell [expr {$column == 1 ? $clock_spine_arm_cell : $clock_arm_cell}]
+    lappend centre_inputs [tree_cell $cell $arm_inputs $x $y clk_arm_${column}_$row]
+  }
+}
+puts [format "clock tree: %d taps, %d sectors" [llength $taps] $sectors]
+
+# Trunks
+# Two inverters at the clock pin drive the trunk to the centre of the spine
+# and the west arms. The trunk wire runs on met3 and met4, whose resistance
+# is low enough that a strong driver beats repeaters.
 set pin_box [[$block findBTerm pix_clk] getBBox]
 set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-tree_inverter $centre_inputs [expr {$core_x1 + 4.0}] $pin_y clk_trunk
-puts [format "clock tree: %d inverters from the pin to the taps" [llength $tree_cells]]
+tree_cell $clock_trunk_cell $centre_inputs [expr {$core_x1 + 4.0}] $pin_y clk_trunk
+tree_cell $clock_trunk_cell $west_inputs [expr {$core_x1 + 4.0}] [expr {$pin_y + 10.0}] clk_trunk_west
+puts [format "clock tree: %d cells from the pin to the taps" [llength $tree_cells]]
 
 # Wide wires on the placed tree
 # Double width halves the resistance of the long nets above the taps.
@@ -328,15 +281,73 @@ foreach net $tree_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# Legalize the placed tree, then keep it
+# Legalize the placed tree
+global_connect
 detailed_placement
-foreach inst $tree_cells {
+set clock_cells [concat $tree_cells $gate_copies $pixel_gates $stand_ins]
+foreach inst $clock_cells {
   $inst setPlacementStatus FIRM
 }
-foreach inst $leaf_cells {
-  [sta::sta_to_db_inst $inst] setPlacementStatus FIRM
+
+# Delay pads
+# The paths from the pin differ in wire and load, and the gates, copies
+# and stand-ins nearest the centre and the lightly loaded macro pins come
+# early. In each round every leaf driver whose latest sink arrives more than
+# clock_pad_window before the latest sink of the tree gets one more delay
+# buffer in front of its clock input, so the early end of the spread moves
+# up to the late end while the latest path stays as it is.
+set_propagated_clock [get_clocks pix_clk]
+set leaf_drivers [concat $pixel_gates $gate_copies $stand_ins]
+proc latest_sink {driver} {
+  set latest 0.0
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [loads_of [$iterm getNet]] {
+      set arrival [get_property [sta::db_to_sta_pin $load] arrival_max_rise]
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
 }
-set_dont_touch [concat [lmap inst $tree_cells {sta::db_to_sta_inst $inst}] $leaf_cells]
+proc clock_input {driver} {
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} {
+      return $iterm
+    }
+  }
+}
+set pads {}
+for {set round 0} {$round < $clock_pad_rounds} {incr round} {
+  estimate_parasitics -placement
+  set latest_all 0.0
+  foreach driver $leaf_drivers {
+    set latest($driver) [latest_sink $driver]
+    set latest_all [expr {max($latest_all, $latest($driver))}]
+  }
+  set padded 0
+  foreach driver $leaf_drivers {
+    if {$latest($driver) >= $latest_all - $clock_pad_window} {
+      continue
+    }
+    set input [clock_input $driver]
+    set name clk_pad_[llength $pads]
+    set pad [insert_buffer -buffer_cell $clock_pad_cell -load_pins [sta::db_to_sta_pin $input] \
+      -location [pin_place $input] -buffer_name $name -net_name $name]
+    lappend pads [sta::sta_to_db_inst $pad]
+    incr padded
+  }
+  puts [format "clock pads: round %d, latest sink %.3f ns, %d leaf drivers padded" $round $latest_all $padded]
+  if {$padded == 0} {
+    break
+  }
+  detailed_placement
+}
+foreach inst $pads {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst [concat $clock_cells $pads] {sta::db_to_sta_inst $inst}]
 
 # Fabric clock
 # hclk serves only the AHB slave and its half of the crossing, near its pin,

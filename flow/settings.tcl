@@ -77,10 +77,26 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_8
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_inverter sky130_fd_sc_hd__clkinv_16
+set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
+set clock_arm_cell sky130_fd_sc_hd__clkinv_16
+set clock_spine_arm_cell sky130_fd_sc_hd__clkinv_8
+set clock_sector_cell sky130_fd_sc_hd__clkinv_16
+set clock_tap_cell sky130_fd_sc_hd__clkinv_16
 set clock_gate sky130_fd_sc_hd__sdlclkp_4
+set stand_in_buffer sky130_fd_sc_hd__clkbuf_2
 set leaf_fanout 24
-set leaf_span 160.0
-set branch_fanout 8
+set leaf_span 200.0
+set clock_tap_fanout 12
+set clock_tap_span 400.0
+set clock_sector_fanout 6
+set clock_pad_cell sky130_fd_sc_hd__clkbuf_1
+set clock_pad_window 0.30
+set clock_pad_rounds 4
 set leaf_skew 0.25
 set insertion_limit 3.5
 set skew_limit 0.6
+
+# Repair after the clock tree
+set fast_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set post_tree_setup_margin 0.0
+set post_tree_hold_margin 0.05

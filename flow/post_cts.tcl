@@ -1,0 +1,65 @@
+# Repair after the clock tree: setup at ss, hold at ss and ff, on the built tree
+source flow/settings.tcl
+set_thread_count $threads
+set in_db [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : "$build_dir/5_clock_tree.odb"}]
+set out_db [expr {[info exists ::env(OUT_DB)] ? $::env(OUT_DB) : "$build_dir/6_post_cts.odb"}]
+set out_def [file rootname $out_db].def
+
+# Corners
+# Hold is signed off at ff_n40C_1v95 as well, so both corners are timed in
+# one session and each repair sees the worse of the two. The SRAM has only
+# its typical view, which serves both corners.
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $fast_lib
+read_liberty -corner fast $sram_lib
+read_db $in_db
+source $rc_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Constraints on the built tree
+# The port budgets count from the mean clock arrival at the registers,
+# which the constraints measure only once the tree is marked as built. They
+# are read once in this session, because a second read of the reference
+# pins fails.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Timing before repair
+puts "timing before repair"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+foreach corner {slow fast} {
+  report_checks -path_delay min -corner $corner -group_path_count 3 -format end -digits 3
+}
+report_checks -path_delay max -corner slow -group_path_count 3 -format end -digits 3
+
+# Repair
+# The clock tree is kept as built, so setup and hold are mended in the data
+# paths only.
+repair_timing -setup -setup_margin $post_tree_setup_margin
+repair_timing -hold -hold_margin $post_tree_hold_margin
+detailed_placement
+check_placement -verbose
+
+# Timing after repair
+estimate_parasitics -placement
+puts "timing after repair"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+foreach corner {slow fast} {
+  report_checks -path_delay min -corner $corner -group_path_count 3 -format end -digits 3
+}
+report_checks -path_delay max -corner slow -group_path_count 3 -format end -digits 3
+
+write_db $out_db
+write_def $out_def
