@@ -1,0 +1,235 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. Each row gives the failing case, its
+severity (S serious, L lesser), the fix or the reason for none, and the test or
+run that covers it.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 4 30 24
+
+   * - No.
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - 1
+     - On a grid node all four fractions are 0, so the all-low product is 2^32
+       and its rounded weight of 65,536 wraps to 0 in 16 bits. The other 15
+       weights are 0 as well, so pixel 0x00000000 and every pixel on nodes in all
+       four axes come out as 0.
+     - S
+     - The weight saturates at 65,535. Since (node x 65,535 + 2^15) >> 16 equals
+       the node for every 8-bit node, such pixels return the node exactly.
+     - Case on_nodes and the node pixels of the other cases. The model's
+       self-test against the node values and an independent interpolation. An
+       assertion that no weight overflows.
+   * - 2
+     - A table read in an apparently free port 0 cycle has nowhere to land. At
+       full rate each capture register holds live data in every cycle, so the
+       read either overwrites a pixel's word or never completes and
+       ``ahb_hreadyout`` stays low.
+     - S
+     - A table read holds the stream like a write and reads through port 0 once
+       the pipeline is empty.
+     - Table reads to every bank at random cycles of a full-rate stream, pixels
+       and reads checked against the model. An assertion that no capture
+       register loads table data while a pixel is in flight.
+   * - 3
+     - The next pixel overwrites the limiter's operands. S is replaced before the
+       fourth divide step, and the channels and pass flag are gone before
+       scaling. With LIMIT = 400, a pixel with C = M = Y = 200 and K = 0 followed
+       by a white pixel leaves the first unscaled at S = 600.
+     - S
+     - A value read more than four cycles after it is registered is copied
+       forward. S, 2S and 3S are registered together for the divide, and the
+       channels and pass flag go into slot registers for scaling.
+     - Case limit_mid (that pair, then scaled and passing pixels in both orders)
+       and the other limit cases at full rate. An assertion that the divider's
+       operands hold over all four steps.
+   * - 4
+     - A six-entry output buffer stalls the stream under ordinary back-pressure
+       (5.33 cycles a pixel with ``pix_out_ready`` 16 cycles high and 16 low),
+       and the latency was counted one cycle short.
+     - S
+     - Nine entries. The latency is stated as 20 cycles, with the fix of row 7.
+     - Runs with ready random at 50%, 8 on and 8 off, and 16 on and 16 off,
+       each printing cycles per pixel. The latency figure of the workload run.
+   * - 5
+     - The toggle handshake loses its phase when one side resets alone. After
+       ``pix_rst_n`` alone the last write is replayed and the first read returns
+       stale data, and after ``hresetn`` alone a read can be dropped and ended
+       OKAY on a late acknowledge.
+     - S
+     - Both halves are cleared when either reset is asserted (through a
+       synchronizer for the other domain, see row R1). No request starts until
+       both releases have reached both sides, and transfers meanwhile end with
+       ERROR. An access caught by a reset is made once or not at all. Each reset
+       lasts at least 60 ns.
+     - The three cases at the minimum reset length. Each reset in every cycle
+       of a read and of a write. A scoreboard that every transfer is made at
+       most once and returns its own data. An assertion that request and
+       acknowledge agree after four idle ``hclk`` cycles.
+   * - 6
+     - With the long side vertical, a macro's only reachable supply shapes
+       (vertical met4 bars at its short ends) run parallel to the horizontal
+       met5 straps and never get a via, and the met4 straps cannot enter the
+       macro.
+     - S
+     - Macros keep the long side horizontal, in two columns of four with a spine
+       between them. At least three met5 straps of each net cross every macro's
+       bars.
+     - The grid check on each net after the grid stage, a via4 on every macro
+       supply pin, and sign-off's macro and grid checks.
+   * - 7
+     - Weight stage 2 (two 17-bit pair products multiplied and rounded) needs
+       about 12.6 to 13.3 ns at ss with OCV, against 11.4 ns.
+     - S
+     - A third weight stage. The SRAM reads move one cycle later and the latency
+       becomes 20 cycles.
+     - Placed timing at ss on the weight generator's paths in the trial netlist
+       run.
+   * - 8
+     - No buffer meets the macros' 40 ps slew limit on address and mask pins at
+       ss (buf_16 gives about 49 ps into 9 fF). An inv_16 or clkinv_16 at the pin
+       with a sharp input gives 34 to 39 ps.
+     - S
+     - A strong inverter within 10 um of each of the 176 pins. A pin is listed
+       as a limit that no cell meets only with a measured miss.
+     - Slew report at ss on all 176 pins, and sign-off's electrical check.
+   * - 9
+     - The cell ceiling of 76,000 would pass a synthesis of 114,000 cells, and
+       the limits hold no goal on clock latency or skew.
+     - S
+     - Not adopted. The ceiling only guards against a runaway synthesis, because
+       synthesis settings alone move the count by half, and the planned size of
+       about 38,000 is tracked by the project's own count. Sign-off's latency and
+       skew figures cover registers only, so the project's script measures
+       insertion and skew over every sink, macro clock pins included, and fails
+       when either is over.
+     - Cell count by unit at each synthesis, kept with the runs, and the
+       insertion and skew script.
+   * - 10
+     - A configuration update of several words is not atomic. The stream resumes
+       between two writes, so a pixel can use a new breakpoint with an old
+       reciprocal.
+     - L
+     - ``CTRL.HOLD`` holds the stream off between accesses, and software sets it
+       for any update of several words.
+     - A mid-stream update of breakpoints and reciprocals under the hold,
+       checked against the model.
+   * - 11
+     - A pixel can be accepted in the cycle in which a write arrives in the pixel
+       domain, and its configuration was undefined.
+     - L
+     - That pixel counts as in flight and uses the old configuration, as the
+       interface states.
+     - Write requests at every phase of ``pix_in_valid`` in the configuration
+       run.
+   * - 12
+     - Insertion from the southwest corner has little margin, about 3.4 to 3.6 ns
+       estimated to the farthest sinks 4.5 mm away, against 3.5 ns.
+     - L
+     - A trial tree on the first placement measures the insertion before the
+       floorplan is built on.
+     - The insertion and skew script on the trial tree.
+   * - 13
+     - Port 1's controls (``addr1``, ``csb1``, ``clk1``) lie at the end of each
+       macro away from port 0's, and the early plan had no place for their
+       drivers and clock leaves.
+     - L
+     - Drivers and clock leaves sit in the channels at both ends of each macro,
+       and the column orientation is chosen for the shortest address wires.
+     - The floorplan check script, and placed timing on the address paths.
+   * - 14
+     - The weight generator was underestimated. Sixteen 17x17 products are about
+       12,000 cells, not 4,500.
+     - L
+     - Estimates revised. The count at the first synthesis corrects the planned
+       size.
+     - Cell count by unit at the first synthesis.
+   * - 15
+     - A value on the last breakpoint gets f = 255, so the top node is reached
+       only to within 1/256 of its interval, and a width-1 interval would need
+       2^16 as its reciprocal.
+     - L
+     - The interface states the error at the top node. A width-1 interval only
+       ever has offset 0, so its reciprocal has no effect.
+     - Cases axis_edges (x = 255, on and beside every breakpoint) and width_one
+       (width-1 intervals with arbitrary reciprocals).
+   * - 16
+     - An asynchronous ``pix_rst_n`` near a write edge can move the SRAM address
+       during the write and corrupt another word.
+     - L
+     - The address, data and mask flops have no reset. Only the chip selects
+       and the write enable are reset.
+     - ``pix_rst_n`` asserted in each cycle of a table write, then every table
+       word read back.
+
+Second reading
+--------------
+
+A second reading of the revised plan found four more cases. Their tests are
+still to be run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 4 28 22 10
+
+   * - No.
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - One domain's reset clears the handshake flops of the other, running
+       domain asynchronously. Its release is asynchronous to the running clock,
+       so those flops can leave reset in different cycles or go metastable, and
+       the running side sees a false request or acknowledge.
+     - S
+     - Each side's handshake flops are reset asynchronously only by their own
+       reset. The other domain's reset state arrives through a synchronizer and
+       clears them synchronously.
+     - Each reset alone in every cycle of a read and of a write, from a random
+       start state, with the transfer scoreboard. Sign-off's crossing check.
+     - to be run
+   * - R2
+     - The base limiter has no scaler for K, so the next stepping's channel
+       protection, which must be able to scale K and leave other channels
+       unscaled, would need another multiplier and its select, beyond the
+       change's cell allowance.
+     - S
+     - All eight channels are scaled on four shared 8x8 multipliers over cycles
+       18 and 19, and K is selected unscaled after its multiplier. Protection is
+       then a change of that select.
+     - The limit cases against the model, and the cell count of the change on the
+       ECO database.
+     - to be run
+   * - R3
+     - An AHB write in the first ``hclk`` cycle after ``hresetn`` is released.
+       If the bus-facing flops left reset through a synchronizer, the slave
+       would miss that address phase and the bus would see OKAY for a write
+       that was lost.
+     - S
+     - The bus-facing flops are reset directly by ``hresetn``, which is released
+       synchronously, so the first transfer is captured and answered with
+       ERROR while the pixel domain is not yet ready.
+     - A write and a read in the first cycle after each reset ends, expecting
+       ERROR and no effect, and OKAY once the link is up.
+     - to be run
+   * - R4
+     - After ``pix_rst_n`` alone the configuration returns to its reset values
+       while the source keeps offering pixels. With the hold cleared by reset,
+       those pixels would be computed from the cleared configuration.
+     - S
+     - ``CTRL.HOLD`` resets to 1, so no pixel is accepted until software has
+       reloaded the configuration and cleared the hold.
+     - ``pix_rst_n`` alone in mid-stream. ``pix_in_ready`` stays low until
+       CTRL is written 0, and the following results match the model.
+     - to be run
