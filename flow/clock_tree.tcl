@@ -230,7 +230,9 @@ foreach cluster [split_sinks $points $clock_tap_fanout $clock_tap_span] {
 # the height in the west column, are split into sectors of at most
 # clock_sector_fanout, each driven by an inverter at their middle. The
 # sectors of one part hang on an arm inverter: at the centre of the spine
-# for the spine and the east, at the middle of its taps in the west.
+# for the spine and the east, at the middle of its taps in the west. The
+# spine's arms are as strong as the others, because they reach as far
+# north and south (a clkinv_8 there took 0.76 ns into 0.36 pF).
 set band_height [expr {($core_y2 - $core_y1) / 4}]
 foreach tap $taps {
   lassign $tap input x y
@@ -258,8 +260,7 @@ foreach part [lsort [array names part_taps]] {
   } else {
     set x [expr {$spine_x - 30.0 + 20.0 * $column}]
     set y [expr {$middle_y - 40.0 + 30.0 * $row}]
-    set cell [expr {$column == 1 ? $clock_spine_arm_cell : $clock_arm_cell}]
-    lappend centre_inputs [tree_cell $cell $arm_inputs $x $y clk_arm_${column}_$row]
+    lappend centre_inputs [tree_cell $clock_arm_cell $arm_inputs $x $y clk_arm_${column}_$row]
   }
 }
 puts [format "clock tree: %d taps, %d sectors" [llength $taps] $sectors]
@@ -273,13 +274,6 @@ set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 tree_cell $clock_trunk_cell $centre_inputs [expr {$core_x1 + 4.0}] $pin_y clk_trunk
 tree_cell $clock_trunk_cell $west_inputs [expr {$core_x1 + 4.0}] [expr {$pin_y + 10.0}] clk_trunk_west
 puts [format "clock tree: %d cells from the pin to the taps" [llength $tree_cells]]
-
-# Wide wires on the placed tree
-# Double width halves the resistance of the long nets above the taps.
-create_ndr -name clock_trunk -width {met1:met4 *2} -spacing {met1:met4 *2}
-foreach net $tree_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
 
 # Legalize the placed tree
 global_connect
@@ -295,21 +289,19 @@ foreach inst $clock_cells {
 # early. In each round every leaf driver whose latest sink arrives more than
 # clock_pad_window before the latest sink of the tree gets one more delay
 # buffer in front of its clock input, so the early end of the spread moves
-# up to the late end while the latest path stays as it is.
+# up to the late end while the latest path stays as it is. A sink that is
+# early by more than the window against its own leaf as well, such as a
+# macro clock pin in a leaf of registers, gets a buffer of its own at its
+# pin. The rounds go on until nothing is early, so the tree is written as
+# it was last measured.
 set_propagated_clock [get_clocks pix_clk]
 set leaf_drivers [concat $pixel_gates $gate_copies $stand_ins]
-proc latest_sink {driver} {
-  set latest 0.0
+proc output_loads {driver} {
   foreach iterm [$driver getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    foreach load [loads_of [$iterm getNet]] {
-      set arrival [get_property [sta::db_to_sta_pin $load] arrival_max_rise]
-      set latest [expr {max($latest, $arrival)}]
+    if {[$iterm isOutputSignal]} {
+      return [loads_of [$iterm getNet]]
     }
   }
-  return $latest
 }
 proc clock_input {driver} {
   foreach iterm [$driver getITerms] {
@@ -318,29 +310,55 @@ proc clock_input {driver} {
     }
   }
 }
+proc add_pad {iterm} {
+  global pads clock_pad_cell
+  set name clk_pad_[llength $pads]
+  set pad [insert_buffer -buffer_cell $clock_pad_cell -load_pins [sta::db_to_sta_pin $iterm] \
+    -location [pin_place $iterm] -buffer_name $name -net_name $name]
+  lappend pads [sta::sta_to_db_inst $pad]
+}
+foreach driver $leaf_drivers {
+  set driver_sinks($driver) [output_loads $driver]
+}
 set pads {}
-for {set round 0} {$round < $clock_pad_rounds} {incr round} {
+for {set round 0} {1} {incr round} {
   estimate_parasitics -placement
-  set latest_all 0.0
+  set all_arrivals {}
   foreach driver $leaf_drivers {
-    set latest($driver) [latest_sink $driver]
-    set latest_all [expr {max($latest_all, $latest($driver))}]
+    set arrivals($driver) {}
+    foreach load $driver_sinks($driver) {
+      lappend arrivals($driver) [list $load [get_property [sta::db_to_sta_pin $load] arrival_max_rise]]
+    }
+    set times [lmap item $arrivals($driver) {lindex $item 1}]
+    set latest($driver) [tcl::mathfunc::max {*}$times]
+    lappend all_arrivals {*}$times
   }
-  set padded 0
+  set latest_all [tcl::mathfunc::max {*}$all_arrivals]
+  set earliest_all [tcl::mathfunc::min {*}$all_arrivals]
+  set bound [expr {$latest_all - $clock_pad_window}]
+  set padded_drivers 0
+  set padded_sinks 0
   foreach driver $leaf_drivers {
-    if {$latest($driver) >= $latest_all - $clock_pad_window} {
+    if {$latest($driver) < $bound} {
+      add_pad [clock_input $driver]
+      incr padded_drivers
       continue
     }
-    set input [clock_input $driver]
-    set name clk_pad_[llength $pads]
-    set pad [insert_buffer -buffer_cell $clock_pad_cell -load_pins [sta::db_to_sta_pin $input] \
-      -location [pin_place $input] -buffer_name $name -net_name $name]
-    lappend pads [sta::sta_to_db_inst $pad]
-    incr padded
+    foreach item $arrivals($driver) {
+      lassign $item load arrival
+      if {$arrival < $bound && $arrival < $latest($driver) - $clock_pad_window} {
+        add_pad $load
+        incr padded_sinks
+      }
+    }
   }
-  puts [format "clock pads: round %d, latest sink %.3f ns, %d leaf drivers padded" $round $latest_all $padded]
-  if {$padded == 0} {
+  puts [format "clock pads: round %d, sinks %.3f to %.3f ns, %d leaf drivers and %d sinks padded" \
+    $round $earliest_all $latest_all $padded_drivers $padded_sinks]
+  if {$padded_drivers + $padded_sinks == 0} {
     break
+  }
+  if {$round >= $clock_pad_rounds} {
+    error "clock pads: still early sinks after $round rounds"
   }
   detailed_placement
 }
@@ -364,6 +382,17 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Wide wires on the placed tree
+# Double width halves the resistance of the long nets above the taps. The
+# rule is assigned only after the last estimate: the estimates price a rule
+# only in the session that creates it, never one read from a database, so
+# the tree is balanced and reported on the widths that every later session
+# sees.
+create_ndr -name clock_trunk -width {met1:met4 *2} -spacing {met1:met4 *2}
+foreach net $tree_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
 
 write_db $out_db
 write_def $out_def
