@@ -81,13 +81,27 @@ $(LAYOUT_SRAM_LIB): $(SRAM_LIB)
 # Each stage reads the database of the one before and saves its own, so a change restarts the
 # flow from the first stage whose inputs changed.
 LAYOUT_DIR := $(BUILD)/layout
-LAYOUT_STAGES := floorplan power_grid scan_swap place clock_tree post_cts
-MISSING_STAGES := route final
+LAYOUT_STAGES := floorplan power_grid scan_swap place clock_tree post_cts route final gds
+MISSING_STAGES :=
 PLACED := $(LAYOUT_DIR)/4_place
+FINAL := $(LAYOUT_DIR)/8_final
 
 export BUILD_DIR := $(LAYOUT_DIR)
 export SDC_FILE := $(SDC_FUNC)
 export SRAM_LIB_LAYOUT := $(LAYOUT_SRAM_LIB)
+
+# Run-time SRAM LEF for the router
+# The kit's SRAM LEF gives its inputs no gate area, so nets into the macros escape the antenna
+# check. The routing stage reads this copy, which gives each input 0.06 um2; sign-off names it
+# as the macro's LEF.
+SRAM_LEF := $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+LAYOUT_SRAM_LEF := $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_antenna.lef
+export SRAM_LEF_LAYOUT := $(LAYOUT_SRAM_LEF)
+
+$(LAYOUT_SRAM_LEF): $(SRAM_LEF)
+	mkdir -p $(@D)
+	sed '/^ *DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	test $$(grep -c 'ANTENNAGATEAREA 0.06' $@) -eq $$(grep -c 'DIRECTION INPUT' $<)
 
 # layout_stage STAGE,DATABASE,INPUT,MORE_FILES
 define layout_stage
@@ -106,21 +120,43 @@ $(eval $(call layout_stage,scan_swap,3_scan_swap,$(LAYOUT_DIR)/2_power_grid.odb)
 $(eval $(call layout_stage,place,4_place,$(LAYOUT_DIR)/3_scan_swap.odb,flow/scan_chains.tcl flow/clock_trace.tcl $(SDC_FUNC)))
 $(eval $(call layout_stage,clock_tree,5_clock_tree,$(PLACED).odb,$(SDC_FUNC) flow/clock_trace.tcl))
 $(eval $(call layout_stage,post_cts,6_post_cts,$(LAYOUT_DIR)/5_clock_tree.odb,$(SDC_FUNC)))
+$(eval $(call layout_stage,route,7_route,$(LAYOUT_DIR)/6_post_cts.odb,$(SDC_FUNC) $(LAYOUT_SRAM_LEF)))
+$(eval $(call layout_stage,final,8_final,$(LAYOUT_DIR)/7_route.odb,$(SDC_FUNC)))
 
-# The placement and clock tree scripts write their DEF beside their database.
+# The placement, clock tree and final scripts write their DEF beside their database.
 $(PLACED).def: $(PLACED).odb
 	test -s $@
 
-# The stages after placement have no script yet, so their targets stop here.
-$(MISSING_STAGES):
-	@echo "layout stage $@: flow/$@.tcl is not written yet" >&2
-	@exit 1
+$(FINAL).def: $(FINAL).odb
+	test -s $@
 
-layout: final
+# GDS of the final layout
+# KLayout merges the routed DEF with the kit's cell layouts and the SRAM layout.
+PYTHON_EXE ?= python3
+TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+$(eval $(call digest,gds,scripts/stream_gds.py $(FINAL).def $(LAYOUT_SRAM_LEF),python=$(PYTHON_EXE)))
+
+gds: $(FINAL).gds
+
+$(FINAL).gds: $(STAMPS)/gds.sum
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(FINAL).def --lef $(TECH_LEF) --lef $(CELL_LEF) \
+	    --lef $(LAYOUT_SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@ 2>&1 | tee $(FINAL).gds.log
+
+layout: gds
 
 # Netlist of a stage, for the equivalence check
 $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb
 	IN_DB=$< VERILOG_FILE=$@ $(call run_layout,scripts/write_views.tcl,$(LAYOUT_DIR)/$*.views.log)
+
+# Clock insertion and skew on the repaired tree
+clock_report: $(LAYOUT_DIR)/6_post_cts.odb | $(LAYOUT_SRAM_LIB)
+	IN_DB=$< $(call run_layout,scripts/clock_report.tcl,$(LAYOUT_DIR)/6_post_cts.clock_report.log)
+
+.PHONY: clock_report
 
 # Equivalence of the flow's last placed netlist with the RTL
 EQUIVALENCE_NETLIST := $(PLACED).v
@@ -149,6 +185,25 @@ floorplan_check: $(PLACED).odb
 loop:
 	bash tests/loop/compare.sh
 
+# Scan shift and four-state reset check
+# Both read the netlist of the last layout stage that has been built, or the one that
+# SIMULATION_NETLIST names.
+SIMULATION_NETLIST := $(LAYOUT_DIR)/6_post_cts.v
+CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SCAN_DIR := $(BUILD)/scan
+XPROP_DIR := $(BUILD)/xprop
+
+scan_shift: $(SIMULATION_NETLIST)
+	SCAN_JOBS=$(THREADS) tclsh scripts/scan_shift.tcl $(SIMULATION_NETLIST) $(SCAN_DIR)
+
+xprop: $(SIMULATION_NETLIST)
+	mkdir -p $(XPROP_DIR)
+	$(call simulate_four_state,xprop_tb,$(CELL_MODELS) $(SRAM_MODEL) $(RTL) tests/xprop/xprop_tb.sv,$(XPROP_DIR)/rtl.log)
+	grep -x 'XPROP PASS' $(XPROP_DIR)/rtl.log
+	$(call simulate_four_state,xprop_tb,$(CELL_MODELS) $(SRAM_MODEL) $(SIMULATION_NETLIST) tests/xprop/xprop_tb.sv,$(XPROP_DIR)/netlist.log)
+	grep -x 'XPROP PASS' $(XPROP_DIR)/netlist.log
+
 # Continuous integration
 # Every step runs, and the closing line counts them. The steps after placement read its
 # database, so they fail without running when placement has failed.
@@ -174,7 +229,7 @@ ci:
 	test $$failed -eq 0
 
 # Full sign-off from a clean build
-signoff: final
+signoff: layout
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:
@@ -182,5 +237,5 @@ clean:
 
 FORCE:
 
-.PHONY: all model cases bench loop synth views layout $(LAYOUT_STAGES) $(MISSING_STAGES) equivalence early \
+.PHONY: all model cases bench loop scan_shift xprop synth views layout $(LAYOUT_STAGES) $(MISSING_STAGES) equivalence early \
     placed_checks floorplan_check tool_versions ci_signoff ci signoff clean FORCE

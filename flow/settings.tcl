@@ -79,7 +79,6 @@ set leaf_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_inverter sky130_fd_sc_hd__clkinv_16
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
 set clock_arm_cell sky130_fd_sc_hd__clkinv_16
-set clock_spine_arm_cell sky130_fd_sc_hd__clkinv_8
 set clock_sector_cell sky130_fd_sc_hd__clkinv_16
 set clock_tap_cell sky130_fd_sc_hd__clkinv_16
 set clock_gate sky130_fd_sc_hd__sdlclkp_4
@@ -91,7 +90,7 @@ set clock_tap_span 400.0
 set clock_sector_fanout 6
 set clock_pad_cell sky130_fd_sc_hd__clkbuf_1
 set clock_pad_window 0.30
-set clock_pad_rounds 4
+set clock_pad_rounds 12
 set leaf_skew 0.25
 set insertion_limit 3.5
 set skew_limit 0.6
@@ -100,3 +99,16 @@ set skew_limit 0.6
 set fast_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set post_tree_setup_margin 0.0
 set post_tree_hold_margin 0.05
+
+# Routing
+# met3 and met4 keep no global route reserve and met1 and met2 little,
+# because the channel between the two lowest west banks needs nearly every
+# horizontal track there.
+set tie_cell sky130_fd_sc_hd__conb_1
+set layer_adjustments {met1 0.1 met2 0.2 met3 0.0 met4 0.0}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# Final layout
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set rcx_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules

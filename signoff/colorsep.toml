@@ -3,11 +3,14 @@ design = "design.json"
 
 [files]
 synth = "build/synth/colorsep.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+def = "build/layout/8_final.def"
+gds = "build/layout/8_final.gds"
 
+# The layout's copy of the SRAM LEF gives each input pin a gate area, which the kit's LEF lacks,
+# so that the antenna rule sees the nets into the macros.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8_antenna.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[mode]]
