@@ -54,3 +54,9 @@ tool_versions:
 	    command -v $$tool > /dev/null || { echo "$$tool is not on the path" >&2; exit 1; }; \
 	    $$tool --version; \
 	done
+
+# Four-state simulation: simulate_four_state TOP,FILES,LOG
+# The kit's cell models run in their functional form without specify blocks, and every
+# register starts unknown. A run that does not finish shows the end of its log.
+simulate_four_state = poppy sim --top $(1) -DFUNCTIONAL -DUNIT_DELAY= -nospecify --seed 1 \
+    --threads $(THREADS) --build-threads $(THREADS) $(2) > $(3) 2>&1 || { grep -v ': warning:' $(3) | tail -20; exit 1; }
