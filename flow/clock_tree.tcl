@@ -189,7 +189,8 @@ set tree_nets {}
 proc tree_cell {master_name loads x y name} {
   global block clock_net tree_cells tree_nets
   set master [[ord::get_db] findMaster $master_name]
-  set inst [odb::dbInst_create $block $master $name]
+  # A Verilog module can't hold an instance and a net of one name, so the cell takes a suffix.
+  set inst [odb::dbInst_create $block $master ${name}_cell]
   place_at $inst $x $y
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
