@@ -60,3 +60,7 @@ tool_versions:
 # register starts unknown. A run that does not finish shows the end of its log.
 simulate_four_state = poppy sim --top $(1) -DFUNCTIONAL -DUNIT_DELAY= -nospecify --seed 1 \
     --threads $(THREADS) --build-threads $(THREADS) $(2) > $(3) 2>&1 || { grep -v ': warning:' $(3) | tail -20; exit 1; }
+
+# Testbench run in the four-state simulator: simulate_bench PLUSARGS,LOG
+simulate_bench = poppy sim -f tb/colorsep_tb.f --top colorsep_tb --timescale 1ns/1ps \
+    --build-threads $(THREADS) $(1) +period_ns=11.764 > $(2) 2>&1
