@@ -133,8 +133,9 @@ $(FINAL).def: $(FINAL).odb
 # GDS of the final layout
 # KLayout merges the routed DEF with the kit's cell layouts and the SRAM layout.
 PYTHON_EXE ?= python3
-TECH_LEF := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The layout and sign-off read the platform's technology and cell LEFs, so the merge does too.
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
@@ -181,6 +182,18 @@ floorplan_check: $(PLACED).odb
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "floorplan check: scripts/check_floorplan.tcl is not written yet" >&2; exit 1; }
 	IN_DB=$(PLACED).odb $(call run_layout,$(FLOORPLAN_CHECK),$(PLACED).floorplan_check.log)
 
+# The same runs in the four-state simulator
+BENCH_FOUR_STATE_DIR := $(BUILD)/bench_four_state
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+bench_four_state:
+	mkdir -p $(BENCH_FOUR_STATE_DIR)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_FOUR_STATE_DIR)/$$(echo $$run | tr -d '+').log; \
+	    $(call simulate_bench,$$(echo $$run | tr ',' ' '),$$log) || true; \
+	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "$$run passed"; else echo "$$run FAILED, see $$log"; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0
+
 # Loop comparison of the divide step with its first revision
 loop:
 	bash tests/loop/compare.sh
@@ -210,7 +223,7 @@ xprop: $(SIMULATION_NETLIST)
 CI_STEPS := tool_versions ci_signoff place equivalence early placed_checks floorplan_check
 
 ci_signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 ci:
 	@passed=0; failed=0; placed=1; \
@@ -237,5 +250,5 @@ clean:
 
 FORCE:
 
-.PHONY: all model cases bench loop scan_shift xprop synth views layout $(LAYOUT_STAGES) $(MISSING_STAGES) equivalence early \
+.PHONY: all model cases bench bench_four_state loop scan_shift xprop synth views layout $(LAYOUT_STAGES) $(MISSING_STAGES) equivalence early \
     placed_checks floorplan_check tool_versions ci_signoff ci signoff clean FORCE

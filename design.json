@@ -22,26 +22,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pix_clk", "period_ns": 11.764, "target_ns": 11.764},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "pix_clk",
+      "period_ns": 11.764,
+      "target_ns": 11.764
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "colorsep_tb",
-    "files": ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/colorsep_tb_pkg.sv", "tb/colorsep_tb.sv"],
+    "files": [
+      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "tb/colorsep_tb_pkg.sv",
+      "tb/ahb_master.sv",
+      "tb/pixel_source.sv",
+      "tb/pixel_sink.sv",
+      "tb/colorsep_scoreboard.sv",
+      "tb/stream_runs.sv",
+      "tb/control_runs.sv",
+      "tb/reset_runs.sv",
+      "tb/colorsep_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=edges",
+      "+test=cases",
+      "+test=config",
+      "+test=resets",
+      "+test=reset_write",
+      "+test=config +seed=2",
+      "+test=config +seed=3",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3",
+      "+test=edges +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/colorsep_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/colorsep_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/colorsep_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -135,8 +135,10 @@ module weight_gen (
   end
 
   // No weight overflows or wraps
+  // The check also asks for stage 2 in the cycle before, so that it never samples the random
+  // state of the first edge, before the reset has cleared the stage valids.
   for (genvar v = 0; v < 16; v++) begin : g_overflow_check
-    assert property (@(posedge clk) stage_valid[5] && rounded[v][32] |-> product[v] == 33'h1_0000_0000 && weights_next[16*v+:16] == 16'hffff);
+    assert property (@(posedge clk) stage_valid[5] && $past(stage_valid[4]) && rounded[v][32] |-> product[v] == 33'h1_0000_0000 && weights_next[16*v+:16] == 16'hffff);
   end
 
 endmodule
