@@ -109,6 +109,97 @@ while {[llength $frontier] > 0} {
   set frontier $next
 }
 
+# Read path of the configuration port
+# The port reads a register or a table word through the read mux of the
+# configuration registers. Its gates took the module of the fabric's read
+# data register, so the fabric fence pulled in the captured words of all
+# eight banks (256 wires through the lowest west crossings) and the outputs
+# of every configuration register (packed along the fence's top edge). The
+# table part goes to the spine, where the same words already meet the
+# crossbar, and the register part to the configuration registers, so only
+# the 32-bit result crosses to the fabric region.
+proc registers_matching {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name] && [[$inst getMaster] isSequential]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![$master isSequential] && ![$inst isFixed]}]
+}
+set table_words [registers_matching $table_word_registers]
+set table_reads [registers_matching $table_read_registers]
+array set word_cone {}
+set frontier $table_words
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set sink [$load getInst]
+        if {[$load isInputSignal] && [is_logic $sink] && ![info exists word_cone($sink)]} {
+          set word_cone($sink) 1
+          lappend next $sink
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+array set read_cone {}
+set frontier {}
+foreach inst $table_reads {
+  set data [$inst findITerm D]
+  if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+    lappend frontier $data
+  }
+}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach input $frontier {
+    foreach driver [[$input getNet] getITerms] {
+      set source [$driver getInst]
+      if {![$driver isOutputSignal] || ![is_logic $source] || [info exists read_cone($source)]} {
+        continue
+      }
+      set read_cone($source) 1
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next $iterm
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+set table_read_cells 0
+set register_read_cells 0
+foreach inst [array names read_cone] {
+  if {[info exists word_cone($inst)]} {
+    set cell_module($inst) table_read
+    incr table_read_cells
+  } else {
+    set cell_module($inst) $register_read_module
+    incr register_read_cells
+  }
+}
+puts "read path: $table_read_cells cells between [llength $table_words] bank word registers\
+  and [llength $table_reads] read data registers, $register_read_cells cells from the other registers"
+if {$table_read_cells == 0} {
+  error "no cell found between the bank words and the read data registers"
+}
+
 # Regions
 # The fences follow the data flow: the input register and the locators at
 # mid height beside the west column, level with the input pins and the
@@ -157,8 +248,18 @@ make_region west [list [list $core_x1 $fabric_top $west_edge $locate_y1] \
   [list $core_x1 $locate_y1 $locate_x1 $locate_y2] \
   [list $core_x1 $locate_y2 $west_edge $core_y2]] $west_modules
 make_region fabric [list [list $core_x1 $core_y1 $west_edge $fabric_top]] $fabric_modules
-make_region spine [list [list [expr {$column_x2(west) + $macro_halo + $fence_clearance}] $core_y1 \
-  [expr {$column_x1(east) - $macro_halo - $fence_clearance}] $core_y2]] $spine_modules
+set spine_x1 [expr {$column_x2(west) + $macro_halo + $fence_clearance}]
+set spine_x2 [expr {$column_x1(east) - $macro_halo - $fence_clearance}]
+
+# The table read mux gets the spine's southwest corner, level with the
+# lowest bank, next to the crossing that its result takes to the fabric
+# region. Left with the spine, it settled at mid height among the crossbar
+# and the tree, whose wires already fill that part.
+set table_read_x2 [expr {$spine_x1 + $table_read_region_width}]
+set table_read_y2 [expr {[lindex [lsort -real -index 1 $column_boxes(west)] 0 1] + $macro_halo}]
+make_region table_read [list [list $spine_x1 $core_y1 $table_read_x2 $table_read_y2]] {table_read}
+make_region spine [list [list $spine_x1 $table_read_y2 $spine_x2 $core_y2] \
+  [list $table_read_x2 $core_y1 $spine_x2 $table_read_y2]] $spine_modules
 make_region east [list [list [expr {$column_x2(east) + $macro_halo + $fence_clearance}] $core_y1 \
   $core_x2 $core_y2]] $east_modules
 set free_cells 0
@@ -170,8 +271,9 @@ foreach inst [$block getInsts] {
 puts "regions: $free_cells cells belong to no module"
 
 # Channel density
-# The channels belong to the bank logic beside the macro pins, so other
-# cells are kept thin there and the routes into the pins stay open.
+# The channels and their mouths belong to the bank logic beside the macro
+# pins, so other cells are kept thin there and the routes into the pins and
+# through the channels stay open.
 set channel_blockages {}
 foreach column {west east} {
   set edges [list $core_y1]
@@ -184,9 +286,24 @@ foreach column {west east} {
     if {$y2 - $y1 > 1.0} {
       lappend channel_blockages [create_blockage -region [list $column_x1($column) $y1 $column_x2($column) $y2] \
         -max_density $channel_density]
+      lappend channel_blockages [create_blockage -region [list [expr {$column_x1($column) - $mouth_depth}] $y1 \
+        $column_x1($column) $y2] -max_density $channel_density]
+      lappend channel_blockages [create_blockage -region [list $column_x2($column) $y1 \
+        [expr {$column_x2($column) + $mouth_depth}] $y2] -max_density $channel_density]
     }
   }
 }
+
+# Fence edges
+# Registers of the configuration and their loads in the locator region
+# gathered on both sides of the region's edges, where the vertical tracks ran
+# out, so a band along each edge keeps the same limit as the channels.
+foreach {x1 y1 x2 y2} [list $locate_x1 $locate_y1 $west_edge $locate_y1 $locate_x1 $locate_y2 $west_edge $locate_y2] {
+  lappend channel_blockages [create_blockage -region [list $x1 [expr {$y1 - $fence_edge_band}] \
+    $x2 [expr {$y2 + $fence_edge_band}]] -max_density $channel_density]
+}
+lappend channel_blockages [create_blockage -region [list [expr {$locate_x1 - $fence_edge_band}] $locate_y1 \
+  [expr {$locate_x1 + $fence_edge_band}] $locate_y2] -max_density $channel_density]
 
 # Pin drivers
 # Each address and mask inverter goes to the free site whose output pin lies

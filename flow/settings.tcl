@@ -4,8 +4,12 @@
 set design colorsep
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/layout"}]
 set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref
-set tech_lef $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The layout reads the platform's technology and cell LEFs, which sign-off
+# also reads, so that both count the same antenna areas. The kit's cell LEF
+# gives the diode a gate area as well, which made diodes count for more here.
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set sram_lef $kit_dir/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 set track_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
 set slow_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -15,7 +19,7 @@ set sram_lib $kit_dir/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_T
 if {[info exists ::env(SRAM_LIB_LAYOUT)]} {
   set sram_lib $::env(SRAM_LIB_LAYOUT)
 }
-set rc_file $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set rc_file $platform_dir/setRC.tcl
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
 
@@ -53,6 +57,8 @@ set macro_straps_least 3
 set dont_use_cells {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
 set place_density 0.62
 set channel_density 40
+set mouth_depth 60.0
+set fence_edge_band 20.0
 set driver_reach 10.0
 set fence_clearance 30.0
 set fabric_region_height 300.0
@@ -62,6 +68,10 @@ set locate_region_height 500.0
 set west_modules {u_config_regs u_bank_addr_gen}
 set fabric_modules {u_ahb_slave u_cfg_cdc}
 set spine_modules {u_weight_gen u_vertex_xbar u_accum_tree}
+set table_word_registers {g_bank*.capture*_q*}
+set table_read_registers {u_cfg_cdc.read_data_q*}
+set register_read_module u_config_regs
+set table_read_region_width 150.0
 set east_modules {u_ink_limiter u_pixel_output}
 set unfenced_registers {u_pixel_input.stage_q*}
 set max_wire_length 600.0
@@ -111,4 +121,4 @@ set antenna_margin 30
 
 # Final layout
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set rcx_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+set rcx_rules $platform_dir/rcx_patterns.rules
