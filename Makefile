@@ -117,7 +117,7 @@ endef
 $(eval $(call layout_stage,floorplan,1_floorplan,$(NETLIST)))
 $(eval $(call layout_stage,power_grid,2_power_grid,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,scan_swap,3_scan_swap,$(LAYOUT_DIR)/2_power_grid.odb))
-$(eval $(call layout_stage,place,4_place,$(LAYOUT_DIR)/3_scan_swap.odb,flow/scan_chains.tcl flow/clock_trace.tcl $(SDC_FUNC)))
+$(eval $(call layout_stage,place,4_place,$(LAYOUT_DIR)/3_scan_swap.odb,flow/scan_chains.tcl flow/spares.tcl flow/clock_trace.tcl $(SDC_FUNC)))
 $(eval $(call layout_stage,clock_tree,5_clock_tree,$(PLACED).odb,$(SDC_FUNC) flow/clock_trace.tcl))
 $(eval $(call layout_stage,post_cts,6_post_cts,$(LAYOUT_DIR)/5_clock_tree.odb,$(SDC_FUNC)))
 $(eval $(call layout_stage,route,7_route,$(LAYOUT_DIR)/6_post_cts.odb,$(SDC_FUNC) $(LAYOUT_SRAM_LEF)))

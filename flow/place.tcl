@@ -416,6 +416,10 @@ global_placement -timing_driven -density $place_density
 # Scan chains
 source flow/scan_chains.tcl
 
+# Spare cells
+# They come after the stitching, so they stay out of the chains.
+source flow/spares.tcl
+
 # Legalization
 # The fences and density limits serve global placement only, so they are
 # removed first. Buffers of later steps belong to no region and would be

@@ -41,6 +41,11 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -corner slow -group_path_count 3 -format end -digits 3
 
+# Spare cells
+# The tree has put the spare flops on its leaves, so from here on they are
+# kept from repair like the spare gates.
+set_dont_touch [get_cells spare_*]
+
 # Repair
 # The clock tree is kept as built, so setup and hold are mended in the data
 # paths only.

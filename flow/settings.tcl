@@ -77,6 +77,46 @@ set unfenced_registers {u_pixel_input.stage_q*}
 set max_wire_length 600.0
 set setup_margin 0.0
 
+# Spare cells
+# One group beside each unit that the channel protection ECO changes. The
+# limiter's mix follows a synthesis of its new operand logic, with a quarter
+# or more to spare of each kind. Each group has flops for the eight register
+# bits and a few more, of the scan swap's kinds, with reset or set for the
+# register bits, so the register can sit at either end of its wires.
+set spare_units {limiter u_ink_limiter config u_config_regs}
+set spare_cells(limiter) {
+  sky130_fd_sc_hd__fa_1 92
+  sky130_fd_sc_hd__ha_1 4
+  sky130_fd_sc_hd__maj3_1 4
+  sky130_fd_sc_hd__xor2_1 4
+  sky130_fd_sc_hd__nor2b_1 80
+  sky130_fd_sc_hd__and2_1 12
+  sky130_fd_sc_hd__nand2_1 6
+  sky130_fd_sc_hd__nor2_1 6
+  sky130_fd_sc_hd__inv_1 16
+  sky130_fd_sc_hd__a21oi_1 4
+  sky130_fd_sc_hd__o21ai_1 6
+  sky130_fd_sc_hd__mux2_1 20
+  sky130_fd_sc_hd__sdfrtp_1 8
+  sky130_fd_sc_hd__sdfstp_1 2
+  sky130_fd_sc_hd__sdfxtp_1 2
+}
+set spare_cells(config) {
+  sky130_fd_sc_hd__mux2_1 10
+  sky130_fd_sc_hd__nand2_1 8
+  sky130_fd_sc_hd__nor2_1 8
+  sky130_fd_sc_hd__and2_1 6
+  sky130_fd_sc_hd__inv_1 6
+  sky130_fd_sc_hd__a21oi_1 6
+  sky130_fd_sc_hd__o21ai_1 4
+  sky130_fd_sc_hd__sdfrtp_1 9
+  sky130_fd_sc_hd__sdfstp_1 3
+}
+set spare_tie_cell sky130_fd_sc_hd__conb_1
+set spare_cells_per_tie 8
+set spare_fill 0.2
+set spare_clock pix_clk
+
 # Scan
 set pixel_chains 8
 set chain_column_width 60.0

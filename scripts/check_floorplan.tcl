@@ -292,10 +292,18 @@ proc scan_successors {net depth inverted} {
   }
   return $found
 }
+
+# Spare flops (spare_*) stay out of the chains until the ECO uses them.
 check chains {
   set flop_count 0
+  set spare_count 0
   foreach inst [$block getInsts] {
-    if {[regexp {__s(e)?df} [[$inst getMaster] getName]]} {
+    if {![regexp {__s(e)?df} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_count
+    } else {
       incr flop_count
     }
   }
@@ -332,6 +340,9 @@ check chains {
         break
       }
       incr length
+      if {[string match spare_* [$object getName]]} {
+        lappend faults "chain $k holds the spare flop [$object getName]"
+      }
       lappend clocks [clock_port [$object findITerm CLK]]
       set last $object
       set net [[$object findITerm Q] getNet]
@@ -360,7 +371,7 @@ check chains {
     lappend faults "$stitched of $flop_count scan flops are in chains"
   }
   verdict chains [expr {[llength $faults] == 0}] \
-    [expr {[llength $faults] == 0 ? "[expr {$pixel_chains + 1}] chains of [join $lengths {, }] flops, each on one clock" : [join [lrange $faults 0 4] "; "]}]
+    [expr {[llength $faults] == 0 ? "[expr {$pixel_chains + 1}] chains of [join $lengths {, }] flops, each on one clock, $spare_count spare flops outside them" : [join [lrange $faults 0 4] "; "]}]
 }
 
 # Routing layers
