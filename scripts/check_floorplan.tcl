@@ -251,7 +251,8 @@ check macros {
 # Each chain is followed from scan_in[k] through the SCD pins to scan_out[k].
 # A net may also feed buffers or inverters that repair put on it, so the next
 # link is the one SCD pin or chain output that the net reaches through them,
-# with an even number of inversions.
+# with an even number of inversions. The stage valid bits feed deep repair
+# trees, so the search goes down to 32 levels.
 proc scan_successors {net depth inverted} {
   set block [ord::get_db_block]
   set found {}
@@ -260,7 +261,7 @@ proc scan_successors {net depth inverted} {
       lappend found [list port $bterm $inverted]
     }
   }
-  if {$depth > 8} {
+  if {$depth > 32} {
     return $found
   }
   foreach iterm [$net getITerms] {
