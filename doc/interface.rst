@@ -100,8 +100,8 @@ value x (0 to 255):
 For increasing breakpoints, ``i`` is the interval with ``bp[i] <= x < bp[i+1]``.
 Breakpoints that do not increase give results that follow these formulas, with
 the offset ``x - bp[i]`` taken modulo 256, but have no meaning. Because the
-reciprocal is rounded down, the fraction is ``floor(256 * offset / width)`` or up
-to two steps of 1/256 below it. On the last breakpoint the fraction is 255, so the top node of an axis
+reciprocal is rounded down, the fraction is ``floor(256 * offset / width)`` or one
+less. On the last breakpoint the fraction is 255, so the top node of an axis
 is reached to within 1/256 of its interval. An interval of width 1 only ever
 has offset 0, so its reciprocal has no effect.
 
@@ -168,7 +168,10 @@ the reset.
 
 ``hresetn`` alone returns the AHB slave to idle and leaves the stream running.
 It never disturbs the pixel domain, whose logic sees it only through a
-synchronizer.
+synchronizer. The pixel domain sees the assertion at the second ``pix_clk``
+edge after it. A write or table read that is waiting for the pipeline is made
+only if the pipeline is empty in the cycle that ends at that edge or in an
+earlier one, and is otherwise dropped.
 
 An access that is in progress when either reset is asserted is made once or not
 at all. While the pixel domain is in reset, and after any reset until the
@@ -176,7 +179,11 @@ release of both resets has reached both domains, every NONSEQ or SEQ transfer
 to the slave ends with an ERROR response and has no effect. A transfer whose
 address phase is sampled at the sixth ``hclk`` edge after the later release, or
 later, is carried. The slave captures the first transfer after ``hresetn`` is released, and
-answers it with ERROR while the pixel domain is not yet ready.
+answers it with ERROR while the pixel domain is not yet ready. The release of
+``pix_rst_n`` reaches the slave through its own synchronizer, two more
+``pix_clk`` edges and two ``hclk`` edges, so a transfer whose address phase is
+sampled no later than three ``pix_clk`` periods plus two ``hclk`` periods
+(75.3 ns) after that release ends with ERROR.
 
 AHB-Lite slave
 --------------
@@ -190,11 +197,18 @@ effect.
 Every accepted transfer crosses into the pixel domain with a four-phase
 request and acknowledge, so each one has wait states: five for a register read
 or write, five or six for a table write and six or seven for a table read when
-the pipeline is empty. A write or a table read also waits until the pipeline is
+the pipeline is empty. These counts hold when the address phase is sampled at
+least three ``hclk`` cycles after the previous transfer to the slave ended. An
+earlier transfer waits up to three cycles more while the handshake returns to
+zero. A write or a table read also waits until the pipeline is
 empty, which adds up to twelve ``hclk`` cycles. Write data is taken from the data phase
 as usual. On an ERROR response the slave first drives ``ahb_hreadyout`` low with
 ``ahb_hresp`` high for one cycle, then high with ``ahb_hresp`` high. One
 transfer is handled at a time, so accesses are made in bus order.
+
+``ahb_hrdata`` is driven from a register that is loaded only for the last
+cycle of a read answered OKAY. It holds that word through later writes, ERROR
+responses and idle cycles, and ``hresetn`` clears it to 0.
 
 Address map
 ~~~~~~~~~~~
@@ -274,6 +288,7 @@ Spare and test logic
 --------------------
 
 Scan shift runs both clocks at 25 MHz with ``scan_mode`` and ``scan_en`` high.
-While ``scan_mode`` is high, the reset synchronizers are held inactive, and while
-``scan_en`` is high every clock gate is open. The SRAM contents are outside the
+While ``scan_mode`` is high, the reset synchronizer of the pixel domain and the
+direct reset of the fabric domain are held inactive, and while ``scan_en`` is
+high every clock gate is open. The SRAM contents are outside the
 scan chains.

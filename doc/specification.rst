@@ -8,38 +8,55 @@ interpolation in a nonuniform 4D grid, and then limits the total ink. It takes
 one pixel every four cycles of an 85 MHz pixel clock, and gives each result 20
 cycles after its pixel was accepted. The grid nodes are held in eight
 512x32 dual-port SRAM macros, and the rest is standard cells of
-sky130_fd_sc_hd, about 41,000 cells in the current estimate.
+sky130_fd_sc_hd, 33,680 of them at synthesis.
 
 What can be seen at the ports and registers, with the exact arithmetic, is
-given in Interface of colorsep. Every timing figure here that runs through an
-SRAM rests on the macro's typical-only Liberty view and is an estimate.
+given in Interface of colorsep. The SRAM macro has only a typical Liberty view,
+so every timing figure here that runs through an SRAM is an estimate. Every
+layout figure here rests on placement wire estimates, because the routing
+stage has not yet completed.
 
 Units
 -----
 
-The block is implemented flat as one level. The cell and flop counts below are
-estimates, and the first synthesis replaces them. Their total lies above the
-planned size of about 38,000 cells because the weight generator was
-re-estimated after the design review.
+The block is implemented flat as one level. The table gives the cells and flops
+of each unit from synthesis at commit a916a2b (Cell count at the first
+synthesis), before scan, buffering and the clock tree, beside the estimates of
+the plan. The eight SRAM macros are counted apart.
 
-===================  ==========================  ==================================================  ======  =====  ===========
-Unit                 Module                      Work                                                Cells   Flops  Region
-===================  ==========================  ==================================================  ======  =====  ===========
-input and slot       ``pixel_input``             input register, slot, output credit, stage valids   400     60     west
-configuration        ``config_regs``             registers, table access sequencing                  2,500   500    west
-axis locators (4)    ``axis_locator``            compare, offset, fraction                           3,200   200    west
-weight generator     ``weight_gen``              16 vertex weights in three stages                   9,000   600    spine
-address generator    ``bank_addr_gen``           16 read addresses, table accesses                   1,200   180    west
-table banks (8)      ``table_bank``              SRAM wrapper, pin drivers, capture, pair select     1,900   520    channels
-crossbar             ``vertex_xbar``             bank words to vertices, three butterfly stages      3,000   260    spine
-accumulate tree      ``accum_tree``              weighted sum over 16 vertices, two inks a cycle     14,000  700    spine
-ink limiter          ``ink_limiter``             chromatic sum, divide (``limit_divider``), scaling  2,800   390    east
-output buffer        ``pixel_output``            nine results, first in first out                    2,000   600    east
-AHB slave, crossing  ``ahb_slave``, ``cfg_cdc``  AHB-Lite slave, request and acknowledge             1,200   200    west, south
-total                                                                                                41,200  4,210
-===================  ==========================  ==================================================  ======  =====  ===========
+=====================================  ==================================================  ======  ======  =====  =====  =============
+Unit                                   Work                                                Cells   Plan    Flops  Plan   Region
+=====================================  ==================================================  ======  ======  =====  =====  =============
+``pixel_input``, reset synchronizer    input register, slot, output credit, stage valids   81      400     57     60     locate
+``config_regs``                        registers, table access sequencing                  700     2,500   583    500    west
+four ``axis_locator``                  compare, offset, fraction                           2,548   3,200   148    200    locate
+``weight_gen``                         16 vertex weights in three stages                   11,194  9,000   530    600    spine
+``bank_addr_gen``                      16 read addresses, table accesses                   1,597   1,200   0      180    beside macros
+eight ``table_bank``                   SRAM wrapper, pin drivers, capture, pair select     1,615   1,900   968    520    channels
+``vertex_xbar``                        bank words to vertices, three butterfly stages      1,318   3,000   259    260    spine
+``accum_tree``                         weighted sum over 16 vertices, two inks a cycle     12,188  14,000  690    700    spine
+``ink_limiter``, ``limit_divider``     chromatic sum, divide, scaling                      645     2,800   323    390    east
+``pixel_output``                       nine results, first in first out                    883     2,000   588    600    east
+``ahb_slave``, ``cfg_cdc``             AHB-Lite slave, request and acknowledge             911     1,200   126    200    fabric
+total                                                                                      33,680  41,200  4,272  4,210
+=====================================  ==================================================  ======  ======  =====  =====  =============
 
-The tree's width is set by the parameter ``INKS_PER_CYCLE``. Only the value 2
+The planned size was about 38,000 cells. The unit estimates came to 41,200
+after the design review raised the weight generator, and synthesis gave 33,680
+cells, 11% below the planned size. The weight generator is above its estimate,
+and the crossbar, the limiter and the configuration registers are far below
+theirs, because their work is mostly wiring and registers. Synthesis runs with
+1.5 ns more setup uncertainty on ``pix_clk`` than the constraints, which costs
+about 2,700 cells and keeps room for the wires (Repair at placement, locator
+region and synthesis margin).
+
+``bank_addr_gen`` has no registers of its own, so synthesis merged it into the
+top level, and its row is the logic of the top level. The table banks hold the
+address, mask and data flops at each macro as well as the capture registers,
+which is why their flop count is above the estimate. The regions are described
+under Floorplan.
+
+The width of the tree is set by the parameter ``INKS_PER_CYCLE``. Only the value 2
 is built, which takes four cycles for the eight channels and so matches the
 four-cycle slot. The wrappers ``clock_gate``, ``sync_2ff``, ``reset_sync`` and
 ``sram_512x32_1rw1r`` hold every library cell that the RTL names.
@@ -68,8 +85,10 @@ Cycle       Work                                                                
 7, 8        pairs 2 and 3 steered                                               vertex_xbar
 6+p to 8+p  tree stages 1 to 3 of pair p, pair p registered at the end of 8+p   accum_tree
 9 to 12     pairs collected, chromatic sum S and allowance A in cycle 12        ink_limiter
-13          2S, 3S and pass flag, channels and pass flag into slot registers    ink_limiter
-14 to 17    four radix-4 divide steps                                           limit_divider
+13          S, 2S, 3S, A and the pass flag for the divider, channels and pass   ink_limiter
+            flag into slot registers
+14 to 17    four radix-4 divide steps, channels and pass flag copied again in   limit_divider, ink_limiter
+            cycle 17
 18          channels 0 to 3 scaled on four 8x8 multipliers, q copied            ink_limiter
 19          channels 4 to 7 scaled on the same multipliers, result written      ink_limiter, pixel_output
             into the output buffer
@@ -79,14 +98,17 @@ Cycle       Work                                                                
 Ink pair p holds channels 2p and 2p+1. Pairs 0 and 1 (C, M and Y, K) come from
 word 0 of each node and pairs 2 and 3 (O, G and V, S) from word 1. Each port's
 single capture register holds word 0 in cycles 5 and 6 and word 1 in cycles 7
-and 8, and the weights serve tree stage 1 in cycles 6 to 9.
+and 8, and the weights serve tree stage 1 in cycles 6 to 9. The next pixel
+reloads the slot registers of cycle 13 at the end of its own cycle 13, which is
+cycle 17 of this pixel, so the channels and the pass flag are copied once more
+for the scaling.
 
-The latency is 20 cycles against the specification's limit of 22, so two more
-stages can still be added where timing needs them. We scale all eight channels
-on four shared multipliers over cycles 18 and 19 rather than seven in one
-cycle. K goes through a multiplier like the others and is then selected
-unscaled, so the next stepping can scale K or protect another channel by
-changing that select, within its cell allowance.
+The latency is 20 cycles against the limit of 22, so two more stages can still
+be added where timing needs them. We scale all eight channels on four shared
+multipliers over cycles 18 and 19 rather than seven in one cycle. K goes
+through a multiplier like the others and is then selected unscaled, so the
+next stepping can scale K or protect another channel by changing that select,
+within its cell allowance.
 
 The output buffer holds nine results. At one pixel every four cycles and a
 latency of 20 cycles, five pixels are in flight and one more can be accepted,
@@ -100,11 +122,60 @@ has reached the output buffer, and is then made. A table read needs this too,
 because in a stream at full rate each capture register is busy in every cycle.
 The wait is at most 20 cycles.
 
-The limiter's divider is first written plainly, with the digit chosen from the
-three trial subtractions in one step. That form is kept as the reference
-revision. If the step does not close, the restructured revision (one-hot digit
-select, trial subtractions in parallel from the registered 2S and 3S) must give
-the same output in every cycle of the sustained workload.
+Divide step
+-----------
+
+The limiter finds q = floor(256 A / S) for A < S in four radix-4 restoring steps,
+one in each of cycles 14 to 17. The first step starts from R = A. Each step
+subtracts S, 2S and 3S from 4R, takes the largest digit d for which 4R - dS is
+not negative, and keeps 4R - dS as the new remainder. Four digits give the
+eight bits of q. S, 2S and 3S are registered together at the end of cycle 13 and
+hold for all four steps, so the step holds no multiplier. The step runs from
+the remainder register back to itself in one cycle, which the architecture
+fixes.
+
+The first revision subtracted in 14 bits and chose the digit with a priority
+decode of the three signs in front of the remainder mux. The restructured
+revision (``rtl/limit_divider.sv``) keeps the function and the cycles and
+changes the loop as follows.
+
+* The shifted remainder 4R ends in two zeros, so the two low bits of each trial
+  difference and their borrow depend on the divisor multiple alone. Each trial
+  is an eleven-bit subtraction of the multiple's upper bits, with that borrow as
+  its carry in.
+* The three subtractions run in parallel from the registered S, 2S and 3S.
+* A trial that fails makes every larger one fail too, so the three signs form a
+  thermometer code. Each of the four digit selects is one-hot and takes at most
+  two of the signs.
+* The new remainder is an AND-OR of the four candidates under the one-hot
+  selects.
+
+Both revisions were synthesized and placed with the same flow and timed at
+ss_100C_1v60 with 5% OCV, placement wire estimates and ideal clocks (Divide
+step restructured and compared with its first revision). The clock tree and
+routing were not run on either.
+
+=========================================  ==============  ============
+Path                                       first revision  restructured
+=========================================  ==============  ============
+remainder to remainder (the loop)          +1.804 ns       +2.161 ns
+remainder to quotient                      +2.632 ns       +2.688 ns
+any start point to the remainder           +1.166 ns       +1.333 ns
+cells of the divider, flops included       160             146
+=========================================  ==============  ============
+
+The gain of 0.36 ns on the loop comes from the select. The carry chain did not
+get shorter, because synthesis builds both forms as ripple chains once the
+loop meets its clock.
+
+The first revision is kept as ``tests/reference/limit_divider_first.sv``.
+``make loop`` builds the engine once with each revision and runs the same
+sustained workload on both from the same random start state. The workload
+loads the full_grid case, writes LIMIT = 700 so that almost every pixel is
+scaled, and streams 2,048 pixels with the source never idle and the sink always
+ready. Every output port is compared in every ``pix_clk`` cycle. On the
+restructured revision of commit a916a2b the two agreed in all 74,964 cycles,
+with 2,041 of the 2,048 pixels scaled.
 
 Table banks and crossbar
 ------------------------
@@ -130,6 +201,7 @@ banks instead of the full 1,024.
 Table accesses use port 0 once the pipeline is empty. The address flops load
 in the cycle of the request, the SRAM samples at the end of the next cycle, and
 a read word is captured one cycle later in the port 0 capture register. The
+read mux of the configuration registers then picks the bank's word. The
 flops that drive the address, data and mask pins have no reset, and only the
 chip selects and write enable are reset, so a write caught by a reset lands once
 at its own address or not at all. Each of the 22 address and mask pins of a
@@ -157,8 +229,9 @@ weighted sum           28     exact sum of w x node over 16 vertices          be
 channel                8      (sum + 2^15) >> 16, saturated                   0 to 255
 chromatic sum S        11     sum of the seven channels other than K          0 to 1,785
 LIMIT, allowance A     11     A = max(0, LIMIT - K)                           0 to 2,047
-2S, 3S                 12/13  divisor multiples, formed once a pixel          up to 5,355
-remainder R            13     below S between steps, 4R during a step         below 7,140
+2S, 3S                 13     divisor multiples, registered once a pixel      up to 5,355
+remainder R            11     below S between steps                           0 to 1,784
+shifted remainder 4R   13     the operand of the three trials in a step       below 7,140
 quotient q             8      floor(256 A / S), in units of 2^-8              0 to 255
 scaled channel         8      (channel x q) >> 8                              0 to 254
 =====================  =====  ==============================================  ====================
@@ -236,26 +309,53 @@ Clocks and resets
 
 ``pix_clk`` (85 MHz, 11.764 ns) runs everything but the AHB slave. ``hclk``
 (50 MHz, 20 ns) runs the AHB slave and its half of the crossing. The two are
-asynchronous. An accepted transfer is held in hclk flops while a toggled
-request crosses into the pixel domain through a ``sync_2ff``. The pixel side
-makes the access and answers with a toggled acknowledge and held read data,
-which cross back the same way.
+asynchronous.
 
-The externally visible rules for resets are given under Resets in Interface
-of colorsep. Inside, ``pix_rst_n`` reaches the pixel logic through a
+An accepted transfer crosses into the pixel domain with a four-phase request
+and acknowledge in ``cfg_cdc``. The slave holds the address and write flag, and
+the crossing holds the write data, in ``hclk`` flops without reset. The request
+flop rises and reaches ``pix_clk`` through a ``sync_2ff``. The pixel side makes
+the access, holds the read data in a ``pix_clk`` register and raises its
+acknowledge, which returns through another ``sync_2ff``. The fabric side then
+ends the bus transfer and drops the request. The pixel side drops the
+acknowledge once it sees the request low, and no new request starts until the
+fabric side has seen the acknowledge low. Both handshake flops are therefore
+low whenever the link is idle. The constraints bound every path between the
+two clocks to one ``pix_clk`` period and check no hold between them, because the
+data beside a synchronizer is held for the whole phase. The wait states that
+this gives at the bus are listed under AHB-Lite slave in Interface of colorsep.
+
+We use four phases rather than a toggle because of the resets. The reset value
+of every handshake flop is its idle value, so a flop cleared by its own reset
+can only end a phase, never start or answer one. In a toggle handshake the
+phase lies in whether the two flops differ, and clearing one side alone turns
+an idle link into a pending request or a pending answer, which replays or
+drops an access (Design review, row 5).
+
+Each side's handshake flops are reset asynchronously only by their own
+domain's reset. The other domain's reset state arrives through a synchronizer
+and clears them synchronously. A flop on the fabric side, low while
+``hresetn`` is asserted, crosses into ``pix_clk``. While its synchronized copy
+is low, the pixel side drops its acknowledge and abandons an access that it has
+not yet made. That copy is also low while ``pix_rst_n`` is asserted, and it
+crosses back into ``hclk`` as the link state of the slave. While the link is
+down the slave starts no request, ends a pending one with ERROR and answers
+every new transfer with ERROR, so the link is up only once the release of both
+resets has reached both sides. We avoid a direct asynchronous clear from the
+other domain's reset because its release is asynchronous to the running clock,
+so the flops could leave reset in different cycles and show a false request or
+acknowledge (Design review, row R1).
+
+The externally visible rules for resets are given under Resets in Interface of
+colorsep. Inside, ``pix_rst_n`` reaches the pixel logic through a
 ``reset_sync`` and releases it two ``pix_clk`` edges later. Pipeline data
 registers have no reset, and every control flop (valids, counters, state, chip
-selects) has an asynchronous reset. The bus-facing flops of the AHB slave are
-reset directly by ``hresetn``, which AHB-Lite releases synchronously to
-``hclk``. The slave therefore captures the first transfer after the release
-and can answer it with ERROR while the pixel domain is not yet ready, rather
-than lose it with OKAY.
-
-Each side's handshake flops are reset asynchronously only by their own domain's
-reset. The other domain's reset state arrives through a synchronizer and clears
-them synchronously. We avoid a direct asynchronous clear from the other reset
-because its release is asynchronous to the running clock, so the flops could
-leave reset in different cycles and show a false toggle.
+selects) has an asynchronous reset. The bus-facing flops of the AHB slave and
+the fabric side of the crossing are reset directly by ``hresetn``, which is
+released synchronously to ``hclk`` as AHB-Lite requires. The slave therefore
+captures the first transfer after the release and can answer it with ERROR
+while the pixel domain is not yet ready, rather than lose it with OKAY (Design
+review, row R3).
 
 Each reset must last at least 60 ns, three ``hclk`` periods. The other domain
 sees the reset as a level through a two-flop synchronizer, and an edge that
@@ -271,130 +371,282 @@ before software has reloaded it. The SRAM contents are kept.
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop. They form eight ``pix_clk`` chains of about 500
-flops and one ``hclk`` chain of about 200, so no chain mixes clocks. The flops
-are swapped after the floorplan and stitched by location after the first global
-placement, and no chain ends on the first stage of a synchronizer. At 25 MHz a
-chain of 500 flops loads in 20 us. The SRAM contents are outside the chains.
+Every flop is a scan flop. They form eight ``pix_clk`` chains of 523 flops and
+one ``hclk`` chain of 88, 4,272 flops in all, so no chain mixes clocks (Scan
+shift and four-state reset check). The flops are swapped for scan flops after
+the floorplan and stitched by location after global placement, and no chain
+ends on the first stage of a synchronizer. At 25 MHz a chain of 523 flops loads
+in 21 us. The SRAM contents and the spare flops are outside the chains. The
+scan enable port drives 16 buffers, which drive 256 more beside the loads
+(First floorplan, placement and trial clock tree).
 
-While ``scan_mode`` is high, the reset synchronizers' outputs and the AHB
-slave's reset are held inactive, so that no flop is held in reset during shift
-and capture. While ``scan_en`` is high every clock gate is open.
+While ``scan_mode`` is high, the reset synchronizers' outputs and the reset of
+the ``hclk`` domain are held inactive, so that no flop is held in reset during
+shift and capture. While ``scan_en`` is high every clock gate is open.
 
-Each group of pipeline registers loads once a slot through one
-``clock_gate`` (``sky130_fd_sc_hd__sdlclkp_1``) whose enable is the stage valid
-bit of its cycle. The configuration registers load only on a write, through
-gates enabled by the register decode. Single flops are not gated.
+Each group of pipeline registers loads once a slot through one ``clock_gate``
+whose enable is the stage valid bit of its cycle. The configuration registers
+load only on a write, through gates enabled by the register decode. Single
+flops are not gated. The wrapper holds ``sky130_fd_sc_hd__sdlclkp_1``, and the
+clock tree stage swaps each of the 100 ``pix_clk`` gates for the
+``sdlclkp_4`` of the same family, because the small gate takes 0.73 ns into
+50 fF at ss against 0.45 ns for the larger one.
 
 Floorplan
 ---------
 
 The outline is a rectangle of 1.3:1, landscape, sized at 46% utilization
-counted as standard cells plus macros over the core.
+counted as standard cells plus macros over the core. The floorplan stage
+counts the cell area of the synthesized netlist, sizes the core from it and
+rounds the core to whole sites and rows, so the outline follows the netlist. The
+figures below are those of the first layout trial, on a netlist of 30,983 cells
+(First floorplan, placement and trial clock tree). The netlist of commit a916a2b
+has 9,890 um2 more cell area, which grows the core by about 5 um each way (Repair at
+placement, locator region and synthesis margin).
 
-==========================  =====================================================  ==============
-Item                        Derivation                                             Value
-==========================  =====================================================  ==============
-macro area                  8 x 683.1 x 416.54 um                                  2.276 mm2
-flop area                   4,210 scan flops x 26.3 um2                            0.111 mm2
-other cells                 about 37,000 cells x 11 um2                            0.41 mm2
-cell area                   flops plus other cells                                 0.52 mm2
-core area                   (0.52 + 2.276) mm2 / 0.46                              6.08 mm2
-core width                  sqrt(1.3 x 6.08 mm2)                                   2.81 mm
-core height                 6.08 mm2 / 2.81 mm                                     2.16 mm
-column height               4 x 416.54 + 3 x 110 + 2 x 80 um                       2,156 um
-spine width                 2,811 - 500 - 2 x 683.1 - 300 um                       about 640 um
-==========================  =====================================================  ==============
+======================  ===================================================  ==========================
+Item                    Derivation                                           Value
+======================  ===================================================  ==========================
+cell area               synthesized netlist, before the scan swap            334,960 um2
+macro area              8 x 683.1 x 416.54 um                                2,276,308 um2
+core area               (cell area + macro area) / 0.46                      5.677 mm2
+core                    1.3:1, rounded to whole sites and rows               2716.76 x 2088.96 um
+die                     core and about 10 um on each side                    2737.00 x 2110.72 um
+utilization             cells and macros over the core                       46.01% at the floorplan
+free height             2,088.96 - 4 x 416.54 um                             422.8 um
+edge margin, macro gap  free height shared 80 : 110 : 110 : 110 : 80         70 um and 94 um
+spine                   2,716.76 - 500 - 2 x 683.1 - 300 um                  551 um between the columns
+======================  ===================================================  ==========================
 
-The column of four macros with its channels fits the core height, which is how
-the 110 um channels and the 80 um edge margins were chosen. The exact outline
-follows from the cell area at RTL freeze.
+The scan swap raises the utilization to 46.98%. The margins and gaps are the
+shares of the free height, and each macro's top edge is then moved to 0.8 um
+above a line of a 6.9 um grid, where the channels routed cleanly in the trials.
+
+Macros
+~~~~~~
 
 The macros keep their long side horizontal. Their only supply shapes that the
 grid can reach are vertical met4 bars at both short ends, and the horizontal
-met5 straps must cross them. They stand in two columns of four. The west column
-starts 500 um from the west edge, the east column ends 300 um from the east
-edge, and the spine lies between them. Both columns are placed in R0, so each
-macro has the pins of port 0 (clock, chip select, write enable and part of the
-address on its west short edge, the rest of the address, the mask and the write
-data on the west part of its bottom edge) toward the address generator in the
-west region.
-Port 1's clock, chip select and address lie at the east end of the top edge and
-on the east short edge. The read data pins of port 0 are on the bottom edge and
-those of port 1 on the top edge, between 142 and 531 um from the macro's west
-end.
+met5 straps must cross them (Design review, row 6). They stand in two columns
+of four. The west column starts 500 um from the west core edge, the east column
+ends 300 um from the east core edge, and the spine lies between them.
 
-Each 110 um channel between two macros therefore carries the port 0 data of the
-macro above it and the port 1 data of the macro below it. The capture
-registers, the half select and the pin inverters sit in the channels beside
-the pins. A channel sends 32 bits of pair data a cycle to the spine and 32
-bits of table read data to the west region, and takes about 60 address, data
-and control wires in. That is about 124 wires against about 160 met3 tracks at
-0.68 um pitch, with met1 as well.
+The kit's LEF puts the port 0 clock, chip select, write enable and part of the
+address on the macro's west short edge, and the rest of the address, the mask
+and the write data (116 to 296 um from the west end) on its bottom edge. The
+read data of port 0 lies on the bottom edge and that of port 1 on the top edge,
+141 to 531 um from the west end. Port 1's clock, chip select and address lie at
+the east end of the top edge and on the east short edge.
 
-=============  ==================================================  ==================  =============
-Region         Contents                                            Area                Cells (est.)
-=============  ==================================================  ==================  =============
-west           input register, locators, configuration registers,  0.50 x 2.16 mm      8,500
-               address generator, AHB slave at the south end
-channels       table bank logic of the eight banks                 6 x 0.075 mm2       1,900
-spine          weight generator, crossbar, accumulate tree         0.64 x 2.16 mm      26,000
-east           limiter and output buffer                           0.30 x 2.16 mm      4,800
-=============  ==================================================  ==================  =============
+Both columns are placed unmirrored (R0). The floorplan stage sums the distance
+of every control and write pin from the middle of the west region, where the
+address generator and the configuration registers sit, for each orientation.
+In the first layout trial R0 gave 29,082 um in the west column against 40,722 um
+mirrored, and 101,844 um in the east column against 113,484 um, so port 0 faces
+west in both.
 
-The spine holds most of the logic at a local density of about 25% of its area,
-which leaves room for the 256 bits of pair data arriving from the channels and
-for the tree's wiring.
+Bank b goes to the column of its C parity bit (west for c[0] = 0) and to the
+row of its M and Y bits. The crossbar exchanges words between banks that differ
+in one parity bit, so the Y partners share a channel, the M partners are two
+rows apart in one column and the C partners face each other across the spine.
 
-=====  =====================================================  ====
-Edge   Pins                                                   Pins
-=====  =====================================================  ====
-west   ``pix_in_*`` at mid height, ``pix_clk`` and             36
-       ``pix_rst_n`` at the south end
-east   ``pix_out_*`` at mid height                             66
-south  ``ahb_*``, ``hclk``, ``hresetn`` and ``scan_*``,        118
-       within the west region
-=====  =====================================================  ====
+=====  ==================  ===========  ===========
+Row    Top edge (um)       West         East
+=====  ==================  ===========  ===========
+3      2,029.4             bank 3       bank 7
+2      1,518.8             bank 2       bank 6
+1      1,008.2             bank 1       bank 5
+0      497.6               bank 0       bank 4
+=====  ==================  ===========  ===========
 
-The 118 pins of the south edge fit within the 500 um of the west region at a
-pitch of 4 um on met2 and met4.
+The top edges are those of the first layout trial, with 70 um to the north and
+south core edges and 94 um between macros. Each macro has a halo of 2 um. The
+rows are cut around it, and row pieces under 14 um are dropped before the tap
+cells go in, because they would get no tap.
+
+Each 94 um channel between two macros carries the port 0 data of the macro
+above it and the port 1 data of the macro below it. The capture registers, the
+half select and the pin inverters sit in the channels beside the pins. The 176
+address and mask inverters are placed at the free site nearest their pins and
+fixed, at most 9.09 um away (First floorplan, placement and trial clock tree).
+
+Regions
+~~~~~~~
+
+Synthesis keeps module names only on registers, clock gates and wrapped cells,
+so the placement gives every other cell the module of the register that its
+output reaches first. Regions hold each module's cells during global placement
+and are removed before legalization, because the buffers that repair adds
+belong to no region. The sizes below follow from the settings of the placement
+stage. Each region keeps 30 um from the macro halos.
+
+===========  ==========================================================  ==================================================
+Region       Place                                                       Contents
+===========  ==========================================================  ==================================================
+west         west of the west column, above the fabric region and        ``config_regs`` and the register part of the
+             around the locate region, 468 um wide                       read mux
+locate       250 x 500 um at mid height, against the east edge of the    ``pixel_input`` and the four locators
+             west region
+fabric       south-west corner, 468 x 300 um                             ``ahb_slave`` and ``cfg_cdc``
+table read   south-west corner of the spine, 150 um wide, up to the      the table part of the read mux
+             top of the lowest bank
+spine        between the columns, except the table read corner           ``weight_gen``, ``vertex_xbar``, ``accum_tree``
+east         east of the east column, 268 um wide                        ``ink_limiter`` and ``pixel_output``
+===========  ==========================================================  ==================================================
+
+The table bank logic and the address logic of ``bank_addr_gen`` belong to no
+region and go beside the macros. So does the stage valid shift register of
+``pixel_input`` with its fan-in, because it follows each pixel through every unit.
+Kept in the west, its late bits crossed the die and the first placement missed
+by 5.0 ns (First floorplan, placement and trial clock tree).
+
+The locate region puts the input register and the locators level with the pixel
+pins and the weight generator. At the south end of the west region, where the
+configuration registers had pulled them, the fractions ran 1.6 to 1.8 mm to the
+spine (Repair at placement, locator region and synthesis margin).
+
+The read mux of the configuration registers has 227 gates between the 512 bank
+word registers and the 32 read data registers, and 581 more from the other
+registers. While it lay in the fabric region, it drew the captured words of
+all eight banks through the lowest crossings of the west column, and global
+routing overflowed between banks 0 and 1. In the table read corner only its
+32-bit result crosses to the fabric region (Second routing attempt).
+
+Placement density is held to 40% in the channels, in 60 um at both mouths of
+every channel and in bands of 20 um along the edges of the locate region, so
+that the routes into the pins and through the channels stay open. Global
+routing still overflows by 13 tracks on 11 gcell edges, just below the locate
+region and at the top of the table read corner (Second routing attempt, run D).
+
+Two groups of spare cells for the ECO are placed right after global placement,
+at the median place of the limiter's cells and of the configuration registers'
+cells (Spare cells for the channel protection ECO). Their mix is given under
+ECO provisions.
+
+=======================  ===================  ==========================================
+Group                    Centre (um)          Cells
+=======================  ===================  ==========================================
+``spare_limiter_*``      (2592.5, 766.4)      254 gates, 12 flops, 34 ties, 131 um square
+``spare_config_*``       (371.0, 378.5)       48 gates, 12 flops, 8 ties, 59 um square
+=======================  ===================  ==========================================
+
+Pins
+~~~~
+
+=====  =====================================================  ====  =================================
+Edge   Pins                                                   Pins  Place
+=====  =====================================================  ====  =================================
+west   ``pix_in_*``                                           34    within 60 um of mid height
+west   ``pix_clk``, ``pix_rst_n``                             2     20 to 60 um from the south end
+east   ``pix_out_*``                                          66    within 80 um of mid height
+south  ``ahb_*``, ``hclk``, ``hresetn`` and ``scan_*``        118   20 um from the west end to 20 um
+                                                                    short of the west column
+=====  =====================================================  ====  =================================
+
+The pins of the west and east edges are on met3 and those of the south edge on
+met2. The 118 pins of the south edge fit within the 470 um allowed to them at a
+pitch of 4 um.
 
 Power grid
-~~~~~~~~~~
+----------
 
-The supply nets are VPWR and VGND. Standard-cell rails are on met1, met4 straps
-run vertically outside the macros, and met5 straps run horizontally across the
-whole block as the chip's grid. At least three met5 straps of each net cross
-every macro's supply bars, with a via4 to each bar. The block's supply pins
-are the met5 straps, and the drop analysis feeds each net only at the ends of
-its met5 straps on the west and east edges. Signals and clocks stay on met1 to
-met4.
+The supply nets are VPWR and VGND, and the macros' ``vccd1`` and ``vssd1`` join
+them. Standard-cell rails are on met1, 0.48 um wide along the rows. Straps on
+met4 run vertically, 1.6 um wide at a pitch of 40 um for each net, and connect
+to the rails. Straps on met5 run horizontally, 3.2 um wide at a pitch of 60 um
+for each net, across the whole block to the west and east die edges, and they
+are the block's supply pins. Signals and clocks stay on met1 to met4.
 
-We plan met5 straps 3.2 um wide at a pitch of 60 um for each net, which puts six
-or seven straps of each net over every 416.54 um macro. The static drop is
-derived in the budgets below.
+The met4 straps do not enter the macros. Over each macro the met5 straps cross
+its vertical met4 supply bars, and the grid stage puts a via4 at every crossing.
+The stage then checks each net for connectivity and counts, for every macro
+bar, the met5 straps of its net above it and the via4 under them. It fails when
+a bar has fewer than three straps or a strap without a via. In the first layout
+trial both nets passed, and every bar had six or seven straps, each with a
+via4.
+
+==========  ======================  ======================
+Banks       vccd1 bars, west, east  vssd1 bars, west, east
+==========  ======================  ======================
+0, 4        7 and 7                 7 and 7
+1, 5        7 and 7                 7 and 7
+2, 6        6 and 6                 7 and 7
+3, 7        7 and 7                 7 and 7
+==========  ======================  ======================
+
+Four met4 straps end where a met5 strap only touches them beside a macro halo
+and get no via there. They are fed from their other crossings. The static drop
+has not been analysed yet, so the figure under Budgets is an estimate.
 
 Clock tree
 ----------
 
-``pix_clk`` enters at the south end of the west edge. A trunk of placed buffers
-runs from there to the middle of the spine, about 1.5 mm east and 1.06 mm north,
-or 2.6 mm of wire. There an H-tree splits north and south to the quarter
-heights and then west and east to taps in the west region, the spine and the
-east region, and the tree builder makes the leaves below the taps. The macro
-clock pins hang on the register tree, beside their capture flops, because the
-half-cycle read depends on the skew between the two.
+``pix_clk`` enters at the south end of the west edge, far from most of the
+macros and from the spine, where most of the registers lie. The tree above
+the clock gates is placed by our own script, stage by stage, and the tree
+builder makes only the ``hclk`` tree. The structure, from the leaves up, is as
+follows.
 
-The farthest sinks are the clock pins of port 1 at the east column's far
-corners, about 1.0 mm east and 1.0 mm north or south of the middle, so about
-4.5 mm of wire from the root. The insertion delay to them was estimated at 3.4 to
-3.6 ns at ss, against the limit of 3.5 ns. A trial tree on the first placement
-measures it before anything else is built on the floorplan. Skew must stay
-within 0.6 ns, and the project's own script measures insertion and skew over
-every sink, the macro clock pins included.
+* Leaves. The registers behind each clock gate are split into leaves of at most
+  24 pins within 200 um. The gate moves to the middle of its first leaf, and
+  every other leaf gets a copy of the gate at its middle, on the same clock,
+  enable and test enable. A gate never drives a long wire, and groups that are
+  spread out (the fraction registers of a locator, the address registers at both
+  ends of a macro) get one copy in each place. In the third trial the 100 gates
+  got 256 copies (Third clock tree, on the placement with repair).
+* Stand-ins. The sinks that no gate drives (control flops, synchronizers, the
+  spare flops and the 16 macro clock pins) are split into leaves the same way,
+  and each leaf gets a ``clkbuf_2`` that stands in for the delay of a gate.
+* Taps. The gates, copies and stand-ins are split into taps of at most 12 within
+  400 um, each driven by a ``clkinv_16`` at their middle.
+* Sectors. The taps of each part are split into sectors of at most six, each
+  driven by a ``clkinv_16`` at their middle. The parts are the quarters of the
+  height in the west column and the south and north halves of the spine and of
+  the east column.
+* Arms. Each part hangs on one ``clkinv_16``. The four west arms sit among their
+  own taps. The four arms of the spine and the east sit at the centre of the
+  spine.
+* Trunks. One ``clkinv_16`` at the pin drives each trunk branch, one to the
+  centre of the spine (about 2.4 mm) and one to the four west arms, so the west
+  arms are not fed back from the centre. The trunk wire runs on met3 and met4,
+  whose resistance is low enough that a strong driver beats repeaters.
 
-``hclk`` enters beside the AHB pins and feeds only the AHB slave and its half of
-the crossing in the south of the west region, so its tree is small and local.
+Every path passes exactly four inverters (trunk, arm, sector and tap), so every
+sink sees the polarity of the pin. Paths through light or central branches
+come early, so the stage then pads them. In each round every leaf driver whose
+latest sink is more than 0.30 ns ahead of the latest sink of the tree gets one
+more ``clkbuf_1`` in front of it. A sink that is early against its own leaf as
+well gets a pad at its pin. The rounds go on until nothing is early, and the
+stage fails after 12. In the fourth trial every macro clock pin had a stand-in
+of its own with four to six pads in front of it, and the tree held 521 pads
+(Fourth clock tree, in the project's own build). The placed tree nets get
+double width and spacing for the router. The rule is assigned after the last
+estimate, because the estimates price a width rule only in the session that
+creates it.
+
+Insertion and skew are measured by the project's own script (``make
+clock_report``) over every sink, the macro clock pins included, since sign-off's
+clock figures count registers only. The figures are at ss_100C_1v60 with
+propagated clocks, placement estimates and the 5% late derate, on the database
+after the tree and its repair.
+
+================================================  ==========  ========  =====================
+Run                                               Insertion   Skew      Sinks
+================================================  ==========  ========  =====================
+fourth clock tree, project build                  3.271 ns    0.300 ns  4,200, 16 on macros
+``make clock_report``, commit 63ce69d             3.347 ns    0.301 ns  4,200, 16 on macros
+limit                                             3.5 ns      0.6 ns
+================================================  ==========  ========  =====================
+
+These are figures with placement estimates. Routed and extracted figures are
+not in yet, and 0.15 ns of insertion is left for them. The trunk is the
+largest single stage (0.97 ns at its output and 0.6 ns of slew at the arms in
+the fourth trial). After the tree and its repair, setup at ss closed with
++0.649 ns and hold at ff with +0.064 ns in the fourth trial.
+
+``hclk`` enters beside the AHB pins and feeds only the 88 sinks of the fabric
+region, so the tree builder's small tree gives 0.790 ns of insertion and 4 ps of
+skew (Fourth clock tree, in the project's own build).
 
 Budgets
 -------
@@ -416,30 +668,30 @@ port register skew           3% or 500 ps        the tighter of the two, around 
 SRAM read to capture (est.)  half a cycle        5.882 - 0.583 - 0.353 - 0.3, equal arrival       4.6 ns
 SRAM address setup (est.)    one cycle           11.764 - 0.353 - 0.6 - 0.113 macro setup         10.7 ns
 divide step                  one cycle           11.764 - 0.353 - 0.6 - 0.3                       10.5 ns
-clock insertion              3.5 ns at ss        trunk and H-tree, measured over every sink       3.5 ns
+clock insertion              3.5 ns at ss        trunk to taps, measured over every sink          3.5 ns
 clock skew                   0.6 ns at ss        measured over every sink                         0.6 ns
 SRAM address and mask slew   40 ps at ss         inv_16 within 10 um of each of the 176 pins      40 ps
-static drop                  3% of each rail     48 mV at 1.60 V, fed at the met5 strap ends      48 mV
+static drop (est.)           3% of each rail     48 mV at 1.60 V, fed at the met5 strap ends      48 mV
 ===========================  ==================  ===============================================  ============
 
 The macro's read data leaves 0.38 to 0.53 ns after the falling edge in its
 typical view, which sign-off derates by 10% to 0.583 ns. The data then has the
 second half of the cycle to reach its capture flop. Every picosecond by which
-the macro's clock pin is later than its capture flop's comes off the 4.6 ns, so
-both hang on the same leaves.
+the macro's clock pin is later than its capture flop's comes off the 4.6 ns.
+The pads bring both within the tree's skew, 0.30 ns in the latest
+measurement, which leaves at least 4.3 ns.
 
-The divide step runs from the remainder register through the shift, three
-13-bit trial subtractions of S, 2S and 3S in parallel, the digit select from
-their three signs and the remainder mux, back to the remainder register. 2S and
-3S are registered once a pixel, so the step holds no multiplier. The four steps
-of a pixel finish within its four-cycle slot.
+The divide step runs from the remainder register through three eleven-bit
+trial subtractions, the digit select and the remainder mux back to the
+remainder register. At placement it meets its clock with 2.161 ns to spare
+(Divide step).
 
 The static drop is small against its limit. We plan with 20 mW in the macros
-(2.5 mW each, the figure that the drop analysis assumes) and 15 mW in the logic, an
-estimate that the sustained workload's activity will replace. At 1.60 V that is
-22 mA on each net. A met5 strap of 2.81 mm at 3.2 um width and 0.0285 ohm a
-square has 25 ohm. With 36 straps of each net, fed at both ends and loaded
-evenly, a strap carries 0.61 mA and its middle drops I x R / 8 = 1.9 mV. Twice
+(2.5 mW each, the figure that the drop analysis assumes) and 15 mW in the logic,
+an estimate that the sustained workload's activity will replace. At 1.60 V that
+is 22 mA on each net. A met5 strap of 2.74 mm at 3.2 um width and 0.0285 ohm a
+square has 24 ohm. With 35 straps of each net, fed at both ends and loaded
+evenly, a strap carries 0.63 mA and its middle drops I x R / 8 = 1.9 mV. Twice
 that for the straps over the macro rows, plus the met4 straps, rails and vias,
 stays below 10 mV, so the grid is sized by the rule of three straps over each
 macro's bars rather than by the drop. The block is implemented flat, so the
@@ -453,9 +705,21 @@ limiter neither counts nor scales, reset to K alone, and subtracts their sum
 from the allowance. Its offset, 0x4010, is reserved now and reads 0. Because
 all eight channels already pass through the four shared multipliers and a
 select, the change touches only the limiter's operand logic and the register
-decode. Spare gates and spare flops are placed beside both, so that at most 400
-cells are added or moved and the new flops join existing clock leaves and scan
-chains.
+decode. Spare cells are placed beside both (see Regions), so that at most 400
+cells are added or moved.
+
+The mix of the limiter's group follows a synthesis of its operand logic before
+and after the change, which came to 159 cells more, with a quarter or more to
+spare of each kind (Spare cells for the channel protection ECO). The register
+decode needs about 25 more, which the configuration group covers. Each group
+also holds flops for the eight register bits and a few more, with set flops for
+bit 3 (K), so the register can sit at either end of its wires. Every spare input
+but the clock is tied low and every output is open. The spare flops' clock pins
+are on the ``pix_clk`` net, so the tree hangs them on its leaves, and new flops
+join existing leaves without a change to the tree. They join a scan chain when
+the ECO stitches them in. Repair never changes the spare gates and ties, and
+from the stage after the tree on it leaves the spare flops alone as well. The
+ECO script releases the spares that it uses.
 
 Reference model and test cases
 ------------------------------
