@@ -634,7 +634,7 @@ after the tree and its repair.
 Run                                               Insertion   Skew      Sinks
 ================================================  ==========  ========  =====================
 fourth clock tree, project build                  3.271 ns    0.300 ns  4,200, 16 on macros
-``make clock_report``, commit 63ce69d             3.347 ns    0.301 ns  4,200, 16 on macros
+``make clock_report``, commit 63ce69d             3.347 ns    0.301 ns  4,224, 16 on macros
 limit                                             3.5 ns      0.6 ns
 ================================================  ==========  ========  =====================
 
