@@ -217,6 +217,15 @@ xprop: $(SIMULATION_NETLIST)
 	$(call simulate_four_state,xprop_tb,$(CELL_MODELS) $(SRAM_MODEL) $(SIMULATION_NETLIST) tests/xprop/xprop_tb.sv,$(XPROP_DIR)/netlist.log)
 	grep -x 'XPROP PASS' $(XPROP_DIR)/netlist.log
 
+# Asynchronous resets of each clock domain
+# No flop of one domain may be cleared asynchronously by the other domain's reset.
+RESET_DOMAINS_NETLIST := $(LAYOUT_DIR)/6_post_cts.v
+
+reset_domains: $(RESET_DOMAINS_NETLIST)
+	tclsh scripts/reset_domains.tcl $(RESET_DOMAINS_NETLIST) $(SLOW_LIB)
+
+.PHONY: reset_domains
+
 # Continuous integration
 # Every step runs, and the closing line counts them. The steps after placement read its
 # database, so they fail without running when placement has failed.
