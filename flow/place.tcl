@@ -183,30 +183,61 @@ while {[llength $frontier] > 0} {
   }
   set frontier $next
 }
+
+# The rest of the read path either reads the configuration registers or
+# decodes the port's address into selects. The selects stay with the address
+# registers in the fabric region; placed with the configuration registers,
+# they crossed the die twice on their way to the table read mux.
+array set register_cone {}
+set frontier [registers_matching $register_read_registers]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set sink [$load getInst]
+        if {[$load isInputSignal] && [info exists read_cone($sink)] && ![info exists register_cone($sink)]} {
+          set register_cone($sink) 1
+          lappend next $sink
+        }
+      }
+    }
+  }
+  set frontier $next
+}
 set table_read_cells 0
 set register_read_cells 0
+set decode_cells 0
 foreach inst [array names read_cone] {
   if {[info exists word_cone($inst)]} {
     set cell_module($inst) table_read
     incr table_read_cells
-  } else {
+  } elseif {[info exists register_cone($inst)]} {
     set cell_module($inst) $register_read_module
     incr register_read_cells
+  } else {
+    set cell_module($inst) $read_decode_module
+    incr decode_cells
   }
 }
 puts "read path: $table_read_cells cells between [llength $table_words] bank word registers\
-  and [llength $table_reads] read data registers, $register_read_cells cells from the other registers"
+  and [llength $table_reads] read data registers, $register_read_cells cells from the configuration\
+  registers, $decode_cells cells of address decode"
 if {$table_read_cells == 0} {
   error "no cell found between the bank words and the read data registers"
 }
 
 # Regions
-# The fences follow the data flow: the input register and the locators at
-# mid height beside the west column, level with the input pins and the
-# weight generator, configuration west of the macros with the AHB slave at
-# the south end, the weight generator, crossbar and tree in the spine, the
-# limiter and output buffer east. The table banks and the address logic
-# stay outside them, beside their macros.
+# The fences follow the data flow: the input register, the locators and the
+# configuration registers that they read at mid height beside the west
+# column, level with the input pins and the weight generator, the AHB slave
+# and the clock crossing at the south end of the west region, the weight
+# generator, crossbar and tree in the spine, the limiter and output buffer
+# east. The table banks and the address logic stay outside them, beside
+# their macros.
 proc make_region {name boxes modules} {
   upvar #0 cell_module cell_module
   set block [ord::get_db_block]
@@ -244,9 +275,6 @@ set locate_x1 [expr {$west_edge - $locate_region_width}]
 set locate_y1 [expr {($core_y1 + $core_y2 - $locate_region_height) / 2}]
 set locate_y2 [expr {$locate_y1 + $locate_region_height}]
 make_region locate [list [list $locate_x1 $locate_y1 $west_edge $locate_y2]] $locate_modules
-make_region west [list [list $core_x1 $fabric_top $west_edge $locate_y1] \
-  [list $core_x1 $locate_y1 $locate_x1 $locate_y2] \
-  [list $core_x1 $locate_y2 $west_edge $core_y2]] $west_modules
 make_region fabric [list [list $core_x1 $core_y1 $west_edge $fabric_top]] $fabric_modules
 set spine_x1 [expr {$column_x2(west) + $macro_halo + $fence_clearance}]
 set spine_x2 [expr {$column_x1(east) - $macro_halo - $fence_clearance}]
@@ -293,17 +321,6 @@ foreach column {west east} {
     }
   }
 }
-
-# Fence edges
-# Registers of the configuration and their loads in the locator region
-# gathered on both sides of the region's edges, where the vertical tracks ran
-# out, so a band along each edge keeps the same limit as the channels.
-foreach {x1 y1 x2 y2} [list $locate_x1 $locate_y1 $west_edge $locate_y1 $locate_x1 $locate_y2 $west_edge $locate_y2] {
-  lappend channel_blockages [create_blockage -region [list $x1 [expr {$y1 - $fence_edge_band}] \
-    $x2 [expr {$y2 + $fence_edge_band}]] -max_density $channel_density]
-}
-lappend channel_blockages [create_blockage -region [list [expr {$locate_x1 - $fence_edge_band}] $locate_y1 \
-  [expr {$locate_x1 + $fence_edge_band}] $locate_y2] -max_density $channel_density]
 
 # Pin drivers
 # Each address and mask inverter goes to the free site whose output pin lies

@@ -89,14 +89,19 @@ report_tns -min -digits 3
 # The tree stage repaired on placement estimates. The routes around the
 # macro columns are longer, which shows slew and load misses and setup
 # misses on the paths between the west region and the spine.
-global_route -start_incremental
+# Setup repair keeps to the failing paths. Left free, it resized some
+# 2,000 cells on paths that met, and the larger cells and their buffers
+# overflowed the mouths of the lowest west channel and the crossing below it.
 repair_design
-repair_timing -setup -setup_margin $post_tree_setup_margin
+repair_timing -setup -setup_margin $post_tree_setup_margin -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp
 repair_timing -hold -hold_margin $post_tree_hold_margin
 detailed_placement
 check_placement -verbose
+# All nets are routed again after the repair. An incremental update of the
+# same netlist left 35 tracks of overflow at the mouths of the lowest west
+# channel, a full route 3.
 file delete $congestion_report
-global_route -end_incremental -congestion_report_file $congestion_report
+global_route -congestion_report_file $congestion_report
 check_overflow $congestion_report
 
 estimate_parasitics -global_routing

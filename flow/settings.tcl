@@ -58,19 +58,23 @@ set dont_use_cells {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd
 set place_density 0.62
 set channel_density 40
 set mouth_depth 60.0
-set fence_edge_band 20.0
 set driver_reach 10.0
 set fence_clearance 30.0
 set fabric_region_height 300.0
-set locate_modules {u_pixel_input u_locate_c u_locate_m u_locate_y u_locate_k}
+# The breakpoints and reciprocals, about 650 register bits, are read only by
+# the locators and the register readback, so the configuration registers
+# share the locator region. In a region of their own below it, their outputs
+# overflowed the vertical tracks along its bottom edge.
+set locate_modules {u_pixel_input u_locate_c u_locate_m u_locate_y u_locate_k u_config_regs}
 set locate_region_width 250.0
 set locate_region_height 500.0
-set west_modules {u_config_regs u_bank_addr_gen}
 set fabric_modules {u_ahb_slave u_cfg_cdc}
 set spine_modules {u_weight_gen u_vertex_xbar u_accum_tree}
 set table_word_registers {g_bank*.capture*_q*}
 set table_read_registers {u_cfg_cdc.read_data_q*}
+set register_read_registers {u_config_regs.*}
 set register_read_module u_config_regs
+set read_decode_module u_cfg_cdc
 set table_read_region_width 150.0
 set east_modules {u_ink_limiter u_pixel_output}
 set unfenced_registers {u_pixel_input.stage_q*}
