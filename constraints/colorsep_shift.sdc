@@ -59,8 +59,9 @@ set_input_delay {*}$pixel_edge -max 10.0 [get_ports pix_rst_n]
 set_input_delay {*}$pixel_edge -min 0.0 [get_ports pix_rst_n]
 
 # pix_rst_n is asynchronous in every mode and only reaches the reset synchronizers,
-# whose outputs test mode holds inactive. Its wire is bounded as in functional mode.
-set_max_delay -ignore_clock_latency -from [get_ports pix_rst_n] 11.764
+# whose outputs test mode holds inactive. The tester changes it at most once a shift
+# period, after the 10 ns that every input may take, so it is bounded by that period.
+set_max_delay -ignore_clock_latency -from [get_ports pix_rst_n] $shift_period
 # No hold check on an asynchronous input.
 set_false_path -hold -from [get_ports pix_rst_n]
 

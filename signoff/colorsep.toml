@@ -40,3 +40,38 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 4.4]
 output_ns = [0.0, 4.4]
+
+# AHB-Lite fields that a slave of single word transfers does not use
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave takes single word transfers, so the burst type and protection carry nothing for it, and htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which it treats alike"
+
+# Configuration crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request", "u_cfg_cdc.acknowledge"]
+reason = "four-phase request and acknowledge between hclk and pix_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.fabric_up", "u_cfg_cdc.u_fabric_up_sync.stage2"]
+reason = "each domain's up state reaches the other through a two-flop synchronizer and clears that side's handshake synchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.address", "u_ahb_slave.write", "u_cfg_cdc.write_data_q"]
+reason = "address, direction and write data are held in hclk flops from before the request rises until the acknowledge has returned, and the pixel side reads them only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.read_data_q"]
+to = ["u_ahb_slave.hrdata_q"]
+reason = "read data is held in pixel flops from before the acknowledge rises until the request falls, and the slave loads it only on its synchronized acknowledge"
+
+# Pixel reset
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+to = ["u_pix_reset_sync.stage1", "u_pix_reset_sync.stage2"]
+reason = "pix_rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
