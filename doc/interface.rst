@@ -64,7 +64,7 @@ It is low
   the one that would be accepted,
 * while ``CTRL.HOLD`` is set,
 * from the cycle after a write or a table read arrives in the pixel domain until
-  that access has been made.
+  that access has been made or abandoned.
 
 A result is offered on ``pix_out_valid`` exactly 20 cycles after its pixel was
 accepted when the output buffer holds no earlier result. The latency is never
@@ -169,12 +169,16 @@ the reset.
 ``hresetn`` alone returns the AHB slave to idle and leaves the stream running.
 It never disturbs the pixel domain, whose logic sees it only through a
 synchronizer. The pixel domain sees the assertion at the second ``pix_clk``
-edge after it. A write or table read that is waiting for the pipeline is made
+edge after it, or at the third when the assertion falls in the first edge's
+sampling window. A write or table read that is waiting for the pipeline is made
 only if the pipeline is empty in the cycle that ends at that edge or in an
-earlier one, and is otherwise dropped.
+earlier one, and is otherwise abandoned. ``pix_in_ready`` may rise again from
+the cycle after the abandonment.
 
 An access that is in progress when either reset is asserted is made once or not
-at all. While the pixel domain is in reset, and after any reset until the
+at all. Its response tells which only in one direction: OKAY means that the
+access was made (a read returns the word read), and ERROR means that it may or
+may not have been made (a table write caught this way may have landed). While the pixel domain is in reset, and after any reset until the
 release of both resets has reached both domains, every NONSEQ or SEQ transfer
 to the slave ends with an ERROR response and has no effect. A transfer whose
 address phase is sampled at the sixth ``hclk`` edge after the later release, or

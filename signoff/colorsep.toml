@@ -75,3 +75,9 @@ scheme = "reset"
 from = ["pix_rst_n"]
 to = ["u_pix_reset_sync.stage1", "u_pix_reset_sync.stage2"]
 reason = "pix_rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+
+# Synthesis splits the tree's carry-save registers into sum and carry otherwise than the RTL
+# does, keeping their totals, so those registers and the ones they feed match only as a whole.
+[[retimed]]
+registers = ["u_accum_tree.*"]
+reason = "synthesis re-splits the carry-save sum and carry registers of the tree (first_bit_sum, total_sum, total_carry) and keeps their totals; the equivalence proof of the placed netlist against the RTL covers the tree's outputs"
