@@ -157,9 +157,12 @@ set post_tree_hold_margin 0.05
 # Routing
 # met3 and met4 keep no global route reserve and met1 and met2 little,
 # because the channel between the two lowest west banks needs nearly every
-# horizontal track there.
+# horizontal track there, and the met4 straps leave the edges under them up
+# to a third fewer vertical tracks. With reserves of 0.1 and 0.2 the route
+# after repair went one track over on three edges at the east end of that
+# channel. With half of them the detailed route still ends clean.
 set tie_cell sky130_fd_sc_hd__conb_1
-set layer_adjustments {met1 0.1 met2 0.2 met3 0.0 met4 0.0}
+set layer_adjustments {met1 0.05 met2 0.1 met3 0.0 met4 0.0}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
