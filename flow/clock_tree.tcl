@@ -177,6 +177,30 @@ foreach leaf [leaf_clusters $ungated] {
 puts [format "clock leaves: %d gates, %d copies of them, %d stand-ins" \
   [llength $pixel_gates] [llength $gate_copies] [llength $stand_ins]]
 
+# Leaf buffers
+# A gate into its 24 registers gave 0.43 ns of slew at ss and 0.28 ns at tt,
+# where sign-off allows 0.15 ns at the clock pins. Each gate, copy and
+# stand-in therefore drives one strong buffer beside it, and the buffer
+# drives the leaf. The gate into that one input is faster than into the
+# leaf, so the path grows by little.
+set leaf_buffers_placed {}
+foreach driver [concat $pixel_gates $gate_copies $stand_ins] {
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_net [$iterm getNet]
+    }
+  }
+  set sinks [lmap iterm [loads_of $leaf_net] {sta::db_to_sta_pin $iterm}]
+  set name clk_leaf_[llength $leaf_buffers_placed]
+  set buffer [insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $sinks \
+    -location [pin_place [$driver findITerm [expr {[lsearch -exact $stand_ins $driver] < 0 ? "GCLK" : "X"}]]] \
+    -buffer_name $name -net_name $name]
+  set buffer [sta::sta_to_db_inst $buffer]
+  [[$buffer findITerm A] getNet] setSigType CLOCK
+  lappend leaf_buffers_placed $buffer
+  set leaf_buffer_of($driver) $buffer
+}
+
 # Tree cells
 # Each call puts a cell at the given place, moves the given loads from the
 # port's net to its output and ties its input to the port's net, so the
@@ -279,7 +303,7 @@ puts [format "clock tree: %d cells from the pin to the taps" [llength $tree_cell
 # Legalize the placed tree
 global_connect
 detailed_placement
-set clock_cells [concat $tree_cells $gate_copies $pixel_gates $stand_ins]
+set clock_cells [concat $tree_cells $gate_copies $pixel_gates $stand_ins $leaf_buffers_placed]
 foreach inst $clock_cells {
   $inst setPlacementStatus FIRM
 }
@@ -319,7 +343,7 @@ proc add_pad {iterm} {
   lappend pads [sta::sta_to_db_inst $pad]
 }
 foreach driver $leaf_drivers {
-  set driver_sinks($driver) [output_loads $driver]
+  set driver_sinks($driver) [output_loads $leaf_buffer_of($driver)]
 }
 set pads {}
 for {set round 0} {1} {incr round} {

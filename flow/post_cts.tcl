@@ -46,6 +46,37 @@ report_checks -path_delay max -corner slow -group_path_count 3 -format end -digi
 # kept from repair like the spare gates.
 set_dont_touch [get_cells spare_*]
 
+# SRAM address and mask wires
+# Each of these pins has its own strong inverter beside it. A hold buffer
+# on that short wire gave 0.113 ns of slew at the pin at ff, so the wires
+# are kept from repair and hold is mended ahead of the inverter.
+set block [ord::get_db_block]
+set macro_input_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^(addr0|addr1|wmask0)\[} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend macro_input_nets [sta::db_net_to_sta [$iterm getNet]]
+    }
+  }
+}
+puts "repair: [llength $macro_input_nets] SRAM address and mask nets kept as placed"
+set_dont_touch $macro_input_nets
+
+# Scan enable after the gate copies
+# The copies of each clock gate share its SCE net, which then reaches
+# across the die. The functional constraints hold scan_en at 0 and the
+# timer gives a constant net no slew, so the case is lifted while
+# repair_design buffers the enable's nets, and restored for timing. The
+# router's later repair never sees these nets, so they keep 30 % in hand.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 30
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
 # Repair
 # The clock tree is kept as built, so setup and hold are mended in the data
 # paths only.

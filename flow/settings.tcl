@@ -137,6 +137,7 @@ set clock_sector_cell sky130_fd_sc_hd__clkinv_16
 set clock_tap_cell sky130_fd_sc_hd__clkinv_16
 set clock_gate sky130_fd_sc_hd__sdlclkp_4
 set stand_in_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_fanout 24
 set leaf_span 200.0
 set clock_tap_fanout 12

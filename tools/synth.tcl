@@ -17,13 +17,15 @@ read_lef -library $kit_dir/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x51
 
 # Cells left out
 # Scan flops come in after the floorplan, and clock gates only where the RTL places them.
-# Latches, three-state, delay and clock cells have no place in the logic.
+# Latches, three-state, delay and clock cells have no place in the logic. and2_0 beside some
+# cells breaks the kit's npc.2 spacing rule, as sign-off's DRC showed, so it is left out too.
 set_dont_use {
     *__probe_p_* *__probec_p_* *__lpflow_* *__macro_sparecell*
     *__sdf* *__sedf* *__edfx* *__dfxbp_* *__dfrbp_* *__dfsbp_* *__dfbb*
     *__dlx* *__dlr* *__dlclkp_*
     *__ebufn_* *__einv*
     *__dlygate* *__dlymetal* *__clkdlybuf* *__clkbuf_* *__clkinv_* *__clkinvlp_*
+    *__and2_0
 }
 
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
