@@ -301,7 +301,10 @@ tree_cell $clock_trunk_cell $west_inputs [expr {$core_x1 + 4.0}] [expr {$pin_y +
 puts [format "clock tree: %d cells from the pin to the taps" [llength $tree_cells]]
 
 # Legalize the placed tree
+# conb_1 beside some cells breaks the npc.2 spacing rule, so tie cells keep a
+# site free on each side in every legalization.
 global_connect
+set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 set clock_cells [concat $tree_cells $gate_copies $pixel_gates $stand_ins $leaf_buffers_placed]
 foreach inst $clock_cells {

@@ -454,6 +454,7 @@ foreach region [$block getRegions] {
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }
+set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 
 # Repair at placement

@@ -65,6 +65,27 @@ foreach inst [$block getInsts] {
 puts "repair: [llength $macro_input_nets] SRAM address and mask nets kept as placed"
 set_dont_touch $macro_input_nets
 
+# SRAM pin drivers
+# A pin inverter gives the macro pin its 0.04 ns edge only from a sharp input,
+# and the address registers, whose outputs also feed scan inputs, gave it
+# 0.47 to 0.84 ns at ss. A strong buffer beside each inverter drives it, and
+# the wire between them is kept from repair too.
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {\.u_(addr0|addr1|wmask0)_drv_\d+$} [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set buffer [insert_buffer -buffer_cell $sram_pin_buffer -load_pins [sta::db_to_sta_pin [$inst findITerm A]] \
+    -location [list $x $y] -buffer_name sram_pin_buffer_$pin_buffers -net_name sram_pin_input_$pin_buffers]
+  incr pin_buffers
+}
+set_dont_touch [get_cells sram_pin_buffer_*]
+set_dont_touch [get_nets sram_pin_input_*]
+puts "repair: $pin_buffers SRAM pin inverters driven by $sram_pin_buffer"
+
 # Scan enable after the gate copies
 # The copies of each clock gate share its SCE net, which then reaches
 # across the die. The functional constraints hold scan_en at 0 and the
@@ -82,6 +103,7 @@ estimate_parasitics -placement
 # paths only.
 repair_timing -setup -setup_margin $post_tree_setup_margin
 repair_timing -hold -hold_margin $post_tree_hold_margin
+set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose
 

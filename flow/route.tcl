@@ -101,6 +101,8 @@ foreach inst [$block getInsts] {
 }
 puts "routing: [llength $macro_input_nets] SRAM address and mask nets kept from repair"
 set_dont_touch $macro_input_nets
+set_dont_touch [get_cells sram_pin_buffer_*]
+set_dont_touch [get_nets sram_pin_input_*]
 
 # Repair on global routes
 # The tree stage repaired on placement estimates. The routes around the

@@ -54,7 +54,9 @@ set strap5_pitch 60.0
 set macro_straps_least 3
 
 # Placement
-set dont_use_cells {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+# and2_0 beside some cells breaks the npc.2 spacing rule of the kit's DRC, so repair may not
+# use it either.
+set dont_use_cells {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 set place_density 0.62
 set channel_density 40
 set mouth_depth 60.0
@@ -154,6 +156,7 @@ set skew_limit 0.6
 set fast_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set post_tree_setup_margin 0.0
 set post_tree_hold_margin 0.05
+set sram_pin_buffer sky130_fd_sc_hd__buf_12
 
 # Routing
 # met3 and met4 keep no global route reserve and met1 and met2 little,
