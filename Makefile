@@ -157,7 +157,11 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb
 clock_report: $(LAYOUT_DIR)/6_post_cts.odb | $(LAYOUT_SRAM_LIB)
 	IN_DB=$< $(call run_layout,scripts/clock_report.tcl,$(LAYOUT_DIR)/6_post_cts.clock_report.log)
 
-.PHONY: clock_report
+# The same on the routed layout, with the final stage's extracted parasitics
+clock_report_routed: $(FINAL).odb | $(LAYOUT_SRAM_LIB)
+	IN_DB=$< SPEF_FILE=$(FINAL).spef $(call run_layout,scripts/clock_report.tcl,$(FINAL).clock_report.log)
+
+.PHONY: clock_report clock_report_routed
 
 # Equivalence of the flow's last placed netlist with the RTL
 EQUIVALENCE_NETLIST := $(PLACED).v
@@ -201,7 +205,7 @@ loop:
 # Scan shift and four-state reset check
 # Both read the netlist of the last layout stage that has been built, or the one that
 # SIMULATION_NETLIST names.
-SIMULATION_NETLIST := $(LAYOUT_DIR)/6_post_cts.v
+SIMULATION_NETLIST := $(FINAL).v
 CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SRAM_MODEL := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SCAN_DIR := $(BUILD)/scan
@@ -219,7 +223,7 @@ xprop: $(SIMULATION_NETLIST)
 
 # Asynchronous resets of each clock domain
 # No flop of one domain may be cleared asynchronously by the other domain's reset.
-RESET_DOMAINS_NETLIST := $(LAYOUT_DIR)/6_post_cts.v
+RESET_DOMAINS_NETLIST := $(FINAL).v
 
 reset_domains: $(RESET_DOMAINS_NETLIST)
 	tclsh scripts/reset_domains.tcl $(RESET_DOMAINS_NETLIST) $(SLOW_LIB)
@@ -251,7 +255,20 @@ ci:
 	test $$failed -eq 0
 
 # Full sign-off from a clean build
+# The sign-off command judges the layout, then the project's own checks cover
+# what it does not measure. Every check runs, and the closing line counts them.
+PROJECT_CHECKS := clock_report_routed scan_shift xprop reset_domains floorplan_check loop
+
 signoff: layout
+	@passed=0; failed=0; \
+	for step in sign_off $(PROJECT_CHECKS); do \
+	    echo "signoff: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "signoff: $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+sign_off:
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:
@@ -260,4 +277,4 @@ clean:
 FORCE:
 
 .PHONY: all model cases bench bench_four_state loop scan_shift xprop synth views layout $(LAYOUT_STAGES) $(MISSING_STAGES) equivalence early \
-    placed_checks floorplan_check tool_versions ci_signoff ci signoff clean FORCE
+    placed_checks floorplan_check tool_versions ci_signoff ci signoff sign_off clean FORCE

@@ -78,8 +78,12 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  # The inverter is fixed and kept from repair since placement, so it is let go while its
+  # input is split.
+  $inst setDoNotTouch 0
   set buffer [insert_buffer -buffer_cell $sram_pin_buffer -load_pins [sta::db_to_sta_pin [$inst findITerm A]] \
     -location [list $x $y] -buffer_name sram_pin_buffer_$pin_buffers -net_name sram_pin_input_$pin_buffers]
+  $inst setDoNotTouch 1
   incr pin_buffers
 }
 set_dont_touch [get_cells sram_pin_buffer_*]

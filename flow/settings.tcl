@@ -156,7 +156,7 @@ set skew_limit 0.6
 set fast_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set post_tree_setup_margin 0.0
 set post_tree_hold_margin 0.05
-set sram_pin_buffer sky130_fd_sc_hd__buf_12
+set sram_pin_buffer sky130_fd_sc_hd__buf_6
 
 # Routing
 # met3 and met4 keep no global route reserve and met1 and met2 little,
@@ -164,9 +164,13 @@ set sram_pin_buffer sky130_fd_sc_hd__buf_12
 # horizontal track there, and the met4 straps leave the edges under them up
 # to a third fewer vertical tracks. With reserves of 0.1 and 0.2 the route
 # after repair went one track over on three edges at the east end of that
-# channel. With half of them the detailed route still ends clean.
+# channel, and with the pin buffers of the SRAMs in place a reserve of 0.05
+# on met1 left one track over on the gcells that straddle the west column's
+# east edge. met1 therefore keeps none either, and neither does met2, since
+# vertical edges under the straps at the mouth of that channel then went one
+# track over with reserves of 0.1 and 0.05.
 set tie_cell sky130_fd_sc_hd__conb_1
-set layer_adjustments {met1 0.05 met2 0.1 met3 0.0 met4 0.0}
+set layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 

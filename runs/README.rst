@@ -1,0 +1,33 @@
+Runs
+====
+
+Each row is a run that decided something, with the record that explains it.
+WNS and TNS are setup at ss_100C_1v60 on ``pix_clk``, hold is the worse of ss
+and ff where both were timed, and overflow is global-route overflow in tracks
+on gcell edges. Figures before extraction come from placement or global-route
+estimates, and every path through the SRAMs rests on their typical-only view.
+
+==========================  ============================  ============  =========  ==========  ============  ============  ===========
+Record                      Stage reached                 WNS (ns)      TNS (ns)   Hold (ns)   Overflow      DRC           Cells (um2)
+==========================  ============================  ============  =========  ==========  ============  ============  ===========
+synthesis_1                 synthesis                     met (est.)                                                       344,850
+layout_trial_1              trial clock tree              -4.312        -419.0     -0.125                                  334,960
+placement_timing_1          placement with repair         +0.853        0          +0.028                                  394,284
+divide_step                 placement, both dividers      +0.928        0                                                  
+clock_tree_trial_2          clock tree, before repair     -6.005                   -2.943
+clock_tree_trial_3          repair after the tree         +0.708        0          +0.086
+clock_tree_trial_4          repair after the tree         +0.649        0          +0.064
+route_1                     global route                  -1.00                                13 to 15
+route_2                     global route                                                       13 / 11
+route_3                     global route after repair     +0.421        0          +0.053      3 / 3
+signoff_1                   GDS, full sign-off            -2.768 (1)    -5.535     +0.003      29 / 26 (2)   0 router,     417,810
+                                                                                                             6 npc.2
+route_4                     GDS, extracted                +0.472        0          +0.061      0             0 router      418,618
+clock_tree_trial_5          repair after the tree         +0.960        0          +0.060
+==========================  ============================  ============  =========  ==========  ============  ============  ===========
+
+(1) A recovery check in shift mode; functional setup passed at every corner.
+(2) Routed on purpose past the overflow to see every class of violation.
+
+``scan_and_xprop``, ``spare_cells`` and ``mutants_1`` record checks rather than
+layouts.
