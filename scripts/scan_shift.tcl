@@ -239,16 +239,26 @@ for {set k 0} {$k < $chains} {incr k} {
 
 # Expected lengths
 # The stitching cuts the pixel flops into chains of equal length, up to one
-# flop, and puts every fabric flop on the last chain.
+# flop, and puts every fabric flop on the last chain. The spare flops for a
+# later change stay outside the chains until that change uses them.
 set flop_count(pix_clk) 0
 set flop_count(hclk) 0
 set unchained 0
+set spares 0
 foreach name $flops {
+  if {[string match spare_* $name]} {
+    incr spares
+    if {[info exists chain_of($name)]} {
+      lappend failures "the spare flop $name is on chain $chain_of($name)"
+    }
+    continue
+  }
   incr flop_count($clock_of($name))
   if {![info exists chain_of($name)]} {
     incr unchained
   }
 }
+puts "scan flops: $spares spare flops outside the chains"
 if {$unchained > 0} {
   lappend failures "$unchained of [llength $flops] scan flops are on no chain"
 }
