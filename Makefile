@@ -81,10 +81,11 @@ $(LAYOUT_SRAM_LIB): $(SRAM_LIB)
 # Each stage reads the database of the one before and saves its own, so a change restarts the
 # flow from the first stage whose inputs changed.
 LAYOUT_DIR := $(BUILD)/layout
-LAYOUT_STAGES := floorplan power_grid scan_swap place clock_tree post_cts route final gds
+LAYOUT_STAGES := floorplan power_grid scan_swap place clock_tree post_cts route final eco gds
 MISSING_STAGES :=
 PLACED := $(LAYOUT_DIR)/4_place
-FINAL := $(LAYOUT_DIR)/8_final
+ROUTED := $(LAYOUT_DIR)/8_final
+FINAL := $(LAYOUT_DIR)/9_eco
 
 export BUILD_DIR := $(LAYOUT_DIR)
 export SDC_FILE := $(SDC_FUNC)
@@ -122,8 +123,9 @@ $(eval $(call layout_stage,clock_tree,5_clock_tree,$(PLACED).odb,$(SDC_FUNC) flo
 $(eval $(call layout_stage,post_cts,6_post_cts,$(LAYOUT_DIR)/5_clock_tree.odb,$(SDC_FUNC)))
 $(eval $(call layout_stage,route,7_route,$(LAYOUT_DIR)/6_post_cts.odb,$(SDC_FUNC) $(LAYOUT_SRAM_LEF)))
 $(eval $(call layout_stage,final,8_final,$(LAYOUT_DIR)/7_route.odb,$(SDC_FUNC)))
+$(eval $(call layout_stage,eco,9_eco,$(ROUTED).odb,$(SDC_FUNC)))
 
-# The placement, clock tree and final scripts write their DEF beside their database.
+# The placement, clock tree, final and ECO scripts write their DEF beside their database.
 $(PLACED).def: $(PLACED).odb
 	test -s $@
 
@@ -157,7 +159,7 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb
 clock_report: $(LAYOUT_DIR)/6_post_cts.odb | $(LAYOUT_SRAM_LIB)
 	IN_DB=$< $(call run_layout,scripts/clock_report.tcl,$(LAYOUT_DIR)/6_post_cts.clock_report.log)
 
-# The same on the routed layout, with the final stage's extracted parasitics
+# The same on the routed layout, with the ECO stage's extracted parasitics
 clock_report_routed: $(FINAL).odb | $(LAYOUT_SRAM_LIB)
 	IN_DB=$< SPEF_FILE=$(FINAL).spef $(call run_layout,scripts/clock_report.tcl,$(FINAL).clock_report.log)
 
@@ -254,10 +256,19 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Static-drop feed points
+# Sign-off feeds each supply only at the ends of its met5 straps, which the
+# committed configuration lists; this holds that list to the final layout.
+power_sources: $(FINAL).def
+	python3 scripts/power_sources.py --def $< --out $(BUILD)/colorsep.sources.toml
+	cmp $(BUILD)/colorsep.sources.toml signoff/colorsep.sources.toml
+
+.PHONY: power_sources
+
 # Full sign-off from a clean build
 # The sign-off command judges the layout, then the project's own checks cover
 # what it does not measure. Every check runs, and the closing line counts them.
-PROJECT_CHECKS := clock_report_routed scan_shift xprop reset_domains floorplan_check loop
+PROJECT_CHECKS := power_sources clock_report_routed scan_shift xprop reset_domains floorplan_check loop
 
 signoff: layout
 	@passed=0; failed=0; \

@@ -24,6 +24,7 @@ signoff_1                   GDS, full sign-off            -2.768 (1)    -5.535  
                                                                                                              6 npc.2
 route_4                     GDS, extracted                +0.472        0          +0.061      0             0 router      418,618
 clock_tree_trial_5          repair after the tree         +0.960        0          +0.060
+eco_timing_1                GDS, ECO, sign-off slack      +0.325        0          +0.129                    0 router      430,270
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.

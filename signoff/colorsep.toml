@@ -1,10 +1,10 @@
-include = "signoff/colorsep.limits.toml"
+include = ["signoff/colorsep.limits.toml", "signoff/colorsep.sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/colorsep.v"
-def = "build/layout/8_final.def"
-gds = "build/layout/8_final.gds"
+def = "build/layout/9_eco.def"
+gds = "build/layout/9_eco.gds"
 
 # The layout's copy of the SRAM LEF gives each input pin a gate area, which the kit's LEF lacks,
 # so that the antenna rule sees the nets into the macros.
