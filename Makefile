@@ -232,6 +232,60 @@ reset_domains: $(RESET_DOMAINS_NETLIST)
 
 .PHONY: reset_domains
 
+# Hand-off views of the final layout
+# Each corner's timing model is written in a session of its own: with several corners loaded,
+# every model gets the slow corner's clock-to-output. The models read the functional
+# constraints without the inputs' driving cell, which they would count into every arc.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_SDC := $(HANDOFF_DIR)/timing_model.sdc
+NOMINAL_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/colorsep,.gds .lef .v _power.v _func.sdc _shift.sdc) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/colorsep_$(corner).lib $(HANDOFF_DIR)/colorsep_$(corner).spef)
+
+handoff: $(HANDOFF_VIEWS)
+
+$(FINAL).slow.spef $(FINAL).fast.spef: $(FINAL).odb
+	test -s $@
+
+$(HANDOFF_DIR)/colorsep.gds: $(FINAL).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/colorsep_%.sdc: constraints/colorsep_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_SDC): $(SDC_FUNC)
+	mkdir -p $(@D)
+	sed '/^\s*set_driving_cell\b/d' $< > $@
+	! grep -q set_driving_cell $@
+
+$(HANDOFF_DIR)/colorsep.lef $(HANDOFF_DIR)/colorsep.v $(HANDOFF_DIR)/colorsep_power.v &: $(FINAL).odb scripts/write_handoff.tcl
+	mkdir -p $(@D)
+	IN_DB=$< LEF_FILE=$(HANDOFF_DIR)/colorsep.lef VERILOG_FILE=$(HANDOFF_DIR)/colorsep.v POWER_VERILOG_FILE=$(HANDOFF_DIR)/colorsep_power.v \
+	    $(call run_layout,scripts/write_handoff.tcl,$(HANDOFF_DIR)/colorsep.log)
+
+# The ECO stage extracts the slow and fast corners; the typical one is extracted here.
+$(HANDOFF_DIR)/colorsep_ss_100C_1v60.spef: $(FINAL).slow.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/colorsep_ff_n40C_1v95.spef: $(FINAL).fast.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/colorsep_tt_025C_1v80.spef: $(FINAL).odb scripts/write_handoff.tcl
+	mkdir -p $(@D)
+	IN_DB=$< RC_RULES=$(NOMINAL_RC_RULES) SPEF_FILE=$@ \
+	    $(call run_layout,scripts/write_handoff.tcl,$(HANDOFF_DIR)/colorsep_tt_025C_1v80.spef.log)
+
+$(HANDOFF_DIR)/colorsep_%.lib: $(FINAL).odb $(HANDOFF_DIR)/colorsep_%.spef $(HANDOFF_SDC) scripts/write_handoff.tcl
+	CORNER=$* IN_DB=$< SPEF_FILE=$(HANDOFF_DIR)/colorsep_$*.spef SDC_FILE=$(HANDOFF_SDC) LIBERTY_FILE=$@ \
+	    $(call run_layout,scripts/write_handoff.tcl,$(HANDOFF_DIR)/colorsep_$*.log)
+
+.PHONY: handoff
+
 # Continuous integration
 # Every step runs, and the closing line counts them. The steps after placement read its
 # database, so they fail without running when placement has failed.
@@ -270,7 +324,7 @@ power_sources: $(FINAL).def
 # what it does not measure. Every check runs, and the closing line counts them.
 PROJECT_CHECKS := power_sources clock_report_routed scan_shift xprop reset_domains floorplan_check loop
 
-signoff: layout
+signoff: layout handoff
 	@passed=0; failed=0; \
 	for step in sign_off $(PROJECT_CHECKS); do \
 	    echo "signoff: $$step"; \

@@ -411,16 +411,12 @@ report_clock_skew -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Wide wires on the placed tree
-# Double width halves the resistance of the long nets above the taps. The
-# rule is assigned only after the last estimate: the estimates price a rule
-# only in the session that creates it, never one read from a database, so
-# the tree is balanced and reported on the widths that every later session
-# sees.
-create_ndr -name clock_trunk -width {met1:met4 *2} -spacing {met1:met4 *2}
-foreach net $tree_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
+# Tree wires at the default rule
+# A double-width rule with double spacing made the router step the long
+# tree nets between met3 and met4 tracks every 14 um of met3, through single
+# via3 cuts of 3.41 ohm, which cost more than the width saved (the routed
+# trunk summed 737 ohm). At the default rule they run straight, as the
+# placement estimate prices them.
 
 write_db $out_db
 write_def $out_def
