@@ -209,9 +209,8 @@ foreach driver [concat $pixel_gates $gate_copies $stand_ins] {
 # new nets are marked as clock nets, so that the estimates price them on the
 # clock layers; otherwise they are priced as met1 signal wires.
 set tree_cells {}
-set tree_nets {}
 proc tree_cell {master_name loads x y name} {
-  global block clock_net tree_cells tree_nets
+  global block clock_net tree_cells
   set master [[ord::get_db] findMaster $master_name]
   # A Verilog module can't hold an instance and a net of one name, so the cell takes a suffix.
   set inst [odb::dbInst_create $block $master ${name}_cell]
@@ -230,7 +229,6 @@ proc tree_cell {master_name loads x y name} {
     }
   }
   lappend tree_cells $inst
-  lappend tree_nets $net
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       return $iterm

@@ -86,5 +86,5 @@ What is left open
   0.41 ns is pads), because the spine branch still reads about 0.1 ns later
   routed than estimated. Balancing the pads on a routed estimate of the
   tree would take the insertion to about 3.3 ns.
-* Sign-off, DRC, LVS and the netlist checks were not run on this layout.
-* tree_nets in flow/clock_tree.tcl is now collected but not used.
+* Sign-off, DRC, LVS and the netlist checks were not run on this layout in
+  this trial; the whole sign-off run after it is in the README.
