@@ -171,6 +171,19 @@ Findings on the plan
      - ``pix_rst_n`` asserted in each cycle of a table write, then every table
        word read back.
 
+The bench runs named above pass on the RTL at commit 8111692 and later. The
+layout findings were run on the routed layout of commit 4f5a5b4 (ECO stage
+9_eco). Finding 6: sign-off's macros and grid checks pass, with six or seven
+met5 straps of each net crossing every macro supply bar, each through a via4.
+Finding 7: setup closes at ss in every stage, +0.325 ns at sign-off. Finding 8:
+the 176 address and mask pins read 0.044 to 0.047 ns at ss with an inv_16 at
+each pin and a buffer at its input, against the typical-only view's 0.04 ns,
+and at most 0.031 ns at tt; they are listed as macro pin limits with these
+figures. Finding 12: insertion 3.682 ns and skew 0.501 ns at ss on that layout,
+and 3.450 ns and 0.381 ns with the tree at the default routing rule (Sixth
+clock tree). Finding 13: sign-off's setup check covers the address paths to
+both ends of every macro and passes.
+
 Second reading
 --------------
 

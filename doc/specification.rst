@@ -619,30 +619,31 @@ more ``clkbuf_1`` in front of it. A sink that is early against its own leaf as
 well gets a pad at its pin. The rounds go on until nothing is early, and the
 stage fails after 12. In the fourth trial every macro clock pin had a stand-in
 of its own with four to six pads in front of it, and the tree held 521 pads
-(Fourth clock tree, in the project's own build). The placed tree nets get
-double width and spacing for the router. The rule is assigned after the last
-estimate, because the estimates price a width rule only in the session that
-creates it.
+(Fourth clock tree, in the project's own build). Each gate, copy and stand-in
+drives one ``clkbuf_16`` beside it, which drives its registers, so that every
+register clock pin sees at most 150 ps at tt (Fifth clock tree). The tree nets
+are routed at the default rule. A rule of double width and spacing made the
+router step them between met3 and met4 tracks through single via3 cuts every
+14 um, which cost more resistance than the width saved (Sixth clock tree).
 
-Insertion and skew are measured by the project's own script (``make
-clock_report``) over every sink, the macro clock pins included, since sign-off's
-clock figures count registers only. The figures are at ss_100C_1v60 with
-propagated clocks, placement estimates and the 5% late derate, on the database
-after the tree and its repair.
+Insertion and skew are measured by the project's own script over every sink,
+the macro clock pins included, since sign-off's clock figures count registers
+only. ``make clock_report_routed`` reads the routed layout after the ECO stage
+with its extraction (sky130A's maximum rules and the kit's via resistances) at
+ss_100C_1v60 with propagated clocks and the 5% late derate.
 
 ================================================  ==========  ========  =====================
 Run                                               Insertion   Skew      Sinks
 ================================================  ==========  ========  =====================
-fourth clock tree, project build                  3.271 ns    0.300 ns  4,200, 16 on macros
-``make clock_report``, commit 63ce69d             3.347 ns    0.301 ns  4,224, 16 on macros
+fourth tree, placement estimates                  3.271 ns    0.300 ns  4,200, 16 on macros
+fifth tree with leaf buffers, routed, 4f5a5b4     3.682 ns    0.501 ns  4,224, 16 on macros
+sixth tree at the default rule, routed            3.450 ns    0.381 ns  4,224, 16 on macros
 limit                                             3.5 ns      0.6 ns
 ================================================  ==========  ========  =====================
 
-These are figures with placement estimates. Routed and extracted figures are
-not in yet, and 0.15 ns of insertion is left for them. The trunk is the
-largest single stage (0.97 ns at its output and 0.6 ns of slew at the arms in
-the fourth trial). After the tree and its repair, setup at ss closed with
-+0.649 ns and hold at ff with +0.064 ns in the fourth trial.
+The placement estimates price vias as free, so the routed tree reads about
+0.1 ns later than its estimate along the spine branch, and the latest sink
+still sits behind two pads that were set on the estimate.
 
 ``hclk`` enters beside the AHB pins and feeds only the 88 sinks of the fabric
 region, so the tree builder's small tree gives 0.790 ns of insertion and 4 ps of

@@ -24,7 +24,10 @@ signoff_1                   GDS, full sign-off            -2.768 (1)    -5.535  
                                                                                                              6 npc.2
 route_4                     GDS, extracted                +0.472        0          +0.061      0             0 router      418,618
 clock_tree_trial_5          repair after the tree         +0.960        0          +0.060
+signoff_2 (2254db4)         GDS, full sign-off            -0.068        -0.068     -0.022      0             0             428,087
 eco_timing_1                GDS, ECO, sign-off slack      +0.325        0          +0.129                    0 router      430,270
+signoff_2 (4f5a5b4)         GDS, full sign-off, PASS      +0.325        0          +0.129      0             0             430,266
+clock_tree_trial_6          GDS, ECO (flow's figures)     +0.475        0          +0.130      0             0 router
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.
