@@ -28,6 +28,7 @@ signoff_2 (2254db4)         GDS, full sign-off            -0.068        -0.068  
 eco_timing_1                GDS, ECO, sign-off slack      +0.325        0          +0.129                    0 router      430,270
 signoff_2 (4f5a5b4)         GDS, full sign-off, PASS      +0.325        0          +0.129      0             0             430,266
 clock_tree_trial_6          GDS, ECO (flow's figures)     +0.475        0          +0.130      0             0 router
+signoff_3 (db26e3c)         make signoff, PASS            +0.479        0          +0.129      0             0             434,541
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.
