@@ -286,6 +286,29 @@ $(HANDOFF_DIR)/colorsep_%.lib: $(FINAL).odb $(HANDOFF_DIR)/colorsep_%.spef $(HAN
 
 .PHONY: handoff
 
+# Channel protection revision
+# The revision's RTL, testbench, model and test cases are the base's with the patches
+# in eco/ applied to a copy, so rtl/ and everything that builds the base stay as they are.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests design.json
+ECO_DESIGN := $(ECO_SRC)/design.json
+
+$(eval $(call digest,eco_sources,$(ECO_PATCHES) scripts/eco_design.py $(shell git ls-files $(ECO_COPIED)),))
+
+eco_sources: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(STAMPS)/eco_sources.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch; done
+	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.new
+	mv $@.new $@
+
+.PHONY: eco_sources
+
 # Continuous integration
 # Every step runs, and the closing line counts them. The steps after placement read its
 # database, so they fail without running when placement has failed.
