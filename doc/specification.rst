@@ -722,6 +722,46 @@ the ECO stitches them in. Repair never changes the spare gates and ties, and
 from the stage after the tree on it leaves the spare flops alone as well. The
 ECO script releases the spares that it uses.
 
+Channel protection revision
+---------------------------
+
+The second revision is built as a functional ECO on the routed base database,
+so the clock tree, the macros, the pins and the power grid stay as they are.
+Its RTL is the base RTL with the patch in eco/, which make applies to a copy.
+
+Function. The register PROTECT at offset 0x4010 holds one bit for each output
+channel, in the channel order C M Y K O G V S. A set bit protects the channel,
+so the limiter neither counts it nor scales it. Reset selects K alone (0x08),
+so that after reset the revision gives the base's output on every pixel. With
+``P`` the sum of the protected channels, ``S`` the sum of the others and
+``A = max(0, LIMIT - P)``, a pixel passes unchanged when ``S <= A``. Otherwise
+``q = floor(256 A / S)`` and each unprotected channel becomes
+``floor(ch * q / 256)``, while each protected one passes unchanged. A write to
+PROTECT follows the stream rules of every other register write, so each pixel
+is computed with the value that held when it was accepted.
+
+Pipeline. Nothing moves between cycles. In cycle 12, where the base formed the
+seven-channel sum and ``LIMIT - K``, the patched limiter masks each of the eight
+channels with its PROTECT bit, sums the counted and the protected channels
+separately and forms the allowance, into the same ``sum_q`` and
+``allowance_q`` registers. The divider and the cycle 13 work are unchanged. In
+cycles 18 and 19 the select after each multiplier takes its channel's PROTECT
+bit in place of the fixed K bypass. The PROTECT flops load on a write like the
+HOLD bit, through an enable and not a clock gate, so they need no new clock
+branch.
+
+Implementation. A synthesis of the patched RTL at the base's settings met the
+clock with its 1.5 ns of extra uncertainty and gave 213 more cells in the
+limiter than the base. The ECO stage takes the new logic of the changed
+registers (``sum_q``, ``allowance_q`` and PROTECT) from that synthesis and
+builds it on the spare cells, and on new cells where no spare of the kind is
+left. The eight PROTECT flops are spare flops beside the limiter (a set flop
+for K), already on ``pix_clk`` leaves, and join the nearest ``pix_clk`` scan
+chain. The channel selects and the read-back of PROTECT are added as muxes in
+front of the registers they feed. Only the changed nets are rerouted, timing
+and antennas are repaired on the routed database, and at most 400 cells may be
+added or moved.
+
 Reference model and test cases
 ------------------------------
 
