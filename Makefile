@@ -120,10 +120,10 @@ $(eval $(call layout_stage,power_grid,2_power_grid,$(LAYOUT_DIR)/1_floorplan.odb
 $(eval $(call layout_stage,scan_swap,3_scan_swap,$(LAYOUT_DIR)/2_power_grid.odb))
 $(eval $(call layout_stage,place,4_place,$(LAYOUT_DIR)/3_scan_swap.odb,flow/scan_chains.tcl flow/spares.tcl flow/clock_trace.tcl $(SDC_FUNC)))
 $(eval $(call layout_stage,clock_tree,5_clock_tree,$(PLACED).odb,$(SDC_FUNC) flow/clock_trace.tcl))
-$(eval $(call layout_stage,post_cts,6_post_cts,$(LAYOUT_DIR)/5_clock_tree.odb,$(SDC_FUNC)))
-$(eval $(call layout_stage,route,7_route,$(LAYOUT_DIR)/6_post_cts.odb,$(SDC_FUNC) $(LAYOUT_SRAM_LEF)))
+$(eval $(call layout_stage,post_cts,6_post_cts,$(LAYOUT_DIR)/5_clock_tree.odb,$(SDC_FUNC) flow/sram_pins.tcl))
+$(eval $(call layout_stage,route,7_route,$(LAYOUT_DIR)/6_post_cts.odb,$(SDC_FUNC) $(LAYOUT_SRAM_LEF) flow/sram_pins.tcl))
 $(eval $(call layout_stage,final,8_final,$(LAYOUT_DIR)/7_route.odb,$(SDC_FUNC)))
-$(eval $(call layout_stage,eco,9_eco,$(ROUTED).odb,$(SDC_FUNC)))
+$(eval $(call layout_stage,eco,9_eco,$(ROUTED).odb,$(SDC_FUNC) flow/sram_pins.tcl flow/via_resistance.tcl))
 
 # The placement, clock tree, final and ECO scripts write their DEF beside their database.
 $(PLACED).def: $(PLACED).odb
@@ -261,7 +261,7 @@ $(HANDOFF_SDC): $(SDC_FUNC)
 	sed '/^\s*set_driving_cell\b/d' $< > $@
 	! grep -q set_driving_cell $@
 
-$(HANDOFF_DIR)/colorsep.lef $(HANDOFF_DIR)/colorsep.v $(HANDOFF_DIR)/colorsep_power.v &: $(FINAL).odb scripts/write_handoff.tcl
+$(HANDOFF_DIR)/colorsep.lef $(HANDOFF_DIR)/colorsep.v $(HANDOFF_DIR)/colorsep_power.v &: $(FINAL).odb scripts/write_handoff.tcl flow/via_resistance.tcl
 	mkdir -p $(@D)
 	IN_DB=$< LEF_FILE=$(HANDOFF_DIR)/colorsep.lef VERILOG_FILE=$(HANDOFF_DIR)/colorsep.v POWER_VERILOG_FILE=$(HANDOFF_DIR)/colorsep_power.v \
 	    $(call run_layout,scripts/write_handoff.tcl,$(HANDOFF_DIR)/colorsep.log)
@@ -275,7 +275,7 @@ $(HANDOFF_DIR)/colorsep_ff_n40C_1v95.spef: $(FINAL).fast.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/colorsep_tt_025C_1v80.spef: $(FINAL).odb scripts/write_handoff.tcl
+$(HANDOFF_DIR)/colorsep_tt_025C_1v80.spef: $(FINAL).odb scripts/write_handoff.tcl flow/via_resistance.tcl
 	mkdir -p $(@D)
 	IN_DB=$< RC_RULES=$(NOMINAL_RC_RULES) SPEF_FILE=$@ \
 	    $(call run_layout,scripts/write_handoff.tcl,$(HANDOFF_DIR)/colorsep_tt_025C_1v80.spef.log)

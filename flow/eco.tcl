@@ -21,24 +21,8 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Via resistance
-# The platform's technology LEF gives the cut layers no resistance, and the
-# extraction then counts vias as free. Sign-off takes the kit's values, which
-# made a long clock arm 0.2 ns slower at ff, so they are read from the kit's
-# technology LEF here.
-set channel [open $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
-set cut 0
-foreach line [split [read $channel] \n] {
-  if {[regexp {^LAYER (\S+)} $line match layer]} {
-    set cut 0
-  } elseif {[regexp {^\s*TYPE CUT ;} $line]} {
-    set cut 1
-  } elseif {$cut && [regexp {^\s*RESISTANCE ([0-9.]+) ;} $line match ohms]} {
-    puts "eco: $layer at $ohms ohm a cut"
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-}
-close $channel
+source flow/via_resistance.tcl
+read_via_resistance $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
 # Extraction by corner
 # Sign-off extracts with the kit's rules derived from its calibre decks, the
@@ -83,21 +67,8 @@ foreach net [$block getNets] {
 puts "eco: [llength $clock_nets] clock nets kept from repair"
 set_dont_touch $clock_nets
 set_dont_touch [get_cells spare_*]
-set macro_input_nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[regexp {^(addr0|addr1|wmask0)\[} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend macro_input_nets [sta::db_net_to_sta [$iterm getNet]]
-    }
-  }
-}
-puts "eco: [llength $macro_input_nets] SRAM address and mask nets kept from repair"
-set_dont_touch $macro_input_nets
-set_dont_touch [get_cells sram_pin_buffer_*]
-set_dont_touch [get_nets sram_pin_input_*]
+source flow/sram_pins.tcl
+keep_sram_pin_wires
 
 # Fill
 remove_fillers

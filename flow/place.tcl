@@ -323,8 +323,22 @@ foreach column {west east} {
 }
 
 # Pin drivers
-# Each address and mask inverter goes to the free site whose output pin lies
-# nearest its macro pin, then is fixed and kept from repair.
+# The macro's view states its 0.04 ns limit between 10 and 90 % of the swing and
+# the cells' tables between 20 and 80 %, so in the cells' terms the limit is
+# 0.030 ns. Into a pin and its short wire (7.5 fF) an inv_16 gives no less than
+# 0.041 ns at ss, whatever its input, and a clkinv_16 gives 0.032 to 0.039 ns
+# from an input edge up to 0.08 ns, so every pin inverter becomes a clkinv_16.
+# Each goes to the free site whose output pin lies nearest its macro pin, then
+# is fixed and kept from repair.
+set driver_master [[ord::get_db] findMaster $sram_pin_driver]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[regexp {\.u_(addr0|addr1|wmask0)_drv_\d+$} [$inst getName]]} {
+    $inst swapMaster $driver_master
+    incr swapped
+  }
+}
+puts "pin drivers: $swapped SRAM pin inverters on $sram_pin_driver"
 set occupied {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {

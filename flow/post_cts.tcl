@@ -46,49 +46,45 @@ report_checks -path_delay max -corner slow -group_path_count 3 -format end -digi
 # kept from repair like the spare gates.
 set_dont_touch [get_cells spare_*]
 
-# SRAM address and mask wires
-# Each of these pins has its own strong inverter beside it. A hold buffer
-# on that short wire gave 0.113 ns of slew at the pin at ff, so the wires
-# are kept from repair and hold is mended ahead of the inverter.
-set block [ord::get_db_block]
-set macro_input_nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[regexp {^(addr0|addr1|wmask0)\[} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend macro_input_nets [sta::db_net_to_sta [$iterm getNet]]
-    }
-  }
-}
-puts "repair: [llength $macro_input_nets] SRAM address and mask nets kept as placed"
-set_dont_touch $macro_input_nets
-
 # SRAM pin drivers
-# A pin inverter gives the macro pin its 0.04 ns edge only from a sharp input,
-# and the address registers, whose outputs also feed scan inputs, gave it
-# 0.47 to 0.84 ns at ss. A strong buffer beside each inverter drives it, and
-# the wire between them is kept from repair too.
-set pin_buffers 0
+# A clkinv_16 gives the macro pin its 0.04 ns edge only from an input edge under
+# about 0.08 ns, into its own 38 fF. No buffer drives that load so fast at ss
+# (buf_16 gives 0.096 ns), so each pin inverter is driven by an inv_16, itself
+# driven by an inv_8 that takes the wire from the address register. Both stages
+# are placed beside the pin inverter, and repair mends the wire ahead of them.
+set block [ord::get_db_block]
+set stage_masters [lmap name $sram_pin_stages {[ord::get_db] findMaster $name}]
+set pin_drivers 0
 foreach inst [$block getInsts] {
   if {![regexp {\.u_(addr0|addr1|wmask0)_drv_\d+$} [$inst getName]]} {
     continue
   }
-  set box [$inst getBBox]
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  # The inverter is fixed and kept from repair since placement, so it is let go while its
+  # The inverter is kept from repair since placement, so it is let go while its
   # input is split.
   $inst setDoNotTouch 0
-  set buffer [insert_buffer -buffer_cell $sram_pin_buffer -load_pins [sta::db_to_sta_pin [$inst findITerm A]] \
-    -location [list $x $y] -buffer_name sram_pin_buffer_$pin_buffers -net_name sram_pin_input_$pin_buffers]
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  lassign [$inst getLocation] x y
+  set stage 0
+  foreach master $stage_masters {
+    set cell [odb::dbInst_create $block $master sram_pin_stage_${stage}_$pin_drivers]
+    set output [odb::dbNet_create $block sram_pin_input_${stage}_$pin_drivers]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $output
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set net $output
+    incr stage
+  }
+  $input connect $net
   $inst setDoNotTouch 1
-  incr pin_buffers
+  incr pin_drivers
 }
-set_dont_touch [get_cells sram_pin_buffer_*]
-set_dont_touch [get_nets sram_pin_input_*]
-puts "repair: $pin_buffers SRAM pin inverters driven by $sram_pin_buffer"
+global_connect
+puts "repair: $pin_drivers SRAM pin inverters driven by [join $sram_pin_stages { and }]"
+source flow/sram_pins.tcl
+keep_sram_pin_wires
 
 # Scan enable after the gate copies
 # The copies of each clock gate share its SCE net, which then reaches

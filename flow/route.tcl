@@ -86,23 +86,8 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
 # SRAM address and mask wires
-# The wires from the pin inverters to the macros stay free of repair, as in
-# the stage after the tree, so hold buffers go ahead of the inverters.
-set macro_input_nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[regexp {^(addr0|addr1|wmask0)\[} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend macro_input_nets [sta::db_net_to_sta [$iterm getNet]]
-    }
-  }
-}
-puts "routing: [llength $macro_input_nets] SRAM address and mask nets kept from repair"
-set_dont_touch $macro_input_nets
-set_dont_touch [get_cells sram_pin_buffer_*]
-set_dont_touch [get_nets sram_pin_input_*]
+source flow/sram_pins.tcl
+keep_sram_pin_wires
 
 # Repair on global routes
 # The tree stage repaired on placement estimates. The routes around the

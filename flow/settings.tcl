@@ -61,6 +61,7 @@ set place_density 0.62
 set channel_density 40
 set mouth_depth 60.0
 set driver_reach 10.0
+set sram_pin_driver sky130_fd_sc_hd__clkinv_16
 set fence_clearance 30.0
 set fabric_region_height 300.0
 # The breakpoints and reciprocals, about 650 register bits, are read only by
@@ -156,7 +157,7 @@ set skew_limit 0.6
 set fast_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set post_tree_setup_margin 0.0
 set post_tree_hold_margin 0.05
-set sram_pin_buffer sky130_fd_sc_hd__buf_6
+set sram_pin_stages {sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_16}
 
 # Routing
 # met3 and met4 keep no global route reserve and met1 and met2 little,

@@ -185,7 +185,7 @@ if {[catch {
 
   # SRAM address and mask pins
   # The kit's view limits these pins to 0.04 ns. Each is driven by its own
-  # inverter beside the macro, and the pins that miss the limit are listed.
+  # inverter beside the macro, and a pin over the limit at any corner fails.
   set macro_pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
@@ -209,10 +209,11 @@ if {[catch {
     }
     puts [format "sram inputs %s: %d address and mask pins, worst %.3f ns at %s, %d over %.2f ns" $corner \
       [llength $macro_pins] $worst $worst_pin [llength $missing] $macro_pin_limit]
-    if {$corner eq "ss"} {
-      foreach item [lsort -real -decreasing -index 1 $missing] {
-        puts [format "sram input over the limit at ss: %s %.3f ns" {*}$item]
-      }
+    foreach item [lsort -real -decreasing -index 1 $missing] {
+      puts [format "sram input over the limit at %s: %s %.3f ns" $corner {*}$item]
+    }
+    if {[llength $missing] > 0} {
+      incr failed
     }
   }
 

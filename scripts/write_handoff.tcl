@@ -51,18 +51,8 @@ if {[info exists ::env(POWER_VERILOG_FILE)]} {
 # The ECO stage extracts only the slow and fast corners. Like there, the cut layers take the
 # kit's via resistance, which the platform's technology LEF leaves out.
 if {[info exists ::env(RC_RULES)]} {
-  set channel [open $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
-  set cut 0
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^LAYER (\S+)} $line match layer]} {
-      set cut 0
-    } elseif {[regexp {^\s*TYPE CUT ;} $line]} {
-      set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE ([0-9.]+) ;} $line match ohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-  }
-  close $channel
+  source flow/via_resistance.tcl
+  read_via_resistance $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
   extract_parasitics -ext_model_file $::env(RC_RULES)
   write_spef $::env(SPEF_FILE)
