@@ -60,7 +60,9 @@ set dont_use_cells {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd
 set place_density 0.62
 set channel_density 40
 set mouth_depth 60.0
-set driver_reach 10.0
+# The clkinv_16 pin drivers are 11 um wide, and along the densest pin rows the
+# farthest of them lands 11.5 um from its pin, so they may lie up to 14 um away.
+set driver_reach 14.0
 set sram_pin_driver sky130_fd_sc_hd__clkinv_16
 set fence_clearance 30.0
 set fabric_region_height 300.0
