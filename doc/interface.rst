@@ -133,15 +133,49 @@ with the sum exact (at most 28 bits).
 Ink limit
 ~~~~~~~~~
 
-Let ``K = ch_i[3]``, ``S`` the sum of the seven other interpolated channels (0 to
-1785) and ``A = max(0, LIMIT - K)``.
+The limiter leaves a set of protected channels out of the ink total and never
+scales them. In the channel protection revision the protected channels are
+those whose bit is set in PROTECT (channel n in bit n). In the base revision
+the set is K alone and cannot be changed, so the base gives the same results
+as the revision with PROTECT at its reset value, 0x08.
 
-* If ``S <= A`` the result is the eight interpolated channels unchanged. This
-  includes ``S = 0``.
-* Otherwise ``q = floor(256 * A / S)``, which is 0 to 255, and every channel but
-  K becomes ``floor(ch_i * q / 256)``. K is passed unchanged.
+Let ``P`` be the sum of the protected interpolated channels, ``S`` the sum of
+the others and ``A = max(0, LIMIT - P)``.
 
-With ``A = 0`` and ``S > 0``, every channel but K becomes 0.
+* If ``S <= A`` the result is the eight interpolated channels unchanged.
+* Otherwise ``q = floor(256 * A / S)``, which is 0 to 255 because ``A < S``.
+  Every unprotected channel becomes ``floor(ch_i * q / 256)`` and every
+  protected channel is passed unchanged.
+
+S is at most 1,785 in the base and 2,040 in the revision, where all eight
+channels can be counted. P is at most 2,040 and A at most 2,047.
+
+For example, take PROTECT = 0xC8 (K, V and S protected), LIMIT = 400 and the
+interpolated channels C M Y K O G V S = 100 100 100 150 0 0 100 0. Then P = 250,
+S = 300 and A = 150. S is above A, so q = 128, C, M and Y become 50, and K and V
+stay at 150 and 100. The base takes P = 150, S = 400 and A = 250 for the same
+pixel, so q = 160 and the result is 62 62 62 150 0 0 62 0.
+
+The edge cases come out as follows.
+
+======================================  ==========================================================
+Case                                    Result
+======================================  ==========================================================
+every channel protected (0xFF)          S = 0, so every pixel passes unchanged, whatever LIMIT is
+no channel protected (0x00)             P = 0 and A = LIMIT, and all eight channels, K included,
+                                        are counted and scaled alike
+S = 0                                   the pixel passes unchanged, also when P is above LIMIT
+P >= LIMIT and S > 0                    A = 0 and q = 0, so every unprotected channel becomes 0
+                                        and the protected ones pass
+P = LIMIT - 1                           A = 1, so the pixel passes when S <= 1 and is otherwise
+                                        scaled by q = floor(256 / S)
+write to PROTECT with pixels in flight  every pixel accepted up to and including the cycle in which
+                                        the write reaches the pixel domain uses the old value, and
+                                        every later pixel the new one (Ordering and conflicts)
+======================================  ==========================================================
+
+A pixel is therefore never limited with two values of PROTECT, whether
+``CTRL.HOLD`` is set around the write or not.
 
 Resets
 ------
@@ -237,7 +271,7 @@ Address      Name          Access  Reset        Fields
                                                 bits 11:8 OUT_COUNT: results in the output buffer
 0x4008       LIMIT         RW      0x0000_07FF  bits 10:0 ink limit
 0x400C       NODES         RW      0x0000_2222  bits 3:0 C, 7:4 M, 11:8 Y, 15:12 K node counts
-0x4010       (reserved)    RO      0x0000_0000  reserved for channel protection in the next stepping
+0x4010       PROTECT       RW      0x0000_0008  bits 7:0 protected channels, bit n for channel n
 0x4020       BP_C0         RW      0            bytes 0 to 3: ``bp[0..3]`` of C
 0x4024       BP_C1         RW      0            bytes 0 to 1: ``bp[4..5]`` of C
 0x4030       BP_M0, BP_M1  RW      0            as for C, at 0x4030 and 0x4034
@@ -255,6 +289,11 @@ and ignores writes, and so do the bytes above ``bp[5]`` of C, M and Y and above
 
 A node count written outside its range is stored as the nearest count in the
 range: 2 to 6 for C, M and Y, 2 to 9 for K. It reads back as stored.
+
+PROTECT exists only in the channel protection revision. Bit n protects output
+channel n in the order C M Y K O G V S, so the reset value 0x08 protects K
+alone (see Ink limit). In the base revision offset 0x4010 is reserved like
+every other unused offset, so it reads 0 and ignores writes.
 
 Table memory
 ~~~~~~~~~~~~
