@@ -731,12 +731,10 @@ Its RTL is the base RTL with the patch in eco/, which make applies to a copy.
 
 Function. The register PROTECT at offset 0x4010 holds one bit for each output
 channel, in the channel order C M Y K O G V S. A set bit protects the channel,
-so the limiter neither counts it nor scales it. Reset selects K alone (0x08),
-so that after reset the revision gives the base's output on every pixel. With
-``P`` the sum of the protected channels, ``S`` the sum of the others and
-``A = max(0, LIMIT - P)``, a pixel passes unchanged when ``S <= A``. Otherwise
-``q = floor(256 A / S)`` and each unprotected channel becomes
-``floor(ch * q / 256)``, while each protected one passes unchanged. A write to
+so the limiter neither counts it nor scales it, and the sum of the protected
+channels comes off the limit. Reset selects K alone (0x08), so that after reset
+the revision gives the base's output on every pixel. The arithmetic and its
+edge cases are given under Ink limit in Interface of colorsep. A write to
 PROTECT follows the stream rules of every other register write, so each pixel
 is computed with the value that held when it was accepted.
 
@@ -744,7 +742,9 @@ Pipeline. Nothing moves between cycles. In cycle 12, where the base formed the
 seven-channel sum and ``LIMIT - K``, the patched limiter masks each of the eight
 channels with its PROTECT bit, sums the counted and the protected channels
 separately and forms the allowance, into the same ``sum_q`` and
-``allowance_q`` registers. The divider and the cycle 13 work are unchanged. In
+``allowance_q`` registers. With nothing protected S can reach 2,040, which
+still fits the 11-bit sum, and 3S (at most 6,120) still fits the 13-bit
+multiples, so the divider and the cycle 13 work are unchanged. In
 cycles 18 and 19 the select after each multiplier takes its channel's PROTECT
 bit in place of the fixed K bypass. The PROTECT flops load on a write like the
 HOLD bit, through an enable and not a clock gate, so they need no new clock
@@ -795,3 +795,39 @@ them reach chosen S and A, and scaled and passing pixels follow each other in
 both orders. The register case writes set bits into reserved, read-only and
 unused fields and into unused offsets, so any of them that acts changes the
 results.
+
+The channel protection revision's model and generator are the base's with the
+patch in eco/, and its cases are generated in the revision's copy with
+``python3 model/gen_cases.py --out tests/cases`` run there. Its self-test also
+checks the divide for every A < S <= 2,040, PROTECT in the register map, and
+the limiter under each of the 256 PROTECT values against an exact quotient,
+with 0x08 against the base rule. The revision's generator writes every base
+case again, with the base's results. Only register_fields changes its writes,
+because 0x4010 is no longer unused. It sets the reserved bits of PROTECT over
+the value 0x08 and writes the unused offset 0x4018 in its place.
+
+A case of the revision can hold several groups, each a header word, its writes
+and its pixels, in the base's format. The testbench makes the writes of a group
+once every pixel of the group before has been accepted, without waiting for
+their results, so the first write (CTRL = 1) of each later group meets pixels
+in flight. Every group sets HOLD around its writes. The revision's cases below
+all use a 4 x 4 x 4 x 4 grid whose 81 exact nodes hold chosen channel values,
+and each group streams every exact node in a new order and then random pixels.
+
+================  =============  ===============  ======  ======  ======  ==========================================
+Case              PROTECT        LIMIT            Groups  Writes  Pixels  Covers
+================  =============  ===============  ======  ======  ======  ==========================================
+protect_all       0xFF           300              1       538     121     every channel protected, P around LIMIT
+protect_none      0x00           1,000, 200,      3       546     363     K counted and scaled, S up to 2,040,
+                                 2,039                                    q = 255
+protect_zero_sum  0xC8, 0x31     400              2       542     242     S = 0 with P from 0 to 765, P = LIMIT - 1
+                                                                          to LIMIT + 1 included
+protect_at_limit  0x3C, 0x80     600, 200         2       542     242     P = LIMIT - 1, LIMIT, LIMIT + 1 and above,
+                                                                          A = 0 and A = 1 against S = 1, 2, 255, 765
+protect_masks     22 values      800              22      621     2,222   0x08 from reset, 0x00, each bit alone and
+                                                                          each bit clear, 0x55, 0xAA, 0xFF, 0x08
+================  =============  ===============  ======  ======  ======  ==========================================
+
+In protect_masks every PROTECT bit is set in some groups and clear in others
+while pixels are scaled, and the same exact nodes are streamed under every
+value, so a bit that does not act changes the results.
