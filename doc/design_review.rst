@@ -287,9 +287,17 @@ access, and reported the cases below.
        in about 2.9 ns together, while the constraints bound each crossing path
        by one pixel period.
      - L
-     - Open. Both halves of the crossing are placed in the fabric region, so
-       their paths are short in the layout, but no constraint holds them to it.
-     - Bench (zero-delay) checks the counts. No timing check yet.
+     - The constraints stay as they are. The interface now gives the range over
+       every clock phase and every delay within the bound: 5 to 6 wait states
+       for a register access, 5 to 7 for a table write and 6 to 8 for a table
+       read, up to 12 more behind pixels in flight and up to 4 more right after
+       another transfer.
+     - Every OKAY transfer clear of a reset, in every bench run, is checked
+       against that range. The bench cannot delay the wires inside the design,
+       so run config lengthens one ``pix_clk`` low phase in each transfer by up
+       to two pixel periods, as both paths at the bound would
+       (``+crossing_delay_ns``). Its three seeds pass, with 6 wait states seen
+       on register reads. At three pixel periods the check fails.
    * - C3
      - ``hresetn`` asserted inside the first ``pix_clk`` edge's sampling window is
        seen at the third edge, not the second.
@@ -314,6 +322,12 @@ access, and reported the cases below.
      - The edge at which the link state is sampled, the ERROR shape of a
        link-down transfer and the first edge counted are not stated.
      - L
-     - Open in the interface. The bench checks ERROR up to the first edge after
-       release and OKAY from the seventh.
-     - Bench run resets.
+     - The interface now states them. The link is sampled with the address
+       phase, a transfer sampled with the link down gets the two-cycle ERROR at
+       once with one wait state, and edges count from the first ``hclk`` edge
+       after the later release: ERROR at edges 1 to 3, either at 4 to 6, carried
+       from 7. Edge 7 allows one pixel period on the ``pix_rst_n`` wire, which
+       the earlier sixth edge left out.
+     - Bench runs resets (three seeds) require ERROR at edges 1 to 3, OKAY from
+       edge 7 and one wait state on each ERROR that no later reset explains,
+       and print the responses seen at each edge.

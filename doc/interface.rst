@@ -212,16 +212,13 @@ the cycle after the abandonment.
 An access that is in progress when either reset is asserted is made once or not
 at all. Its response tells which only in one direction: OKAY means that the
 access was made (a read returns the word read), and ERROR means that it may or
-may not have been made (a table write caught this way may have landed). While the pixel domain is in reset, and after any reset until the
-release of both resets has reached both domains, every NONSEQ or SEQ transfer
-to the slave ends with an ERROR response and has no effect. A transfer whose
-address phase is sampled at the sixth ``hclk`` edge after the later release, or
-later, is carried. The slave captures the first transfer after ``hresetn`` is released, and
-answers it with ERROR while the pixel domain is not yet ready. The release of
-``pix_rst_n`` reaches the slave through its own synchronizer, two more
-``pix_clk`` edges and two ``hclk`` edges, so a transfer whose address phase is
-sampled no later than three ``pix_clk`` periods plus two ``hclk`` periods
-(75.3 ns) after that release ends with ERROR.
+may not have been made (a table write caught this way may have landed). While
+the pixel domain is in reset, and after any reset until the link to the pixel
+domain is up again, every NONSEQ or SEQ transfer to the slave ends with an
+ERROR response and has no effect. The bus-facing flops leave reset with
+``hresetn`` itself, so the slave captures a transfer in the first cycle after
+``hresetn`` is released and answers it with ERROR. The edges at which the link
+comes up are given under Responses and the link.
 
 AHB-Lite slave
 --------------
@@ -229,24 +226,104 @@ AHB-Lite slave
 The slave decodes ``ahb_haddr[14:0]`` when ``ahb_hsel``, ``ahb_hready`` and a
 NONSEQ or SEQ ``ahb_htrans`` are sampled together. IDLE and BUSY transfers get
 a zero-wait OKAY. Only word transfers with ``ahb_haddr[1:0] = 0`` are accepted.
-Any other size or alignment ends with a two-cycle ERROR response and has no
-effect.
-
-Every accepted transfer crosses into the pixel domain with a four-phase
-request and acknowledge, so each one has wait states: five for a register read
-or write, five or six for a table write and six or seven for a table read when
-the pipeline is empty. These counts hold when the address phase is sampled at
-least three ``hclk`` cycles after the previous transfer to the slave ended. An
-earlier transfer waits up to three cycles more while the handshake returns to
-zero. A write or a table read also waits until the pipeline is
-empty, which adds up to twelve ``hclk`` cycles. Write data is taken from the data phase
-as usual. On an ERROR response the slave first drives ``ahb_hreadyout`` low with
-``ahb_hresp`` high for one cycle, then high with ``ahb_hresp`` high. One
-transfer is handled at a time, so accesses are made in bus order.
+Any other size or alignment ends with the ERROR response below and has no
+effect. Write data is taken from the data phase as usual. One transfer is
+handled at a time, so accesses are made in bus order.
 
 ``ahb_hrdata`` is driven from a register that is loaded only for the last
 cycle of a read answered OKAY. It holds that word through later writes, ERROR
 responses and idle cycles, and ``hresetn`` clears it to 0.
+
+Wait states
+~~~~~~~~~~~
+
+Every accepted transfer crosses into the pixel domain with a four-phase request
+and acknowledge. The slave raises the request at the ``hclk`` edge after the
+address phase, and the pixel side takes it through two ``pix_clk`` flops. The
+pixel side answers a register access in the cycle in which the request arrives,
+a table write one cycle later and a table read three cycles later. A write or a
+table read first waits until the pipeline is empty, for at most 20 ``pix_clk``
+cycles (see Ordering and conflicts), while a register read never waits. The
+acknowledge returns through two ``hclk`` flops, and the transfer ends at the
+third ``hclk`` edge after the one at which the first of them takes it.
+
+The count therefore depends on the phase between the two clocks, which can be
+any, and on the delay of the request and of the acknowledge on their way across.
+The constraints bound each of these paths by one pixel period (11.764 ns). The
+table gives the range of wait states over every phase and every delay within
+that bound. The second column applies when pixels accepted before the request
+arrived are still on their way to the output buffer.
+
+==============  ==============  ================
+Access          Pipeline empty  Pixels in flight
+==============  ==============  ================
+Register read   5 to 6          5 to 6
+Register write  5 to 6          5 to 18
+Table write     5 to 7          5 to 19
+Table read      6 to 8          6 to 20
+==============  ==============  ================
+
+As an example, take a register read whose address phase is sampled at edge 0.
+The request rises at edge 1, 20 ns later. It waits up to 11.764 ns for the
+first ``pix_clk`` edge after it arrives, the synchronizer and the answer take
+two pixel periods, and each of the two paths can add up to one more. The
+acknowledge therefore reaches the slave 43.5 to 78.8 ns after edge 0. It is
+taken at edge 3 or 4, and the read ends with 5 or 6 wait states. With no delay
+on the paths it always arrives by 55.3 ns, and the read has 5. The latest
+acknowledge arrives 1.2 ns before edge 4, more than the clock skew that the
+specification allows. The other entries follow in the same way, with one more
+pixel period for a table write, three more for a table read and up to 20 more
+for the pipeline.
+
+The held address and write data, and the read data held on the way back, add
+no wait state. Each leaves with or before the request or acknowledge that it
+travels with and is used at least two pixel periods later, while its path has
+the same bound of one.
+
+A transfer that closely follows an earlier one waits for the handshake to
+return to zero before its request rises. If its address phase is sampled g
+``hclk`` cycles after the last transfer answered OKAY ended (g = 0 when it
+follows at once), it waits 3 - g to 4 - g cycles more than the table gives, for
+g from 0 to 3. From g = 4 on the table holds as it stands.
+
+Responses and the link
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slave takes a transfer only while the link to the pixel domain is up, and
+it samples the link state at the ``hclk`` edge that samples the address phase.
+A transfer sampled while the link is down, like one of another size or
+alignment, gets the two-cycle ERROR response at once. In the first cycle of its
+data phase ``ahb_hreadyout`` is low and ``ahb_hresp`` high, in the second both
+are high, and the transfer ends with that second cycle, after one wait state. A
+transfer that the slave took before the link went down first has wait states
+with ``ahb_hresp`` low, then the same two cycles.
+
+The link goes down when ``hresetn`` is asserted. The assertion of
+``pix_rst_n`` clears the pixel side at once and reaches the slave through two
+``hclk`` flops, so the slave sees the link down once ``pix_rst_n`` has been low
+for four ``hclk`` periods (80 ns), which leaves one period for the wires. The
+link comes up again once the release of both resets has reached both domains. We count the rising edges of
+``hclk`` from the first one after the later release, which is edge 1. For
+``hresetn``, which is released synchronously, edge 1 is the first edge that
+samples it high.
+
+==========================  ================
+Address phase sampled at    Response
+==========================  ================
+edges 1 to 3                ERROR
+edges 4 to 6                ERROR or carried
+edge 7 or later             carried
+==========================  ================
+
+The release passes two flops in the other domain and two more back into the
+slave, so no transfer sampled before edge 4 is carried. Edge 7 allows one pixel
+period on the ``pix_rst_n`` wire to its synchronizer and on each crossing path,
+as the constraints do. With no delay on them, a transfer sampled at edge 6 is
+always carried. After a release of ``pix_rst_n``, a transfer sampled no later
+than three ``pix_clk`` periods plus two ``hclk`` periods (75.3 ns) after it also
+ends with ERROR, because that release passes two ``pix_clk`` edges in the reset
+synchronizer and two more in the crossing before the two ``hclk`` edges in the
+slave.
 
 Address map
 ~~~~~~~~~~~
