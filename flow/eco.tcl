@@ -14,9 +14,6 @@ read_liberty -corner fast $sram_lib
 read_db $in_db
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -54,6 +51,15 @@ proc report_timing_summary {title} {
 }
 
 extract_corners $corner_rules $report_stem.before
+
+# Constraints on extracted wires
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read before the wires, they
+# picked a register 0.12 ns late at ss, so they are read here, after the
+# extraction, as sign-off reads them.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_timing_summary "before repair"
 
 # Kept from repair
@@ -89,12 +95,14 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# With the same extraction, sign-off still read setup 0.22 ns and hold
-# 0.07 ns worse than this session on the paths that failed there, and its
-# derate does not show in this session. The margins cover that gap. No
-# buffer is removed, so that no routed net loses its driver.
+# With the constraints read after the extraction, this session's timer reads
+# sign-off's own parasitics within 5 ps. The router's extraction still gives
+# long nets 7 to 17 % less capacitance than sign-off's, which left up to
+# 0.27 ns of setup and 0.046 ns of hold at ff between the two on the base
+# (Flow against sign-off timing), so the margins cover that. No buffer is
+# removed, so that no routed net loses its driver.
 set eco_setup_margin 0.30
-set eco_hold_margin 0.10
+set eco_hold_margin 0.07
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_last_gasp \
