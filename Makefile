@@ -304,6 +304,7 @@ $(ECO_DESIGN): $(STAMPS)/eco_sources.sum
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch; done
+	cd $(ECO_SRC) && python3 model/gen_cases.py --out tests/cases
 	python3 scripts/eco_design.py $@ $(ECO_SRC) > $@.new
 	mv $@.new $@
 
