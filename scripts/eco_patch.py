@@ -156,26 +156,42 @@ class Design:
                         values[net] = source_value(f"{name}/{pin}")
             elif self.functions.get(master):
                 pending.append(name)
+        # Cells in topological order
+        waiting_on = {}
+        users = collections.defaultdict(list)
+        ready = []
+        for name in pending:
+            master, pins = self.cells[name]
+            function = self.functions[master]
+            count = 0
+            for pin, net in pins.items():
+                if pin not in function and net not in values and net in self.driver:
+                    count += 1
+                    users[net].append(name)
+            waiting_on[name] = count
+            if count == 0:
+                ready.append(name)
         self.order = []
-        while pending:
-            waiting = []
-            for name in pending:
-                master, pins = self.cells[name]
-                function = self.functions[master]
-                inputs = {pin: net for pin, net in pins.items() if pin not in function}
-                if any(net not in values and net in self.driver for net in inputs.values()):
-                    waiting.append(name)
-                    continue
-                scope = {"ONE": ones, "ZERO": zero}
-                for pin, net in inputs.items():
+        while ready:
+            name = ready.pop()
+            master, pins = self.cells[name]
+            function = self.functions[master]
+            scope = {"ONE": ones, "ZERO": zero}
+            for pin, net in pins.items():
+                if pin not in function:
                     scope[pin] = values.get(net, zero)
-                for pin, code in function.items():
-                    if pin in pins:
-                        values[pins[pin]] = eval(code, {}, scope)
-                self.order.append(name)
-            if len(waiting) == len(pending):
-                raise SystemExit(f"eco patch: {len(waiting)} cells are in a loop, for example {waiting[:3]}")
-            pending = waiting
+            for pin, code in function.items():
+                if pin in pins:
+                    net = pins[pin]
+                    values[net] = eval(code, {}, scope)
+                    for user in users.pop(net, []):
+                        waiting_on[user] -= 1
+                        if waiting_on[user] == 0:
+                            ready.append(user)
+            self.order.append(name)
+        if len(self.order) != len(pending):
+            stuck = [name for name in pending if waiting_on[name] > 0]
+            raise SystemExit(f"eco patch: {len(stuck)} cells are in a loop, for example {stuck[:3]}")
         self.values = values
         return values
 
@@ -216,9 +232,10 @@ class Rules:
         self.handled = handled
         self.cells = []
         self.ones = numpy.full(WORDS, ALL_ONES)
+        self.registers = [name for name, (master, _) in base.cells.items() if sequential(master)]
 
     def register(self, pattern):
-        names = [name for name in self.base.cells if re.fullmatch(pattern, name)]
+        names = [name for name in self.registers if re.fullmatch(pattern, name)]
         names += [name for name in self.new_registers if re.fullmatch(pattern, name)]
         if len(names) != 1:
             raise SystemExit(f"eco patch rules: {pattern} matches {len(names)} registers")
