@@ -77,7 +77,7 @@ index 15591db..30a9143 100644
        if (offset == BREAKPOINT_OFFSET[w]) begin
          register_data = breakpoint_word[w];
 diff --git a/rtl/ink_limiter.sv b/rtl/ink_limiter.sv
-index bf7c91e..6b7cf97 100644
+index bf7c91e..a6c587a 100644
 --- a/rtl/ink_limiter.sv
 +++ b/rtl/ink_limiter.sv
 @@ -1,9 +1,10 @@
@@ -113,11 +113,11 @@ index bf7c91e..6b7cf97 100644
 +  logic [7:0]  channel [8];
 +  logic [7:0]  counted [8];
 +  logic [7:0]  kept [8];
-+  logic [10:0] protected_sum;
++  logic [11:0] headroom;
    logic [10:0] sum;
    logic [10:0] allowance;
    logic        clk_total;
-@@ -90,11 +95,21 @@ module ink_limiter (
+@@ -90,11 +95,33 @@ module ink_limiter (
      pair2_q <= ink_pair;
    end
  
@@ -137,14 +137,26 @@ index bf7c91e..6b7cf97 100644
 +
 +  assign sum = 11'(counted[0]) + 11'(counted[1]) + 11'(counted[2]) + 11'(counted[3])
 +             + 11'(counted[4]) + 11'(counted[5]) + 11'(counted[6]) + 11'(counted[7]);
-+  assign protected_sum = 11'(kept[0]) + 11'(kept[1]) + 11'(kept[2]) + 11'(kept[3])
-+                       + 11'(kept[4]) + 11'(kept[5]) + 11'(kept[6]) + 11'(kept[7]);
 +
-+  assign allowance = (limit > protected_sum) ? limit - protected_sum : 11'd0;
++  // The allowance is one sum of LIMIT and the inverted protected channels, so that all
++  // nine share one carry-save tree instead of a subtraction after the protected sum.
++  // An inverted channel is -ch - 1 in 12 bits, so the 8 makes headroom = LIMIT - P,
++  // which lies in -2040 to 2047, and its sign bit clamps the allowance at zero.
++  assign headroom = 12'(limit) + ~12'(kept[0]) + ~12'(kept[1]) + ~12'(kept[2]) + ~12'(kept[3])
++                  + ~12'(kept[4]) + ~12'(kept[5]) + ~12'(kept[6]) + ~12'(kept[7]) + 12'd8;
++  assign allowance = headroom[11] ? 11'd0 : headroom[10:0];
++
++  // LIMIT and PROTECT change only while the pipeline is empty, and the next pixel
++  // reaches cycle 12 no sooner than 12 cycles later. The constraints give their paths
++  // into sum_q and allowance_q two cycles on that ground, so it is checked here.
++  // verilator lint_off SYNCASYNCNET
++  assert property (@(posedge clk) disable iff (!rst_n)
++    ($changed(limit) || $changed(protect)) |-> (stage_valid == '0) && $past(stage_valid == '0));
++  // verilator lint_on SYNCASYNCNET
  
    clock_gate u_gate_total (
      .clk         (clk),
-@@ -153,9 +168,8 @@ module ink_limiter (
+@@ -153,9 +180,8 @@ module ink_limiter (
    end
  
    // Scaling multipliers
