@@ -310,6 +310,64 @@ $(ECO_DESIGN): $(STAMPS)/eco_sources.sum
 
 .PHONY: eco_sources
 
+# Synthesis of the revision
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/colorsep.v
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+$(eval $(call digest,eco_synth,$(RTL) $(ECO_PATCHES) tools/synth.tcl $(SDC_FUNC) scripts/cell_counts.tcl,threads=$(THREADS)))
+
+eco_synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(STAMPS)/eco_synth.sum $(ECO_DESIGN)
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(call synthesize,$(ECO_SYNTH_DIR),$(SDC_FUNC),$(ECO_RTL))
+	tclsh scripts/cell_counts.tcl $@ $(SLOW_LIB) $(SRAM_LIB) | tee $(ECO_SYNTH_DIR)/cell_counts.txt
+
+# Patch from the base's routed netlist to the revision's synthesis
+ECO_PATCH := $(ECO_DIR)/patch.tcl
+
+$(eval $(call digest,eco_patch,scripts/eco_patch.py eco/protect_rules.py $(FINAL).v $(ECO_NETLIST),))
+
+eco_patch: $(ECO_PATCH)
+
+$(ECO_PATCH): $(STAMPS)/eco_patch.sum
+	python3 scripts/eco_patch.py --base $(FINAL).v --new $(ECO_NETLIST) --liberty $(SLOW_LIB) \
+	    --rules eco/protect_rules.py --out $@ | tee $(ECO_DIR)/patch.log
+
+# ECO stage on the base's routed database
+# The revision's functional constraints are the base's and the two-cycle paths of the
+# quasi-static configuration into the limiter's operands.
+ECO_SDC_FUNC := $(SDC_FUNC) eco/colorsep_func.sdc
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_FINAL := $(ECO_LAYOUT_DIR)/10_protect
+
+$(eval $(call digest,eco_layout,flow/protect_eco.tcl flow/settings.tcl flow/via_resistance.tcl flow/sram_pins.tcl flow/scan_links.tcl $(FINAL).odb $(ECO_PATCH) $(ECO_SDC_FUNC),threads=$(LAYOUT_THREADS)))
+
+eco_layout: $(ECO_FINAL).odb
+
+$(ECO_FINAL).odb: $(STAMPS)/eco_layout.sum | $(LAYOUT_SRAM_LIB)
+	mkdir -p $(ECO_LAYOUT_DIR)
+	IN_DB=$(FINAL).odb OUT_DB=$@ PATCH_FILE=$(ECO_PATCH) SDC_FILES="$(ECO_SDC_FUNC)" \
+	    $(call run_layout,flow/protect_eco.tcl,$(ECO_FINAL).log)
+
+$(ECO_FINAL).def $(ECO_FINAL).slow.spef $(ECO_FINAL).fast.spef $(ECO_FINAL).spef: $(ECO_FINAL).odb
+	test -s $@
+
+$(ECO_FINAL).v: $(ECO_FINAL).odb
+	IN_DB=$< VERILOG_FILE=$@ $(call run_layout,scripts/write_views.tcl,$(ECO_FINAL).views.log)
+
+$(eval $(call digest,eco_gds,scripts/stream_gds.py $(ECO_FINAL).def $(LAYOUT_SRAM_LEF),python=$(PYTHON_EXE)))
+
+eco_gds: $(ECO_FINAL).gds
+
+$(ECO_FINAL).gds: $(STAMPS)/eco_gds.sum
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(ECO_FINAL).def --lef $(TECH_LEF) --lef $(CELL_LEF) \
+	    --lef $(LAYOUT_SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@ 2>&1 | tee $(ECO_FINAL).gds.log
+
+.PHONY: eco_synth eco_patch eco_layout eco_gds
+
 # Continuous integration
 # Every step runs, and the closing line counts them. The steps after placement read its
 # database, so they fail without running when placement has failed.

@@ -99,10 +99,8 @@ foreach net [$block getNets] {
 # sign-off's own parasitics within 5 ps. The router's extraction still gives
 # long nets 7 to 17 % less capacitance than sign-off's, which left up to
 # 0.27 ns of setup and 0.046 ns of hold at ff between the two on the base
-# (Flow against sign-off timing), so the margins cover that. No buffer is
-# removed, so that no routed net loses its driver.
-set eco_setup_margin 0.30
-set eco_hold_margin 0.07
+# (Flow against sign-off timing), so the margins in the settings cover that.
+# No buffer is removed, so that no routed net loses its driver.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_last_gasp \

@@ -177,6 +177,16 @@ set layer_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
+# Timing ECO and the channel protection ECO
+# The margins cover the router's extraction against sign-off's (Flow against
+# sign-off timing). The channel protection ECO takes a spare within
+# spare_reach (Manhattan) of where a new cell's inputs and loads meet, and its register
+# takes the limiter group's flops.
+set eco_setup_margin 0.30
+set eco_hold_margin 0.07
+set spare_reach 90.0
+set spare_register_group limiter
+
 # Final layout
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set rcx_rules $platform_dir/rcx_patterns.rules

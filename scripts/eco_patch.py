@@ -300,6 +300,12 @@ def main():
     by_function = {}
     for net in sorted(base_values, key=rank):
         by_function.setdefault(signature(base_values[net]), net)
+    # Every base net of each function, so the stage can take the copy nearest its loads
+    copies = collections.defaultdict(list)
+    for net, value in base_values.items():
+        key = signature(value)
+        if key in by_function and not net.startswith("spare_") and net not in base.ports:
+            copies[by_function[key]].append(net)
 
     # Registers and outputs whose function changed
     base_pins = checked_pins(base)
@@ -461,6 +467,18 @@ def main():
         out.write("set patch_rewires {\n")
         for name, pin, ref in rewires:
             out.write(f"  {{{{{name}}} {pin} {tcl_reference(ref)}}}\n")
+        out.write("}\n")
+        used = set()
+        for master, inputs, outputs in patch_cells.values():
+            used.update(ref[1] for ref in inputs.values() if ref[0] == "base")
+        for name, master, inputs in registers:
+            used.update(ref[1] for ref in inputs.values() if ref[0] == "base")
+        used.update(ref[1] for name, pin, ref in rewires if ref[0] == "base")
+        out.write("# Base nets of the same function as each net that the patch reads\n")
+        out.write("set patch_copies {\n")
+        for net in sorted(used):
+            others = [other for other in copies.get(net, [net]) if other != net]
+            out.write(f"  {{{net}}} {{{' '.join('{' + other + '}' for other in others)}}}\n")
         out.write("}\n")
 
 
