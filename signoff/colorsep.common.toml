@@ -7,14 +7,6 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8_antenna.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/colorsep_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/colorsep_shift.sdc"]
-
 # Scan flops and chains are put in by the layout flow
 [[inserted]]
 hold = { scan_en = 0 }
@@ -75,8 +67,3 @@ reason = "pix_rst_n is asserted asynchronously and released through the two-flop
 [[retimed]]
 registers = ["u_accum_tree.*"]
 reason = "synthesis re-splits the carry-save sum and carry registers of the tree (first_bit_sum, total_sum, total_carry) and keeps their totals; the equivalence proof of the placed netlist against the RTL covers the tree's outputs"
-
-# SRAM address and mask pins
-[[timing.macro_pin]]
-name = ["g_bank*.u_bank.u_sram.u_macro/addr0*", "g_bank*.u_bank.u_sram.u_macro/addr1*", "g_bank*.u_bank.u_sram.u_macro/wmask0*"]
-reason = "the typical-only SRAM view limits these pins to 0.04 ns, and a sky130_fd_sc_hd__inv_16 within 10 um of each pin, driven by a buf_6 beside it, gives 0.044 to 0.047 ns at ss_100C_1v60 on the routed layout (make clock_report_routed) and at most 0.031 ns at tt and 0.024 ns at ff"

@@ -5,3 +5,11 @@ design = "design.json"
 synth = "build/synth/colorsep.v"
 def = "build/layout/9_eco.def"
 gds = "build/layout/9_eco.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/colorsep_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/colorsep_shift.sdc"]
