@@ -9,7 +9,7 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) 2>&1 | tee $(1)/synth.log
 # Layout: run_layout SCRIPT,LOG
 run_layout = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit -log $(2) $(1)
 
-# Equivalence: prove_equal NETLIST,STAGES_DIR,WORK_DIR
+# Equivalence: prove_equal NETLIST,STAGES_DIR,WORK_DIR,RTL_FILES
 # The checker refuses paths through a link and inputs in its working folder, so it runs in
 # the real folder with its inputs in in/. Scan outputs leave both designs, and scan_en is
 # held low, so the netlist is compared in functional mode. Cells without connections (taps)
@@ -21,7 +21,7 @@ define prove_equal
 rm -rf $(3)
 mkdir -p $(3)/in
 gatesyn ref --top colorsep --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
-    --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(RTL)
+    --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(4)
 perl -0pe 's/\bscan_out\s*,\s*//; s/,\s*scan_out\b(?=[\s,)])//; s/\boutput\s+\[8:0\]\s+scan_out\s*;/wire [8:0] scan_out;/; s/^\s*\S+\s+\S+\s*\(\s*\);\s*\n//mg' \
     $(1) > $(3)/in/netlist.v
 cp -r $(2) $(3)/in/stages
