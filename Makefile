@@ -170,7 +170,13 @@ EQUIVALENCE_NETLIST := $(PLACED).v
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 
 equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST)
-	$(call prove_equal,$(EQUIVALENCE_NETLIST),$(SYNTH_DIR)/stages,$(EQUIVALENCE_DIR))
+	$(call prove_equal,$(EQUIVALENCE_NETLIST),$(SYNTH_DIR)/stages,$(EQUIVALENCE_DIR),$(RTL))
+
+# The same for the final routed netlist
+equivalence_final: $(FINAL).v $(NETLIST)
+	$(call prove_equal,$(FINAL).v,$(SYNTH_DIR)/stages,$(EQUIVALENCE_DIR)_final,$(RTL))
+
+.PHONY: equivalence_final
 
 # Constraints and taps on the placed design
 early: $(PLACED).def
@@ -366,7 +372,11 @@ $(ECO_FINAL).gds: $(STAMPS)/eco_gds.sum
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(ECO_FINAL).def --lef $(TECH_LEF) --lef $(CELL_LEF) \
 	    --lef $(LAYOUT_SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@ 2>&1 | tee $(ECO_FINAL).gds.log
 
-.PHONY: eco_synth eco_patch eco_layout eco_gds
+# Equivalence of the revision's final netlist with the patched RTL
+eco_equivalence: $(ECO_FINAL).v $(ECO_NETLIST)
+	$(call prove_equal,$(ECO_FINAL).v,$(ECO_SYNTH_DIR)/stages,$(ECO_DIR)/equivalence,$(ECO_RTL))
+
+.PHONY: eco_synth eco_patch eco_layout eco_gds eco_equivalence
 
 # Continuous integration
 # Every step runs, and the closing line counts them. The steps after placement read its
