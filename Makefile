@@ -244,51 +244,60 @@ reset_domains: $(RESET_DOMAINS_NETLIST)
 # constraints without the inputs' driving cell, which they would count into every arc.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_SDC := $(HANDOFF_DIR)/timing_model.sdc
 NOMINAL_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/colorsep,.gds .lef .v _power.v _func.sdc _shift.sdc) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/colorsep_$(corner).lib $(HANDOFF_DIR)/colorsep_$(corner).spef)
+handoff_views = $(addprefix $(1)/colorsep,.gds .lef .v _power.v _func.sdc _shift.sdc) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)/colorsep_$(corner).lib $(1)/colorsep_$(corner).spef)
+HANDOFF_VIEWS := $(call handoff_views,$(HANDOFF_DIR))
 
 handoff: $(HANDOFF_VIEWS)
 
 $(FINAL).slow.spef $(FINAL).fast.spef: $(FINAL).odb
 	test -s $@
 
-$(HANDOFF_DIR)/colorsep.gds: $(FINAL).gds
-	mkdir -p $(@D)
-	cp $< $@
+# handoff_rules DIR,FINAL,FUNC_SDC_FILES
+define handoff_rules
+$(1)/colorsep.gds: $(2).gds
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF_DIR)/colorsep_%.sdc: constraints/colorsep_%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+$(1)/colorsep_func.sdc: $(3)
+	mkdir -p $$(@D)
+	cat $(3) > $$@
 
-$(HANDOFF_SDC): $(SDC_FUNC)
-	mkdir -p $(@D)
-	sed '/^\s*set_driving_cell\b/d' $< > $@
-	! grep -q set_driving_cell $@
+$(1)/colorsep_shift.sdc: $(SDC_SHIFT)
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF_DIR)/colorsep.lef $(HANDOFF_DIR)/colorsep.v $(HANDOFF_DIR)/colorsep_power.v &: $(FINAL).odb scripts/write_handoff.tcl flow/via_resistance.tcl
-	mkdir -p $(@D)
-	IN_DB=$< LEF_FILE=$(HANDOFF_DIR)/colorsep.lef VERILOG_FILE=$(HANDOFF_DIR)/colorsep.v POWER_VERILOG_FILE=$(HANDOFF_DIR)/colorsep_power.v \
-	    $(call run_layout,scripts/write_handoff.tcl,$(HANDOFF_DIR)/colorsep.log)
+$(1)/timing_model.sdc: $(3)
+	mkdir -p $$(@D)
+	cat $(3) | sed '/^\s*set_driving_cell\b/d' > $$@
+	! grep -q set_driving_cell $$@
 
-# The ECO stage extracts the slow and fast corners; the typical one is extracted here.
-$(HANDOFF_DIR)/colorsep_ss_100C_1v60.spef: $(FINAL).slow.spef
-	mkdir -p $(@D)
-	cp $< $@
+$(1)/colorsep.lef $(1)/colorsep.v $(1)/colorsep_power.v &: $(2).odb scripts/write_handoff.tcl flow/via_resistance.tcl
+	mkdir -p $$(@D)
+	IN_DB=$(2).odb LEF_FILE=$(1)/colorsep.lef VERILOG_FILE=$(1)/colorsep.v POWER_VERILOG_FILE=$(1)/colorsep_power.v \
+	    $$(call run_layout,scripts/write_handoff.tcl,$(1)/colorsep.log)
 
-$(HANDOFF_DIR)/colorsep_ff_n40C_1v95.spef: $(FINAL).fast.spef
-	mkdir -p $(@D)
-	cp $< $@
+# The ECO stages extract the slow and fast corners; the typical one is extracted here.
+$(1)/colorsep_ss_100C_1v60.spef: $(2).slow.spef
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF_DIR)/colorsep_tt_025C_1v80.spef: $(FINAL).odb scripts/write_handoff.tcl flow/via_resistance.tcl
-	mkdir -p $(@D)
-	IN_DB=$< RC_RULES=$(NOMINAL_RC_RULES) SPEF_FILE=$@ \
-	    $(call run_layout,scripts/write_handoff.tcl,$(HANDOFF_DIR)/colorsep_tt_025C_1v80.spef.log)
+$(1)/colorsep_ff_n40C_1v95.spef: $(2).fast.spef
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF_DIR)/colorsep_%.lib: $(FINAL).odb $(HANDOFF_DIR)/colorsep_%.spef $(HANDOFF_SDC) scripts/write_handoff.tcl
-	CORNER=$* IN_DB=$< SPEF_FILE=$(HANDOFF_DIR)/colorsep_$*.spef SDC_FILE=$(HANDOFF_SDC) LIBERTY_FILE=$@ \
-	    $(call run_layout,scripts/write_handoff.tcl,$(HANDOFF_DIR)/colorsep_$*.log)
+$(1)/colorsep_tt_025C_1v80.spef: $(2).odb scripts/write_handoff.tcl flow/via_resistance.tcl
+	mkdir -p $$(@D)
+	IN_DB=$(2).odb RC_RULES=$(NOMINAL_RC_RULES) SPEF_FILE=$$@ \
+	    $$(call run_layout,scripts/write_handoff.tcl,$(1)/colorsep_tt_025C_1v80.spef.log)
+
+$(1)/colorsep_%.lib: $(2).odb $(1)/colorsep_%.spef $(1)/timing_model.sdc scripts/write_handoff.tcl
+	CORNER=$$* IN_DB=$(2).odb SPEF_FILE=$(1)/colorsep_$$*.spef SDC_FILE=$(1)/timing_model.sdc LIBERTY_FILE=$$@ \
+	    $$(call run_layout,scripts/write_handoff.tcl,$(1)/colorsep_$$*.log)
+endef
+
+$(eval $(call handoff_rules,$(HANDOFF_DIR),$(FINAL),$(SDC_FUNC)))
 
 .PHONY: handoff
 
@@ -372,11 +381,60 @@ $(ECO_FINAL).gds: $(STAMPS)/eco_gds.sum
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(ECO_FINAL).def --lef $(TECH_LEF) --lef $(CELL_LEF) \
 	    --lef $(LAYOUT_SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@ 2>&1 | tee $(ECO_FINAL).gds.log
 
+# Hand-off views of the revision
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_HANDOFF_VIEWS := $(call handoff_views,$(ECO_HANDOFF_DIR))
+
+eco_handoff: $(ECO_HANDOFF_VIEWS)
+
+$(eval $(call handoff_rules,$(ECO_HANDOFF_DIR),$(ECO_FINAL),$(ECO_SDC_FUNC)))
+
+.PHONY: eco_handoff
+
 # Equivalence of the revision's final netlist with the patched RTL
 eco_equivalence: $(ECO_FINAL).v $(ECO_NETLIST)
 	$(call prove_equal,$(ECO_FINAL).v,$(ECO_SYNTH_DIR)/stages,$(ECO_DIR)/equivalence,$(ECO_RTL))
 
 .PHONY: eco_synth eco_patch eco_layout eco_gds eco_equivalence
+
+# Project checks on the revision
+# The same scripts as for the base, on the revision's database, netlist and RTL.
+ECO_SCAN_DIR := $(ECO_DIR)/scan
+ECO_XPROP_DIR := $(ECO_DIR)/xprop
+
+eco_power_sources: $(ECO_FINAL).def
+	python3 scripts/power_sources.py --def $< --out $(ECO_DIR)/colorsep.sources.toml
+	cmp $(ECO_DIR)/colorsep.sources.toml signoff/colorsep.sources.toml
+
+eco_clock_report_routed: $(ECO_FINAL).odb | $(LAYOUT_SRAM_LIB)
+	IN_DB=$< SPEF_FILE=$(ECO_FINAL).spef $(call run_layout,scripts/clock_report.tcl,$(ECO_FINAL).clock_report.log)
+
+eco_scan_shift: $(ECO_FINAL).v
+	SCAN_JOBS=$(THREADS) tclsh scripts/scan_shift.tcl $(ECO_FINAL).v $(ECO_SCAN_DIR)
+
+eco_xprop: $(ECO_FINAL).v $(ECO_DESIGN)
+	mkdir -p $(ECO_XPROP_DIR)
+	$(call simulate_four_state,xprop_tb,$(CELL_MODELS) $(SRAM_MODEL) $(ECO_RTL) tests/xprop/xprop_tb.sv,$(ECO_XPROP_DIR)/rtl.log)
+	grep -x 'XPROP PASS' $(ECO_XPROP_DIR)/rtl.log
+	$(call simulate_four_state,xprop_tb,$(CELL_MODELS) $(SRAM_MODEL) $(ECO_FINAL).v tests/xprop/xprop_tb.sv,$(ECO_XPROP_DIR)/netlist.log)
+	grep -x 'XPROP PASS' $(ECO_XPROP_DIR)/netlist.log
+
+eco_reset_domains: $(ECO_FINAL).v
+	tclsh scripts/reset_domains.tcl $(ECO_FINAL).v $(SLOW_LIB)
+
+eco_floorplan_check: $(ECO_FINAL).odb
+	IN_DB=$(ECO_FINAL).odb $(call run_layout,$(FLOORPLAN_CHECK),$(ECO_FINAL).floorplan_check.log)
+
+eco_cell_count: $(FINAL).def $(ECO_FINAL).def
+	python3 scripts/eco_cell_count.py --start $(FINAL).def --final $(ECO_FINAL).def | tee $(ECO_DIR)/cell_count.txt
+
+ECO_SIGNOFF_CONFIG := signoff/colorsep_eco.toml
+
+eco_sign_off: eco_sources
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+.PHONY: eco_power_sources eco_clock_report_routed eco_scan_shift eco_xprop eco_reset_domains eco_floorplan_check \
+    eco_cell_count eco_sign_off
 
 # Continuous integration
 # Every step runs, and the closing line counts them. The steps after placement read its
@@ -414,11 +472,13 @@ power_sources: $(FINAL).def
 # Full sign-off from a clean build
 # The sign-off command judges the layout, then the project's own checks cover
 # what it does not measure. Every check runs, and the closing line counts them.
-PROJECT_CHECKS := power_sources clock_report_routed scan_shift xprop reset_domains floorplan_check loop
+PROJECT_CHECKS := power_sources clock_report_routed scan_shift xprop reset_domains floorplan_check loop equivalence_final
+ECO_PROJECT_CHECKS := eco_power_sources eco_clock_report_routed eco_scan_shift eco_xprop eco_reset_domains \
+    eco_floorplan_check eco_cell_count eco_equivalence
 
-signoff: layout handoff
+signoff: layout handoff eco_gds eco_handoff
 	@passed=0; failed=0; \
-	for step in sign_off $(PROJECT_CHECKS); do \
+	for step in sign_off $(PROJECT_CHECKS) eco_sign_off $(ECO_PROJECT_CHECKS); do \
 	    echo "signoff: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "signoff: $$step failed"; failed=$$((failed + 1)); fi; \
 	done; \

@@ -150,9 +150,9 @@ the others and ``A = max(0, LIMIT - P)``.
 S is at most 1,785 in the base and 2,040 in the revision, where all eight
 channels can be counted. P is at most 2,040 and A at most 2,047.
 
-For example, take PROTECT = 0xC8 (K, V and S protected), LIMIT = 400 and the
-interpolated channels C M Y K O G V S = 100 100 100 150 0 0 100 0. Then P = 250,
-S = 300 and A = 150. S is above A, so q = 128, C, M and Y become 50, and K and V
+For example, take PROTECT = 0xC8 (K, V and the spare channel protected),
+LIMIT = 400 and the interpolated channels C, M, Y, K, O, G, V and spare at
+100, 100, 100, 150, 0, 0, 100 and 0. Then P = 250, S = 300 and A = 150. S is above A, so q = 128, C, M and Y become 50, and K and V
 stay at 150 and 100. The base takes P = 150, S = 400 and A = 250 for the same
 pixel, so q = 160 and the result is 62 62 62 150 0 0 62 0.
 
@@ -368,8 +368,8 @@ A node count written outside its range is stored as the nearest count in the
 range: 2 to 6 for C, M and Y, 2 to 9 for K. It reads back as stored.
 
 PROTECT exists only in the channel protection revision. Bit n protects output
-channel n in the order C M Y K O G V S, so the reset value 0x08 protects K
-alone (see Ink limit). In the base revision offset 0x4010 is reserved like
+channel n in the order C, M, Y, K, O, G, V and spare, so the reset value 0x08
+protects K alone (see Ink limit). In the base revision offset 0x4010 is reserved like
 every other unused offset, so it reads 0 and ignores writes.
 
 Table memory
@@ -381,9 +381,9 @@ at the two words
 ``word = ((c >> 1) * 9 + (m >> 1) * 3 + (y >> 1)) * 18 + k * 2 + w``
 
 where word ``w = 0`` holds C, M, Y and K in bytes 0 to 3, and ``w = 1`` holds O,
-G, V and S in bytes 0 to 3. The largest word address in use is 485. Words 486 to
-511 can be written and read, and are never used by the computation. The tables
-are not initialized by any reset.
+G, V and the spare channel in bytes 0 to 3. The largest word address in use is
+485. Words 486 to 511 can be written and read, and are never used by the
+computation. The tables are not initialized by any reset.
 
 Ordering and conflicts
 ----------------------

@@ -730,9 +730,9 @@ so the clock tree, the macros, the pins and the power grid stay as they are.
 Its RTL is the base RTL with the patch in eco/, which make applies to a copy.
 
 Function. The register PROTECT at offset 0x4010 holds one bit for each output
-channel, in the channel order C M Y K O G V S. A set bit protects the channel,
-so the limiter neither counts it nor scales it, and the sum of the protected
-channels comes off the limit. Reset selects K alone (0x08), so that after reset
+channel, in the order C, M, Y, K, O, G, V and spare. A set bit protects the
+channel, so the limiter neither counts it nor scales it, and the sum of the
+protected channels comes off the limit. Reset selects K alone (0x08), so that after reset
 the revision gives the base's output on every pixel. The arithmetic and its
 edge cases are given under Ink limit in Interface of colorsep. A write to
 PROTECT follows the stream rules of every other register write, so each pixel
@@ -740,27 +740,43 @@ is computed with the value that held when it was accepted.
 
 Pipeline. Nothing moves between cycles. In cycle 12, where the base formed the
 seven-channel sum and ``LIMIT - K``, the patched limiter masks each of the eight
-channels with its PROTECT bit, sums the counted and the protected channels
-separately and forms the allowance, into the same ``sum_q`` and
-``allowance_q`` registers. With nothing protected S can reach 2,040, which
-still fits the 11-bit sum, and 3S (at most 6,120) still fits the 13-bit
-multiples, so the divider and the cycle 13 work are unchanged. In
-cycles 18 and 19 the select after each multiplier takes its channel's PROTECT
-bit in place of the fixed K bypass. The PROTECT flops load on a write like the
-HOLD bit, through an enable and not a clock gate, so they need no new clock
-branch.
+channels with its PROTECT bit and forms two sums into the same ``sum_q`` and
+``allowance_q`` registers. The counted sum S adds the eight masked channels.
+The allowance adds LIMIT, the eight protected channels inverted in 12 bits and
+the constant 8, which gives LIMIT - P, and its sign bit clamps it at zero.
+Written so, all nine operands share one carry-save tree, where a protected sum
+followed by a subtraction would have put a second adder behind the tree. With
+nothing protected S can reach 2,040, which still fits the 11-bit sum, and 3S
+(at most 6,120) still fits the 13-bit multiples, so the divider and the cycle
+13 work are unchanged. In cycles 18 and 19 the select after each multiplier
+takes its channel's PROTECT bit in place of the fixed K bypass. The PROTECT
+flops load on a write like the HOLD bit, through an enable and not a clock
+gate, so they need no new clock branch.
 
-Implementation. A synthesis of the patched RTL at the base's settings met the
-clock with its 1.5 ns of extra uncertainty and gave 213 more cells in the
-limiter than the base. The ECO stage takes the new logic of the changed
-registers (``sum_q``, ``allowance_q`` and PROTECT) from that synthesis and
-builds it on the spare cells, and on new cells where no spare of the kind is
-left. The eight PROTECT flops are spare flops beside the limiter (a set flop
-for K), already on ``pix_clk`` leaves, and join the nearest ``pix_clk`` scan
-chain. The channel selects and the read-back of PROTECT are added as muxes in
-front of the registers they feed. Only the changed nets are rerouted, timing
-and antennas are repaired on the routed database, and at most 400 cells may be
-added or moved.
+LIMIT lies in the west region and crosses the die to the limiter, and it now
+enters a tree as deep as the counted sum's. LIMIT and PROTECT change only while
+the pipeline is empty, and the next pixel reaches cycle 12 no sooner than 12
+cycles later, so the revision's functional constraints give their paths into
+``sum_q`` and ``allowance_q`` two cycles. An assertion in the limiter checks
+that neither changes unless every stage was empty in that cycle and the one
+before.
+
+Implementation. The ECO stage (flow/protect_eco.tcl) works on the base's
+routed database. scripts/eco_patch.py finds the register inputs whose function
+changed by simulating the routed base and the synthesis of the patched RTL on
+the same random values of every register, port and macro output, and copies
+each changed input's cone from that synthesis, cut wherever a base net computes
+the same function. The channel selects and the read-back of PROTECT are built
+by hand (eco/protect_rules.py) as one mux in front of each register they feed,
+because the synthesis folds them into the multipliers and the read mux. The
+tool then checks the patched base against the synthesis at every register and
+port. The stage places each cell beside the registers it feeds and takes a
+spare of its kind within 90 um there, else a new cell. The eight PROTECT flops
+are spare flops of the limiter group (a set flop for K), already on
+``pix_clk`` leaves, and join the four nearest ``pix_clk`` chains, two flops
+each, so the chains stay within the scan targets. The changed nets are routed,
+repair works on extracted wires and may change only the patch's cells and the
+cells that drive it, and the changed nets are routed again.
 
 Reference model and test cases
 ------------------------------
