@@ -428,13 +428,17 @@ eco_floorplan_check: $(ECO_FINAL).odb
 eco_cell_count: $(FINAL).def $(ECO_FINAL).def
 	python3 scripts/eco_cell_count.py --start $(FINAL).def --final $(ECO_FINAL).def | tee $(ECO_DIR)/cell_count.txt
 
+# The revision at PROTECT's reset value against the base, result for result
+eco_compare: eco_sources
+	bash tests/eco/compare_base.sh $(ECO_SRC)
+
 ECO_SIGNOFF_CONFIG := signoff/colorsep_eco.toml
 
 eco_sign_off: eco_sources
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 .PHONY: eco_power_sources eco_clock_report_routed eco_scan_shift eco_xprop eco_reset_domains eco_floorplan_check \
-    eco_cell_count eco_sign_off
+    eco_cell_count eco_sign_off eco_compare
 
 # Continuous integration
 # Every step runs, and the closing line counts them. The steps after placement read its
@@ -474,7 +478,7 @@ power_sources: $(FINAL).def
 # what it does not measure. Every check runs, and the closing line counts them.
 PROJECT_CHECKS := power_sources clock_report_routed scan_shift xprop reset_domains floorplan_check loop equivalence_final
 ECO_PROJECT_CHECKS := eco_power_sources eco_clock_report_routed eco_scan_shift eco_xprop eco_reset_domains \
-    eco_floorplan_check eco_cell_count eco_equivalence
+    eco_floorplan_check eco_cell_count eco_equivalence eco_compare
 
 signoff: layout handoff eco_gds eco_handoff
 	@passed=0; failed=0; \
