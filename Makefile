@@ -330,7 +330,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/colorsep.v
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
-$(eval $(call digest,eco_synth,$(RTL) $(ECO_PATCHES) tools/synth.tcl $(SDC_FUNC) scripts/cell_counts.tcl,threads=$(THREADS)))
+$(eval $(call digest,eco_synth,$(RTL) eco/rtl.patch tools/synth.tcl $(SDC_FUNC) scripts/cell_counts.tcl,threads=$(THREADS)))
 
 eco_synth: $(ECO_NETLIST)
 
