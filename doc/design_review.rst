@@ -331,3 +331,137 @@ access, and reported the cases below.
      - Bench runs resets (three seeds) require ERROR at edges 1 to 3, OKAY from
        edge 7 and one wait state on each ERROR that no later reset explains,
        and print the responses seen at each edge.
+
+Review of the channel protection revision
+-----------------------------------------
+
+The plan of the second revision (Channel protection revision, in the
+Specification of colorsep) was reviewed by two reviewers who had no part in it
+and got only the requirements and the plan, one for function and protocol and
+one for implementation. Severity is H for a wrong result or a requirement that
+cannot be met as planned, M for a risk with a shown failing case and L for
+something unstated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 4 30 24
+
+   * - No.
+     - Failing case
+     - Sev
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - ``hresetn`` asserted in the setup window of the edge that makes a
+       PROTECT write could clear the pixel side's strobe mid-cycle, so the bits
+       settle apart and 0x08 becomes 0x00 or 0x18.
+     - H
+     - None needed. Each side's handshake flops are reset only by their own
+       reset, and ``hresetn`` reaches the pixel side through a synchronizer as
+       a synchronous clear, so no pixel flop is cleared mid-cycle by it. The
+       address and data that a write takes are held in fabric flops without a
+       reset, which load only when no access is in progress.
+     - ``make reset_domains`` on both revisions. Bench run protect (both
+       resets with channels protected) and the revision's runs resets.
+   * - E2
+     - The plan does not say when a PROTECT write lands. PROTECT is read in
+       cycles 12, 18 and 19, so a write before cycle 19 of the last pixel ends
+       would give one pixel a mix of two values.
+     - L
+     - A write waits until no stage holds a pixel, cycle 19 included, as every
+       register write does, and Interface of colorsep now says so.
+     - Bench run protect (16 writes with pixels in flight, no pixel accepted
+       across each). The limiter's assertion that LIMIT and PROTECT change only
+       with every stage empty.
+   * - E3
+     - With nothing protected S reaches 2,040, beyond the base's divide check
+       of S up to 1,785, and no model or case exercises PROTECT.
+     - M
+     - The revision's model checks the divide for every A < S up to 2,040 and
+       the limiter under all 256 masks. Five generated cases cover every
+       channel protected, none, S = 0, P at and above LIMIT and 22 masks.
+     - Model self-test in the copy. Bench run cases on the revision.
+   * - E4
+     - The base's expectations at 0x4010 (reads 0, writes ignored) fail on the
+       revision, and the base's register case writes set bits there.
+     - M
+     - The revision's patches change the model, the register case and the
+       testbench's scoreboard; Interface of colorsep gives both revisions.
+     - Bench run config and case register_fields on both revisions.
+   * - E5
+     - Bits 31:8 of PROTECT are unstated.
+     - L
+     - They read 0 and ignore writes.
+     - Bench run protect (reserved bits written and read).
+   * - E6
+     - S names both the spare channel and the counted sum.
+     - L
+     - The documents name the spare channel in full.
+     - Reading of the documents.
+   * - E7
+     - The spare flops hold their set or reset with every input tied, so the
+       register would stay at 0x08 unless each pin is rewired.
+     - L
+     - The ECO stage connects D, the reset or set, and the scan pins of each
+       flop it takes.
+     - ``make eco_equivalence`` and the revision's gate-level bench.
+   * - E8
+     - The protected sum comes from the same channels as S, so as planned
+       (sum, then LIMIT - P) the allowance ends near 17.3 ns against 14.1 ns
+       required at ss, slack about -3.2 ns.
+     - H
+     - The allowance is one sum of LIMIT, the inverted protected channels and
+       8, clamped on its sign, so it shares the counted sum's tree depth. LIMIT
+       and PROTECT take two cycles into the cycle 12 registers, on the
+       assertion above.
+     - ECO stage timing and the revision's sign-off.
+   * - E9
+     - S itself has 0.98 ns of base slack less the mask, and fa_1 spares strung
+       over a 131 um group leave nothing.
+     - M
+     - The stage places each cone beside its registers, takes spares only
+       within 90 um and lets repair size the patch and its drivers.
+     - runs/eco_protect.rst (first run -1.63 ns, final run of that record
+       +0.02 ns in the flow).
+   * - E10
+     - PROTECT in the east makes 17 nets of about 2.6 mm through the macro
+       channels (write data, enable, read-back).
+     - M
+     - Kept in the east, because the cycle 12 masks need PROTECT beside the
+       channels. Repair buffers the long nets.
+     - Routing with no DRC and the read-back paths' slack in the revision's
+       sign-off.
+   * - E11
+     - 213 synthesized cells, the decode, repeaters and diodes come to about
+       314 cells before repair, and the spare mix was sized for 159.
+     - M
+     - scripts/eco_cell_count.py counts cells added, moved, resized and
+       removed against the base's DEF, and make signoff fails above 400 added
+       or moved.
+     - ``make eco_cell_count``.
+   * - E12
+     - Equivalence of the routed netlist may fail to read, and the PROTECT flops
+       would carry spare names that match no RTL register.
+     - H
+     - The stage renames each flop it takes to its register's name.
+     - ``make eco_equivalence`` and sign-off's equiv and rtl checks.
+   * - E13
+     - The floorplan check fails when a chain holds a spare flop.
+     - L
+     - The flops that the ECO takes are renamed, so they are no longer spares.
+     - ``make eco_floorplan_check``.
+   * - E14
+     - The plan's clock figures (0.620 ns skew, 3.445 ns insertion) leave the
+       frozen tree over its skew limit.
+     - H
+     - Those figures predate the routed tree. The base's routed tree reads
+       3.498 ns and 0.437 ns, and the revision leaves it as it is.
+     - ``make eco_clock_report_routed``.
+   * - E15
+     - A new flop stitched into a chain across leaves with 0.37 ns of skew
+       could miss shift hold at ff.
+     - M
+     - Each pair of flops is stitched just ahead of the chain flop nearest the
+       spare group.
+     - The revision's sign-off (shift mode, hold at ff) and ``make
+       eco_scan_shift``.
