@@ -393,7 +393,7 @@ $(eval $(call handoff_rules,$(ECO_HANDOFF_DIR),$(ECO_FINAL),$(ECO_SDC_FUNC)))
 
 # Equivalence of the revision's final netlist with the patched RTL
 eco_equivalence: $(ECO_FINAL).v $(ECO_NETLIST)
-	$(call prove_equal,$(ECO_FINAL).v,$(ECO_SYNTH_DIR)/stages,$(ECO_DIR)/equivalence,$(ECO_RTL))
+	$(call prove_equal,$(ECO_FINAL).v,$(ECO_SYNTH_DIR)/stages $(SYNTH_DIR)/stages,$(ECO_DIR)/equivalence,$(ECO_RTL))
 
 .PHONY: eco_synth eco_patch eco_layout eco_gds eco_equivalence
 
@@ -439,6 +439,16 @@ eco_sign_off: eco_sources
 
 .PHONY: eco_power_sources eco_clock_report_routed eco_scan_shift eco_xprop eco_reset_domains eco_floorplan_check \
     eco_cell_count eco_sign_off eco_compare
+
+# Divide step slack on the signed-off layouts
+# OpenROAD reads sign-off's own database, parasitics and constraints of each revision.
+divide_step:
+	SIGNOFF_DIR=$(BUILD)/signoff/colorsep SDC_FILES="$(SDC_FUNC)" \
+	    openroad -no_init -no_splash -exit scripts/divide_step.tcl | tee $(BUILD)/divide_step.log | grep '^divide step'
+	SIGNOFF_DIR=$(BUILD)/signoff/colorsep-eco SDC_FILES="$(ECO_SDC_FUNC)" \
+	    openroad -no_init -no_splash -exit scripts/divide_step.tcl | tee $(ECO_DIR)/divide_step.log | grep '^divide step'
+
+.PHONY: divide_step
 
 # Continuous integration
 # Every step runs, and the closing line counts them. The steps after placement read its
