@@ -16,20 +16,42 @@ def register_name(stem):
     return stem.replace("[", r"\[").replace("]", r"\]").replace(".", r"\.") + r"\$.*"
 
 
-# Address values for the simulation
-# A read or write of PROTECT needs one exact address, which random values almost never
-# give, so every fourth simulated word holds PROTECT's address.
-# hint(key, None) tells whether the source has hints at all.
+# Bus accesses for the simulation
+# A read or write of PROTECT needs one exact address and a handshake in one state, which
+# random values almost never give together. So in every fourth simulated word the
+# pixel side holds an access in its first state with the pipeline empty, at PROTECT's
+# address, and in every fourth word the same at an address with one bit flipped, so
+# that a decode of part of the address differs from the full one. Writes and reads
+# take turns, and the other words stay random. hint(key, None) tells whether the
+# source has hints at all.
+ACCESS = {
+    "u_config_regs.state[0]": 0, "u_config_regs.state[1]": 0, "u_config_regs.state[2]": 0,
+    "u_cfg_cdc.busy": 0, "u_cfg_cdc.acknowledge": 0,
+    "u_cfg_cdc.u_request_sync.stage2": 1, "u_cfg_cdc.u_fabric_up_sync.stage2": 1,
+    "u_pixel_input.ready_q": 0,
+}
+
+
 def hint(key, word):
+    register = key.split("$")[0]
     prefix = "u_ahb_slave.address["
-    if not key.startswith(prefix):
+    hinted = register.startswith(prefix) or register in ACCESS or register == "u_ahb_slave.write" \
+        or register.startswith("u_pixel_input.stage_q[")
+    if not hinted:
         return None
     if word is None:
         return True
-    if word % 4 == 3:
-        bit = int(key[len(prefix):key.index("]")])
-        return (PROTECT_OFFSET >> bit) & 1
-    return None
+    if word % 4 not in (1, 3):
+        return None
+    if register.startswith(prefix):
+        bit = int(register[len(prefix):register.index("]")])
+        address = PROTECT_OFFSET if word % 4 == 3 else PROTECT_OFFSET ^ (1 << (2 + (word // 4) % 13))
+        return (address >> bit) & 1
+    if register == "u_ahb_slave.write":
+        return (word // 4) % 2
+    if register.startswith("u_pixel_input.stage_q["):
+        return 0
+    return ACCESS[register]
 
 
 def patch(api):

@@ -709,7 +709,9 @@ foreach inst [$block getInsts] {
   dict set cell_routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
-repair_design
+# The second route and sign-off's extraction add to the long new nets, so their slew
+# and load keep a fifth of the limits in hand.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_last_gasp \
   -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again

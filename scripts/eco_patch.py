@@ -370,7 +370,12 @@ def main():
         if net in references:
             return references[net]
         value = new_values.get(net)
-        if value is not None and signature(value) in by_function and not reads_new_register(net):
+        # A value that never changes in the simulation may only be a state that no
+        # random value reached, so such a net is cut only where the new netlist ties it.
+        constant = value is not None and (not value.any() or (value == ALL_ONES).all())
+        tied = net in new.driver and "conb" in new.cells[new.driver[net][0]][0]
+        if value is not None and signature(value) in by_function and not reads_new_register(net) \
+                and (tied or not constant):
             found = ("base", by_function[signature(value)])
         elif net in new.driver and new.driver[net][0] in new_registers:
             register, pin = new.driver[net]
