@@ -9,7 +9,8 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) 2>&1 | tee $(1)/synth.log
 # Layout: run_layout SCRIPT,LOG
 run_layout = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit -log $(2) $(1)
 
-# Equivalence: prove_equal NETLIST,STAGES_DIR,WORK_DIR,RTL_FILES
+# Equivalence: prove_equal NETLIST,STAGES_DIRS,WORK_DIR,RTL_FILES
+# A netlist built from two syntheses (the ECO's) takes the hints of both.
 # The checker refuses paths through a link and inputs in its working folder, so it runs in
 # the real folder with its inputs in in/. Scan outputs leave both designs, and scan_en is
 # held low, so the netlist is compared in functional mode. Cells without connections (taps)
@@ -24,8 +25,8 @@ gatesyn ref --top colorsep --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port sca
     --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(4)
 perl -0pe 's/\bscan_out\s*,\s*//; s/,\s*scan_out\b(?=[\s,)])//; s/\boutput\s+\[8:0\]\s+scan_out\s*;/wire [8:0] scan_out;/; s/^\s*\S+\s+\S+\s*\(\s*\);\s*\n//mg' \
     $(1) > $(3)/in/netlist.v
-cp -r $(2) $(3)/in/stages
-printf '%s\n' \
+index=0; for stages in $(2); do cp -r $$stages $(3)/in/stages_$$index; index=$$((index + 1)); done
+hints=$$(cd $(3) && ls -d in/stages_* | sed "s/.*/'&'/" | paste -sd, -); printf '%s\n' \
     "input_paths:" \
     "  - ['in/ref.v', 'in/ref.v.boxes']" \
     "  - ['in/netlist.v', 'in/ref.v.boxes']" \
@@ -40,7 +41,7 @@ printf '%s\n' \
     "reset: {pix_rst_n: 0, hresetn: 0}" \
     "reset_cycles: 8" \
     "constants: {scan_en: 0}" \
-    "hints: ['in/stages']" \
+    "hints: [$$hints]" \
     "threads: $(THREADS)" \
     "budget_wall_s: $(EQUIVALENCE_SECONDS)" \
     "report_json: report.json" \
