@@ -3,7 +3,7 @@
 # The synthesis of the patched RTL folds each channel's new select into the last stages of
 # its multiplier and the PROTECT read-back into the whole read mux, so copying those cones
 # would rebuild far more than changed. Here each changed select becomes one mux in front
-# of the register it feeds, and the read-back one mux in front of each read data flop.
+# of the register it feeds, and the read-back one gate in front of each read data flop.
 # Every cell here is checked with the copied ones against the synthesis of the patched RTL.
 
 CHANNELS_LOW = range(0, 4)
@@ -141,9 +141,12 @@ def patch(api):
                             D=middle_zero, Y=None)
     readback = api.cell("sky130_fd_sc_hd__nor3_1", "eco_readback_select", A=not_selected, B=high_set,
                         C=last_table_state, Y=None)
+    # The base's read data is 0 whenever the read-back is selected, so an OR of the
+    # selected PROTECT bit into it does the mux's work, and the base's late path through
+    # the read mux passes one OR input instead of a mux.
     for bit in range(8):
         flop = api.register(register_name(f"u_cfg_cdc.read_data_q[{bit}]"))
         old = ("base", api.pin_net(flop, "D"))
-        selected = api.cell("sky130_fd_sc_hd__mux2_1", f"eco_readback_{bit}", A0=old, A1=protect[bit],
-                            S=readback, X=None)
+        selected = api.cell("sky130_fd_sc_hd__a21o_1", f"eco_readback_{bit}", A1=readback, A2=protect[bit],
+                            B1=old, X=None)
         api.rewire(flop, "D", selected)
