@@ -434,7 +434,7 @@ eco_compare: eco_sources
 
 ECO_SIGNOFF_CONFIG := signoff/colorsep_eco.toml
 
-eco_sign_off: eco_sources
+eco_sign_off: eco_sources eco_gds
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 .PHONY: eco_power_sources eco_clock_report_routed eco_scan_shift eco_xprop eco_reset_domains eco_floorplan_check \
