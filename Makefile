@@ -440,15 +440,28 @@ eco_sign_off: eco_sources eco_gds
 .PHONY: eco_power_sources eco_clock_report_routed eco_scan_shift eco_xprop eco_reset_domains eco_floorplan_check \
     eco_cell_count eco_sign_off eco_compare
 
-# Divide step slack on the signed-off layouts
-# OpenROAD reads sign-off's own database, parasitics and constraints of each revision.
-divide_step:
-	SIGNOFF_DIR=$(BUILD)/signoff/colorsep SDC_FILES="$(SDC_FUNC)" \
-	    openroad -no_init -no_splash -exit scripts/divide_step.tcl | tee $(BUILD)/divide_step.log | grep '^divide step'
-	SIGNOFF_DIR=$(BUILD)/signoff/colorsep-eco SDC_FILES="$(ECO_SDC_FUNC)" \
-	    openroad -no_init -no_splash -exit scripts/divide_step.tcl | tee $(ECO_DIR)/divide_step.log | grep '^divide step'
+# Figures of the signed-off layouts
+# OpenROAD reads sign-off's own database, parasitics and constraints of each revision:
+# the divide step's slack and the worst slack of each interface's port paths at ss.
+# signoff_figures REVISION_DIR,SIGNOFF_DIR,FUNC_SDC_FILES
+define signoff_figures
+	SIGNOFF_DIR=$(2) SDC_FILES="$(3)" \
+	    openroad -no_init -no_splash -exit scripts/divide_step.tcl > $(1)/divide_step.log
+	grep '^divide step' $(1)/divide_step.log
+	SIGNOFF_DIR=$(2) MODE=func SDC_FILES="$(3)" \
+	    openroad -no_init -no_splash -exit scripts/port_budgets.tcl > $(1)/port_budgets_func.log
+	SIGNOFF_DIR=$(2) MODE=shift SDC_FILES="$(SDC_SHIFT)" \
+	    openroad -no_init -no_splash -exit scripts/port_budgets.tcl > $(1)/port_budgets_shift.log
+	grep -h '^port budget' $(1)/port_budgets_func.log $(1)/port_budgets_shift.log
+endef
 
-.PHONY: divide_step
+signoff_figures:
+	$(call signoff_figures,$(BUILD),$(BUILD)/signoff/colorsep,$(SDC_FUNC))
+
+eco_signoff_figures:
+	$(call signoff_figures,$(ECO_DIR),$(BUILD)/signoff/colorsep-eco,$(ECO_SDC_FUNC))
+
+.PHONY: signoff_figures eco_signoff_figures
 
 # Continuous integration
 # Every step runs, and the closing line counts them. The steps after placement read its
@@ -486,9 +499,10 @@ power_sources: $(FINAL).def
 # Full sign-off from a clean build
 # The sign-off command judges the layout, then the project's own checks cover
 # what it does not measure. Every check runs, and the closing line counts them.
-PROJECT_CHECKS := power_sources clock_report_routed scan_shift xprop reset_domains floorplan_check loop equivalence_final
+PROJECT_CHECKS := power_sources clock_report_routed scan_shift xprop reset_domains floorplan_check loop equivalence_final \
+    signoff_figures
 ECO_PROJECT_CHECKS := eco_power_sources eco_clock_report_routed eco_scan_shift eco_xprop eco_reset_domains \
-    eco_floorplan_check eco_cell_count eco_equivalence eco_compare
+    eco_floorplan_check eco_cell_count eco_equivalence eco_compare eco_signoff_figures
 
 signoff: layout handoff eco_gds eco_handoff
 	@passed=0; failed=0; \
