@@ -466,10 +466,13 @@ eco_signoff_figures:
 # Continuous integration
 # Every step runs, and the closing line counts them. The steps after placement read its
 # database, so they fail without running when placement has failed.
-CI_STEPS := tool_versions ci_signoff place equivalence early placed_checks floorplan_check
+CI_STEPS := tool_versions ci_signoff ci_eco_signoff place equivalence early placed_checks floorplan_check
 
 ci_signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+
+ci_eco_signoff: eco_sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_eco
 
 ci:
 	@passed=0; failed=0; placed=1; \
@@ -520,9 +523,10 @@ sign_off:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equivalence $(BUILD)/signoff $(STAMPS)
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equivalence $(BUILD)/equivalence_final $(BUILD)/eco \
+	    $(BUILD)/handoff $(BUILD)/signoff $(STAMPS)
 
 FORCE:
 
 .PHONY: all model cases bench bench_four_state loop scan_shift xprop synth views layout $(LAYOUT_STAGES) $(MISSING_STAGES) equivalence early \
-    placed_checks floorplan_check tool_versions ci_signoff ci signoff sign_off clean FORCE
+    placed_checks floorplan_check tool_versions ci_signoff ci_eco_signoff ci signoff sign_off clean FORCE
