@@ -71,3 +71,58 @@ Test
 Scan has nine chains, eight on ``pix_clk`` and one on ``hclk``, with
 ``scan_in[k]`` and ``scan_out[k]`` as chain k. Shift runs both clocks at 25 MHz
 with ``scan_mode`` and ``scan_en`` high. The SRAM macros are outside the chains.
+
+Revisions
+---------
+
+Two revisions are handed over. The base revision has the fixed K bypass, and
+the channel protection revision adds the PROTECT register at 0x4010. The
+second is a functional ECO of the first: the same die, pins, macros, clock tree
+and power grid, with the changed logic built on spare cells and new cells and
+only the changed nets routed again. At the ports they differ only in what
+0x4010 does (the base reads 0 and ignores writes, the revision reads and writes
+PROTECT, reset 0x08), and with PROTECT at its reset value the revision gives
+the base's output on every pixel, in the same cycle. Software that writes
+PROTECT does so like any other register write (Software sequence).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the base's views to build/handoff, and ``make
+eco_handoff`` the revision's to build/eco/handoff, both from the final database
+of their layout (9_eco and 10_protect).
+
+=============================  ==============================================================
+View                           How it is made
+=============================  ==============================================================
+colorsep.gds                   KLayout merges the routed DEF with the kit's cell layouts and
+                               the SRAM layout (scripts/stream_gds.py)
+colorsep.lef                   abstract of the final database, met1 to met4 blocked whole and
+                               the met5 straps as the supply pins (scripts/write_handoff.tcl)
+colorsep.v, colorsep_power.v   netlist of the final database, without and with supply pins
+colorsep_CORNER.spef           extraction of the final layout at ss with the kit's maximum
+                               rules, at ff with the minimum rules and at tt with the nominal
+                               ones, with the kit's via resistances
+colorsep_CORNER.lib            timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+                               each written in a session of its own from that corner's SPEF
+colorsep_func.sdc              functional constraints; the revision's adds the two-cycle
+                               paths of LIMIT and PROTECT into the limiter's operands
+colorsep_shift.sdc             scan shift constraints, the same for both revisions
+=============================  ==============================================================
+
+The timing models read the functional constraints without the inputs' driving
+cell, which they would otherwise count into every arc, and the SRAM's
+typical-only view, so every arc through the macros is an estimate.
+
+The ECO
+-------
+
+The revision is rebuilt from the base's committed files by ``make
+eco_layout``. ``make eco_sources`` applies eco/rtl.patch, eco/model.patch and
+eco/tb.patch to a copy of the RTL, model, testbench and test cases in
+build/eco/src. ``make eco_synth`` synthesizes the patched RTL with the base's
+settings, ``make eco_patch`` runs scripts/eco_patch.py with eco/protect_rules.py
+to find the logic that changed and write it as a patch, and flow/protect_eco.tcl
+builds that patch on the base's routed database. scripts/eco_cell_count.py
+counts the cells that the ECO added, moved, resized and removed against the
+base's DEF.
