@@ -141,7 +141,7 @@ if {[catch {
   # Sign-off allows clock_pin_slew_limit at the register clock pins at the
   # typical corner. The other tree pins are held to the constraints' limit.
   set clock_pin_slew_limit 0.150
-  foreach corner {ss tt} {
+  foreach corner $corners {
     lassign [worst_slew $register_pins $corner] worst worst_pin
     puts [format "clock slew %s: register clock pins worst %.3f ns at %s" $corner $worst $worst_pin]
     lassign [worst_slew $tree_pins $corner] worst worst_pin
