@@ -206,7 +206,6 @@ Not checked
 * The earlier layout (2254db4), on which the 0.22 and 0.07 ns were read, is
   no longer built, so the split of those two figures between the two causes
   was not measured.
-* The fix was not run through repair, routing and sign-off.
 * flow/route.tcl and flow/final.tcl also read the SDC with the tree marked as
   built before they have wires, so their port budgets may start from the
   wrong register too. They were not re-timed.
@@ -216,3 +215,24 @@ Not checked
   ``pix_out_data``, ``scan_out`` and ``pix_in_ready`` (up to 0.32 ns at ss,
   0.12 ns at ff). They make the flow pessimistic, never optimistic.
 * Every path through the SRAMs rests on their typical-only view.
+
+After the fix
+-------------
+
+The fix went into flow/eco.tcl at commit 3d188ee (the constraints read after
+the extraction, hold margin 0.07 ns, setup margin kept at 0.30 ns), and the
+base was rebuilt and signed off with it (Sign-off of the base with the new pin
+drivers). The channel protection ECO stage reads its constraints the same way.
+
+=====================================  ============  ============
+worst slack at ss and ff               flow          sign-off
+=====================================  ============  ============
+base setup, ss                         +0.423 ns     +0.396 ns
+base hold, ff                          +0.124 ns     +0.122 ns
+revision setup, ss                     +0.100 ns     +0.113 ns
+revision hold, ff                      +0.124 ns     +0.121 ns
+=====================================  ============  ============
+
+The gap on the base's worst setup path is now 27 ps, and sign-off read the
+revision's worst path 13 ps better than the flow.
+
