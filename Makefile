@@ -33,13 +33,14 @@ all: synth
 
 # Digests
 # A stage runs again when the content of its inputs or its settings change, never for a date
-# alone: its digest file is rewritten only when the digest differs.
+# alone: its digest file is rewritten only when the digest differs. Each make writes its own
+# temporary file, so makes that run side by side do not take each other's.
 # digest NAME,FILES,SETTINGS
 define digest
 $(STAMPS)/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$(3)'; echo '$(TOOL_VERSIONS)'; sha256sum $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; { echo '$(3)'; echo '$(TOOL_VERSIONS)'; sha256sum $(2); } > $$$$new; \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # Test cases from the reference model
@@ -391,11 +392,14 @@ $(eval $(call handoff_rules,$(ECO_HANDOFF_DIR),$(ECO_FINAL),$(ECO_SDC_FUNC)))
 
 .PHONY: eco_handoff
 
-# Equivalence of the revision's final netlist with the patched RTL
+# Equivalence of the revision's synthesis and final netlist with the patched RTL
+eco_equivalence_synth: $(ECO_NETLIST)
+	$(call prove_equal,$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_DIR)/equivalence_synth,$(ECO_RTL))
+
 eco_equivalence: $(ECO_FINAL).v $(ECO_NETLIST)
 	$(call prove_equal,$(ECO_FINAL).v,$(ECO_SYNTH_DIR)/stages $(SYNTH_DIR)/stages,$(ECO_DIR)/equivalence,$(ECO_RTL))
 
-.PHONY: eco_synth eco_patch eco_layout eco_gds eco_equivalence
+.PHONY: eco_synth eco_patch eco_layout eco_gds eco_equivalence eco_equivalence_synth
 
 # Project checks on the revision
 # The same scripts as for the base, on the revision's database, netlist and RTL.
@@ -409,8 +413,12 @@ eco_power_sources: $(ECO_FINAL).def
 eco_clock_report_routed: $(ECO_FINAL).odb | $(LAYOUT_SRAM_LIB)
 	IN_DB=$< SPEF_FILE=$(ECO_FINAL).spef $(call run_layout,scripts/clock_report.tcl,$(ECO_FINAL).clock_report.log)
 
+# The base's chains of 523 and 88 flops, with two PROTECT flops in each of the four
+# pix_clk chains nearest the limiter's spare group, as the ECO stage's log lists them.
+ECO_SCAN_LENGTHS := 523 523 523 523 525 525 525 525 88
+
 eco_scan_shift: $(ECO_FINAL).v
-	SCAN_JOBS=$(THREADS) tclsh scripts/scan_shift.tcl $(ECO_FINAL).v $(ECO_SCAN_DIR)
+	SCAN_JOBS=$(THREADS) SCAN_LENGTHS="$(ECO_SCAN_LENGTHS)" tclsh scripts/scan_shift.tcl $(ECO_FINAL).v $(ECO_SCAN_DIR)
 
 eco_xprop: $(ECO_FINAL).v $(ECO_DESIGN)
 	mkdir -p $(ECO_XPROP_DIR)
@@ -502,16 +510,29 @@ power_sources: $(FINAL).def
 # Full sign-off from a clean build
 # The sign-off command judges the layout, then the project's own checks cover
 # what it does not measure. Every check runs, and the closing line counts them.
-PROJECT_CHECKS := power_sources clock_report_routed scan_shift xprop reset_domains floorplan_check loop equivalence_final \
-    signoff_figures
+PROJECT_CHECKS := power_sources clock_report_routed scan_shift xprop reset_domains floorplan_check loop signoff_figures
 ECO_PROJECT_CHECKS := eco_power_sources eco_clock_report_routed eco_scan_shift eco_xprop eco_reset_domains \
-    eco_floorplan_check eco_cell_count eco_equivalence eco_compare eco_signoff_figures
+    eco_floorplan_check eco_cell_count eco_equivalence_synth eco_compare eco_signoff_figures
+
+# The proofs of the final netlists take the longest, so they run beside the other steps.
+PROOF_STEPS := equivalence_final eco_equivalence
+PROOF_DIR := $(BUILD)/proofs
 
 signoff: layout handoff eco_gds eco_handoff
-	@passed=0; failed=0; \
+	@rm -rf $(PROOF_DIR); mkdir -p $(PROOF_DIR); \
+	for step in $(PROOF_STEPS); do \
+	    ( $(MAKE) --no-print-directory $$step > $(PROOF_DIR)/$$step.log 2>&1; echo $$? > $(PROOF_DIR)/$$step.status ) & \
+	done; \
+	passed=0; failed=0; \
 	for step in sign_off $(PROJECT_CHECKS) eco_sign_off $(ECO_PROJECT_CHECKS); do \
 	    echo "signoff: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "signoff: $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	wait; \
+	for step in $(PROOF_STEPS); do \
+	    echo "signoff: $$step"; tail -n 3 $(PROOF_DIR)/$$step.log; \
+	    if [ "$$(cat $(PROOF_DIR)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	    else echo "signoff: $$step failed, see $(PROOF_DIR)/$$step.log"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -92,3 +92,21 @@ sectors gave the arms more sectors to drive and made every
 path later, and four bands in the east column gave the latest sink on the
 estimate 19 ps back but routed 5 ps later at another bank. Insertion stays
 met by 2 ps, and the revision, whose clock tree is frozen, has to keep it.
+
+We also tried to build the tree on the placement of the narrow inverters and
+swap them only after it, in the stage after the tree, so that the tree would
+see the base's old placement. Judged on the routed clock report:
+
+=============================================  ============  ================================
+swap after the tree                            insertion     SRAM pins
+=============================================  ============  ================================
+inverters freed for the legalizer              3.447 ns      one pin 0.042 ns (24.6 um away)
+inverters on new free sites within 14 um       3.546 ns      all within 0.038 ns
+=============================================  ============  ================================
+
+The legalizer either moved the wider inverters up to 24.6 um from their pins,
+or, with the inverters held beside the pins, moved the capture and address
+flops of the banks away from the leaves that the tree had built for them. So
+the swap stays ahead of placement, and the tree's 3.497 ns (3 ps in hand) is
+what the revision inherits.
+

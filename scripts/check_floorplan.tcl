@@ -349,7 +349,10 @@ check layers {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
+      set shapes [odb::dbWireShapeItr]
+      set shape [odb::dbShape]
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
         if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
           incr signal_shapes
         }
