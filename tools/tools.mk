@@ -17,7 +17,8 @@ run_layout = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit -log $(
 # have no logic and no timing view, so the netlist's copy drops them.
 # The reference reads past the end of the output buffer's nine entries as x, which no state
 # after reset reaches, so an x of the reference may match any value. Both resets are held for
-# eight cycles, long enough for each to pass the other domain's synchronizers.
+# eight cycles, long enough for each to pass the other domain's synchronizers. The clock
+# tree copies clock gates to its leaves, and each copy stands for its gate's enable.
 define prove_equal
 rm -rf $(3)
 mkdir -p $(3)/in
@@ -38,6 +39,7 @@ hints=$$(cd $(3) && ls -d in/stages_* | sed "s/.*/'&'/" | paste -sd, -); printf 
     "coarse_cells: true" \
     "clock: [pix_clk, hclk]" \
     "control_rule: off" \
+    "cloned_gates: allow" \
     "reset: {pix_rst_n: 0, hresetn: 0}" \
     "reset_cycles: 8" \
     "constants: {scan_en: 0}" \
