@@ -122,6 +122,52 @@ cells added, moved (against 9_eco.def)     352, 19
 cells resized                              32
 =========================================  ===========
 
-Not checked here: sign-off, which reads the long nets with more capacitance
-than the router's extraction (Flow and sign-off timing on the base layout), so
-the stage's +0.020 ns is below the 0.30 ns setup margin it aims for.
+Sign-off of run 9 and what followed
+-----------------------------------
+
+The first whole sign-off of the revision, on run 9, failed four checks. Its
+equiv check found the next state of all eight PROTECT flops different from the
+synthesis of the patched RTL, the bench on the final netlist read 0x43 and
+other values back from 0x4010 after reset, and five new nets broke the slew
+and load limits:
+
+.. code-block:: text
+
+   FAIL  equiv        8 of 4280 registers' next states differ from the synthesised netlist: u_config_regs.protect[0] ...
+   FAIL  gatesim      final/test=config: read 0x4010 at 363565.644 ns returned 0x00000043, expected 0x00000008
+   FAIL  electrical   slew/func/ss_100C_1v60: 5 pins over; worst eco_cell_3/A1 1.626 ns (at most 1.5)
+
+In the random simulation the PROTECT write enable never rose, because it needs
+an access in the pixel side's first state, the pipeline empty and one exact
+address together. Its value matched the base's tie cell, so the generator had
+cut the enable there, and the project's simulation check of the patch could
+not see the difference for the same reason. The generator now never cuts a
+cone at a net whose simulated value never changes unless the new netlist ties
+it, and eco/protect_rules.py holds a bus access at PROTECT's address, or one
+bit off it, in every fourth simulated word. The enable then came out at 512
+of 4,096 states, and the patch grew by three cells. The stage's repair now
+keeps a fifth of the slew and load limits in hand.
+
+===  ===========================================================  ==========  =========  =====  ===========
+run  change                                                       flow WNS    sign-off   hold   added/moved
+===  ===========================================================  ==========  =========  =====  ===========
+10   enable from the new netlist, repair with 20 % in hand        +0.103      +0.014     0.124  361 / 20
+11   read-back ORed into the read data (a21o) instead of a mux    +0.100      +0.113     0.124  361 / 15
+12   the change routed on met1 and met2 only                      failed
+===  ===========================================================  ==========  =========  =====  ===========
+
+After run 10 sign-off's worst paths ran from ``pix_in_valid`` through the base's
+read mux and the new read-back mux into ``u_cfg_cdc.read_data_q`` (mux2 0.47 to
+0.94 ns). The base's read data is 0 whenever the read-back is selected, so an
+a21o whose OR input takes the base's late path does the same work (run 11).
+Run 11's revision passed every sign-off check but the record, which had no
+figures for it yet, with 366 cells added and 15 moved by sign-off's count.
+
+Its routed clock report read pix_clk insertion 3.515 ns, against 3.497 ns on
+the base and the 3.5 ns limit. The tree's cells and places are unchanged
+(sign-off's frozen check), but the router had stepped the arm ``clk_arm_2_0``
+aside for the new nets, from 72 to 80 shapes, which added 0.011 ns on the arm
+and 0.005 ns on the sector behind it. Run 12 kept the change's nets to met1
+and met2, below the tree's met3 and met4, and its first route left 17,934
+shorts, so extraction refused it. Run 11 is the revision's layout, and the
+insertion miss stays open.
