@@ -521,7 +521,8 @@ PROOF_DIR := $(BUILD)/proofs
 signoff: layout handoff eco_gds eco_handoff
 	@rm -rf $(PROOF_DIR); mkdir -p $(PROOF_DIR); \
 	for step in $(PROOF_STEPS); do \
-	    ( $(MAKE) --no-print-directory $$step > $(PROOF_DIR)/$$step.log 2>&1; echo $$? > $(PROOF_DIR)/$$step.status ) & \
+	    ( if $(MAKE) --no-print-directory $$step > $(PROOF_DIR)/$$step.log 2>&1; then echo 0; else echo 1; fi \
+	        > $(PROOF_DIR)/$$step.status ) & \
 	done; \
 	passed=0; failed=0; \
 	for step in sign_off $(PROJECT_CHECKS) eco_sign_off $(ECO_PROJECT_CHECKS); do \
