@@ -12,9 +12,10 @@ sky130_fd_sc_hd, 33,680 of them at synthesis.
 
 What can be seen at the ports and registers, with the exact arithmetic, is
 given in Interface of colorsep. The SRAM macro has only a typical Liberty view,
-so every timing figure here that runs through an SRAM is an estimate. Every
-layout figure here rests on placement wire estimates, because the routing
-stage has not yet completed.
+so every timing figure here that runs through an SRAM is an estimate. Layout
+figures name the run that made them. Those from the planning and placement
+runs rest on placement wire estimates, and the signed-off figures of both
+revisions are in the run records (Sign-off of both revisions).
 
 Units
 -----

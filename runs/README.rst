@@ -29,10 +29,20 @@ eco_timing_1                GDS, ECO, sign-off slack      +0.325        0       
 signoff_2 (4f5a5b4)         GDS, full sign-off, PASS      +0.325        0          +0.129      0             0             430,266
 clock_tree_trial_6          GDS, ECO (flow's figures)     +0.475        0          +0.130      0             0 router
 signoff_3 (db26e3c)         make signoff, PASS            +0.479        0          +0.129      0             0             434,541
+sram_pin_drivers            GDS, flow's figures           +0.423        0          +0.124      0             0 router
+eco_protect run 1           ECO stage, routed             -0.675        -8.110     +0.088                    0 router
+eco_protect run 9           ECO stage, routed             +0.020        0          +0.123                    0 router
+eco_protect run 11          ECO stage, full sign-off      +0.113        0          +0.121                    0             434,429
+signoff_4 (3febeb1) base     make signoff, PASS            +0.396        0          +0.122      0             0             432,378
+signoff_4 (3febeb1) eco      make signoff, PASS (3)        +0.113        0          +0.121      0             0             434,429
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.
 (2) Routed on purpose past the overflow to see every class of violation.
+(3) Sign-off passed; the project's clock insertion check missed by 15 ps, and
+    the proofs of both final netlists gave no verdict (signoff_4).
 
-``scan_and_xprop``, ``spare_cells`` and ``mutants_1`` record checks rather than
-layouts.
+``scan_and_xprop``, ``spare_cells``, ``mutants_1`` and
+``flow_signoff_correlation`` record checks and comparisons rather than
+layouts. The eco_protect rows are the channel protection revision, judged on
+the ECO stage's own extraction except where sign-off is named.

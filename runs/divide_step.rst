@@ -153,6 +153,34 @@ edge. An operand changed in step 16 made both fire. Lint of the whole design
 in Verilator gives no warning in the divider beyond the unused stage bits,
 which the first revision has too.
 
-Not run: the clock tree, routing and extraction on either revision, the
-fast corner, the top-level testbench and the equivalence check of the new
-netlist.
+Not run at that point: the clock tree, routing and extraction on either
+revision, the fast corner, the top-level testbench and the equivalence check
+of the new netlist. The routed figures follow.
+
+Routed and signed off
+---------------------
+
+``make signoff_figures`` and ``make eco_signoff_figures`` read the divide step
+with sign-off's own database, parasitics and constraints at ss_100C_1v60
+(scripts/divide_step.tcl in OpenROAD), after the sign-off of each revision.
+The remainder loop is the worst path from ``remainder_q`` back to itself, and
+the operand path the worst from the cycle 13 operand registers
+(``divide_allowance_q``, ``divide_sum_q``, ``divide_sum_x2_q``,
+``divide_sum_x3_q``) to ``remainder_q``. The first revision of the divider was
+placed only, never routed.
+
+==============================================  ==============  ==============  ==============
+path, ss_100C_1v60                              first, placed   base, routed    revision, routed
+==============================================  ==============  ==============  ==============
+remainder to remainder (the loop)               +1.804 ns       +2.814 ns       +2.812 ns
+operands to remainder                                           +2.835 ns       +2.815 ns
+==============================================  ==============  ==============  ==============
+
+The restructured divider placed gave +2.161 ns on the loop, and the routed,
+extracted layout gives it 0.65 ns more. The placed run timed ideal clocks on
+placement wire estimates, and we did not break that difference down. The ECO
+leaves the divider
+as it is, so the two revisions differ by 2 ps on the loop and 20 ps on the
+operand path, where the revision's new cycle 12 logic sits next to the
+operand registers. Figures are from the sign-off run at commit 3febeb1
+(Sign-off of both revisions).

@@ -9,79 +9,119 @@ M, Y, K, orange, green, violet and a spare) from grid nodes held in eight
 on the fabric clock. It runs at 85 MHz in sky130_fd_sc_hd and takes one pixel
 every four cycles.
 
-![Routed layout: two columns of four SRAM banks, the weight generator, crossbar and tree in the spine, locators and configuration to the west, limiter and output buffer to the east](doc/layout.png)
+Two revisions are built. The base revision leaves K alone unscaled by the ink
+limit. The channel protection revision adds the PROTECT register at 0x4010,
+which names the channels that the limiter neither counts nor scales, and is
+built as a functional ECO on the base's routed database.
 
-## Status
+![Routed layout of the channel protection revision: two columns of four SRAM banks, the weight generator, crossbar and tree in the spine, locators and configuration to the west, limiter and output buffer to the east](doc/layout.png)
 
-**The base revision is signed off.** `make signoff` at commit db26e3c rebuilt
-the design, ran the `signoff` command, which gave SIGNOFF PASS with 29 checks
-passed (frozen, rebuilt, levels and faults not applicable), and then ran the
-project's own checks, 8 passed and 0 failed. The job as a whole is not done:
-the channel-protection ECO and its sign-off are still open.
+## Release 1.0
 
-The RTL is frozen at commit 76c5b1e. Its
-synthesis gives 33,208 cells and 342,428 um2 of cell area
-(`build/synth/cell_counts.txt`), which with the 2,276,308 um2 of the eight
-macros at 46% gives a core of 2720.44 x 2091.68 um and a die of 2740.68 x
-2113.44 um. From here on an RTL change needs a reason from a report, a review
-or a failing test, written in its commit.
+Release 1.0 is commit 3febeb1. `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of that commit rebuilt both revisions from the RTL to GDS and
+their hand-off views, and ran the `signoff` command on each:
 
-The figures below are from commit db26e3c, built by `make gds` from a clean
-synthesis (stage 9_eco, after the ECO stage on the routed database).
+    SIGNOFF PASS colorsep: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS colorsep-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    19 passed, 3 failed
 
-| Target (specification) | Limit | Measured | Source |
-|---|---|---|---|
-| pix_clk setup at ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | +0.479 ns, TNS 0 | sign-off |
-| hold at ff_n40C_1v95 and ss | slack >= 0 | +0.129 ns at ff, +0.396 ns at ss | sign-off |
-| shift mode (25 MHz) setup at ss | slack >= 0 | +1.684 ns | sign-off |
-| clock insertion, every sink incl. SRAM clock pins, at ss | 3.5 ns | 3.450 ns | `make clock_report_routed` |
-| clock skew, every sink incl. SRAM clock pins, at ss | 0.6 ns | 0.381 ns | `make clock_report_routed` |
-| register clock-pin slew at tt | 150 ps | 127 ps | sign-off |
-| throughput, sustained workload | 4 cycles a pixel | 4.00 | sign-off bench |
-| latency, accept to output valid | 22 cycles | 20 | sign-off bench |
-| outline aspect, starting utilization | 1.3:1, 46% | 1.297:1, 46.02% | `make floorplan_check` |
-| signal layers | met1 to met4 | met1 to met4, met5 supply only | sign-off routing, `make floorplan_check` |
-| static drop per rail, 2.5 mW per SRAM, fed at the met5 strap ends | 3% | 0.20% (3.6 mV) | sign-off ir |
-| DRC, LVS, antennas, router checks | none | 0 DRC markers, LVS clean, 0 antenna, 0 router | sign-off |
-| divide step, one cycle (placed, ss) | slack >= 0 | first revision +1.804 ns, restructured +2.161 ns | runs/divide_step.rst |
-| restructured divide step against the first revision | every cycle equal | 74,964 cycles equal | `make loop` |
+Of the 22 steps of that run, both sign-off runs and 17 of the project's checks
+passed. The base passed every check of its own as well, except the proof of
+its final netlist, which ran out of time without a verdict. The channel
+protection revision misses the clock insertion target by 15 ps, and the proof
+of its final netlist also gave no verdict, so the revision is not signed off
+on the project's own terms. All three stand open below. The record check was
+renewing runs/signoff.csv in that run, which is why it reads not applicable.
+The commits after 3febeb1 change only documents, run records, the pending
+list, CI's package list and how the sign-off loop writes a proof's status.
+Every figure through the SRAMs rests on the macro's typical-only Liberty view
+and is an estimate.
 
-Other sign-off figures of that run: 67.8 mW on the sustained workload (57.7 mW of it in the macros), placed cell area 434,541 um2,
-utilization 48.6% after the flow, wire 2.90 m, lines 100% and branches 99.3%
-covered, mutants 30 of 30 and 18 of 20 in control logic caught. Sign-off's own
-clock skew, which counts registers only, reads 0.358 ns. Every timing, power and drop figure through the SRAMs
-rests on the macro's typical-only Liberty view and is an estimate.
+| Target (specification) | Limit | Base | Revision | Source |
+|---|---|---|---|---|
+| pix_clk setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | +0.396 ns | +0.113 ns | sign-off slack |
+| hold, func, ff_n40C_1v95 (ss) | slack >= 0 | +0.122 ns (+0.260) | +0.121 ns (+0.282) | sign-off slack |
+| shift (25 MHz) setup, ss | slack >= 0 | +0.396 ns | +0.223 ns | sign-off slack |
+| hold uncertainty | 50 ps | 50 ps on both clocks | 50 ps | constraints/colorsep_func.sdc, sign-off sdc |
+| pixel input budget 4.4 ns, worst setup / hold, func (shift) | slack >= 0 | +0.544 / +0.673 (+22.333 / +0.673) | +0.113 / +0.680 (+21.902 / +0.680) | `make signoff_figures` |
+| pixel output budget 5.0 ns, worst setup / hold, func (shift) | slack >= 0 | +1.546 / +1.288 (+23.935 / +1.288) | +1.537 / +1.308 (+23.926 / +1.308) | `make signoff_figures` |
+| AHB budget 10 ns, inputs, worst setup / hold, func (shift) | slack >= 0 | +6.777 / +0.557 (+26.177 / +0.557) | +6.777 / +0.557 (+26.177 / +0.557) | `make signoff_figures` |
+| AHB budget 10 ns, outputs, worst setup / hold, func (shift) | slack >= 0 | +7.727 / +1.039 (+27.127 / +1.039) | +7.729 / +1.040 (+27.129 / +1.040) | `make signoff_figures` |
+| clock insertion, every sink incl. SRAM clock pins, ss | 3.5 ns | 3.497 ns | **3.515 ns, missed** | `make clock_report_routed`, `eco_` form |
+| clock skew, every sink, ss | 0.6 ns | 0.437 ns | 0.451 ns | `make clock_report_routed`, `eco_` form |
+| register clock-pin slew, tt (ss, ff) | 150 ps | 124 ps (210, 111) | 125 ps | sign-off clocks, clock report |
+| SRAM address and mask pin slew, ss / tt / ff | 40 ps | 38 / 26 / 21 ps | 38 / 26 / 21 ps | `make clock_report_routed`, `eco_` form |
+| throughput, sustained workload | 4 cycles a pixel | 4.00 | 4.00 | sign-off bench |
+| latency, accept to output valid | 22 cycles | 20 | 20 | sign-off bench |
+| outline 1.3:1, 46% start, die area goal | 5,800,000 um2 | 2740.68 x 2113.44 um, 5,792,263 um2 | same | sign-off goals, `make floorplan_check` |
+| signal layers | met1 to met4 | met1 to met4, met5 supply only | same | sign-off routing, floorplan check |
+| static drop per rail, 2.5 mW a macro, fed at the met5 strap ends | 3% | 0.20% (3.7 mV) | 0.20% (3.7 mV) | sign-off ir |
+| DRC, LVS, antennas, router | none | 0, clean, 0, 0 | 0, clean, 0, 0 | sign-off |
+| divide step, one cycle, routed, ss: loop / from operands | slack >= 0 | +2.814 / +2.835 ns | +2.812 / +2.815 ns | runs/divide_step.rst |
+| restructured divide step against its first revision | every cycle equal | 74,964 cycles equal | unchanged divider | `make loop` |
+| ECO cells added or moved | 400 | | 361 + 15 (sign-off's count 366 + 15) | `make eco_cell_count`, sign-off frozen |
+| ECO frozen: clock tree, macros, pins, grid | unchanged | | ports, pins, pin order, outline, clock tree, met5 and via4 unchanged | sign-off frozen |
+| ECO at PROTECT's reset value against the base | every result equal | | 400 of 400 results equal, same cycles | `make eco_compare` |
 
-The project's own checks on the same routed netlist all pass: the scan shift
-through all nine chains (8 x 523 and 88 flops, 0 wrong bits), the four-state
-reset check on RTL and netlist, the reset-domain check, the floorplan and scan
-target check, the feed-point list against the layout, and the loop
-comparison.
+Sign-off's other figures of that run: power on the sustained workload 68.1
+mW for the base and 68.2 mW for the revision (57.7 mW of each in the macros),
+cell area 432,378 and 434,429 um2, utilization 48.6% after the flow, wire
+2.90 and 2.98 m, lines 100% and branches 99.3% and 99.4% covered, mutants 30
+of 30 and 18 of 20 in control logic caught on each revision. Synthesis gives
+33,208 cells for the base and 33,543 for the patched RTL.
 
-## Open items
+## Closed and open
 
-What is not met or not built stands in [signoff/pending](signoff/pending):
+Closed:
 
-- The channel-protection ECO, its patch in `eco/`, its sign-off variant and
-  its proof against the patched RTL are not built. The base has spare cells
-  for it beside the limiter and the register decode.
-- The 176 SRAM address and mask pins read 0.044 to 0.047 ns at ss against the
-  typical-only view's 0.04 ns, with an inv_16 at each pin and a buffer at its
-  input (at most 0.031 ns at tt and 0.024 ns at ff). They are listed as macro
-  pin limits with these figures, as the plan allows.
-- The design review's case C2 (exact AHB wait states need the handshake to
-  cross within about 2.9 ns, which no constraint bounds) and C6 (the sampling
-  edge of the link state is not stated) are open in
+- Both revisions pass every check of the `signoff` command (the record check
+  renews runs/signoff.csv in this run), with the same locked limits, and the
+  revision's `[frozen]` table holds the ports, pins, pin order, outline, clock
+  tree and the met5 and via4 layers to the base.
+- The SRAM address and mask pins meet the view's own 0.04 ns limit at every
+  corner, so no pin is listed as an exception
+  ([runs/sram_pin_drivers.rst](runs/sram_pin_drivers.rst)).
+- The flow's timing reads sign-off's within 27 ps on the base's worst setup
+  path, after the port budgets' reference register was picked after
+  extraction ([runs/flow_signoff_correlation.rst](runs/flow_signoff_correlation.rst)).
+- The review's cases C2 and C6 (wait-state ranges, link sampling and ERROR
+  shape) are stated in doc/interface.rst and checked by the testbench, and the
+  review of the revision's plan (E1 to E15) is in
   [doc/design_review.rst](doc/design_review.rst).
+- The revision's synthesis is proved equal to the patched RTL by the
+  equivalence checker, and sign-off's equiv check proves its final netlist
+  equal to that synthesis; the revision at PROTECT's reset value gives the
+  base's results, in the same cycles, over the sustained workload.
+
+Open, in [signoff/pending](signoff/pending) where it is a check:
+
+- The revision's routed pix_clk insertion reads 3.515 ns against 3.5 ns. The
+  base's tree has 3.497 ns, and the revision keeps it frozen, but the router
+  of the ECO stage steps the arm `clk_arm_2_0` aside for the new nets, which
+  adds 0.018 ns. Seven attempts, four on the base's tree, two on where the pin
+  inverters are swapped and one on the ECO's routing layers, did not gain
+  the margin ([runs/sram_pin_drivers.rst](runs/sram_pin_drivers.rst),
+  [runs/eco_protect.rst](runs/eco_protect.rst)).
+- The equivalence checker gave no verdict on either final routed netlist
+  within its 1800 s, after three attempts. What stands in: sign-off's equiv
+  check proves each final netlist equal to its synthesis, CI proves the base's
+  placed netlist equal to the RTL, and `make eco_equivalence_synth` proves the
+  revision's synthesis equal to the patched RTL.
+- The SRAM has only a typical Liberty view, so every timing, power and drop
+  figure through the macros is an estimate.
 
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the plan of the block,
-  with its pipeline, floorplan, clocking and budgets.
-- [doc/interface.rst](doc/interface.rst): ports, registers, number formats,
-  resets and ordering rules, which the model and the testbench follow.
-- [doc/integration.rst](doc/integration.rst): notes for chip integration.
-- [doc/design_review.rst](doc/design_review.rst): the review's findings and
+  with its pipeline, floorplan, clocking, budgets and the channel protection
+  revision.
+- [doc/interface.rst](doc/interface.rst): ports, registers of both revisions,
+  number formats, resets, wait states and ordering rules, which the model and
+  the testbench follow.
+- [doc/integration.rst](doc/integration.rst): notes for chip integration,
+  the two revisions, the hand-off views and the ECO.
+- [doc/design_review.rst](doc/design_review.rst): the reviews' findings and
   the test or run that covers each.
 - [runs/](runs/README.rst): the table of runs and a record of each run that
   decided something.
@@ -92,25 +132,30 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's source checks (lock, design, bench, mutants, coverage), the
-flow through placement, the equivalence proof of the placed netlist against
-the RTL, the early sign-off of the placed design and the project's placement
-and floorplan checks, and closes with a count of the steps. In a clean clone
-with an empty HOME it passed 7 of 7 steps in about eight minutes.
+It runs sign-off's source checks (lock, design, bench, mutants, coverage) on
+both revisions, the flow through placement, the equivalence proof of the
+placed netlist against the RTL, the early sign-off of the placed design and
+the project's placement and floorplan checks, and closes with a count of the
+steps. In a clean clone with an empty HOME it passed 8 of 8 steps in about 11
+minutes at commit 3febeb1 (beside a sign-off run).
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the
+`make signoff` rebuilds both revisions from a clean checkout to GDS and the
 hand-off views, runs the `signoff` command, which is the project's sign-off,
-and then the project's own checks. Other targets: `make bench` (the twelve
-testbench runs), `make bench_four_state` (the same runs in the four-state
-simulator), `make loop`, `make gds`, `make handoff` (GDS, LEF, Liberty and
-SPEF by corner, netlists and SDC in `build/handoff/`), `make
-clock_report_routed`, `make scan_shift`, `make xprop`, `make reset_domains`,
-`make power_sources` and `make floorplan_check`. Each layout stage saves a
-database in `build/layout/` and runs again only when the content of its
-inputs changes.
+on `signoff/colorsep.toml` and `signoff/colorsep_eco.toml`, and then the
+project's own checks of each: the routed clock and SRAM pin report, the scan
+shift through every chain, the four-state reset check, the reset-domain check,
+the floorplan and scan target check, the feed points of the static drop, the
+loop comparison, the revision's cell count, its comparison with the base, the
+equivalence proofs, and the divide step's and ports' slack on the signed-off
+layouts. Other targets: `make bench`, `make bench_four_state`, `make loop`,
+`make gds`, `make handoff` and `make eco_handoff` (GDS, LEF, Liberty and SPEF
+by corner, netlists and SDC in `build/handoff/` and `build/eco/handoff/`),
+`make eco_layout`, `make eco_cell_count`, `make eco_compare` and the `eco_`
+forms of the project checks. Each layout stage saves a database and runs again
+only when the content of its inputs changes.
 
 The tools needed are the `signoff` command, the synthesis, layout, simulation
 and equivalence tools that [tools/README.rst](tools/README.rst) names,
-Verilator, KLayout, OpenROAD (for the picture), Python 3 and the sky130A kit
-in `$PDK_ROOT`. `build/` may be a link to a folder outside the checkout; a
-clean checkout starts with none.
+Verilator, KLayout, OpenROAD (for the picture and the signed-off figures),
+Python 3 with NumPy, `patch` and the sky130A kit in `$PDK_ROOT`. `build/` may
+be a link to a folder outside the checkout; a clean checkout starts with none.
