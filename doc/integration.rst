@@ -85,6 +85,17 @@ PROTECT, reset 0x08), and with PROTECT at its reset value the revision gives
 the base's output on every pixel, in the same cycle. Software that writes
 PROTECT does so like any other register write (Software sequence).
 
+In timing the revision keeps the base's port budgets and clock, and its
+functional constraints add two-cycle paths from LIMIT and PROTECT into the
+limiter's cycle 12 registers. At sign-off (commit 3febeb1, ss_100C_1v60) the
+base reads +0.396 ns of setup slack and the revision +0.113 ns, the revision's
+worst paths running from ``pix_in_valid`` through the read data path into the
+fabric-side read register. The revision's pix_clk insertion reads 3.515 ns
+against the base's 3.497 ns, because its router moved part of one clock arm.
+Each revision's timing models come from its own extraction, so a chip timed
+with the base's views must take the revision's views when it takes that
+revision.
+
 Hand-off views
 --------------
 
