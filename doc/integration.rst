@@ -90,7 +90,7 @@ functional constraints add two-cycle paths from LIMIT and PROTECT into the
 limiter's cycle 12 registers. At sign-off (commit 3febeb1, ss_100C_1v60) the
 base reads +0.396 ns of setup slack and the revision +0.113 ns, the revision's
 worst paths running from ``pix_in_valid`` through the read data path into the
-fabric-side read register. The revision's pix_clk insertion reads 3.515 ns
+pixel-side register that holds a read for the fabric. The revision's pix_clk insertion reads 3.515 ns
 against the base's 3.497 ns, because its router moved part of one clock arm.
 Each revision's timing models come from its own extraction, so a chip timed
 with the base's views must take the revision's views when it takes that
