@@ -171,3 +171,15 @@ and 0.005 ns on the sector behind it. Run 12 kept the change's nets to met1
 and met2, below the tree's met3 and met4, and its first route left 17,934
 shorts, so extraction refused it. Run 11 is the revision's layout, and the
 insertion miss stays open.
+
+Checks seen to fail
+-------------------
+
+Each check that this work added was seen to fail once on a bad input:
+scripts/eco_cell_count.py with its limit set to 10 (exit 1 at 351 cells);
+the patch generator's own comparison, which stopped with 406 differing
+register inputs while the new registers' outputs were still misnamed in its
+model; the clock report on a layout with one SRAM pin at 0.042 ns and on the
+revision's 3.515 ns insertion; the scan shift on the revision with the base's
+lengths (chains 4 to 7 held 525 flops, 524 expected); and the divide step and
+port budget scripts on a missing sign-off folder (exit 1).
