@@ -56,6 +56,20 @@ Sign-off's equiv check proves each final netlist equal to its synthesis, and
 that stands in.
 
 runs/signoff.csv now holds both configurations' figures from this run.
-``signoff run --release`` was run on each configuration afterwards
-(Release bars, below). Figures through the SRAMs rest on their typical-only
-view and are estimates.
+
+Release bars
+------------
+
+``signoff run --release`` then ran on each configuration in the same
+checkout, against the figures just recorded:
+
+::
+
+    SIGNOFF PASS colorsep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS colorsep-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check passed on both (19 and 20 figures within 2 %), and nothing
+that the release bars judge was open. The project's own open items (the
+revision's insertion and the two undecided proofs) are not sign-off checks
+and stay in signoff/pending. Figures through the SRAMs rest on their
+typical-only view and are estimates.

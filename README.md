@@ -26,6 +26,10 @@ their hand-off views, and ran the `signoff` command on each:
     SIGNOFF PASS colorsep-eco: 30 passed; not applicable: rebuilt, levels, faults, record
     19 passed, 3 failed
 
+`signoff run --release` on each configuration afterwards gave SIGNOFF PASS
+on both, with the record check passing against the figures just recorded
+([runs/signoff_4.rst](runs/signoff_4.rst)).
+
 Of the 22 steps of that run, both sign-off runs and 17 of the project's checks
 passed. The base passed every check of its own as well, except the proof of
 its final netlist, which ran out of time without a verdict. The channel
