@@ -7,7 +7,9 @@ TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) 2>&1 | tee $(1)/synth.log
 
 # Layout: run_layout SCRIPT,LOG
-run_layout = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit -log $(2) $(1)
+# Options that only this tool takes reach the scripts through LAYOUT_OPTIONS.
+LAYOUT_OPTIONS := tools/layout_options.tcl
+run_layout = LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit -log $(2) $(1)
 
 # Equivalence: prove_equal NETLIST,STAGES_DIRS,WORK_DIR,RTL_FILES
 # A netlist built from two syntheses (the ECO's) takes the hints of both.
