@@ -359,7 +359,7 @@ ECO_SDC_FUNC := $(SDC_FUNC) eco/colorsep_func.sdc
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 ECO_FINAL := $(ECO_LAYOUT_DIR)/10_protect
 
-$(eval $(call digest,eco_layout,flow/protect_eco.tcl flow/settings.tcl flow/via_resistance.tcl flow/sram_pins.tcl flow/scan_links.tcl $(FINAL).odb $(ECO_PATCH) $(ECO_SDC_FUNC),threads=$(LAYOUT_THREADS)))
+$(eval $(call digest,eco_layout,flow/protect_eco.tcl flow/settings.tcl flow/via_resistance.tcl flow/sram_pins.tcl flow/scan_links.tcl $(LAYOUT_OPTIONS) $(FINAL).odb $(ECO_PATCH) $(ECO_SDC_FUNC),threads=$(LAYOUT_THREADS)))
 
 eco_layout: $(ECO_FINAL).odb
 
@@ -436,6 +436,10 @@ eco_floorplan_check: $(ECO_FINAL).odb
 eco_cell_count: $(FINAL).def $(ECO_FINAL).def
 	python3 scripts/eco_cell_count.py --start $(FINAL).def --final $(ECO_FINAL).def | tee $(ECO_DIR)/cell_count.txt
 
+# The revision's clock nets and SRAM pin wires against the base's, shape for shape
+eco_clock_wires: $(FINAL).def $(ECO_FINAL).def
+	python3 scripts/clock_wires.py --base $(FINAL).def --revision $(ECO_FINAL).def | tee $(ECO_DIR)/clock_wires.txt
+
 # The revision at PROTECT's reset value against the base, result for result
 eco_compare: eco_sources
 	bash tests/eco/compare_base.sh $(ECO_SRC)
@@ -511,7 +515,7 @@ power_sources: $(FINAL).def
 # The sign-off command judges the layout, then the project's own checks cover
 # what it does not measure. Every check runs, and the closing line counts them.
 PROJECT_CHECKS := power_sources clock_report_routed scan_shift xprop reset_domains floorplan_check loop signoff_figures
-ECO_PROJECT_CHECKS := eco_power_sources eco_clock_report_routed eco_scan_shift eco_xprop eco_reset_domains \
+ECO_PROJECT_CHECKS := eco_power_sources eco_clock_wires eco_clock_report_routed eco_scan_shift eco_xprop eco_reset_domains \
     eco_floorplan_check eco_cell_count eco_equivalence_synth eco_compare eco_signoff_figures
 
 # The proofs of the final netlists take the longest, so they run beside the other steps.

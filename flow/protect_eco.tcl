@@ -8,6 +8,10 @@ source flow/via_resistance.tcl
 source flow/sram_pins.tcl
 source flow/scan_links.tcl
 set_thread_count $threads
+set eco_hold_repair_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+  source $::env(LAYOUT_OPTIONS)
+}
 set in_db $::env(IN_DB)
 set out_db $::env(OUT_DB)
 set out_def [file rootname $out_db].def
@@ -82,6 +86,116 @@ foreach inst [$block getInsts] {
     dict set idle_at_start [$inst getName] 1
   }
 }
+
+# Held nets
+# The clock nets of both clocks and the SRAM pin wires keep the base's wires. They are
+# kept from repair and from rerouting before the first route, and their pins are followed
+# by instance, since the taken spare flops change name on their clock leaves.
+proc pin_ids {net} {
+  lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getId] / [[$iterm getMTerm] getName]
+  }]
+}
+keep_sram_pin_wires
+set held_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" || [string match sram_pin_input_* [$net getName]]} {
+    dict set held_nets [$net getName] [pin_ids $net]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [regexp {^(addr0|addr1|wmask0)\[} [[$iterm getMTerm] getName]]} {
+      dict set held_nets [$net getName] [pin_ids $net]
+    }
+  }
+}
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets [sta::db_net_to_sta $net]
+  }
+}
+set_dont_touch $clock_nets
+puts "eco: [dict size $held_nets] nets held, [llength $clock_nets] of them clock nets"
+
+# Cells on held nets
+# Repair makes room for the cells it sizes up by moving their neighbours, and a moved
+# sink would leave its held wire open, so these cells are locked while it runs.
+proc lock_held_cells {} {
+  global block held_nets
+  set locked {}
+  foreach name [dict keys $held_nets] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  return $locked
+}
+proc unlock {insts} {
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The router moves wires that are in its way, dont_touch or not, but never a special net's.
+# So the held nets are special while it runs, and regular again for extraction and timing.
+# A special net gets no spacing from the router beyond the rule's, so new wires would run
+# beside the tree at the least spacing and add coupling to it. Its met3 and met4 wires
+# therefore keep one track free on each side while the router runs.
+proc hold_nets {special} {
+  global block held_nets clock_keepouts
+  foreach name [dict keys $held_nets] {
+    set net [$block findNet $name]
+    if {$special} {
+      $net setSpecial
+    } else {
+      $net clearSpecial
+    }
+  }
+  if {!$special} {
+    foreach obstruction $clock_keepouts {
+      odb::dbObstruction_destroy $obstruction
+    }
+    set clock_keepouts {}
+    return
+  }
+  set shape [odb::dbShape]
+  set itr [odb::dbWireShapeItr]
+  foreach name [dict keys $held_nets] {
+    set net [$block findNet $name]
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $itr begin [$net getWire]
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if {[$layer getName] ni {met3 met4}} {
+        continue
+      }
+      set pitch [$layer getPitch]
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
+      if {$x2 - $x1 >= $y2 - $y1} {
+        lappend clock_keepouts [odb::dbObstruction_create $block $layer $x1 [expr {$y1 - $pitch}] $x2 [expr {$y2 + $pitch}]]
+      } else {
+        lappend clock_keepouts [odb::dbObstruction_create $block $layer [expr {$x1 - $pitch}] $y1 [expr {$x2 + $pitch}] $y2]
+      }
+    }
+  }
+  puts "eco: [llength $clock_keepouts] clock wires keep a free track on each side"
+}
+set clock_keepouts {}
 
 # Incremental global route
 # Started before the edits, so it follows every net that they change.
@@ -563,6 +677,64 @@ set corner_rules [list slow $rules_dir/rules.openrcx.sky130A.max.calibre fast $r
 set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
 
+# Held wires low enough to shut in a cell's pins
+# A movable cell that sits under held metal on li1 or met1 would find no way into its
+# pins, since the router moves no held wire, so such cells are placed again beside it.
+set held_boxes [dict create]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set held_shape [odb::dbShape]
+set held_itr [odb::dbWireShapeItr]
+foreach name [dict keys $held_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $held_itr begin $wire
+  while {[$held_itr next $held_shape]} {
+    if {[$held_shape isVia]} {
+      set via [$held_shape getTechVia]
+      set layer [expr {$via eq "NULL" ? "" : [[$via getBottomLayer] getName]}]
+    } else {
+      set layer [[$held_shape getTechLayer] getName]
+    }
+    if {$layer ni {li1 met1}} {
+      continue
+    }
+    set box [list [$held_shape xMin] [$held_shape yMin] [$held_shape xMax] [$held_shape yMax]]
+    for {set bin [expr {[lindex $box 1] / $row_height}]} {$bin <= [lindex $box 3] / $row_height} {incr bin} {
+      dict lappend held_boxes $bin $box
+    }
+  }
+}
+puts "eco: [dict size $held_boxes] rows under held li1 and met1 wires"
+proc cells_on_held_wires {} {
+  global block held_boxes row_height cell_before
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $cell_before $name] && [lrange [dict get $cell_before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    lassign [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]] x1 y1 x2 y2
+    for {set bin [expr {$y1 / $row_height}]} {$bin <= $y2 / $row_height} {incr bin} {
+      if {![dict exists $held_boxes $bin]} {
+        continue
+      }
+      foreach box [dict get $held_boxes $bin] {
+        lassign $box bx1 by1 bx2 by2
+        if {$bx1 < $x2 && $bx2 > $x1 && $by1 < $y2 && $by2 > $y1} {
+          lappend found $inst $box
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Legalization
 # Every start cell but the tie cells is locked, so only new cells, taken spares and
 # cells that repair added or resized move.
@@ -591,6 +763,25 @@ proc legalize {} {
   }
   set_placement_padding -masters $tie_cell -left 1 -right 1
   detailed_placement
+  set blockages {}
+  for {set round 0} {$round < 5} {incr round} {
+    set blocked [cells_on_held_wires]
+    if {[llength $blocked] == 0} {
+      break
+    }
+    puts "eco: [expr {[llength $blocked] / 2}] cells sit on held wires, placed again"
+    foreach {inst box} $blocked {
+      lappend blockages [odb::dbBlockage_create $block {*}$box]
+    }
+    detailed_placement
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  set blocked [cells_on_held_wires]
+  if {[llength $blocked] > 0} {
+    error "eco: cells still sit on held wires: [lsort -unique [lmap {inst box} $blocked {$inst getName}]]"
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -626,6 +817,17 @@ proc route_changes {stem} {
       }
     }
   }
+  global held_nets
+  foreach name [dict keys $changed_nets] {
+    if {![dict exists $held_nets $name]} {
+      continue
+    }
+    set net [dict get $changed_nets $name]
+    if {[pin_ids $net] ne [dict get $held_nets $name]} {
+      error "eco: held net $name changed its pins"
+    }
+    dict unset changed_nets $name
+  }
   set rerouted 0
   dict for {name net} $changed_nets {
     if {[$net getWire] ne "NULL"} {
@@ -634,9 +836,11 @@ proc route_changes {stem} {
     }
   }
   puts "eco: [dict size $changed_nets] nets to route, $rerouted wires removed"
+  hold_nets 1
   global_route -end_incremental
   detailed_route -output_drc $stem.route_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
+  hold_nets 0
 }
 
 # First route
@@ -691,14 +895,6 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
-keep_sram_pin_wires
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend clock_nets [sta::db_net_to_sta $net]
-  }
-}
-set_dont_touch $clock_nets
 puts "eco: [llength $kept] start cells kept from repair"
 set routed_before [dict create]
 foreach net [$block getNets] {
@@ -711,10 +907,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 # The second route and sign-off's extraction add to the long new nets, so their slew
 # and load keep a fifth of the limits in hand.
+set locked [lock_held_cells]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_last_gasp \
   -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again {*}$eco_hold_repair_options
+unlock $locked
 unset_dont_touch [lmap inst $kept {sta::db_to_sta_inst $inst}]
 
 # Second route
@@ -727,9 +925,13 @@ set cell_before $saved_before
 # Antennas
 # Rerouted long nets can break the rule again, so repair and routing repeat.
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  set locked [lock_held_cells]
   repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+  unlock $locked
+  hold_nets 1
   detailed_route -output_drc $report_stem.route_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
+  hold_nets 0
 }
 
 # Fill
