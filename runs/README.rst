@@ -33,6 +33,7 @@ sram_pin_drivers            GDS, flow's figures           +0.423        0       
 eco_protect run 1           ECO stage, routed             -0.675        -8.110     +0.088                    0 router
 eco_protect run 9           ECO stage, routed             +0.020        0          +0.123                    0 router
 eco_protect run 11          ECO stage, full sign-off      +0.113        0          +0.121                    0             434,429
+eco_protect run 13          ECO stage, full sign-off      +0.067        0          +0.121                    0             434,415
 signoff_4 (3febeb1) base     make signoff, PASS            +0.396        0          +0.122      0             0             432,378
 signoff_4 (3febeb1) eco      make signoff, PASS (3)        +0.113        0          +0.121      0             0             434,429
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========

@@ -172,6 +172,59 @@ and met2, below the tree's met3 and met4, and its first route left 17,934
 shorts, so extraction refused it. Run 11 is the revision's layout, and the
 insertion miss stays open.
 
+Run 13: the base's clock wires held
+------------------------------------
+
+The ECO stage set the clock nets dont_touch only after its first route, and
+the router moves wires that are in its way whether they are dont_touch or
+not. Run 13 holds every clock net of both clocks and the SRAM pin wires from
+the start of the stage. They are kept from repair and never routed again, and
+they are special nets while the router runs, since it leaves a special net's
+wires as they are. Three things followed from holding them:
+
+* New cells that the legalizer put under held li1 or met1 metal had no way
+  into their pins (20 pins, DRT-0073), so a cell that lands on held metal is
+  placed again beside it.
+* Setup repair sized cells up and the legalizer moved a neighbouring clock
+  sink by one site, which left its held leaf open (RCX-0570 on
+  ``clk_leaf_2046616``). Cells on held nets are now locked while repair and
+  antenna repair run.
+* With the clock wires fixed, the new wires were routed beside them at the
+  least spacing. ``clk_arm_2_0`` took 0.30 pF of coupling where the base has
+  0.19 pF, and insertion read 3.612 ns. The held clock wires on met3 and met4
+  now keep a free track on each side while the router runs.
+
+The stage's hold repair also padded 53 ends that met its margin, for the
+tool's own allowance for coupling, where no end missed the margin; with the
+wires held that took the cell count to 419. Those ends are now left alone,
+and the margin of 0.07 ns stands.
+
+``make eco_clock_wires`` (scripts/clock_wires.py) compares every clock net and
+SRAM pin net of the revision's DEF with the base's, shape for shape, and its
+pins by cell, place and pin name. On the layouts of release 1.0 it failed on
+33 nets, ``clk_arm_2_0`` among them (72 pieces in the base, 80 in the
+revision). On run 13 it passes: 1,561 clock nets and 528 SRAM pin nets equal.
+
+=================================  ==========  ==========
+figure                             run 11      run 13
+=================================  ==========  ==========
+clock nets changed by the ECO      33          0
+pix_clk insertion, routed, ss      3.515 ns    3.423 ns
+pix_clk skew, routed, ss           0.451 ns    0.394 ns
+setup WNS, flow / sign-off         +0.100 / +0.113  +0.079 / +0.067
+hold WNS, sign-off (ff)            +0.121      +0.121
+cells added / moved, own count     361 / 15    354 / 23
+=================================  ==========  ==========
+
+Insertion now reads below the base's 3.497 ns, because the nets that the ECO
+routes again keep off the tree, which the base's own route does not. The new
+wires' detours around the kept tracks cost the setup margin 0.05 ns. The
+revision passed every check of ``signoff run signoff/colorsep_eco.toml`` on
+run 13's layout (31 passed, setup +0.067 ns, hold +0.121 ns). The router still
+counts held metal inside another held net's keep-out as a fault (9,536 in each
+route of the stage); ``drt::check_drc`` after the held nets are released found
+0, as did sign-off's DRC.
+
 Checks seen to fail
 -------------------
 

@@ -98,15 +98,16 @@ Closed:
   equal to that synthesis; the revision at PROTECT's reset value gives the
   base's results, in the same cycles, over the sustained workload.
 
+- Since commit a7775dc the ECO stage keeps every clock net and SRAM pin wire
+  of the base exactly as routed, which `make eco_clock_wires` checks shape for
+  shape. On the release 1.0 base, the revision then read 3.423 ns of pix_clk
+  insertion and 0.394 ns of skew, and `signoff run signoff/colorsep_eco.toml`
+  passed all 31 checks, with setup +0.067 ns and hold +0.121 ns
+  ([runs/eco_protect.rst](runs/eco_protect.rst), run 13). The table above
+  still shows release 1.0.
+
 Open, in [signoff/pending](signoff/pending) where it is a check:
 
-- The revision's routed pix_clk insertion reads 3.515 ns against 3.5 ns. The
-  base's tree has 3.497 ns, and the revision keeps it frozen, but the router
-  of the ECO stage steps the arm `clk_arm_2_0` aside for the new nets, which
-  adds 0.018 ns. Seven attempts, four on the base's tree, two on where the pin
-  inverters are swapped and one on the ECO's routing layers, did not gain
-  the margin ([runs/sram_pin_drivers.rst](runs/sram_pin_drivers.rst),
-  [runs/eco_protect.rst](runs/eco_protect.rst)).
 - The equivalence checker gave no verdict on either final routed netlist
   within its 1800 s, after three attempts. What stands in: sign-off's equiv
   check proves each final netlist equal to its synthesis, CI proves the base's
