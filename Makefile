@@ -124,7 +124,7 @@ $(eval $(call layout_stage,clock_tree,5_clock_tree,$(PLACED).odb,$(SDC_FUNC) flo
 $(eval $(call layout_stage,post_cts,6_post_cts,$(LAYOUT_DIR)/5_clock_tree.odb,$(SDC_FUNC) flow/sram_pins.tcl))
 $(eval $(call layout_stage,route,7_route,$(LAYOUT_DIR)/6_post_cts.odb,$(SDC_FUNC) $(LAYOUT_SRAM_LEF) flow/sram_pins.tcl))
 $(eval $(call layout_stage,final,8_final,$(LAYOUT_DIR)/7_route.odb,$(SDC_FUNC)))
-$(eval $(call layout_stage,eco,9_eco,$(ROUTED).odb,$(SDC_FUNC) flow/sram_pins.tcl flow/via_resistance.tcl))
+$(eval $(call layout_stage,eco,9_eco,$(ROUTED).odb,$(SDC_FUNC) flow/sram_pins.tcl flow/via_resistance.tcl flow/eco_steps.tcl flow/held_wires.tcl))
 
 # The placement, clock tree, final and ECO scripts write their DEF beside their database.
 $(PLACED).def: $(PLACED).odb
@@ -359,7 +359,7 @@ ECO_SDC_FUNC := $(SDC_FUNC) eco/colorsep_func.sdc
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 ECO_FINAL := $(ECO_LAYOUT_DIR)/10_protect
 
-$(eval $(call digest,eco_layout,flow/protect_eco.tcl flow/settings.tcl flow/via_resistance.tcl flow/sram_pins.tcl flow/scan_links.tcl $(LAYOUT_OPTIONS) $(FINAL).odb $(ECO_PATCH) $(ECO_SDC_FUNC),threads=$(LAYOUT_THREADS)))
+$(eval $(call digest,eco_layout,flow/protect_eco.tcl flow/settings.tcl flow/via_resistance.tcl flow/sram_pins.tcl flow/scan_links.tcl flow/eco_steps.tcl flow/held_wires.tcl $(LAYOUT_OPTIONS) $(FINAL).odb $(ECO_PATCH) $(ECO_SDC_FUNC),threads=$(LAYOUT_THREADS)))
 
 eco_layout: $(ECO_FINAL).odb
 

@@ -14,7 +14,6 @@ if {[info exists ::env(LAYOUT_OPTIONS)]} {
 }
 set in_db $::env(IN_DB)
 set out_db $::env(OUT_DB)
-set out_def [file rootname $out_db].def
 set report_stem [file rootname $out_db]
 
 define_corners slow fast
@@ -31,20 +30,11 @@ read_via_resistance $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+source flow/eco_steps.tcl
+
 # Start state, for the counts
-set cell_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cell_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-  }]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
-}
+set cell_before [cell_places]
+set pins_before [all_net_pins]
 
 # Names as the netlist writes them
 # The database escapes the brackets inside flat names, the netlist does not.
@@ -87,115 +77,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Held nets
-# The clock nets of both clocks and the SRAM pin wires keep the base's wires. They are
-# kept from repair and from rerouting before the first route, and their pins are followed
-# by instance, since the taken spare flops change name on their clock leaves.
-proc pin_ids {net} {
-  lsort [lmap iterm [$net getITerms] {
-    string cat [[$iterm getInst] getId] / [[$iterm getMTerm] getName]
-  }]
-}
-keep_sram_pin_wires
-set held_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" || [string match sram_pin_input_* [$net getName]]} {
-    dict set held_nets [$net getName] [pin_ids $net]
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [regexp {^(addr0|addr1|wmask0)\[} [[$iterm getMTerm] getName]]} {
-      dict set held_nets [$net getName] [pin_ids $net]
-    }
-  }
-}
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend clock_nets [sta::db_net_to_sta $net]
-  }
-}
-set_dont_touch $clock_nets
-puts "eco: [dict size $held_nets] nets held, [llength $clock_nets] of them clock nets"
-
-# Cells on held nets
-# Repair makes room for the cells it sizes up by moving their neighbours, and a moved
-# sink would leave its held wire open, so these cells are locked while it runs.
-proc lock_held_cells {} {
-  global block held_nets
-  set locked {}
-  foreach name [dict keys $held_nets] {
-    foreach iterm [[$block findNet $name] getITerms] {
-      set inst [$iterm getInst]
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-  }
-  return $locked
-}
-proc unlock {insts} {
-  foreach inst $insts {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# The router moves wires that are in its way, dont_touch or not, but never a special net's.
-# So the held nets are special while it runs, and regular again for extraction and timing.
-# A special net gets no spacing from the router beyond the rule's, so new wires would run
-# beside the tree at the least spacing and add coupling to it. Its met3 and met4 wires
-# therefore keep one track free on each side while the router runs.
-proc hold_nets {special} {
-  global block held_nets clock_keepouts
-  foreach name [dict keys $held_nets] {
-    set net [$block findNet $name]
-    if {$special} {
-      $net setSpecial
-    } else {
-      $net clearSpecial
-    }
-  }
-  if {!$special} {
-    foreach obstruction $clock_keepouts {
-      odb::dbObstruction_destroy $obstruction
-    }
-    set clock_keepouts {}
-    return
-  }
-  set shape [odb::dbShape]
-  set itr [odb::dbWireShapeItr]
-  foreach name [dict keys $held_nets] {
-    set net [$block findNet $name]
-    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    $itr begin [$net getWire]
-    while {[$itr next $shape]} {
-      if {[$shape isVia]} {
-        continue
-      }
-      set layer [$shape getTechLayer]
-      if {[$layer getName] ni {met3 met4}} {
-        continue
-      }
-      set pitch [$layer getPitch]
-      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
-      if {$x2 - $x1 >= $y2 - $y1} {
-        lappend clock_keepouts [odb::dbObstruction_create $block $layer $x1 [expr {$y1 - $pitch}] $x2 [expr {$y2 + $pitch}]]
-      } else {
-        lappend clock_keepouts [odb::dbObstruction_create $block $layer [expr {$x1 - $pitch}] $y1 [expr {$x2 + $pitch}] $y2]
-      }
-    }
-  }
-  puts "eco: [llength $clock_keepouts] clock wires keep a free track on each side"
-}
-set clock_keepouts {}
+hold_clock_and_sram_nets
 
 # Incremental global route
 # Started before the edits, so it follows every net that they change.
@@ -651,216 +533,23 @@ foreach entry [lrange $nearest 0 3] {
 }
 global_connect
 
-# Extraction and timing
-proc extract_corners {corner_rules stem} {
-  foreach {corner rules} $corner_rules {
-    extract_parasitics -ext_model_file $rules
-    write_spef $stem.$corner.spef
-  }
-  foreach {corner rules} $corner_rules {
-    read_spef -corner $corner $stem.$corner.spef
-  }
-}
-proc report_timing_summary {title} {
-  puts "eco: timing $title"
-  report_worst_slack -max -digits 3
-  report_tns -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -min -digits 3
-  report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 3
-  foreach corner {slow fast} {
-    report_checks -path_delay min -corner $corner -group_path_count 3 -format end -digits 3
-  }
-}
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set corner_rules [list slow $rules_dir/rules.openrcx.sky130A.max.calibre fast $rules_dir/rules.openrcx.sky130A.min.calibre]
-set bottom_layer [lindex [split $signal_layers -] 0]
-set top_layer [lindex [split $signal_layers -] 1]
-
-# Held wires low enough to shut in a cell's pins
-# A movable cell that sits under held metal on li1 or met1 would find no way into its
-# pins, since the router moves no held wire, so such cells are placed again beside it.
-set held_boxes [dict create]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set held_shape [odb::dbShape]
-set held_itr [odb::dbWireShapeItr]
-foreach name [dict keys $held_nets] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  $held_itr begin $wire
-  while {[$held_itr next $held_shape]} {
-    if {[$held_shape isVia]} {
-      set via [$held_shape getTechVia]
-      set layer [expr {$via eq "NULL" ? "" : [[$via getBottomLayer] getName]}]
-    } else {
-      set layer [[$held_shape getTechLayer] getName]
-    }
-    if {$layer ni {li1 met1}} {
-      continue
-    }
-    set box [list [$held_shape xMin] [$held_shape yMin] [$held_shape xMax] [$held_shape yMax]]
-    for {set bin [expr {[lindex $box 1] / $row_height}]} {$bin <= [lindex $box 3] / $row_height} {incr bin} {
-      dict lappend held_boxes $bin $box
-    }
-  }
-}
-puts "eco: [dict size $held_boxes] rows under held li1 and met1 wires"
-proc cells_on_held_wires {} {
-  global block held_boxes row_height cell_before
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set name [$inst getName]
-    if {[dict exists $cell_before $name] && [lrange [dict get $cell_before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    set cell [$inst getBBox]
-    lassign [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]] x1 y1 x2 y2
-    for {set bin [expr {$y1 / $row_height}]} {$bin <= $y2 / $row_height} {incr bin} {
-      if {![dict exists $held_boxes $bin]} {
-        continue
-      }
-      foreach box [dict get $held_boxes $bin] {
-        lassign $box bx1 by1 bx2 by2
-        if {$bx1 < $x2 && $bx2 > $x1 && $by1 < $y2 && $by2 > $y1} {
-          lappend found $inst $box
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# Legalization
-# Every start cell but the tie cells is locked, so only new cells, taken spares and
-# cells that repair added or resized move.
-proc legalize {} {
-  global block cell_before tie_cell
-  global new_flops
-  set locked {}
-  foreach inst $new_flops {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cell_before $name]} {
-      continue
-    }
-    if {[[$inst getMaster] getName] eq $tie_cell} {
-      continue
-    }
-    if {[lindex [dict get $cell_before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -masters $tie_cell -left 1 -right 1
-  detailed_placement
-  set blockages {}
-  for {set round 0} {$round < 5} {incr round} {
-    set blocked [cells_on_held_wires]
-    if {[llength $blocked] == 0} {
-      break
-    }
-    puts "eco: [expr {[llength $blocked] / 2}] cells sit on held wires, placed again"
-    foreach {inst box} $blocked {
-      lappend blockages [odb::dbBlockage_create $block {*}$box]
-    }
-    detailed_placement
-  }
-  foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-  }
-  set blocked [cells_on_held_wires]
-  if {[llength $blocked] > 0} {
-    error "eco: cells still sit on held wires: [lsort -unique [lmap {inst box} $blocked {$inst getName}]]"
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-
-# Routing of the nets that changed
-# A net is routed again when its pins changed or one of its cells moved or was resized.
-proc route_changes {stem} {
-  global block cell_before pins_before bottom_layer top_layer routed_before
-  set changed_nets [dict create]
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {![dict exists $routed_before $name] || [dict get $routed_before $name] ne [net_pins $net]} {
-      dict set changed_nets $name $net
-    }
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cell_before $name]} {
-      continue
-    }
-    lassign [dict get $cell_before $name] master location orient
-    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient] || $master ne [[$inst getMaster] getName]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set changed_nets [$net getName] $net
-        }
-      }
-    }
-  }
-  global held_nets
-  foreach name [dict keys $changed_nets] {
-    if {![dict exists $held_nets $name]} {
-      continue
-    }
-    set net [dict get $changed_nets $name]
-    if {[pin_ids $net] ne [dict get $held_nets $name]} {
-      error "eco: held net $name changed its pins"
-    }
-    dict unset changed_nets $name
-  }
-  set rerouted 0
-  dict for {name net} $changed_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  puts "eco: [dict size $changed_nets] nets to route, $rerouted wires removed"
-  hold_nets 1
-  global_route -end_incremental
-  detailed_route -output_drc $stem.route_drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -verbose 1
-  hold_nets 0
-}
-
 # First route
 # The patch's wires are routed before repair, so repair sees them extracted.
 remove_fillers
-legalize
-set routed_before $pins_before
-route_changes $report_stem.first
+legalize_changes $cell_before $new_flops
+route_changes $cell_before $pins_before $report_stem.first
 
 # Repair on extracted wires
 # Only the patch's cells may change. Every start cell, the clock tree, the SRAM pin
 # wires and the unused spares stay as they are, so repair buffers the new long wires
 # and sizes the new cells.
-extract_corners $corner_rules $report_stem.first
+extract_corners $report_stem.first
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-report_timing_summary "after the patch, routed"
+report_timing_summary "after the patch, routed" 5
 set patch_names [dict create]
 foreach inst $patch_insts {
   dict set patch_names [$inst getName] 1
@@ -896,14 +585,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $kept] start cells kept from repair"
-set routed_before [dict create]
-foreach net [$block getNets] {
-  dict set routed_before [$net getName] [net_pins $net]
-}
-set cell_routed [dict create]
-foreach inst [$block getInsts] {
-  dict set cell_routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set routed_before [all_net_pins]
+set cell_routed [cell_places]
 global_route -start_incremental
 # The second route and sign-off's extraction add to the long new nets, so their slew
 # and load keep a fifth of the limits in hand.
@@ -916,42 +599,12 @@ unlock $locked
 unset_dont_touch [lmap inst $kept {sta::db_to_sta_inst $inst}]
 
 # Second route
-set saved_before $cell_before
-set cell_before $cell_routed
-legalize
-route_changes $report_stem.second
-set cell_before $saved_before
+legalize_changes $cell_routed $new_flops
+route_changes $cell_routed $routed_before $report_stem.second
 
-# Antennas
-# Rerouted long nets can break the rule again, so repair and routing repeat.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  set locked [lock_held_cells]
-  repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
-  unlock $locked
-  hold_nets 1
-  detailed_route -output_drc $report_stem.route_drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -verbose 1
-  hold_nets 0
-}
-
-# Fill
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-write_db $out_db
-write_def $out_def
-
-# Routing checks
-drt::check_drc -output_file $report_stem.drc.rpt
-check_antennas -report_file $report_stem.antenna.rpt
-report_wire_length -summary -detailed_route
-
-# Timing on extracted wires
-extract_corners $corner_rules $report_stem
-file copy -force $report_stem.slow.spef $report_stem.spef
-report_timing_summary "after repair"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# Antennas, fill and the final checks
+antenna_rounds $report_stem
+finish_layout $out_db $report_stem 5
 
 # Changes against the start
 set added 0
