@@ -160,9 +160,11 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb
 clock_report: $(LAYOUT_DIR)/6_post_cts.odb | $(LAYOUT_SRAM_LIB)
 	IN_DB=$< $(call run_layout,scripts/clock_report.tcl,$(LAYOUT_DIR)/6_post_cts.clock_report.log)
 
-# The same on the routed layout, with the ECO stage's extracted parasitics
+# The same on the routed layout, with the ECO stage's extracted parasitics, in each mode
 clock_report_routed: $(FINAL).odb | $(LAYOUT_SRAM_LIB)
 	IN_DB=$< SPEF_FILE=$(FINAL).spef $(call run_layout,scripts/clock_report.tcl,$(FINAL).clock_report.log)
+	IN_DB=$< SPEF_FILE=$(FINAL).spef SDC_FILE=$(SDC_SHIFT) \
+	    $(call run_layout,scripts/clock_report.tcl,$(FINAL).clock_report_shift.log)
 
 .PHONY: clock_report clock_report_routed
 
@@ -412,6 +414,8 @@ eco_power_sources: $(ECO_FINAL).def
 
 eco_clock_report_routed: $(ECO_FINAL).odb | $(LAYOUT_SRAM_LIB)
 	IN_DB=$< SPEF_FILE=$(ECO_FINAL).spef $(call run_layout,scripts/clock_report.tcl,$(ECO_FINAL).clock_report.log)
+	IN_DB=$< SPEF_FILE=$(ECO_FINAL).spef SDC_FILE=$(SDC_SHIFT) \
+	    $(call run_layout,scripts/clock_report.tcl,$(ECO_FINAL).clock_report_shift.log)
 
 # The base's chains of 523 and 88 flops, with two PROTECT flops in each of the four
 # pix_clk chains nearest the limiter's spare group, as the ECO stage's log lists them.

@@ -22,6 +22,10 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [get_ports *]
 set_load 0.050 [get_ports pix_out_*]
 set_max_transition 1.5 [current_design]
+# Clock paths, 0.75 ns at every corner. The clock cells' tables sample input
+# transition at 0.22, 0.63 and 1.77 ns; the tree keeps close to the middle point,
+# where a clkinv_16 into 0.3 pF is 0.04 ns slower at 0.75 ns than at 0.63 ns.
+set_max_transition 0.75 -clock_path [all_clocks]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

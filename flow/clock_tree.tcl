@@ -8,7 +8,7 @@ set out_def [file rootname $out_db].def
 read_db $in_db
 read_liberty $slow_lib
 read_liberty $sram_lib
-read_sdc $::env(SDC_FILE)
+read_stage_sdc $::env(SDC_FILE) [file rootname $out_db]
 source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

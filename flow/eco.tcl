@@ -31,7 +31,7 @@ extract_corners $report_stem.before
 # picked a register 0.12 ns late at ss, so they are read here, after the
 # extraction, as sign-off reads them.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_stage_sdc $::env(SDC_FILE) [file rootname $out_db]
 set_propagated_clock [all_clocks]
 report_timing_summary "before repair"
 

@@ -32,7 +32,7 @@ report_wire_length -summary -detailed_route
 
 # Timing on extracted wires
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_stage_sdc $::env(SDC_FILE) [file rootname $out_db]
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $report_stem.spef

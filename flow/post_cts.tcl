@@ -26,7 +26,7 @@ estimate_parasitics -placement
 # are read once in this session, because a second read of the reference
 # pins fails.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_stage_sdc $::env(SDC_FILE) [file rootname $out_db]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -545,9 +545,7 @@ route_changes $cell_before $pins_before $report_stem.first
 # and sizes the new cells.
 extract_corners $report_stem.first
 set ::clock_tree_built 1
-foreach sdc $::env(SDC_FILES) {
-  read_sdc $sdc
-}
+read_stage_sdc $::env(SDC_FILES) $report_stem
 set_propagated_clock [all_clocks]
 report_timing_summary "after the patch, routed" 5
 set patch_names [dict create]

@@ -33,7 +33,7 @@ if {$swapped == 0} {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_stage_sdc $::env(SDC_FILE) [file rootname $out_db]
 set_propagated_clock [all_clocks]
 source $rc_file
 set_dont_use $dont_use_cells

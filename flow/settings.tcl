@@ -190,3 +190,22 @@ set spare_register_group limiter
 # Final layout
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Constraints of the layout stages
+# The clock-path transition limit is the built tree's, and the routed clock report
+# holds the tree to it. The stages read the constraints without it: the tree builder
+# takes it as its slew aim for hclk's leaves, which left 37 register clock pins over
+# sign-off's 0.15 ns at tt, and before the tree it only moves the timing-driven
+# placement.
+proc read_stage_sdc {files stem} {
+  set text ""
+  foreach file $files {
+    set channel [open $file]
+    append text [read $channel] "\n"
+    close $channel
+  }
+  set channel [open $stem.stage.sdc w]
+  puts -nonewline $channel [regsub -all -line {^set_max_transition .*-clock_path.*$} $text {}]
+  close $channel
+  read_sdc $stem.stage.sdc
+}

@@ -147,6 +147,34 @@ if {[catch {
     lassign [worst_slew $tree_pins $corner] worst worst_pin
     puts [format "clock slew %s: all %d tree pins worst %.3f ns at %s" $corner [llength $tree_pins] $worst $worst_pin]
   }
+
+  # Tree pins against the constraints' clock-path limit
+  # Every input and output of the tree, register and macro clock pins included,
+  # at each corner, in the mode whose constraints were read.
+  set channel [open $::env(SDC_FILE)]
+  set sdc_text [read $channel]
+  close $channel
+  if {![regexp {set_max_transition\s+([0-9.]+)\s+-clock_path} $sdc_text match tree_slew_limit]} {
+    error "$::env(SDC_FILE) sets no clock-path transition limit"
+  }
+  foreach corner $corners {
+    set missing {}
+    foreach pin $tree_pins {
+      set slew [pin_slew $pin $corner]
+      if {$slew > $tree_slew_limit} {
+        lappend missing [list [get_full_name $pin] $slew]
+      }
+    }
+    puts [format "tree slew %s: %d of %d tree pins over the clock-path limit %.2f ns, %s" $corner \
+      [llength $missing] [llength $tree_pins] $tree_slew_limit [expr {[llength $missing] == 0 ? "met" : "MISSED"}]]
+    foreach item [lrange [lsort -real -decreasing -index 1 $missing] 0 19] {
+      puts [format "tree pin over the limit at %s: %s %.3f ns" $corner {*}$item]
+    }
+    if {[llength $missing] > 0} {
+      incr failed
+    }
+  }
+
   set over 0
   foreach pin $register_pins {
     if {[pin_slew $pin tt] > $clock_pin_slew_limit} {
