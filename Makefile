@@ -124,7 +124,7 @@ $(eval $(call layout_stage,clock_tree,5_clock_tree,$(PLACED).odb,$(SDC_FUNC) flo
 $(eval $(call layout_stage,post_cts,6_post_cts,$(LAYOUT_DIR)/5_clock_tree.odb,$(SDC_FUNC) flow/sram_pins.tcl))
 $(eval $(call layout_stage,route,7_route,$(LAYOUT_DIR)/6_post_cts.odb,$(SDC_FUNC) $(LAYOUT_SRAM_LEF) flow/sram_pins.tcl))
 $(eval $(call layout_stage,final,8_final,$(LAYOUT_DIR)/7_route.odb,$(SDC_FUNC)))
-$(eval $(call layout_stage,eco,9_eco,$(ROUTED).odb,$(SDC_FUNC) flow/sram_pins.tcl flow/via_resistance.tcl))
+$(eval $(call layout_stage,eco,9_eco,$(ROUTED).odb,$(SDC_FUNC) flow/sram_pins.tcl flow/via_resistance.tcl flow/eco_steps.tcl flow/held_wires.tcl))
 
 # The placement, clock tree, final and ECO scripts write their DEF beside their database.
 $(PLACED).def: $(PLACED).odb
@@ -160,9 +160,11 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb
 clock_report: $(LAYOUT_DIR)/6_post_cts.odb | $(LAYOUT_SRAM_LIB)
 	IN_DB=$< $(call run_layout,scripts/clock_report.tcl,$(LAYOUT_DIR)/6_post_cts.clock_report.log)
 
-# The same on the routed layout, with the ECO stage's extracted parasitics
+# The same on the routed layout, with the ECO stage's extracted parasitics, in each mode
 clock_report_routed: $(FINAL).odb | $(LAYOUT_SRAM_LIB)
 	IN_DB=$< SPEF_FILE=$(FINAL).spef $(call run_layout,scripts/clock_report.tcl,$(FINAL).clock_report.log)
+	IN_DB=$< SPEF_FILE=$(FINAL).spef SDC_FILE=$(SDC_SHIFT) \
+	    $(call run_layout,scripts/clock_report.tcl,$(FINAL).clock_report_shift.log)
 
 .PHONY: clock_report clock_report_routed
 
@@ -359,7 +361,7 @@ ECO_SDC_FUNC := $(SDC_FUNC) eco/colorsep_func.sdc
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
 ECO_FINAL := $(ECO_LAYOUT_DIR)/10_protect
 
-$(eval $(call digest,eco_layout,flow/protect_eco.tcl flow/settings.tcl flow/via_resistance.tcl flow/sram_pins.tcl flow/scan_links.tcl $(LAYOUT_OPTIONS) $(FINAL).odb $(ECO_PATCH) $(ECO_SDC_FUNC),threads=$(LAYOUT_THREADS)))
+$(eval $(call digest,eco_layout,flow/protect_eco.tcl flow/settings.tcl flow/via_resistance.tcl flow/sram_pins.tcl flow/scan_links.tcl flow/eco_steps.tcl flow/held_wires.tcl $(LAYOUT_OPTIONS) $(FINAL).odb $(ECO_PATCH) $(ECO_SDC_FUNC),threads=$(LAYOUT_THREADS)))
 
 eco_layout: $(ECO_FINAL).odb
 
@@ -412,6 +414,8 @@ eco_power_sources: $(ECO_FINAL).def
 
 eco_clock_report_routed: $(ECO_FINAL).odb | $(LAYOUT_SRAM_LIB)
 	IN_DB=$< SPEF_FILE=$(ECO_FINAL).spef $(call run_layout,scripts/clock_report.tcl,$(ECO_FINAL).clock_report.log)
+	IN_DB=$< SPEF_FILE=$(ECO_FINAL).spef SDC_FILE=$(SDC_SHIFT) \
+	    $(call run_layout,scripts/clock_report.tcl,$(ECO_FINAL).clock_report_shift.log)
 
 # The base's chains of 523 and 88 flops, with two PROTECT flops in each of the four
 # pix_clk chains nearest the limiter's spare group, as the ECO stage's log lists them.
