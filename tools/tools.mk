@@ -9,6 +9,11 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) 2>&1 | tee $(1)/synth.log
 # Layout: run_layout SCRIPT,LOG
 run_layout = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit -log $(2) $(1)
 
+# Netlist copy for the checker: checker_copy NETLIST,COPY
+# scan_out leaves the ports, and cells without connections (taps and fill) leave the design.
+checker_copy = perl -0pe 's/\bscan_out\s*,\s*//; s/,\s*scan_out\b(?=[\s,)])//; s/\boutput\s+\[8:0\]\s+scan_out\s*;/wire [8:0] scan_out;/; s/^\s*\S+\s+\S+\s*\(\s*\);\s*\n//mg' \
+    $(1) > $(2)
+
 # Equivalence: prove_equal NETLIST,STAGES_DIRS,WORK_DIR,RTL_FILES
 # A netlist built from two syntheses (the ECO's) takes the hints of both.
 # The checker refuses paths through a link and inputs in its working folder, so it runs in
@@ -24,8 +29,7 @@ rm -rf $(3)
 mkdir -p $(3)/in
 gatesyn ref --top colorsep --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
     --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(4)
-perl -0pe 's/\bscan_out\s*,\s*//; s/,\s*scan_out\b(?=[\s,)])//; s/\boutput\s+\[8:0\]\s+scan_out\s*;/wire [8:0] scan_out;/; s/^\s*\S+\s+\S+\s*\(\s*\);\s*\n//mg' \
-    $(1) > $(3)/in/netlist.v
+$(call checker_copy,$(1),$(3)/in/netlist.v)
 index=0; for stages in $(2); do cp -r $$stages $(3)/in/stages_$$index; index=$$((index + 1)); done
 hints=$$(cd $(3) && ls -d in/stages_* | sed "s/.*/'&'/" | paste -sd, -); printf '%s\n' \
     "input_paths:" \
@@ -44,6 +48,44 @@ hints=$$(cd $(3) && ls -d in/stages_* | sed "s/.*/'&'/" | paste -sd, -); printf 
     "reset_cycles: 8" \
     "constants: {scan_en: 0}" \
     "hints: [$$hints]" \
+    "threads: $(THREADS)" \
+    "budget_wall_s: $(EQUIVALENCE_SECONDS)" \
+    "report_json: report.json" \
+    "log_file: eqcheck.log" > $(3)/job.yaml
+cd "$$(realpath $(3))" && eqcheck --config job.yaml
+endef
+
+# Equivalence of two netlists: prove_netlists_equal REFERENCE,NETLIST,WORK_DIR
+# The synthesized netlist is the reference and the routed one is compared with it register by
+# register, each pair found by its instance name. The layout keeps the synthesis' names (the
+# scan swap keeps each flop's name, and the ECO gives each spare flop that it takes its
+# register's name), so a pair that does not match fails the proof rather than passing it.
+# scan_en is held low, the functional mode, which sign-off's functional constraints hold too.
+# The chains that it selects are covered by the scan shift simulation. scan_out leaves both
+# copies, because synthesis ties it and the layout drives it from the chains' ends.
+# The clock tree's copies of a clock gate are taken to power up as their gate. That holds from
+# the first low phase of the clock on, when every copy's latch takes the same enable.
+# The chains let a second flop read each synchronizer's first stage, which the rule on pulses
+# and crossings refuses, so that rule is off as in prove_equal. Crossings are sign-off's.
+# Spare cells drive nothing and so give no compare point, taps and fill leave the copy, and
+# antenna diodes only load a net, which the checker lets off and counts in its verdict.
+define prove_netlists_equal
+rm -rf $(3)
+mkdir -p $(3)/in
+$(call checker_copy,$(1),$(3)/in/reference.v)
+$(call checker_copy,$(2),$(3)/in/netlist.v)
+printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/reference.v']" \
+    "  - ['in/netlist.v']" \
+    "verilog_design1_top: colorsep" \
+    "verilog_design2_top: colorsep" \
+    "liberty_files: ['$(SLOW_LIB)', '$(SRAM_LIB)']" \
+    "registers: paired" \
+    "clock: [pix_clk, hclk]" \
+    "control_rule: off" \
+    "cloned_gates: allow" \
+    "constants: {scan_en: 0}" \
     "threads: $(THREADS)" \
     "budget_wall_s: $(EQUIVALENCE_SECONDS)" \
     "report_json: report.json" \
