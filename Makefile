@@ -177,7 +177,19 @@ equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST)
 equivalence_final: $(FINAL).v $(NETLIST)
 	$(call prove_equal,$(FINAL).v,$(SYNTH_DIR)/stages,$(EQUIVALENCE_DIR)_final,$(RTL))
 
-.PHONY: equivalence_final
+# The final netlist is also proved in two steps, the synthesis against the RTL and then the
+# final netlist against the synthesis with registers paired. The netlist under proof can be
+# named on the command line, so that a step can be seen to fail on a changed copy.
+SYNTH_PROOF_NETLIST := $(NETLIST)
+FINAL_PROOF_NETLIST := $(FINAL).v
+
+equivalence_synth: $(SYNTH_PROOF_NETLIST)
+	$(call prove_equal,$(SYNTH_PROOF_NETLIST),$(SYNTH_DIR)/stages,$(EQUIVALENCE_DIR)_synth,$(RTL))
+
+equivalence_final_synth: $(FINAL_PROOF_NETLIST) $(NETLIST)
+	$(call prove_netlists_equal,$(NETLIST),$(FINAL_PROOF_NETLIST),$(EQUIVALENCE_DIR)_final_synth)
+
+.PHONY: equivalence_final equivalence_synth equivalence_final_synth
 
 # Constraints and taps on the placed design
 early: $(PLACED).def
@@ -393,13 +405,21 @@ $(eval $(call handoff_rules,$(ECO_HANDOFF_DIR),$(ECO_FINAL),$(ECO_SDC_FUNC)))
 .PHONY: eco_handoff
 
 # Equivalence of the revision's synthesis and final netlist with the patched RTL
-eco_equivalence_synth: $(ECO_NETLIST)
-	$(call prove_equal,$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_DIR)/equivalence_synth,$(ECO_RTL))
+ECO_SYNTH_PROOF_NETLIST := $(ECO_NETLIST)
+ECO_FINAL_PROOF_NETLIST := $(ECO_FINAL).v
+
+eco_equivalence_synth: $(ECO_SYNTH_PROOF_NETLIST) $(ECO_DESIGN)
+	$(call prove_equal,$(ECO_SYNTH_PROOF_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_DIR)/equivalence_synth,$(ECO_RTL))
 
 eco_equivalence: $(ECO_FINAL).v $(ECO_NETLIST)
 	$(call prove_equal,$(ECO_FINAL).v,$(ECO_SYNTH_DIR)/stages $(SYNTH_DIR)/stages,$(ECO_DIR)/equivalence,$(ECO_RTL))
 
-.PHONY: eco_synth eco_patch eco_layout eco_gds eco_equivalence eco_equivalence_synth
+# The final netlist against the revision's synthesis, registers paired. The spare flops that
+# the ECO took carry their registers' names, so they pair like any other.
+eco_equivalence_final_synth: $(ECO_FINAL_PROOF_NETLIST) $(ECO_NETLIST)
+	$(call prove_netlists_equal,$(ECO_NETLIST),$(ECO_FINAL_PROOF_NETLIST),$(ECO_DIR)/equivalence_final_synth)
+
+.PHONY: eco_synth eco_patch eco_layout eco_gds eco_equivalence eco_equivalence_synth eco_equivalence_final_synth
 
 # Project checks on the revision
 # The same scripts as for the base, on the revision's database, netlist and RTL.
@@ -510,9 +530,10 @@ power_sources: $(FINAL).def
 # Full sign-off from a clean build
 # The sign-off command judges the layout, then the project's own checks cover
 # what it does not measure. Every check runs, and the closing line counts them.
-PROJECT_CHECKS := power_sources clock_report_routed scan_shift xprop reset_domains floorplan_check loop signoff_figures
+PROJECT_CHECKS := power_sources clock_report_routed scan_shift xprop reset_domains floorplan_check loop signoff_figures \
+    equivalence_synth equivalence_final_synth
 ECO_PROJECT_CHECKS := eco_power_sources eco_clock_report_routed eco_scan_shift eco_xprop eco_reset_domains \
-    eco_floorplan_check eco_cell_count eco_equivalence_synth eco_compare eco_signoff_figures
+    eco_floorplan_check eco_cell_count eco_equivalence_synth eco_equivalence_final_synth eco_compare eco_signoff_figures
 
 # The proofs of the final netlists take the longest, so they run beside the other steps.
 PROOF_STEPS := equivalence_final eco_equivalence
@@ -545,7 +566,8 @@ sign_off:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equivalence $(BUILD)/equivalence_final $(BUILD)/eco \
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equivalence $(BUILD)/equivalence_final \
+	    $(BUILD)/equivalence_synth $(BUILD)/equivalence_final_synth $(BUILD)/eco \
 	    $(BUILD)/handoff $(BUILD)/signoff $(STAMPS)
 
 FORCE:
