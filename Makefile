@@ -255,19 +255,32 @@ handoff: $(HANDOFF_VIEWS)
 $(FINAL).slow.spef $(FINAL).fast.spef: $(FINAL).odb
 	test -s $@
 
-# handoff_rules DIR,FINAL,FUNC_SDC_FILES
+# Each mode's SDC is the project's, with the reference pin that at_mean_arrival picks at every
+# corner written in and the helper's source line left out, so that a timer without the
+# sign-off install reads it. The pins are picked on sign-off's own database and parasitics,
+# so the SDC files of a revision are written after its sign-off run, and a run older than
+# the final layout, which judged another layout, is refused.
+SIGNOFF_RUN := $(BUILD)/signoff/colorsep
+
+# handoff_sdc FINAL,SIGNOFF_RUN,SDC_FILES
+define handoff_sdc
+	mkdir -p $(@D)
+	test $(2)/layout/final.odb -nt $(1).def || { echo "$(2) is older than $(1).def, run the sign-off first" >&2; exit 1; }
+	SIGNOFF_DIR=$(2) CORNERS="$(HANDOFF_CORNERS)" SDC_FILES="$(3)" SDC_OUT=$@ \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl 2>&1 | tee $@.log | grep '^handoff sdc'
+endef
+
+# handoff_rules DIR,FINAL,FUNC_SDC_FILES,SIGNOFF_RUN
 define handoff_rules
 $(1)/colorsep.gds: $(2).gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(1)/colorsep_func.sdc: $(3)
-	mkdir -p $$(@D)
-	cat $(3) > $$@
+$(1)/colorsep_func.sdc: $(3) scripts/handoff_sdc.tcl $(4)/layout/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(4)/parasitics/$(corner).spef)
+	$$(call handoff_sdc,$(2),$(4),$(3))
 
-$(1)/colorsep_shift.sdc: $(SDC_SHIFT)
-	mkdir -p $$(@D)
-	cp $$< $$@
+$(1)/colorsep_shift.sdc: $(SDC_SHIFT) scripts/handoff_sdc.tcl $(4)/layout/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(4)/parasitics/$(corner).spef)
+	$$(call handoff_sdc,$(2),$(4),$(SDC_SHIFT))
 
 $(1)/timing_model.sdc: $(3)
 	mkdir -p $$(@D)
@@ -298,7 +311,7 @@ $(1)/colorsep_%.lib: $(2).odb $(1)/colorsep_%.spef $(1)/timing_model.sdc scripts
 	    $$(call run_layout,scripts/write_handoff.tcl,$(1)/colorsep_$$*.log)
 endef
 
-$(eval $(call handoff_rules,$(HANDOFF_DIR),$(FINAL),$(SDC_FUNC)))
+$(eval $(call handoff_rules,$(HANDOFF_DIR),$(FINAL),$(SDC_FUNC),$(SIGNOFF_RUN)))
 
 .PHONY: handoff
 
@@ -388,7 +401,9 @@ ECO_HANDOFF_VIEWS := $(call handoff_views,$(ECO_HANDOFF_DIR))
 
 eco_handoff: $(ECO_HANDOFF_VIEWS)
 
-$(eval $(call handoff_rules,$(ECO_HANDOFF_DIR),$(ECO_FINAL),$(ECO_SDC_FUNC)))
+ECO_SIGNOFF_RUN := $(BUILD)/signoff/colorsep-eco
+
+$(eval $(call handoff_rules,$(ECO_HANDOFF_DIR),$(ECO_FINAL),$(ECO_SDC_FUNC),$(ECO_SIGNOFF_RUN)))
 
 .PHONY: eco_handoff
 
@@ -518,7 +533,8 @@ ECO_PROJECT_CHECKS := eco_power_sources eco_clock_report_routed eco_scan_shift e
 PROOF_STEPS := equivalence_final eco_equivalence
 PROOF_DIR := $(BUILD)/proofs
 
-signoff: layout handoff eco_gds eco_handoff
+# The hand-off SDC files follow each revision's sign-off run.
+signoff: layout $(filter-out %.sdc,$(HANDOFF_VIEWS)) eco_gds $(filter-out %.sdc,$(ECO_HANDOFF_VIEWS))
 	@rm -rf $(PROOF_DIR); mkdir -p $(PROOF_DIR); \
 	for step in $(PROOF_STEPS); do \
 	    ( if $(MAKE) --no-print-directory $$step > $(PROOF_DIR)/$$step.log 2>&1; then echo 0; else echo 1; fi \
