@@ -486,6 +486,35 @@ eco_signoff_figures:
 
 .PHONY: signoff_figures eco_signoff_figures
 
+# Hand-off SDC against the project's
+# OpenROAD reads each mode's hand-off SDC, without the sign-off helper, and the project's SDC,
+# each on the signed-off layout at every corner, so that both count from the reference pin
+# picked for all corners. The worst setup and hold slack of every port group at ss must agree
+# within 1 ps.
+# handoff_sdc_check REVISION_DIR,HANDOFF_DIR,SIGNOFF_RUN,FUNC_SDC_FILES
+define handoff_sdc_check
+	! grep -in signoff $(2)/colorsep_func.sdc $(2)/colorsep_shift.sdc
+	mkdir -p $(1)/handoff_sdc
+	$(call port_budgets,$(3),func,$(4),$(1)/handoff_sdc/project_func.log)
+	$(call port_budgets,$(3),func,$(2)/colorsep_func.sdc,$(1)/handoff_sdc/handoff_func.log)
+	$(call port_budgets,$(3),shift,$(SDC_SHIFT),$(1)/handoff_sdc/project_shift.log)
+	$(call port_budgets,$(3),shift,$(2)/colorsep_shift.sdc,$(1)/handoff_sdc/handoff_shift.log)
+	tclsh scripts/compare_port_budgets.tcl 1 $(1)/handoff_sdc/project_func.log $(1)/handoff_sdc/handoff_func.log \
+	    $(1)/handoff_sdc/project_shift.log $(1)/handoff_sdc/handoff_shift.log | tee $(1)/handoff_sdc/compare.log
+endef
+
+# port_budgets SIGNOFF_RUN,MODE,SDC_FILES,LOG
+port_budgets = SIGNOFF_DIR=$(1) MODE=$(2) SDC_FILES="$(3)" CORNERS="$(HANDOFF_CORNERS)" DIGITS=5 \
+    openroad -no_init -no_splash -exit scripts/port_budgets.tcl > $(4)
+
+handoff_sdc_check: $(HANDOFF_DIR)/colorsep_func.sdc $(HANDOFF_DIR)/colorsep_shift.sdc
+	$(call handoff_sdc_check,$(BUILD),$(HANDOFF_DIR),$(SIGNOFF_RUN),$(SDC_FUNC))
+
+eco_handoff_sdc_check: $(ECO_HANDOFF_DIR)/colorsep_func.sdc $(ECO_HANDOFF_DIR)/colorsep_shift.sdc
+	$(call handoff_sdc_check,$(ECO_DIR),$(ECO_HANDOFF_DIR),$(ECO_SIGNOFF_RUN),$(ECO_SDC_FUNC))
+
+.PHONY: handoff_sdc_check eco_handoff_sdc_check
+
 # Continuous integration
 # Every step runs, and the closing line counts them. The steps after placement read its
 # database, so they fail without running when placement has failed.
@@ -525,15 +554,16 @@ power_sources: $(FINAL).def
 # Full sign-off from a clean build
 # The sign-off command judges the layout, then the project's own checks cover
 # what it does not measure. Every check runs, and the closing line counts them.
-PROJECT_CHECKS := power_sources clock_report_routed scan_shift xprop reset_domains floorplan_check loop signoff_figures
+PROJECT_CHECKS := power_sources clock_report_routed scan_shift xprop reset_domains floorplan_check loop signoff_figures \
+    handoff_sdc_check
 ECO_PROJECT_CHECKS := eco_power_sources eco_clock_report_routed eco_scan_shift eco_xprop eco_reset_domains \
-    eco_floorplan_check eco_cell_count eco_equivalence_synth eco_compare eco_signoff_figures
+    eco_floorplan_check eco_cell_count eco_equivalence_synth eco_compare eco_signoff_figures eco_handoff_sdc_check
 
 # The proofs of the final netlists take the longest, so they run beside the other steps.
 PROOF_STEPS := equivalence_final eco_equivalence
 PROOF_DIR := $(BUILD)/proofs
 
-# The hand-off SDC files follow each revision's sign-off run.
+# The hand-off SDC files follow each revision's sign-off run, in its hand-off SDC check.
 signoff: layout $(filter-out %.sdc,$(HANDOFF_VIEWS)) eco_gds $(filter-out %.sdc,$(ECO_HANDOFF_VIEWS))
 	@rm -rf $(PROOF_DIR); mkdir -p $(PROOF_DIR); \
 	for step in $(PROOF_STEPS); do \
