@@ -592,7 +592,7 @@ sign_off:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equivalence $(BUILD)/equivalence_final $(BUILD)/eco \
-	    $(BUILD)/handoff $(BUILD)/signoff $(STAMPS)
+	    $(BUILD)/handoff $(BUILD)/handoff_sdc $(BUILD)/signoff $(STAMPS)
 
 FORCE:
 
