@@ -269,19 +269,32 @@ handoff: $(HANDOFF_VIEWS)
 $(FINAL).slow.spef $(FINAL).fast.spef: $(FINAL).odb
 	test -s $@
 
-# handoff_rules DIR,FINAL,FUNC_SDC_FILES
+# Each mode's SDC is the project's, with the reference pin that at_mean_arrival picks at every
+# corner written in and the helper's source line left out, so that a timer without the
+# sign-off install reads it. The pins are picked on sign-off's own database and parasitics,
+# so the SDC files of a revision are written after its sign-off run, and a run older than
+# the final layout, which judged another layout, is refused.
+SIGNOFF_RUN := $(BUILD)/signoff/colorsep
+
+# handoff_sdc FINAL,SIGNOFF_RUN,SDC_FILES
+define handoff_sdc
+	mkdir -p $(@D)
+	test $(2)/layout/final.odb -nt $(1).def || { echo "$(2) is older than $(1).def, run the sign-off first" >&2; exit 1; }
+	SIGNOFF_DIR=$(2) CORNERS="$(HANDOFF_CORNERS)" SDC_FILES="$(3)" SDC_OUT=$@ \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl 2>&1 | tee $@.log | grep '^handoff sdc'
+endef
+
+# handoff_rules DIR,FINAL,FUNC_SDC_FILES,SIGNOFF_RUN
 define handoff_rules
 $(1)/colorsep.gds: $(2).gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(1)/colorsep_func.sdc: $(3)
-	mkdir -p $$(@D)
-	cat $(3) > $$@
+$(1)/colorsep_func.sdc: $(3) scripts/handoff_sdc.tcl $(4)/layout/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(4)/parasitics/$(corner).spef)
+	$$(call handoff_sdc,$(2),$(4),$(3))
 
-$(1)/colorsep_shift.sdc: $(SDC_SHIFT)
-	mkdir -p $$(@D)
-	cp $$< $$@
+$(1)/colorsep_shift.sdc: $(SDC_SHIFT) scripts/handoff_sdc.tcl $(4)/layout/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(4)/parasitics/$(corner).spef)
+	$$(call handoff_sdc,$(2),$(4),$(SDC_SHIFT))
 
 $(1)/timing_model.sdc: $(3)
 	mkdir -p $$(@D)
@@ -312,7 +325,7 @@ $(1)/colorsep_%.lib: $(2).odb $(1)/colorsep_%.spef $(1)/timing_model.sdc scripts
 	    $$(call run_layout,scripts/write_handoff.tcl,$(1)/colorsep_$$*.log)
 endef
 
-$(eval $(call handoff_rules,$(HANDOFF_DIR),$(FINAL),$(SDC_FUNC)))
+$(eval $(call handoff_rules,$(HANDOFF_DIR),$(FINAL),$(SDC_FUNC),$(SIGNOFF_RUN)))
 
 .PHONY: handoff
 
@@ -402,7 +415,9 @@ ECO_HANDOFF_VIEWS := $(call handoff_views,$(ECO_HANDOFF_DIR))
 
 eco_handoff: $(ECO_HANDOFF_VIEWS)
 
-$(eval $(call handoff_rules,$(ECO_HANDOFF_DIR),$(ECO_FINAL),$(ECO_SDC_FUNC)))
+ECO_SIGNOFF_RUN := $(BUILD)/signoff/colorsep-eco
+
+$(eval $(call handoff_rules,$(ECO_HANDOFF_DIR),$(ECO_FINAL),$(ECO_SDC_FUNC),$(ECO_SIGNOFF_RUN)))
 
 .PHONY: eco_handoff
 
@@ -499,6 +514,35 @@ eco_signoff_figures:
 
 .PHONY: signoff_figures eco_signoff_figures
 
+# Hand-off SDC against the project's
+# OpenROAD reads each mode's hand-off SDC, without the sign-off helper, and the project's SDC,
+# each on the signed-off layout at every corner, so that both count from the reference pin
+# picked for all corners. The worst setup and hold slack of every port group at ss must agree
+# within 1 ps.
+# handoff_sdc_check REVISION_DIR,HANDOFF_DIR,SIGNOFF_RUN,FUNC_SDC_FILES
+define handoff_sdc_check
+	! grep -in signoff $(2)/colorsep_func.sdc $(2)/colorsep_shift.sdc
+	mkdir -p $(1)/handoff_sdc
+	$(call port_budgets,$(3),func,$(4),$(1)/handoff_sdc/project_func.log)
+	$(call port_budgets,$(3),func,$(2)/colorsep_func.sdc,$(1)/handoff_sdc/handoff_func.log)
+	$(call port_budgets,$(3),shift,$(SDC_SHIFT),$(1)/handoff_sdc/project_shift.log)
+	$(call port_budgets,$(3),shift,$(2)/colorsep_shift.sdc,$(1)/handoff_sdc/handoff_shift.log)
+	tclsh scripts/compare_port_budgets.tcl 1 $(1)/handoff_sdc/project_func.log $(1)/handoff_sdc/handoff_func.log \
+	    $(1)/handoff_sdc/project_shift.log $(1)/handoff_sdc/handoff_shift.log | tee $(1)/handoff_sdc/compare.log
+endef
+
+# port_budgets SIGNOFF_RUN,MODE,SDC_FILES,LOG
+port_budgets = SIGNOFF_DIR=$(1) MODE=$(2) SDC_FILES="$(3)" CORNERS="$(HANDOFF_CORNERS)" DIGITS=5 \
+    openroad -no_init -no_splash -exit scripts/port_budgets.tcl > $(4)
+
+handoff_sdc_check: $(HANDOFF_DIR)/colorsep_func.sdc $(HANDOFF_DIR)/colorsep_shift.sdc
+	$(call handoff_sdc_check,$(BUILD),$(HANDOFF_DIR),$(SIGNOFF_RUN),$(SDC_FUNC))
+
+eco_handoff_sdc_check: $(ECO_HANDOFF_DIR)/colorsep_func.sdc $(ECO_HANDOFF_DIR)/colorsep_shift.sdc
+	$(call handoff_sdc_check,$(ECO_DIR),$(ECO_HANDOFF_DIR),$(ECO_SIGNOFF_RUN),$(ECO_SDC_FUNC))
+
+.PHONY: handoff_sdc_check eco_handoff_sdc_check
+
 # Continuous integration
 # Every step runs, and the closing line counts them. The steps after placement read its
 # database, so they fail without running when placement has failed.
@@ -539,15 +583,17 @@ power_sources: $(FINAL).def
 # The sign-off command judges the layout, then the project's own checks cover
 # what it does not measure. Every check runs, and the closing line counts them.
 PROJECT_CHECKS := power_sources clock_report_routed scan_shift xprop reset_domains floorplan_check loop signoff_figures \
-    equivalence_synth equivalence_final_synth
+    equivalence_synth equivalence_final_synth handoff_sdc_check
 ECO_PROJECT_CHECKS := eco_power_sources eco_clock_wires eco_clock_report_routed eco_scan_shift eco_xprop eco_reset_domains \
-    eco_floorplan_check eco_cell_count eco_equivalence_synth eco_equivalence_final_synth eco_compare eco_signoff_figures
+    eco_floorplan_check eco_cell_count eco_equivalence_synth eco_equivalence_final_synth eco_compare eco_signoff_figures \
+    eco_handoff_sdc_check
 
 # The proofs of the final netlists take the longest, so they run beside the other steps.
 PROOF_STEPS := equivalence_final eco_equivalence
 PROOF_DIR := $(BUILD)/proofs
 
-signoff: layout handoff eco_gds eco_handoff
+# The hand-off SDC files follow each revision's sign-off run, in its hand-off SDC check.
+signoff: layout $(filter-out %.sdc,$(HANDOFF_VIEWS)) eco_gds $(filter-out %.sdc,$(ECO_HANDOFF_VIEWS))
 	@rm -rf $(PROOF_DIR); mkdir -p $(PROOF_DIR); \
 	for step in $(PROOF_STEPS); do \
 	    ( if $(MAKE) --no-print-directory $$step > $(PROOF_DIR)/$$step.log 2>&1; then echo 0; else echo 1; fi \
@@ -576,7 +622,7 @@ sign_off:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equivalence $(BUILD)/equivalence_final \
 	    $(BUILD)/equivalence_synth $(BUILD)/equivalence_final_synth $(BUILD)/eco \
-	    $(BUILD)/handoff $(BUILD)/signoff $(STAMPS)
+	    $(BUILD)/handoff $(BUILD)/handoff_sdc $(BUILD)/signoff $(STAMPS)
 
 FORCE:
 
