@@ -34,6 +34,7 @@ eco_protect run 1           ECO stage, routed             -0.675        -8.110  
 eco_protect run 9           ECO stage, routed             +0.020        0          +0.123                    0 router
 eco_protect run 11          ECO stage, full sign-off      +0.113        0          +0.121                    0             434,429
 eco_protect run 13          ECO stage, full sign-off      +0.067        0          +0.121                    0             434,415
+clock_tree_trial_7 run 7    GDS, sign-off timing only     +0.675        0          +0.118                    2 slew (4)
 signoff_4 (3febeb1) base     make signoff, PASS            +0.396        0          +0.122      0             0             432,378
 signoff_4 (3febeb1) eco      make signoff, PASS (3)        +0.113        0          +0.121      0             0             434,429
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
@@ -42,8 +43,10 @@ signoff_4 (3febeb1) eco      make signoff, PASS (3)        +0.113        0      
 (2) Routed on purpose past the overflow to see every class of violation.
 (3) Sign-off passed; the project's clock insertion check missed by 15 ps, and
     the proofs of both final netlists gave no verdict (signoff_4).
+(4) Two pins at 1.519 ns of slew against 1.5 ns in sign-off's electrical
+    check; the tree of this run is not in the flow.
 
-``scan_and_xprop``, ``spare_cells``, ``mutants_1`` and
-``flow_signoff_correlation`` record checks and comparisons rather than
-layouts. The eco_protect rows are the channel protection revision, judged on
+``scan_and_xprop``, ``spare_cells``, ``mutants_1``, ``flow_signoff_correlation``,
+``equivalence_two_step`` and ``handoff_sdc`` record checks and comparisons
+rather than layouts. The eco_protect rows are the channel protection revision, judged on
 the ECO stage's own extraction except where sign-off is named.
