@@ -48,7 +48,7 @@ run  change                                                  insertion (ss)  wor
 5    as 3, three tracks beside trunks and arms, two beside   3.338 ns        0.674 ns
      sectors and taps, one beside the leaves
 6    as 5, with a trunk of its own for the east column       3.403 ns        0.639 ns
-7    as 5, keep-outs cut back from all held metal           3.355 ns        0.683 ns
+7    as 5, keep-outs cut back from all held metal            3.355 ns        0.683 ns
 ===  ======================================================  ==============  ============
 
 Run 1 made the router step the tree nets through extra vias, as the double

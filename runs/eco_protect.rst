@@ -48,7 +48,7 @@ run  change                                                         WNS, first  
 6    allowance as one sum, spares within 40 um                      -2.434      -0.208      0.124  409 / 10
 7    spares within 90 um                                            -3.003      -0.393      0.124  359 / 8
 8    patch drivers may be sized                                     -16.558     -0.369      0.125  345 / 9
-9    a mux in front of several registers sits at the old driver      -2.661      +0.020      0.123  352 / 19
+9    a mux in front of several registers sits at the old driver     -2.661      +0.020      0.123  352 / 19
 ===  =============================================================  ==========  ==========  =====  ===========
 
 WNS is setup at ss on pix_clk in ns, before repair (run 1 on placement
@@ -205,16 +205,16 @@ pins by cell, place and pin name. On the layouts of release 1.0 it failed on
 33 nets, ``clk_arm_2_0`` among them (72 pieces in the base, 80 in the
 revision). On run 13 it passes: 1,561 clock nets and 528 SRAM pin nets equal.
 
-=================================  ==========  ==========
-figure                             run 11      run 13
-=================================  ==========  ==========
-clock nets changed by the ECO      33          0
-pix_clk insertion, routed, ss      3.515 ns    3.423 ns
-pix_clk skew, routed, ss           0.451 ns    0.394 ns
+=================================  ===============  ===============
+figure                             run 11           run 13
+=================================  ===============  ===============
+clock nets changed by the ECO      33               0
+pix_clk insertion, routed, ss      3.515 ns         3.423 ns
+pix_clk skew, routed, ss           0.451 ns         0.394 ns
 setup WNS, flow / sign-off         +0.100 / +0.113  +0.079 / +0.067
-hold WNS, sign-off (ff)            +0.121      +0.121
-cells added / moved, own count     361 / 15    354 / 23
-=================================  ==========  ==========
+hold WNS, sign-off (ff)            +0.121           +0.121
+cells added / moved, own count     361 / 15         354 / 23
+=================================  ===============  ===============
 
 Insertion now reads below the base's 3.497 ns, because the nets that the ECO
 routes again keep off the tree, which the base's own route does not. The new

@@ -37,14 +37,14 @@ capacitance.
 
 Slack on 8_final at the two failing endpoints, by extraction:
 
-==========================================  ===============  =================
-Extraction                                  setup, ss (ns)   hold, ff (ns)
-==========================================  ===============  =================
-platform rules (final stage)                +0.510 (1)       +0.074 (1)
-calibre rules by corner                     +0.256           +0.142
-calibre rules by corner, kit via resistance +0.151           +0.045
-sign-off                                    -0.068           -0.022
-==========================================  ===============  =================
+===========================================  ===============  =================
+Extraction                                   setup, ss (ns)   hold, ff (ns)
+===========================================  ===============  =================
+platform rules (final stage)                 +0.510 (1)       +0.074 (1)
+calibre rules by corner                      +0.256           +0.142
+calibre rules by corner, kit via resistance  +0.151           +0.045
+sign-off                                     -0.068           -0.022
+===========================================  ===============  =================
 
 (1) Worst over all endpoints, as the final stage reports it.
 

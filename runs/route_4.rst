@@ -63,16 +63,16 @@ Runs
 Overflow is in tracks over gcell edges, over the adjusted capacity. "First" is
 the stage's first global route, "after repair" the route that follows repair.
 
-=========================================  ============  ============  ============================================
-run                                        first         after repair  where
-=========================================  ============  ============  ============================================
-A: committed scripts                       0             3 on 3        channel 0/1 east end
-B: bands for both ports                    13 on 11      not reached   table read corner top, bank 2 bottom edge
-C: bands for port 1 with its pair select   6 on 6        not reached   channel 0/1 east mouth, corner top
-D: C and read data registers in the corner 13 on 13      not reached   corner top, strip east of the west column
-E: B and read data registers in the corner 24 on 24      not reached   spine west edge, y 945 to 1007 um
-F: A with reserves of 0.05 and 0.1 (kept)  0             0             none
-=========================================  ============  ============  ============================================
+==========================================  ============  ============  ============================================
+run                                         first         after repair  where
+==========================================  ============  ============  ============================================
+A: committed scripts                        0             3 on 3        channel 0/1 east end
+B: bands for both ports                     13 on 11      not reached   table read corner top, bank 2 bottom edge
+C: bands for port 1 with its pair select    6 on 6        not reached   channel 0/1 east mouth, corner top
+D: C and read data registers in the corner  13 on 13      not reached   corner top, strip east of the west column
+E: B and read data registers in the corner  24 on 24      not reached   spine west edge, y 945 to 1007 um
+F: A with reserves of 0.05 and 0.1 (kept)   0             0             none
+==========================================  ============  ============  ============================================
 
 Figures of run F:
 
