@@ -116,9 +116,13 @@ On the base they failed the electrical check: two pins read 1.519 ns of slew
 against 1.5 ns, on nets that the route with keep-outs had made longer and that
 the router's extraction reads lighter than sign-off's. Giving the base's
 timing ECO a tenth of the slew and load limits in hand made it buffer six
-nets, whose new wires read up to 2.23 ns; a twentieth gave 3.10 ns. We had no
-fix that we could judge before the release run, so the flow keeps release
-1.0's route, and the base's routed insertion stays 3.497 ns.
+nets, whose new wires read up to 2.23 ns; a twentieth gave 3.10 ns. With no keep-outs
+beside the leaves the base read 3.353 ns, but the revision then missed setup
+by 0.019 ns in the flow and left a net of its read-back path routed over
+2,587 um between cells 262 um apart (2.21 ns of slew at
+``u_cfg_cdc._1263_/B2``), and repair on that net's wires did not mend it. We
+had no fix that we could judge before the release run, so the flow keeps
+release 1.0's route, and the base's routed insertion stays 3.497 ns.
 
 On the way, with the clock-path line in the constraints that every stage
 read, placement had changed, and the revision's ECO missed setup by 1.06 ns on
