@@ -455,12 +455,12 @@ something unstated.
        frozen tree over its skew limit.
      - H
      - Those figures predate the routed tree. The base's routed tree reads
-       3.497 ns and 0.437 ns. The revision keeps the tree's cells, places and
-       sinks, but its router steps one arm aside for the new nets, and the
-       revision reads 3.515 ns and 0.451 ns. The insertion miss stays open,
-       with the attempts to mend it (SRAM address and mask pin drivers,
-       Channel protection ECO stage).
-     - ``make clock_report_routed`` and ``make eco_clock_report_routed``.
+       3.497 ns and 0.437 ns. The revision keeps the tree's cells, places,
+       sinks and wires, held through the ECO's routes, and reads 3.423 ns and
+       0.394 ns, since the nets that the ECO routes again keep a free track
+       beside the tree (Channel protection ECO stage, run 13).
+     - ``make clock_report_routed``, ``make eco_clock_report_routed`` and
+       ``make eco_clock_wires``.
    * - E15
      - A new flop stitched into a chain across leaves with 0.37 ns of skew
        could miss shift hold at ff.

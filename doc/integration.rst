@@ -34,6 +34,9 @@ the ``pix_clk`` pin to the registers is part of the block's timing model, and
 the pixel link's port budgets count from the mean clock arrival at the
 registers, so the chip's clock tree must deliver ``pix_clk`` to the block's pin
 balanced against the decompressor and the halftoner that share the links.
+The block's constraints hold every pin of its clock trees to 0.75 ns of
+transition at every corner (``set_max_transition -clock_path``), and the
+routed clock report checks that limit in both modes.
 
 ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires,
 because the bus-facing flops take it directly. ``pix_rst_n`` may be released at
@@ -42,13 +45,13 @@ any time. Each reset must stay low for at least 60 ns.
 Port budgets
 ------------
 
-=====================  =============  ===============================================
-Interface              Delay outside  Meaning for the neighbour
-=====================  =============  ===============================================
-``pix_in_*``           4.4 ns         the decompressor drives the link within 4.4 ns
-``pix_out_*``          5.0 ns         the halftoner needs 5.0 ns after the block's edge
+======================  =============  =================================================
+Interface               Delay outside  Meaning for the neighbour
+======================  =============  =================================================
+``pix_in_*``            4.4 ns         the decompressor drives the link within 4.4 ns
+``pix_out_*``           5.0 ns         the halftoner needs 5.0 ns after the block's edge
 ``ahb_*``, ``hresetn``  10 ns          half of the ``hclk`` period on each side
-=====================  =============  ===============================================
+======================  =============  =================================================
 
 Software sequence
 -----------------
@@ -87,14 +90,14 @@ PROTECT does so like any other register write (Software sequence).
 
 In timing the revision keeps the base's port budgets and clock, and its
 functional constraints add two-cycle paths from LIMIT and PROTECT into the
-limiter's cycle 12 registers. At sign-off (commit 3febeb1, ss_100C_1v60) the
-base reads +0.396 ns of setup slack and the revision +0.113 ns, the revision's
-worst paths running from ``pix_in_valid`` through the read data path into the
-pixel-side register that holds a read for the fabric. The revision's pix_clk insertion reads 3.515 ns
-against the base's 3.497 ns, because its router moved part of one clock arm.
-Each revision's timing models come from its own extraction, so a chip timed
-with the base's views must take the revision's views when it takes that
-revision.
+limiter's cycle 12 registers. At sign-off (release 1.1, ss_100C_1v60) the
+base reads +0.396 ns of setup slack and the revision +0.067 ns. The
+revision keeps every clock net and SRAM pin wire of the base exactly as
+routed, and its pix_clk insertion reads 3.423 ns against the base's
+3.497 ns: the nets that its ECO routes again keep a free track
+beside the tree, which the base's own route does not. Each revision's timing
+models come from its own extraction, so a chip timed with the base's views
+must take the revision's views when it takes that revision.
 
 Hand-off views
 --------------
@@ -116,14 +119,30 @@ colorsep_CORNER.spef           extraction of the final layout at ss with the kit
                                ones, with the kit's via resistances
 colorsep_CORNER.lib            timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
                                each written in a session of its own from that corner's SPEF
-colorsep_func.sdc              functional constraints; the revision's adds the two-cycle
-                               paths of LIMIT and PROTECT into the limiter's operands
-colorsep_shift.sdc             scan shift constraints, the same for both revisions
+colorsep_func.sdc              functional constraints as plain SDC, with each clock's
+                               reference pin for the port budgets written in; the revision's
+                               adds the two-cycle paths of LIMIT and PROTECT into the
+                               limiter's operands (scripts/handoff_sdc.tcl)
+colorsep_shift.sdc             scan shift constraints as plain SDC, with the revision's own
+                               reference pins
 =============================  ==============================================================
 
 The timing models read the functional constraints without the inputs' driving
 cell, which they would otherwise count into every arc, and the SRAM's
 typical-only view, so every arc through the macros is an estimate.
+
+The project's constraints pick the port budgets' reference pin through a
+helper of the sign-off install, which an integrator's timer does not have.
+The hand-off SDC files therefore name the pin: the register clock pin whose
+arrival lies nearest the mean of its clock's registers at all three corners of
+the signed-off layout, picked on sign-off's own database and extraction after
+each revision's sign-off run. A comment in each file names the pin and gives
+its arrival against the mean at each corner. OpenROAD reads each file without
+the install, and ``make handoff_sdc_check`` and ``make eco_handoff_sdc_check``
+hold every port group's worst slack at ss, in both modes, to the project
+constraints' within 1 ps. Sign-off picks a pin for each corner alone, so at ss
+the hand-off SDC reads the port slack within about 2 ps of sign-off's own
+figures (runs/handoff_sdc.rst).
 
 The ECO
 -------
@@ -136,4 +155,16 @@ settings, ``make eco_patch`` runs scripts/eco_patch.py with eco/protect_rules.py
 to find the logic that changed and write it as a patch, and flow/protect_eco.tcl
 builds that patch on the base's routed database. scripts/eco_cell_count.py
 counts the cells that the ECO added, moved, resized and removed against the
-base's DEF.
+base's DEF, and scripts/clock_wires.py (``make eco_clock_wires``) checks that
+every clock net and SRAM pin wire of the revision equals the base's, shape for
+shape.
+
+The revision's final netlist is proved equal to the patched RTL in two steps
+by the equivalence checker. ``make eco_equivalence_synth`` proves the
+synthesis of the patched RTL equal to it, and ``make
+eco_equivalence_final_synth`` proves build/eco/layout/10_protect.v equal to
+that synthesis, with every register paired by name, the spare flops that the
+ECO took and renamed included (runs/equivalence_two_step.rst). The base's
+final netlist is proved the same way (``make equivalence_synth``, ``make
+equivalence_final_synth``). The direct proofs of each final netlist against
+its RTL give no verdict within 1800 s and stay listed as open.

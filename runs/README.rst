@@ -37,6 +37,8 @@ eco_protect run 13          ECO stage, full sign-off      +0.067        0       
 clock_tree_trial_7 run 7    GDS, sign-off timing only     +0.675        0          +0.118                    2 slew (4)
 signoff_4 (3febeb1) base     make signoff, PASS            +0.396        0          +0.122      0             0             432,378
 signoff_4 (3febeb1) eco      make signoff, PASS (3)        +0.113        0          +0.121      0             0             434,429
+signoff_5 (89aa8d6) base     make signoff, PASS (5)        +0.396        0          +0.122      0             0             432,378
+signoff_5 (89aa8d6) eco      make signoff, PASS (5)        +0.067        0          +0.121      0             0             434,415
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.
@@ -45,6 +47,9 @@ signoff_4 (3febeb1) eco      make signoff, PASS (3)        +0.113        0      
     the proofs of both final netlists gave no verdict (signoff_4).
 (4) Two pins at 1.519 ns of slew against 1.5 ns in sign-off's electrical
     check; the tree of this run is not in the flow.
+(5) Sign-off and every project check passed but the direct proofs of both
+    final netlists, which gave no verdict; the two-step proofs passed
+    (signoff_5).
 
 ``scan_and_xprop``, ``spare_cells``, ``mutants_1``, ``flow_signoff_correlation``,
 ``equivalence_two_step`` and ``handoff_sdc`` record checks and comparisons

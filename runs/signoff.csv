@@ -20,17 +20,17 @@ colorsep-eco,bench_cycles_per_pixel,4
 colorsep-eco,bench_latency_cycles,20
 colorsep-eco,bench_measure_end_ns,814704
 colorsep-eco,bench_measure_start_ns,795670
-colorsep-eco,cell_area_um2,434429
+colorsep-eco,cell_area_um2,434415
 colorsep-eco,core_area_um2,5.69029e+06
 colorsep-eco,die_area_um2,5.79226e+06
 colorsep-eco,excepted_endpoints,4680
 colorsep-eco,exceptions,18
-colorsep-eco,hold_slack_ns,0.120753
+colorsep-eco,hold_slack_ns,0.120713
 colorsep-eco,max_delays_ns,51.764
 colorsep-eco,multicycles,3
 colorsep-eco,period_ns,11.764
-colorsep-eco,power_mw,68.1756
-colorsep-eco,setup_slack_ns,0.113056
+colorsep-eco,power_mw,68.1009
+colorsep-eco,setup_slack_ns,0.06736
 colorsep-eco,synth_cells,33543
 colorsep-eco,timed_endpoints,19650
-colorsep-eco,wire_length_um,2.97919e+06
+colorsep-eco,wire_length_um,2.98411e+06
