@@ -58,3 +58,20 @@ runs), on the revision with no relation found between the registers. The
 two-step proofs stand in for them.
 
 runs/signoff.csv now holds both configurations' figures from this run.
+
+Release bars
+------------
+
+``signoff run --release`` then ran on each configuration in the same
+checkout, against the figures just recorded:
+
+::
+
+    SIGNOFF PASS colorsep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS colorsep-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check passed on both (19 and 20 figures), and nothing that the
+release bars judge was open. The project's open items (the base tree's 3 ps
+in hand and the two undecided direct proofs) are not sign-off checks and stay
+in the README and signoff/pending. Figures through the SRAMs rest on their
+typical-only view and are estimates.
