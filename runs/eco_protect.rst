@@ -183,10 +183,10 @@ they are special nets while the router runs, since it leaves a special net's
 wires as they are. Three things followed from holding them:
 
 * New cells that the legalizer put under held li1 or met1 metal had no way
-  into their pins (20 pins, DRT-0073), so a cell that lands on held metal is
+  into their pins (20 pins), so a cell that lands on held metal is
   placed again beside it.
 * Setup repair sized cells up and the legalizer moved a neighbouring clock
-  sink by one site, which left its held leaf open (RCX-0570 on
+  sink by one site, which left its held leaf open (extraction refused
   ``clk_leaf_2046616``). Cells on held nets are now locked while repair and
   antenna repair run.
 * With the clock wires fixed, the new wires were routed beside them at the
