@@ -491,6 +491,167 @@ eco_sign_off: eco_sources eco_gds
 .PHONY: eco_power_sources eco_clock_report_routed eco_scan_shift eco_xprop eco_reset_domains eco_floorplan_check \
     eco_cell_count eco_sign_off eco_compare
 
+# Metal-only revision
+# The channel protection revision with the lock and the revision register, whose RTL,
+# testbench, model and test cases are the base's with the patches in eco/ and then those
+# in metal/ applied to a copy. Its layout changes only metal and via layers of the channel
+# protection revision's final database.
+METAL_DIR := $(BUILD)/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard metal/*.patch))
+METAL_DESIGN := $(METAL_SRC)/design.json
+
+$(eval $(call digest,metal_sources,$(METAL_PATCHES) scripts/eco_design.py $(shell git ls-files $(ECO_COPIED)),))
+
+metal_sources: $(METAL_DESIGN)
+
+$(METAL_DESIGN): $(STAMPS)/metal_sources.sum
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r $(ECO_COPIED) $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(METAL_SRC) < $$patch; done
+	cd $(METAL_SRC) && python3 model/gen_cases.py --out tests/cases
+	python3 scripts/eco_design.py $@ $(METAL_SRC) > $@.new
+	mv $@.new $@
+
+# Synthesis of the revision
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_NETLIST := $(METAL_SYNTH_DIR)/colorsep.v
+METAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["files"]))')
+
+$(eval $(call digest,metal_synth,$(RTL) eco/rtl.patch metal/rtl.patch tools/synth.tcl $(SDC_FUNC) scripts/cell_counts.tcl,threads=$(THREADS)))
+
+metal_synth: $(METAL_NETLIST)
+
+$(METAL_NETLIST): $(STAMPS)/metal_synth.sum $(METAL_DESIGN)
+	rm -rf $(METAL_SYNTH_DIR)
+	mkdir -p $(METAL_SYNTH_DIR)
+	$(call synthesize,$(METAL_SYNTH_DIR),$(SDC_FUNC),$(METAL_RTL))
+	tclsh scripts/cell_counts.tcl $@ $(SLOW_LIB) $(SRAM_LIB) | tee $(METAL_SYNTH_DIR)/cell_counts.txt
+
+.PHONY: metal_sources metal_synth
+
+# The revision with LOCK clear against the channel protection revision, result by result
+metal_compare: metal_sources eco_sources
+	bash tests/metal/compare_protect.sh $(METAL_SRC) $(ECO_SRC)
+
+# Hand-written mutants of the lock and the revision register, each run on the lock runs
+metal_mutants: metal_sources
+	python3 tests/metal/mutants.py --source $(METAL_SRC) --work $(METAL_DIR)/mutants --parallel $(THREADS)
+
+.PHONY: metal_compare metal_mutants
+
+# Metal-only stage on the channel protection revision's final database
+METAL_LAYOUT_DIR := $(METAL_DIR)/layout
+METAL_FINAL := $(METAL_LAYOUT_DIR)/11_metal
+METAL_PATCH := metal/patch.tcl
+
+$(eval $(call digest,metal_layout,flow/metal_eco.tcl flow/settings.tcl flow/via_resistance.tcl flow/sram_pins.tcl flow/scan_links.tcl flow/eco_steps.tcl flow/held_wires.tcl $(ECO_FINAL).odb $(METAL_PATCH) $(ECO_SDC_FUNC),threads=$(LAYOUT_THREADS)))
+
+metal_layout: $(METAL_FINAL).odb
+
+$(METAL_FINAL).odb: $(STAMPS)/metal_layout.sum | $(LAYOUT_SRAM_LIB)
+	mkdir -p $(METAL_LAYOUT_DIR)
+	IN_DB=$(ECO_FINAL).odb OUT_DB=$@ PATCH_FILE=$(METAL_PATCH) SDC_FILES="$(ECO_SDC_FUNC)" \
+	    $(call run_layout,flow/metal_eco.tcl,$(METAL_FINAL).log)
+
+$(METAL_FINAL).def $(METAL_FINAL).slow.spef $(METAL_FINAL).fast.spef $(METAL_FINAL).spef: $(METAL_FINAL).odb
+	test -s $@
+
+$(METAL_FINAL).v: $(METAL_FINAL).odb
+	IN_DB=$< VERILOG_FILE=$@ $(call run_layout,scripts/write_views.tcl,$(METAL_FINAL).views.log)
+
+$(eval $(call digest,metal_gds,scripts/stream_gds.py $(METAL_FINAL).def $(LAYOUT_SRAM_LEF),python=$(PYTHON_EXE)))
+
+metal_gds: $(METAL_FINAL).gds
+
+$(METAL_FINAL).gds: $(STAMPS)/metal_gds.sum
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(METAL_FINAL).def --lef $(TECH_LEF) --lef $(CELL_LEF) \
+	    --lef $(LAYOUT_SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@ 2>&1 | tee $(METAL_FINAL).gds.log
+
+.PHONY: metal_layout metal_gds
+
+# Equivalence of the revision's synthesis and final netlist with its RTL
+METAL_SYNTH_PROOF_NETLIST := $(METAL_NETLIST)
+METAL_FINAL_PROOF_NETLIST := $(METAL_FINAL).v
+
+metal_equivalence_synth: $(METAL_SYNTH_PROOF_NETLIST) $(METAL_DESIGN)
+	$(call prove_equal,$(METAL_SYNTH_PROOF_NETLIST),$(METAL_SYNTH_DIR)/stages,$(METAL_DIR)/equivalence_synth,$(METAL_RTL))
+
+metal_equivalence: $(METAL_FINAL).v $(METAL_NETLIST)
+	$(call prove_equal,$(METAL_FINAL).v,$(METAL_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/stages $(SYNTH_DIR)/stages,$(METAL_DIR)/equivalence,$(METAL_RTL))
+
+# The LOCK register is a spare flop that took the register's name, so it pairs like any other.
+metal_equivalence_final_synth: $(METAL_FINAL_PROOF_NETLIST) $(METAL_NETLIST)
+	$(call prove_netlists_equal,$(METAL_NETLIST),$(METAL_FINAL_PROOF_NETLIST),$(METAL_DIR)/equivalence_final_synth)
+
+.PHONY: metal_equivalence_synth metal_equivalence metal_equivalence_final_synth
+
+# Project checks on the revision
+METAL_SCAN_DIR := $(METAL_DIR)/scan
+METAL_XPROP_DIR := $(METAL_DIR)/xprop
+
+metal_power_sources: $(METAL_FINAL).def
+	python3 scripts/power_sources.py --def $< --out $(METAL_DIR)/colorsep.sources.toml
+	cmp $(METAL_DIR)/colorsep.sources.toml signoff/colorsep.sources.toml
+
+metal_clock_report_routed: $(METAL_FINAL).odb | $(LAYOUT_SRAM_LIB)
+	IN_DB=$< SPEF_FILE=$(METAL_FINAL).spef $(call run_layout,scripts/clock_report.tcl,$(METAL_FINAL).clock_report.log)
+	IN_DB=$< SPEF_FILE=$(METAL_FINAL).spef SDC_FILE=$(SDC_SHIFT) \
+	    $(call run_layout,scripts/clock_report.tcl,$(METAL_FINAL).clock_report_shift.log)
+
+# The channel protection revision's chains, with the LOCK register in the first, as the
+# stage's log lists them.
+METAL_SCAN_LENGTHS := 524 523 523 523 525 525 525 525 88
+
+metal_scan_shift: $(METAL_FINAL).v
+	SCAN_JOBS=$(THREADS) SCAN_LENGTHS="$(METAL_SCAN_LENGTHS)" tclsh scripts/scan_shift.tcl $(METAL_FINAL).v $(METAL_SCAN_DIR)
+
+metal_xprop: $(METAL_FINAL).v $(METAL_DESIGN)
+	mkdir -p $(METAL_XPROP_DIR)
+	$(call simulate_four_state,xprop_tb,$(CELL_MODELS) $(SRAM_MODEL) $(METAL_RTL) tests/xprop/xprop_tb.sv,$(METAL_XPROP_DIR)/rtl.log)
+	grep -x 'XPROP PASS' $(METAL_XPROP_DIR)/rtl.log
+	$(call simulate_four_state,xprop_tb,$(CELL_MODELS) $(SRAM_MODEL) $(METAL_FINAL).v tests/xprop/xprop_tb.sv,$(METAL_XPROP_DIR)/netlist.log)
+	grep -x 'XPROP PASS' $(METAL_XPROP_DIR)/netlist.log
+
+metal_reset_domains: $(METAL_FINAL).v
+	tclsh scripts/reset_domains.tcl $(METAL_FINAL).v $(SLOW_LIB)
+
+metal_floorplan_check: $(METAL_FINAL).odb
+	IN_DB=$(METAL_FINAL).odb $(call run_layout,$(FLOORPLAN_CHECK),$(METAL_FINAL).floorplan_check.log)
+
+metal_cell_count: $(ECO_FINAL).def $(METAL_FINAL).def
+	python3 scripts/eco_cell_count.py --start $(ECO_FINAL).def --final $(METAL_FINAL).def | tee $(METAL_DIR)/cell_count.txt
+
+# The revision's clock nets and SRAM pin wires against the channel protection revision's
+metal_clock_wires: $(ECO_FINAL).def $(METAL_FINAL).def
+	python3 scripts/clock_wires.py --base $(ECO_FINAL).def --revision $(METAL_FINAL).def | tee $(METAL_DIR)/clock_wires.txt
+
+METAL_SIGNOFF_CONFIG := signoff/colorsep_metal.toml
+METAL_SIGNOFF_RUN := $(BUILD)/signoff/colorsep-metal
+
+metal_sign_off: metal_sources metal_gds
+	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+metal_signoff_figures:
+	$(call signoff_figures,$(METAL_DIR),$(METAL_SIGNOFF_RUN),$(ECO_SDC_FUNC))
+
+.PHONY: metal_power_sources metal_clock_report_routed metal_scan_shift metal_xprop metal_reset_domains \
+    metal_floorplan_check metal_cell_count metal_clock_wires metal_sign_off metal_signoff_figures
+
+# Hand-off views of the revision
+METAL_HANDOFF_DIR := $(METAL_DIR)/handoff
+METAL_HANDOFF_VIEWS := $(call handoff_views,$(METAL_HANDOFF_DIR))
+
+metal_handoff: $(METAL_HANDOFF_VIEWS)
+
+$(eval $(call handoff_rules,$(METAL_HANDOFF_DIR),$(METAL_FINAL),$(ECO_SDC_FUNC),$(METAL_SIGNOFF_RUN)))
+
+metal_handoff_sdc_check: $(METAL_HANDOFF_DIR)/colorsep_func.sdc $(METAL_HANDOFF_DIR)/colorsep_shift.sdc
+	$(call handoff_sdc_check,$(METAL_DIR),$(METAL_HANDOFF_DIR),$(METAL_SIGNOFF_RUN),$(ECO_SDC_FUNC))
+
+.PHONY: metal_handoff metal_handoff_sdc_check
+
 # Figures of the signed-off layouts
 # OpenROAD reads sign-off's own database, parasitics and constraints of each revision:
 # the divide step's slack and the worst slack of each interface's port paths at ss.
@@ -546,13 +707,19 @@ eco_handoff_sdc_check: $(ECO_HANDOFF_DIR)/colorsep_func.sdc $(ECO_HANDOFF_DIR)/c
 # Continuous integration
 # Every step runs, and the closing line counts them. The steps after placement read its
 # database, so they fail without running when placement has failed.
-CI_STEPS := tool_versions ci_signoff ci_eco_signoff place equivalence early placed_checks floorplan_check
+CI_STEPS := tool_versions ci_signoff ci_eco_signoff ci_metal_signoff metal_mutants place equivalence early \
+    placed_checks floorplan_check
 
 ci_signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 ci_eco_signoff: eco_sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_eco
+
+ci_metal_signoff: metal_sources
+	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_metal
+
+.PHONY: ci_metal_signoff
 
 ci:
 	@passed=0; failed=0; placed=1; \
@@ -587,20 +754,24 @@ PROJECT_CHECKS := power_sources clock_report_routed scan_shift xprop reset_domai
 ECO_PROJECT_CHECKS := eco_power_sources eco_clock_wires eco_clock_report_routed eco_scan_shift eco_xprop eco_reset_domains \
     eco_floorplan_check eco_cell_count eco_equivalence_synth eco_equivalence_final_synth eco_compare eco_signoff_figures \
     eco_handoff_sdc_check
+METAL_PROJECT_CHECKS := metal_power_sources metal_clock_wires metal_masks metal_clock_report_routed metal_scan_shift \
+    metal_xprop metal_reset_domains metal_floorplan_check metal_cell_count metal_spares metal_equivalence_synth \
+    metal_equivalence_final_synth metal_compare metal_signoff_figures metal_handoff_sdc_check
 
 # The proofs of the final netlists take the longest, so they run beside the other steps.
-PROOF_STEPS := equivalence_final eco_equivalence
+PROOF_STEPS := equivalence_final eco_equivalence metal_equivalence
 PROOF_DIR := $(BUILD)/proofs
 
 # The hand-off SDC files follow each revision's sign-off run, in its hand-off SDC check.
-signoff: layout $(filter-out %.sdc,$(HANDOFF_VIEWS)) eco_gds $(filter-out %.sdc,$(ECO_HANDOFF_VIEWS))
+signoff: layout $(filter-out %.sdc,$(HANDOFF_VIEWS)) eco_gds $(filter-out %.sdc,$(ECO_HANDOFF_VIEWS)) \
+    metal_gds $(filter-out %.sdc,$(METAL_HANDOFF_VIEWS))
 	@rm -rf $(PROOF_DIR); mkdir -p $(PROOF_DIR); \
 	for step in $(PROOF_STEPS); do \
 	    ( if $(MAKE) --no-print-directory $$step > $(PROOF_DIR)/$$step.log 2>&1; then echo 0; else echo 1; fi \
 	        > $(PROOF_DIR)/$$step.status ) & \
 	done; \
 	passed=0; failed=0; \
-	for step in sign_off $(PROJECT_CHECKS) eco_sign_off $(ECO_PROJECT_CHECKS); do \
+	for step in sign_off $(PROJECT_CHECKS) eco_sign_off $(ECO_PROJECT_CHECKS) metal_sign_off $(METAL_PROJECT_CHECKS); do \
 	    echo "signoff: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "signoff: $$step failed"; failed=$$((failed + 1)); fi; \
 	done; \
@@ -621,7 +792,7 @@ sign_off:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equivalence $(BUILD)/equivalence_final \
-	    $(BUILD)/equivalence_synth $(BUILD)/equivalence_final_synth $(BUILD)/eco \
+	    $(BUILD)/equivalence_synth $(BUILD)/equivalence_final_synth $(BUILD)/eco $(BUILD)/metal \
 	    $(BUILD)/handoff $(BUILD)/handoff_sdc $(BUILD)/signoff $(STAMPS)
 
 FORCE:
