@@ -652,6 +652,32 @@ metal_handoff_sdc_check: $(METAL_HANDOFF_DIR)/colorsep_func.sdc $(METAL_HANDOFF_
 
 .PHONY: metal_handoff metal_handoff_sdc_check
 
+# Masks of the metal-only revision
+# The layers that differ between the channel protection revision's GDS and this revision's,
+# by XOR of each layer. Only the drawing layers of mcon, met1 to met4 and via to via3 may
+# differ. Their pin and label datatypes may not, because the revision moves no port and no
+# cell, so a change there is a moved pin, not a mask.
+METAL_MASKS_BEFORE := $(ECO_FINAL).gds
+METAL_MASKS_AFTER := $(METAL_FINAL).gds
+METAL_MASKS_TABLE := $(METAL_HANDOFF_DIR)/masks.txt
+METAL_MASK_LAYERS := mcon met1 via met2 via2 met3 via3 met4
+
+metal_masks: $(METAL_MASKS_BEFORE) $(METAL_MASKS_AFTER)
+	mkdir -p $(dir $(METAL_MASKS_TABLE))
+	$(PYTHON_EXE) scripts/mask_xor.py --before $(METAL_MASKS_BEFORE) --after $(METAL_MASKS_AFTER) \
+	    --allow $(METAL_MASK_LAYERS) --threads $(THREADS) --out $(METAL_MASKS_TABLE)
+
+# Spare cells left after the revision, and the parts of the core that no spare gate reaches
+SPARE_DEF := $(METAL_FINAL).def
+SPARE_MAP := $(METAL_DIR)/spares.txt
+
+metal_spares: $(SPARE_DEF)
+	mkdir -p $(dir $(SPARE_MAP))
+	python3 scripts/spare_map.py --def $(SPARE_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(LAYOUT_SRAM_LEF) \
+	    --out $(SPARE_MAP)
+
+.PHONY: metal_masks metal_spares
+
 # Figures of the signed-off layouts
 # OpenROAD reads sign-off's own database, parasitics and constraints of each revision:
 # the divide step's slack and the worst slack of each interface's port paths at ss.

@@ -17,13 +17,15 @@ sdc = ["constraints/colorsep_func.sdc", "eco/colorsep_func.sdc"]
 name = "shift"
 sdc = ["constraints/colorsep_shift.sdc"]
 
-# Every cell keeps its master and place, so base_layers holds the cells' own layers (li1
-# inside the cells among them). The layers below compare the routed wires, vias and fill
-# of the DEF: on li1 the router's wires, which the change must not touch, and on via4 and
-# met5 the power grid.
+# Every cell keeps its master and place, so base_layers holds the cells' own layers, li1
+# inside the cells among them. Sign-off files each li1-to-met1 contact (the L1M1 vias, whose
+# cut is mcon) under li1, since it gives a via the layers it joins, so its li1 entry compares
+# the router's li1 wires (of which neither layout has any) and every contact to a cell pin.
+# The change needs new contacts on the spares' pins, which that entry takes for li1 changes.
+# The li1 mask itself is compared by the GDS XOR of make metal_masks.
 [frozen]
 start = "build/eco/layout/10_protect.def"
 keep = ["base_layers", "ports", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["li1", "via4", "met5"]
-except = ["spare_config_24", "u_config_regs.lock*"]
-reason = "the LOCK register is the config group's spare flop spare_config_24, which keeps its master, place and clock leaf and takes the register's name, since a name is on no mask"
+except = ["spare_config_31", "u_config_regs.lock*"]
+reason = "the LOCK register is the config group's spare flop spare_config_31, which keeps its master, place and clock leaf and takes the register's name, since a name is on no mask"
