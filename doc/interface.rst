@@ -7,7 +7,8 @@ the total ink, and sends the result on a 64-bit valid/ready link. Software loads
 the grid, the breakpoints, the reciprocals and the ink limit over a 32-bit
 AHB-Lite slave on the fabric clock. This page gives everything that can be seen
 at the ports and registers, and is the reference that the testbench and the
-model are written from.
+model are written from. It covers the three revisions of the block (base,
+channel protection and metal-only, see Revisions), and says where they differ.
 
 Ports
 -----
@@ -134,8 +135,8 @@ Ink limit
 ~~~~~~~~~
 
 The limiter leaves a set of protected channels out of the ink total and never
-scales them. In the channel protection revision the protected channels are
-those whose bit is set in PROTECT (channel n in bit n). In the base revision
+scales them. In the channel protection and metal-only revisions the protected
+channels are those whose bit is set in PROTECT (channel n in bit n). In the base revision
 the set is K alone and cannot be changed, so the base gives the same results
 as the revision with PROTECT at its reset value, 0x08.
 
@@ -194,7 +195,9 @@ other's reset.
 * leaves the table contents as they were, except that a table write caught by
   the reset is either made at its own address or not made at all,
 * holds ``pix_in_ready`` and ``pix_out_valid`` low from its assertion until at
-  least two ``pix_clk`` cycles after its release.
+  least two ``pix_clk`` cycles after its release,
+* clears ``CTRL.LOCK`` in the metal-only revision, so that every register takes
+  writes again. It is the only way to clear it.
 
 No pixel is accepted after ``pix_rst_n`` until software has cleared
 ``CTRL.HOLD``, so results are never made from a configuration that was lost in
@@ -207,7 +210,9 @@ edge after it, or at the third when the assertion falls in the first edge's
 sampling window. A write or table read that is waiting for the pipeline is made
 only if the pipeline is empty in the cycle that ends at that edge or in an
 earlier one, and is otherwise abandoned. ``pix_in_ready`` may rise again from
-the cycle after the abandonment.
+the cycle after the abandonment. ``CTRL.LOCK`` lives in the pixel domain and
+keeps its value through ``hresetn`` alone, so after the link is up the same
+writes are blocked as before.
 
 An access that is in progress when either reset is asserted is made once or not
 at all. Its response tells which only in one direction: OKAY means that the
@@ -343,12 +348,14 @@ Reserved bits read 0 and ignore writes.
 ===========  ============  ======  ===========  ===========================================================
 Address      Name          Access  Reset        Fields
 ===========  ============  ======  ===========  ===========================================================
-0x4000       CTRL          RW      0x0000_0001  bit 0 HOLD: while set, no pixel is accepted
+0x4000       CTRL          RW      0x0000_0001  bit 0 HOLD: while set, no pixel is accepted;
+                                                bit 1 LOCK: set by a write of 1, kept by a write of 0
 0x4004       STATUS        RO      0x0000_0001  bit 0 EMPTY: no accepted pixel is still before the output buffer;
                                                 bits 11:8 OUT_COUNT: results in the output buffer
 0x4008       LIMIT         RW      0x0000_07FF  bits 10:0 ink limit
 0x400C       NODES         RW      0x0000_2222  bits 3:0 C, 7:4 M, 11:8 Y, 15:12 K node counts
 0x4010       PROTECT       RW      0x0000_0008  bits 7:0 protected channels, bit n for channel n
+0x4014       REVISION      RO      0x0000_0003  bits 31:0 revision number
 0x4020       BP_C0         RW      0            bytes 0 to 3: ``bp[0..3]`` of C
 0x4024       BP_C1         RW      0            bytes 0 to 1: ``bp[4..5]`` of C
 0x4030       BP_M0, BP_M1  RW      0            as for C, at 0x4030 and 0x4034
@@ -367,10 +374,35 @@ and ignores writes, and so do the bytes above ``bp[5]`` of C, M and Y and above
 A node count written outside its range is stored as the nearest count in the
 range: 2 to 6 for C, M and Y, 2 to 9 for K. It reads back as stored.
 
-PROTECT exists only in the channel protection revision. Bit n protects output
-channel n in the order C, M, Y, K, O, G, V and spare, so the reset value 0x08
-protects K alone (see Ink limit). In the base revision offset 0x4010 is reserved like
-every other unused offset, so it reads 0 and ignores writes.
+PROTECT exists in the channel protection and metal-only revisions. Bit n
+protects output channel n in the order C, M, Y, K, O, G, V and spare, so the
+reset value 0x08 protects K alone (see Ink limit). In the base revision offset
+0x4010 is reserved like every other unused offset, so it reads 0 and ignores
+writes.
+
+``CTRL.LOCK`` and REVISION exist only in the metal-only revision. In the other
+two, bit 1 of CTRL is reserved and offset 0x4014 reads 0 and ignores writes.
+REVISION reads 3 whatever has been written to it.
+
+Lock
+~~~~
+
+``CTRL.LOCK`` lets software freeze a loaded configuration. A write of CTRL with
+bit 1 set sets it, a write with bit 1 clear leaves it as it is, and only
+``pix_rst_n`` clears it. CTRL reads it back in bit 1. While it is set, writes to
+LIMIT, NODES, PROTECT, the breakpoint and reciprocal words and the table memory
+have no effect, as if they were read-only. Each of them still holds
+``pix_in_ready`` low until the pipeline is empty, keeps its place in the order
+of accesses and ends OKAY, with the wait states of the same write unlocked. A
+locked table write reads the addressed word on the bank's port 0 in place of
+writing it, and the word read is dropped. ``CTRL.HOLD`` stays writable while
+locked, and reads of every register and table word are unchanged.
+
+For example, software loads the tables and registers under HOLD, then writes
+CTRL = 0x2, which sets LOCK and clears HOLD in one write. From then on CTRL =
+0x1 and CTRL = 0x0 (or 0x3 and 0x2) set and clear HOLD, and CTRL reads 0x3 and
+0x2. A later write of LIMIT = 100 ends OKAY, LIMIT still reads its old value and
+every pixel is limited with it.
 
 Table memory
 ~~~~~~~~~~~~
@@ -404,6 +436,62 @@ Ordering and conflicts
   between two writes.
 * A table read returns the word as last written.
 
+Writes while locked
+~~~~~~~~~~~~~~~~~~~
+
+In the metal-only revision a write is blocked when ``CTRL.LOCK`` is set at the
+moment it is made, after its wait for the pipeline. The slave handles one
+transfer at a time, so LOCK can change only through a CTRL write that has
+already ended, or through ``pix_rst_n``, which also abandons any access in
+progress. A write therefore sees LOCK as it was when it arrived in the pixel
+domain. The cases where requests meet come out as follows.
+
+==========================================  ==============================================================
+Case                                        Outcome
+==========================================  ==============================================================
+LOCK set, then at once a write              the CTRL write is made first. The next write (to LIMIT or a
+                                            table word, say) arrives in the pixel domain only after it has
+                                            ended, has no effect and ends OKAY
+LOCK set while the stream runs              the CTRL write waits for the pipeline like any write. No other
+                                            write can wait at the same time, and the next one waits in
+                                            its turn and is blocked
+a table write, then at once LOCK set        the table write is made, in bus order
+CTRL written while locked                   HOLD takes bit 0, and LOCK stays set whatever bit 1 holds
+REVISION, STATUS or reserved words written  no effect, locked or not
+``pix_rst_n`` alone while locked            LOCK is cleared with every other register. A write that the
+                                            reset catches is either made before it, and so blocked, or not
+                                            made at all, so it never lands after the reset
+``hresetn`` alone while locked              LOCK stays set and the stream runs on. A write that the reset
+                                            catches is made blocked or abandoned, so it has no effect
+access in the first cycle after a reset     ERROR at once, as in every revision (Responses and the link).
+                                            Once the link is up, writes are still blocked after
+                                            ``hresetn`` alone and made again after ``pix_rst_n``
+locked table write caught by a reset        the table word keeps its value
+==========================================  ==============================================================
+
+Revisions
+---------
+
+The block has three revisions with the same ports, wait states and address
+map. The channel protection revision adds PROTECT, and the metal-only
+revision adds ``CTRL.LOCK`` and REVISION to it. Software tells them apart after
+``pix_rst_n``, before it writes PROTECT, by reading REVISION and then PROTECT.
+
+========================  =============  ============================
+Revision                  0x4014 reads   0x4010 reads after reset
+========================  =============  ============================
+base                      0              0 (reserved)
+channel protection        0              0x08 (PROTECT)
+metal-only                3 (REVISION)   0x08 (PROTECT)
+========================  =============  ============================
+
+REVISION alone tells only the metal-only revision apart, so software that reads
+0 there reads PROTECT next. Its reset value is 0x08 in the channel protection
+revision, while the reserved offset of the base reads 0. PROTECT must be read
+before software writes it, since a write of 0 would read the same as the base.
+Both revisions before the metal-only one ignore bit 1 of CTRL, so software
+that sets LOCK on them loses nothing but the protection.
+
 Spare and test logic
 --------------------
 
@@ -411,4 +499,6 @@ Scan shift runs both clocks at 25 MHz with ``scan_mode`` and ``scan_en`` high.
 While ``scan_mode`` is high, the reset synchronizer of the pixel domain and the
 direct reset of the fabric domain are held inactive, and while ``scan_en`` is
 high every clock gate is open. The SRAM contents are outside the
-scan chains.
+scan chains. In the metal-only revision ``CTRL.LOCK`` is a scan flop like the
+other registers, so a scan test can leave it set, and ``pix_rst_n`` after the
+test clears it.

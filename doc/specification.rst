@@ -779,6 +779,69 @@ each, so the chains stay within the scan targets. The changed nets are routed,
 repair works on extracted wires and may change only the patch's cells and the
 cells that drive it, and the changed nets are routed again.
 
+Metal-only revision
+-------------------
+
+The third revision is a metal-only change on the channel protection revision's
+final routed database, for a stepping whose base layers are already made. Its
+RTL is the channel protection revision's with the patch in metal/, which make
+applies to the same copy after the patches in eco/.
+
+Function. Bit 1 of CTRL, LOCK, lets software freeze a loaded configuration. A
+write of 1 sets it, a write of 0 leaves it as it is, and only ``pix_rst_n``
+clears it. While it is set, writes to LIMIT, NODES, PROTECT, the breakpoint and
+reciprocal words and the tables have no effect, and in every other way behave
+as writes do: each holds the stream until the pipeline is empty, keeps its
+place in bus order and ends OKAY. HOLD stays writable and reads are unchanged.
+REVISION at 0x4014 reads 3. The rules, the outcome wherever requests meet, and
+the way software tells the three revisions apart are given under Lock, Writes
+while locked and Revisions in Interface of colorsep.
+
+Logic. LOCK is one flop on ``pix_clk`` in ``config_regs``, cleared through the
+pixel domain's reset synchronizer, so ``hresetn`` never reaches it. It loads on
+the decoded CTRL write when bit 1 of the write data is set. A locked write is
+stopped where it would load a register, never in the access sequence: at the
+clock-gate enables of LIMIT, NODES and the breakpoint and reciprocal words, at
+the enable of the PROTECT flops and at the write enable of the table port. The
+decoded register write stays as it is, because the same strobe ends the access
+(``cfg_done``) and loads HOLD. Gated by LOCK, it would leave a locked transfer
+waiting until a reset and make HOLD unwritable. The access sequence still takes
+a locked table write for a write, so it ends one cycle after issue like any
+table write, while the bank sees a read on port 0 whose word no register
+captures. The fabric domain does not change, and the slave answers every locked
+write OKAY with the wait states of the same write unlocked.
+
+Implementation. Every cell of the channel protection revision keeps its master
+and its place, and only mcon, met1 to met4 and via to via3 change. No cell is
+added, removed, resized or moved, so timing, hold, slew and antenna repair can
+use only spare cells and routing. The change takes spare gates and one spare
+flop of the configuration group, which lies north of the limit, state and hold
+registers. The LOCK flop is already on a ``pix_clk`` leaf and joins a scan chain
+through metal. PROTECT's enable is gated at the root of its strobe in the
+configuration registers, because a spare gate cannot drive the 2.2 mm wire to
+the limiter within the slew limit. The register read path ends in the channel
+protection revision's worst setup path (from ``pix_in_valid`` through the
+pipeline-empty and answer terms into the read data register), so REVISION and
+LOCK enter the read data through the early inputs of its read-back terms and
+nothing is added after the answer term.
+
+Verification. The revision's testbench is the channel protection revision's
+with the patch in metal/. Its lock run, at two seeds, checks REVISION and the
+writes that leave LOCK clear, sets LOCK in mid-stream, then writes LIMIT, NODES,
+PROTECT, every breakpoint and reciprocal word, twelve node words and one unused
+table word while the stream runs. Each of those writes must end OKAY, read back unchanged and leave
+the stream going, and the scoreboard checks every result against the
+configuration from before the lock. The run then sets and clears HOLD while
+locked, applies ``hresetn`` alone and ``pix_rst_n`` alone in mid-traffic with a
+write in the first cycle after each reset ends, and sets LOCK between two table
+writes in mid-stream. Every run of every revision reads 0x4014 and 0x4010 after
+reset and expects that revision's values. ``make metal_mutants`` applies ten
+hand-written mutants of the lock and REVISION to copies of the revision's RTL
+and runs the lock runs on each, and fails unless every mutant is caught and the
+unmutated copy passes. ``make metal_compare`` runs the sustained workload on the
+revision, whose bus trace must show LOCK clear, and on the channel protection
+revision, and requires every result to be equal and in the same cycle.
+
 Reference model and test cases
 ------------------------------
 
@@ -848,3 +911,26 @@ protect_masks     22 values      800              22      621     2,222   0x08 f
 In protect_masks every PROTECT bit is set in some groups and clear in others
 while pixels are scaled, and the same exact nodes are streamed under every
 value, so a bit that does not act changes the results.
+
+The metal-only revision's model and generator are the channel protection
+revision's with the patch in metal/, and its cases are generated in its own
+copy in the same way. The model holds LOCK and REVISION, and its self-test adds
+a check that the writes of 0 and of every bit but LOCK leave LOCK clear, that
+while locked every register and every table word keep their values and pixels
+their results, that HOLD follows bit 0, and that the pixel reset clears LOCK
+and keeps the tables. register_fields writes CTRL with every bit set but LOCK,
+which would block all the writes after it, and writes 0x4014 as before, now
+REVISION, which ignores it. One case is added.
+
+================  =============  ===============  ======  ======  ======  ==========================================
+Case              PROTECT        LIMIT            Groups  Writes  Pixels  Covers
+================  =============  ===============  ======  ======  ======  ==========================================
+lock_writes       0x09           700              2       1,156   282     a load, LOCK set, then new values written
+                                                                          to every register that LOCK blocks and to
+                                                                          every node word, HOLD set and cleared
+                                                                          while locked
+================  =============  ===============  ======  ======  ======  ==========================================
+
+Every pixel of lock_writes is computed with the configuration that held when
+LOCK was set. The locked writes give every node word a new value, so a table
+write that LOCK does not block changes the results of the pixels on that node.
