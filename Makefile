@@ -630,7 +630,7 @@ metal_clock_wires: $(ECO_FINAL).def $(METAL_FINAL).def
 METAL_SIGNOFF_CONFIG := signoff/colorsep_metal.toml
 METAL_SIGNOFF_RUN := $(BUILD)/signoff/colorsep-metal
 
-metal_sign_off: metal_sources metal_gds
+metal_sign_off: metal_sources metal_synth metal_gds
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 metal_signoff_figures:

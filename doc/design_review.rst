@@ -469,3 +469,81 @@ something unstated.
        spare group.
      - The revision's sign-off (shift mode, hold at ff) and ``make
        eco_scan_shift``.
+
+Review of the metal-only revision
+---------------------------------
+
+The plan of the third revision (Metal-only revision, in the Specification of
+colorsep) was read by one reviewer who had no part in it, against the
+requirements and the channel protection revision's documents and scripts. The
+findings were worked by reading the RTL, the ECO rules and the run records.
+Severity is S for a wrong result or a target that cannot be met as planned and
+L for a lesser risk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 4 30 24
+
+   * - No.
+     - Failing case
+     - Sev
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - Gating the decoded register write with LOCK hangs the bus: the same
+       strobe ends the access and loads CTRL.HOLD, so a locked write to LIMIT
+       leaves ``ahb_hreadyout`` low until a reset and HOLD unwritable. The
+       strobe also lies on the revision's worst path.
+     - S
+     - Locked writes are blocked at the clock-gate enables, at PROTECT's
+       decode in the configuration registers and at the table write strobe.
+       The decoded write, the HOLD strobe and the answer keep their nets.
+     - The lock runs of the bench (every class written while locked ends OKAY,
+       reads back unchanged and the stream goes on; HOLD set and cleared while
+       locked), ``make metal_mutants`` (hold_locked and the not_locked
+       mutants), ``make metal_equivalence_final_synth`` and the revision's
+       sign-off setup.
+   * - M2
+     - REVISION's read terms can only go in series after the answer term, on
+       the +0.067 ns path, for about 0.3 ns at ss.
+     - S
+     - REVISION and LOCK enter register data bits 0 and 1 at early inputs of
+       their read-back terms (a nand4 input of bit 1 and an a21oi input of
+       bit 0), ahead of the answer term.
+     - Reads of 0x4014 and CTRL in every bench run and the lock runs, the
+       revision's sign-off setup and ``make metal_signoff_figures`` (pixel
+       input port budget).
+   * - M3
+     - A LOCK flop that keeps its spare name has no partner in the two-step
+       proof's register pairing, and the floorplan and scan check fails on a
+       chain that holds a spare.
+     - S
+     - The flop takes its register's name, and both names stand under the
+       frozen check's except with the reason that a name is on no mask.
+     - ``make metal_equivalence_synth``, ``make
+       metal_equivalence_final_synth``, ``make metal_floorplan_check`` and
+       ``make metal_scan_shift``.
+   * - M4
+     - LOCK's scan link joins leaves that differ by up to 0.37 ns, and no hold
+       buffer can be added.
+     - L
+     - The link goes between two flops whose routed clock arrivals lie within
+       0.02 ns of the spare flop's at ff in shift mode, so no delay is needed.
+     - Shift-mode hold at ff in the revision's sign-off and ``make
+       metal_scan_shift`` (chain lengths 524, 523 x 3, 525 x 4 and 88).
+   * - M5
+     - With via4 and met5 frozen, antenna repair has no layer above met4 and
+       no diode.
+     - L
+     - The stage repairs antennas by layer changes alone (jumpers on met1 to
+       met4) before the detailed route.
+     - Sign-off's antenna check on the revision, and the stage's own
+       check_antennas.
+   * - M6
+     - REVISION reads 0 on both earlier revisions, so it alone tells only the
+       metal revision apart, and the bench and model expect 0 at 0x4014.
+     - L
+     - Software then reads PROTECT's reset value (Revisions, in Interface of
+       colorsep). The revision has its own model and bench patch.
+     - Every bench run of each revision reads 0x4014 and PROTECT after reset
+       and expects that revision's values.

@@ -168,3 +168,94 @@ ECO took and renamed included (runs/equivalence_two_step.rst). The base's
 final netlist is proved the same way (``make equivalence_synth``, ``make
 equivalence_final_synth``). The direct proofs of each final netlist against
 its RTL give no verdict within 1800 s and stay listed as open.
+
+The metal-only revision
+-----------------------
+
+The third revision, ``colorsep-metal``, is the channel protection revision
+with CTRL.LOCK and REVISION (Interface of colorsep), made as a stepping that
+keeps the channel protection revision's base layers. ``make metal_layout``
+applies metal/patch.tcl to the channel protection revision's final database
+(flow/metal_eco.tcl) and writes build/metal/layout/11_metal. No cell is added,
+removed, resized or moved: the change takes 17 spare gates, one spare flop and
+the high output of one spare tie of the config group, and every other cell
+keeps its pins' nets but for the 13 pins that the patch moves. ``make
+metal_handoff`` writes the revision's views to build/metal/handoff in the same
+forms as the other two.
+
+Change list
+~~~~~~~~~~~
+
+Each line is one spare cell of the config group, which lies north of the
+configuration registers around (371, 964) um. The nets are the channel
+protection revision's, named as its final netlist names them.
+
+=====================  ======================================================================
+Function               Cells
+=====================  ======================================================================
+LOCK register          spare_config_31 (sdfrtp_1) renamed ``u_config_regs.lock$_DFFE_PP0P_``,
+                       cleared by the pixel reset (net2818), on its own ``pix_clk`` leaf
+LOCK set               spare_config_22 (nand2) of the CTRL offset decode and write data
+                       bit 1, spare_config_54 and spare_config_42 (nor2) and spare_config_37
+                       (inv): LOCK is set by a CTRL write with bit 1 and then holds
+Register enables       spare_config_9 (nor2) and spare_config_11 (inv) give the decoded write
+                       with LOCK clear to rebuffer2356, which now drives all 34 clock-gate
+                       enables of LIMIT, the breakpoints and the reciprocals; NODES takes
+                       LOCK on its offset decode through spare_config_14 (mux2)
+PROTECT enable         spare_config_44 (inv) and spare_config_3 (and2) gate the offset
+                       decode where it enters the first buffer of its wire to the limiter
+Table write            spare_config_43 (and2) gates the table write strobe before it
+                       fans out to the eight banks' write enables and masks
+REVISION and LOCK      spare_config_10 (and2), spare_config_15 (nand2), spare_config_4 (inv),
+read                   spare_config_23 (nor2) decode offsets 0x14 and 0x00; spare_config_5
+                       (a21oi) and spare_config_17 (and2) add REVISION and LOCK to register
+                       data bit 1, and spare_config_36 (and2) adds REVISION to bit 0, each
+                       at an early input of its read-back term
+=====================  ======================================================================
+
+The HOLD strobe, the access sequence and the answer keep their nets, so a
+locked write ends as any write does, and nothing is added after the answer
+term on the revision's worst setup path. The LOCK register joins the first
+``pix_clk`` chain between ``u_config_regs.g_reciprocal[16].value[12]`` and
+``u_config_regs.g_reciprocal[15].value[15]``, whose clock arrivals lie within
+0.02 ns of its own at ff in shift mode, so that chain holds 524 flops.
+
+Masks that change
+~~~~~~~~~~~~~~~~~
+
+``make metal_masks`` compares the two revisions' GDS files by XOR of every
+layer and writes the table to build/metal/handoff/masks.txt. The layers that
+differ are the drawing layers of mcon, met1, via, met2, via2, met3, via3 and
+met4, and no other layer, pin and label datatypes included. li1, via4 and met5
+and every layer below li1 are equal. A later stepping of this revision starts
+from its own final database in the same way.
+
+Spares left
+~~~~~~~~~~~
+
+``make metal_spares`` lists the spare cells left after the change in
+build/metal/spares.txt.
+
+=============  =============================  =====================================
+Group          Place (centre, um)             Left
+=============  =============================  =====================================
+config         (371, 964), 67 x 57 um         31 gates: 9 mux2, 6 nand2, 5 a21oi,
+                                              4 nor2, 4 o21ai, 2 inv, 1 and2;
+                                              11 flops: 8 sdfrtp, 3 sdfstp; 8 ties
+limiter        (2550, 1020), 145 x 141 um     136 gates: 63 nor2b, 45 fa, 7 inv,
+                                              5 mux2, 4 ha, 4 maj3, 2 and2, 2 nor2,
+                                              2 xor2, 1 a21oi, 1 nand2, 1 o21ai;
+                                              4 flops: sdfrtp, sdfstp, 2 sdfxtp
+=============  =============================  =====================================
+
+A metal-only change can only reach logic near a spare. No unused spare gate
+lies within 100 um of 97.5 % of the core (about 5.59 mm2). Only two regions are
+reached: (240, 841) to (500, 1091) um around the configuration registers and
+(2390, 871) to (2720, 1191) um around the limiter. By the cells' places in the
+channel protection revision, they hold all of the ink limiter, 98 % of the
+pixel output unit, 80 % of the configuration registers, 94 % of the C axis
+locator and 36 to 56 % of the other locators, of the configuration crossing and
+of the pixel input unit. None of the weight generator, the vertex crossbar, the
+accumulation tree, the AHB slave or the SRAM banks' pin logic lies within
+reach, so a later change there needs new cells and so a new base-layer
+stepping.

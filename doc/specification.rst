@@ -817,9 +817,12 @@ added, removed, resized or moved, so timing, hold, slew and antenna repair can
 use only spare cells and routing. The change takes spare gates and one spare
 flop of the configuration group, which lies north of the limit, state and hold
 registers. The LOCK flop is already on a ``pix_clk`` leaf and joins a scan chain
-through metal. PROTECT's enable is gated at the root of its strobe in the
-configuration registers, because a spare gate cannot drive the 2.2 mm wire to
-the limiter within the slew limit. The register read path ends in the channel
+through metal. PROTECT's enable is gated in the configuration registers, where
+its offset decode enters the first buffer of its 2.2 mm wire to the limiter,
+because a spare gate cannot drive that wire within the slew limit. The other
+enables take LOCK where the decoded write leaves for them, but for NODES,
+whose second clock-gate copy has the least setup margin of them: it takes
+LOCK on its offset decode, which arrives early. The register read path ends in the channel
 protection revision's worst setup path (from ``pix_in_valid`` through the
 pipeline-empty and answer terms into the read data register), so REVISION and
 LOCK enter the read data through the early inputs of its read-back terms and
