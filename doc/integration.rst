@@ -179,9 +179,22 @@ applies metal/patch.tcl to the channel protection revision's final database
 (flow/metal_eco.tcl) and writes build/metal/layout/11_metal. No cell is added,
 removed, resized or moved: the change takes 17 spare gates, one spare flop and
 the high output of one spare tie of the config group, and every other cell
-keeps its pins' nets but for the 13 pins that the patch moves. ``make
+keeps its pins' nets but for the 14 pins that the patch moves (13 in its list and
+one for the scan link). ``make
 metal_handoff`` writes the revision's views to build/metal/handoff in the same
 forms as the other two.
+
+The stage routes again only the 39 nets whose pins the change moves (the new
+nets, the nets that gained or lost a pin and the spares' tie nets) and holds
+every other net while the router runs, but for those within 2 um of a changed
+cell. Of those, the router moved 53 to reach the changed pins or keep their
+spacing, so sign-off's frozen check reports 92 nets rerouted
+(runs/metal_eco.rst, run 6). It counts the spare flop that took the LOCK
+register's name as one cell removed and one added, while its base-layer entry
+finds every cell in its place. The held clock and SRAM pin wires are equal
+shape for shape (``make metal_clock_wires``), and the revision's pix_clk
+insertion reads 3.443 ns, 20 ps over the channel protection revision's, from
+the new wires that now run beside the tree.
 
 Change list
 ~~~~~~~~~~~

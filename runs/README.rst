@@ -39,6 +39,12 @@ signoff_4 (3febeb1) base     make signoff, PASS            +0.396        0      
 signoff_4 (3febeb1) eco      make signoff, PASS (3)        +0.113        0          +0.121      0             0             434,429
 signoff_5 (89aa8d6) base     make signoff, PASS (5)        +0.396        0          +0.122      0             0             432,378
 signoff_5 (89aa8d6) eco      make signoff, PASS (5)        +0.067        0          +0.121      0             0             434,415
+metal_eco run 1             metal-only stage, routed                                                         12 router
+metal_eco run 6             metal-only stage, routed      +0.093        0          +0.124                    0 router
+metal_eco run 6             sign-off trial (6)            +0.055        0          +0.121                    0             434,415
+signoff_6 (afa50a3) base     make signoff, PASS (8)        +0.396        0          +0.122      0             0             432,378
+signoff_6 (afa50a3) eco      make signoff, PASS (8)        +0.067        0          +0.121      0             0             434,415
+signoff_6 (afa50a3) metal    make signoff, OPEN (7)        +0.055        0          +0.121      0             0             434,415
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.
@@ -50,8 +56,15 @@ signoff_5 (89aa8d6) eco      make signoff, PASS (5)        +0.067        0      
 (5) Sign-off and every project check passed but the direct proofs of both
     final netlists, which gave no verdict; the two-step proofs passed
     (signoff_5).
+(6) Every check but the source checks; all passed but frozen, on sign-off's li1
+    entry, which counts every new contact to a cell pin (metal_eco).
+(7) Sign-off open only on its frozen li1 entry, a fault of the command; every
+    project check passed but the direct proof (signoff_6).
+(8) Sign-off and every project check passed but the direct proof of the
+    final netlist, which gave no verdict; the two-step proof passed
+    (signoff_6).
 
 ``scan_and_xprop``, ``spare_cells``, ``mutants_1``, ``flow_signoff_correlation``,
-``equivalence_two_step`` and ``handoff_sdc`` record checks and comparisons
-rather than layouts. The eco_protect rows are the channel protection revision, judged on
+``equivalence_two_step``, ``handoff_sdc``, ``mask_xor`` and ``spare_map``
+record checks and comparisons rather than layouts. The eco_protect rows are the channel protection revision, judged on
 the ECO stage's own extraction except where sign-off is named.

@@ -80,7 +80,11 @@ the mux forced bit 0 at offset 0x14 even while the table data select held
 Run 6 puts REVISION on ``_0105_``'s A2 input, under that select, and the proof
 passes. Run 7 tried a double-spacing rule on met3 and met4 for the changed nets,
 to keep them a track off the tree without keep-outs; it moved 157 nets and left
-timing and the tree as they were, so it was not kept.
+timing and the tree as they were, so it was not kept. A further trial put the
+channel protection ECO's keep-outs back in 10 um pieces, leaving out each
+piece that another net's met3 or met4 wire crossed (127 of 15,706). The router
+still counted 26,926 faults against the keep-outs and moved 134 nets, so the
+stage keeps none.
 
 Run 6 is the revision's layout. Against the channel protection revision its
 pix_clk insertion reads 3.443 ns (3.423 before) and its skew 0.399 ns (0.394),
