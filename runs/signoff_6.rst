@@ -105,3 +105,19 @@ spares' pins (44 nets) as li1 changes. No li1 wire exists in either DEF, and
 the GDS XOR finds the li1 mask equal.
 
 runs/signoff.csv now holds the three configurations' figures from this run.
+
+Release bars
+------------
+
+``signoff run --release`` then ran on each configuration in the same checkout,
+against the figures just recorded, in 21, 22 and 24 min:
+
+::
+
+    SIGNOFF PASS colorsep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS colorsep-eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL colorsep-metal (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, faults
+
+The record check passed on all three (19, 20 and 20 figures). The release bars
+allow nothing open, so the metal-only revision's listed li1 item fails them.
+Figures through the SRAMs rest on their typical-only view and are estimates.
