@@ -18,14 +18,13 @@ name = "shift"
 sdc = ["constraints/colorsep_shift.sdc"]
 
 # Every cell keeps its master and place, so base_layers holds the cells' own layers, li1
-# inside the cells among them. Sign-off files each li1-to-met1 contact (the L1M1 vias, whose
-# cut is mcon) under li1, since it gives a via the layers it joins, so its li1 entry compares
-# the router's li1 wires (of which neither layout has any) and every contact to a cell pin.
-# The change needs new contacts on the spares' pins, which that entry takes for li1 changes.
-# The li1 mask itself is compared by the GDS XOR of make metal_masks.
+# inside the cells among them. li1 is not among the frozen layers: a frozen layer covers its
+# wires, vias and fill, and an L1M1 via (cut mcon) is a via on li1, so naming li1 would forbid
+# the new contacts on the spares' pins that any metal-only change on spares needs. The li1
+# mask itself is judged by the GDS XOR of make metal_masks, which fails on any li1 difference.
 [frozen]
 start = "build/eco/layout/10_protect.def"
 keep = ["base_layers", "ports", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["li1", "via4", "met5"]
+layers = ["via4", "met5"]
 except = ["spare_config_31", "u_config_regs.lock*"]
 reason = "the LOCK register is the config group's spare flop spare_config_31, which keeps its master, place and clock leaf and takes the register's name, since a name is on no mask"
