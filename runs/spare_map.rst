@@ -22,7 +22,7 @@ rows, on a count of components or nets other than the DEF declares, on a
 master or site that the LEFs do not give, and on a DEF without a spare group.
 
 ``make metal_spares`` runs it on build/metal/layout/11_metal.def and writes
-build/metal/spares.txt. We ran it on the other two revisions through the
+build/metal/spares.txt. It was run on the other two revisions through the
 variables, for example::
 
    make -o build/eco/layout/10_protect.def metal_spares SPARE_DEF=build/eco/layout/10_protect.def \
@@ -46,8 +46,8 @@ The channel protection revision's DEF gives:
 
 The ECO took 118 gates of the limiter's group as they stood and 8 of its
 flops under the PROTECT registers' names (spare_limiter_127, 128, 130 and 133
-to 137). The config group is untouched. For comparison we ran the base and the
-metal-only revision as it stood at the time (11_metal.def with sha256 starting
+to 137). The config group is untouched. For comparison the map was also made of the
+base and of the metal-only revision as it stood at the time (11_metal.def with sha256 starting
 2d994ee1e70d). Spares left, by kind:
 
 ============  =====  =======  ==========  ==========  ==========
