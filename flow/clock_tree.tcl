@@ -294,8 +294,13 @@ puts [format "clock tree: %d taps, %d sectors" [llength $taps] $sectors]
 # is low enough that a strong driver beats repeaters.
 set pin_box [[$block findBTerm pix_clk] getBBox]
 set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-tree_cell $clock_trunk_cell $centre_inputs [expr {$core_x1 + 4.0}] $pin_y clk_trunk
-tree_cell $clock_trunk_cell $west_inputs [expr {$core_x1 + 4.0}] [expr {$pin_y + 10.0}] clk_trunk_west
+set trunk_inputs [list [tree_cell $clock_trunk_cell $centre_inputs [expr {$core_x1 + 4.0}] $pin_y clk_trunk] \
+  [tree_cell $clock_trunk_cell $west_inputs [expr {$core_x1 + 4.0}] [expr {$pin_y + 10.0}] clk_trunk_west]]
+# With clock_root_buffer set, one buffer at the pin drives both trunk inverters, so the
+# port's driver sees one small input and the trunks get a sharp edge.
+if {$clock_root_buffer ne ""} {
+  tree_cell $clock_root_buffer $trunk_inputs [expr {$core_x1 + 4.0}] [expr {$pin_y + 5.0}] clk_root
+}
 puts [format "clock tree: %d cells from the pin to the taps" [llength $tree_cells]]
 
 # Legalize the placed tree

@@ -36,9 +36,15 @@ if {[llength $macros] != 8} {
 # Outline
 # The core is sized so that cells and macros fill the target share, then
 # rounded to whole sites and rows, so the real share is printed again.
+# A part with a fixed slot gives its die width and core height instead, and its
+# utilization follows from them.
 set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_height [expr {sqrt($core_needed / $aspect_ratio)}]
 set core_width [expr {$core_height * $aspect_ratio}]
+set slot [info exists die_width_target]
+if {$slot} {
+  set core_height $core_height_target
+}
 foreach library [[ord::get_db] getLibs] {
   set site_object [$library findSite $site]
   if {$site_object ne "NULL"} {
@@ -47,11 +53,14 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_object getWidth]) / $dbu}]
 set row_height [expr {double([$site_object getHeight]) / $dbu}]
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+if {$slot} {
+  set core_width [expr {floor(($die_width_target - 2 * $margin_x) / $site_width + 1e-6) * $site_width}]
+}
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]

@@ -438,6 +438,11 @@ if {$farthest > $driver_reach} {
   error "a pin driver lies beyond $driver_reach um"
 }
 
+# Spare clusters of a part whose settings give a spare grid
+if {[info exists spare_grid_cells]} {
+  source flow/spare_grid.tcl
+}
+
 # Global placement
 # The scan enable gets its own tree once the chains are known, so placement
 # repair is kept off it.
@@ -449,7 +454,12 @@ source flow/scan_chains.tcl
 
 # Spare cells
 # They come after the stitching, so they stay out of the chains.
-source flow/spares.tcl
+if {[llength $spare_units] > 0} {
+  source flow/spares.tcl
+}
+if {[info exists spare_grid_cells]} {
+  spare_grid_flops
+}
 
 # Legalization
 # The fences and density limits serve global placement only, so they are

@@ -148,6 +148,7 @@ set leaf_span 200.0
 set clock_tap_fanout 12
 set clock_tap_span 400.0
 set clock_sector_fanout 6
+set clock_root_buffer ""
 set clock_pad_cell sky130_fd_sc_hd__clkbuf_1
 set clock_pad_window 0.30
 set clock_pad_rounds 12
@@ -208,4 +209,12 @@ proc read_stage_sdc {files stem} {
   puts -nonewline $channel [regsub -all -line {^set_max_transition .*-clock_path.*$} $text {}]
   close $channel
   read_sdc $stem.stage.sdc
+}
+
+# Variants
+# A variant of the part (the compact derivative) keeps these settings and changes some in a
+# file of its own, named by LAYOUT_SETTINGS and read last, so every stage and check of the
+# variant reads the same values.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
 }
