@@ -14,6 +14,12 @@ parser.add_argument("--reach", type=float, default=100.0, help="um from a point 
 parser.add_argument("--step", type=float, default=10.0, help="grid pitch in um")
 parser.add_argument("--regions", type=int, default=8, help="connected regions listed")
 parser.add_argument("--rectangles", type=int, default=6, help="rectangles listed for the unreached area")
+parser.add_argument("--metric", choices=("straight", "manhattan"), default="straight",
+                    help="distance from a point to a gate: straight line, or Manhattan as the ECO stage measures it")
+parser.add_argument("--require-reach", action="store_true",
+                    help="fail unless every sample on a row of the core outside the macros is within the reach")
+parser.add_argument("--max-share", type=float,
+                    help="fail if the spare cells take more than this share (%%) of the standard-cell area")
 options = parser.parse_args()
 
 
@@ -64,6 +70,7 @@ for path in options.lef:
                 sites[site] = size
         elif keyword == "CLASS" and macro is not None and pin is None:
             macro["class"] = fields[1]
+            macro["subclass"] = " ".join(fields[2:]).rstrip(";").strip()
         elif keyword == "DIRECTION" and pin is not None:
             pin[1] = fields[1]
         elif keyword == "USE" and pin is not None:
@@ -92,8 +99,9 @@ if not rows:
 dbu = int(units.group(1))
 del text
 
-# Core from the rows
+# Core from the rows, and each row's box
 core = [math.inf, math.inf, -math.inf, -math.inf]
+row_boxes = []
 for site, x, y, across, up, step_x, step_y in rows:
     if site not in sites:
         fail(f"no LEF size for site {site}")
@@ -105,6 +113,7 @@ for site, x, y, across, up, step_x, step_y in rows:
     core[1] = min(core[1], y)
     core[2] = max(core[2], x + (int(across) - 1) * step_x + width)
     core[3] = max(core[3], y + (int(up) - 1) * step_y + height)
+    row_boxes.append((x, y, x + (int(across) - 1) * step_x + width, y + (int(up) - 1) * step_y + height))
 
 # Components
 cells = {}
@@ -258,12 +267,16 @@ for gx, gy in gates:
         y = core[1] + (j + 0.5) * options.step
         for i in range(max(0, column - span - 1), min(columns, column + span + 2)):
             x = core[0] + (i + 0.5) * options.step
-            if (x - gx) ** 2 + (y - gy) ** 2 <= options.reach ** 2:
+            if options.metric == "manhattan":
+                if abs(x - gx) + abs(y - gy) <= options.reach:
+                    reached[j][i] = True
+            elif (x - gx) ** 2 + (y - gy) ** 2 <= options.reach ** 2:
                 reached[j][i] = True
 total = columns * rows_count
 unreached = sum(not value for line in reached for value in line)
 lines.append(f"core ({core[0]:.2f}, {core[1]:.2f}) ({core[2]:.2f}, {core[3]:.2f}) um, sampled every "
              f"{options.step:g} um: {total} points")
+lines.append(f"distance: {'Manhattan' if options.metric == 'manhattan' else 'straight line'}")
 lines.append(f"points with no unused spare gate within {options.reach:g} um: {unreached} "
              f"({100.0 * unreached / total:.1f} % of the core, about {unreached * options.step ** 2 / 1e6:.2f} mm2), "
              f"{len(gates)} gates counted")
@@ -374,8 +387,66 @@ lines.append("")
 
 list_regions(True, "Regions within reach of an unused spare gate (bounding rectangles, um)", False)
 
+# Sites outside the reach
+# A sample is a site of the core when it lies on a row; rows stop at the macros' halos. Each
+# such sample's distance to the nearest unused spare gate is measured, and with
+# --require-reach any sample beyond the reach fails the map.
+faults = []
+if options.require_reach:
+    on_row = [[False] * columns for _ in range(rows_count)]
+    for x1, y1, x2, y2 in row_boxes:
+        for j in range(max(0, int((y1 - core[1]) / options.step) - 1), min(rows_count, int((y2 - core[1]) / options.step) + 2)):
+            y = core[1] + (j + 0.5) * options.step
+            if not y1 <= y < y2:
+                continue
+            for i in range(max(0, int((x1 - core[0]) / options.step) - 1), min(columns, int((x2 - core[0]) / options.step) + 2)):
+                if x1 <= core[0] + (i + 0.5) * options.step < x2:
+                    on_row[j][i] = True
+    site_samples = [(i, j) for j in range(rows_count) for i in range(columns) if on_row[j][i]]
+    if not site_samples:
+        fail("no sample lies on a row")
+    worst = (0.0, None)
+    for i, j in site_samples:
+        x = core[0] + (i + 0.5) * options.step
+        y = core[1] + (j + 0.5) * options.step
+        if options.metric == "manhattan":
+            nearest = min((abs(x - gx) + abs(y - gy) for gx, gy in gates), default=math.inf)
+        else:
+            nearest = min((math.hypot(x - gx, y - gy) for gx, gy in gates), default=math.inf)
+        if nearest > worst[0]:
+            worst = (nearest, (x, y))
+    beyond = sum(not reached[j][i] for i, j in site_samples)
+    lines.append(f"sites: {len(site_samples)} samples on rows, {beyond} beyond {options.reach:g} um; farthest "
+                 f"{worst[0]:.1f} um from a gate at ({worst[1][0]:.1f}, {worst[1][1]:.1f})")
+    if beyond:
+        faults.append(f"{beyond} of {len(site_samples)} site samples lie beyond {options.reach:g} um of an unused spare gate")
+
+# Share of the standard-cell area
+# Spare cells are every cell of a group, ties and used ones included; the standard cells are
+# every placed cell of class CORE without a subclass (no fill, tap, spacer or diode).
+spare_area = 0.0
+cell_area = 0.0
+for name, cell in cells.items():
+    master = macros[cell["master"]]
+    if master["class"] != "CORE" or master.get("subclass"):
+        continue
+    width, height = master["size"]
+    cell_area += width * height
+    if member.match(name):
+        spare_area += width * height
+if cell_area == 0:
+    fail("no standard cell in the DEF")
+share = 100.0 * spare_area / cell_area
+lines.append(f"spare area: {spare_area:.0f} um2 of {cell_area:.0f} um2 of standard cells, {share:.2f} %")
+if options.max_share is not None and share > options.max_share:
+    faults.append(f"spares take {share:.2f} % of the standard-cell area, over {options.max_share:g} %")
+lines.append("")
+lines.append("verdict: " + ("; ".join(faults) if faults else "passed"))
+
 report = "\n".join(lines).rstrip("\n") + "\n"
 if options.out:
     with open(options.out, "w") as handle:
         handle.write(report)
 sys.stdout.write(report)
+if faults:
+    sys.exit(1)
