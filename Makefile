@@ -678,6 +678,204 @@ metal_spares: $(SPARE_DEF)
 
 .PHONY: metal_masks metal_spares
 
+# Compact derivative
+# The metal-only revision's function in a square slot, built from its RTL through every stage
+# as a new part. Its sources are made as the metal-only revision's are, from rtl/ and the
+# patches of both revisions, and compact_sources_check holds them equal to that revision's,
+# file for file. Its layout runs the base's stages with the settings of
+# flow/compact_settings.tcl read after the base's, into build/compact/layout.
+COMPACT_DIR := $(BUILD)/compact
+COMPACT_SRC := $(COMPACT_DIR)/src
+COMPACT_DESIGN := $(COMPACT_SRC)/design.json
+COMPACT_SETTINGS := flow/compact_settings.tcl
+
+$(eval $(call digest,compact_sources,$(METAL_PATCHES) scripts/eco_design.py $(shell git ls-files $(ECO_COPIED)),))
+
+compact_sources: $(COMPACT_DESIGN)
+
+$(COMPACT_DESIGN): $(STAMPS)/compact_sources.sum
+	rm -rf $(COMPACT_SRC)
+	mkdir -p $(COMPACT_SRC)
+	cp -r $(ECO_COPIED) $(COMPACT_SRC)/
+	for patch in $(METAL_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(COMPACT_SRC) < $$patch; done
+	cd $(COMPACT_SRC) && python3 model/gen_cases.py --out tests/cases
+	python3 scripts/eco_design.py $@ $(COMPACT_SRC) > $@.new
+	mv $@.new $@
+
+# The derivative's sources against the metal-only revision's, file for file. COMPACT_CHECKED
+# names the folder under test, so that the check can be seen to fail on a changed copy.
+COMPACT_CHECKED := $(COMPACT_SRC)
+
+compact_sources_check: $(COMPACT_DESIGN) $(METAL_DESIGN)
+	diff -r $(METAL_SRC) $(COMPACT_CHECKED)
+	@echo "compact sources: $$(find $(COMPACT_CHECKED) -type f | wc -l) files equal to the metal-only revision's"
+
+.PHONY: compact_sources compact_sources_check
+
+# Synthesis of the derivative
+COMPACT_SYNTH_DIR := $(COMPACT_DIR)/synth
+COMPACT_NETLIST := $(COMPACT_SYNTH_DIR)/colorsep.v
+COMPACT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COMPACT_DESIGN)"))["files"]))')
+
+$(eval $(call digest,compact_synth,$(RTL) eco/rtl.patch metal/rtl.patch tools/synth.tcl $(SDC_FUNC) scripts/cell_counts.tcl,threads=$(THREADS)))
+
+compact_synth: $(COMPACT_NETLIST)
+
+$(COMPACT_NETLIST): $(STAMPS)/compact_synth.sum $(COMPACT_DESIGN)
+	rm -rf $(COMPACT_SYNTH_DIR)
+	mkdir -p $(COMPACT_SYNTH_DIR)
+	$(call synthesize,$(COMPACT_SYNTH_DIR),$(SDC_FUNC),$(COMPACT_RTL))
+	tclsh scripts/cell_counts.tcl $@ $(SLOW_LIB) $(SRAM_LIB) | tee $(COMPACT_SYNTH_DIR)/cell_counts.txt
+
+.PHONY: compact_synth
+
+# Layout stages of the derivative
+# The functional constraints are the metal-only revision's: the base's and the two-cycle
+# paths of the configuration into the limiter's operands.
+COMPACT_LAYOUT_DIR := $(COMPACT_DIR)/layout
+COMPACT_SDC_FUNC := $(ECO_SDC_FUNC)
+COMPACT_PLACED := $(COMPACT_LAYOUT_DIR)/4_place
+COMPACT_ROUTED := $(COMPACT_LAYOUT_DIR)/8_final
+COMPACT_FINAL := $(COMPACT_LAYOUT_DIR)/9_eco
+COMPACT_ENV = BUILD_DIR=$(COMPACT_LAYOUT_DIR) LAYOUT_SETTINGS=$(COMPACT_SETTINGS) SDC_FILE="$(COMPACT_SDC_FUNC)"
+
+# compact_stage STAGE,DATABASE,INPUT,MORE_FILES
+define compact_stage
+$(eval $(call digest,compact_$(1),flow/$(1).tcl flow/settings.tcl $(COMPACT_SETTINGS) $(3) $(4),threads=$(LAYOUT_THREADS)))
+
+compact_$(1): $(COMPACT_LAYOUT_DIR)/$(2).odb
+
+$(COMPACT_LAYOUT_DIR)/$(2).odb: $(STAMPS)/compact_$(1).sum | $(LAYOUT_SRAM_LIB)
+	mkdir -p $(COMPACT_LAYOUT_DIR)
+	$(COMPACT_ENV) NETLIST=$(COMPACT_NETLIST) IN_DB=$(3) OUT_DB=$$@ $$(call run_layout,flow/$(1).tcl,$(COMPACT_LAYOUT_DIR)/$(2).log)
+endef
+
+$(eval $(call compact_stage,floorplan,1_floorplan,$(COMPACT_NETLIST)))
+$(eval $(call compact_stage,power_grid,2_power_grid,$(COMPACT_LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call compact_stage,scan_swap,3_scan_swap,$(COMPACT_LAYOUT_DIR)/2_power_grid.odb))
+$(eval $(call compact_stage,place,4_place,$(COMPACT_LAYOUT_DIR)/3_scan_swap.odb,flow/scan_chains.tcl flow/spares.tcl flow/spare_grid.tcl flow/clock_trace.tcl $(COMPACT_SDC_FUNC)))
+$(eval $(call compact_stage,clock_tree,5_clock_tree,$(COMPACT_PLACED).odb,$(COMPACT_SDC_FUNC) flow/clock_trace.tcl))
+$(eval $(call compact_stage,post_cts,6_post_cts,$(COMPACT_LAYOUT_DIR)/5_clock_tree.odb,$(COMPACT_SDC_FUNC) flow/sram_pins.tcl))
+$(eval $(call compact_stage,route,7_route,$(COMPACT_LAYOUT_DIR)/6_post_cts.odb,$(COMPACT_SDC_FUNC) $(LAYOUT_SRAM_LEF) flow/sram_pins.tcl))
+$(eval $(call compact_stage,final,8_final,$(COMPACT_LAYOUT_DIR)/7_route.odb,$(COMPACT_SDC_FUNC)))
+$(eval $(call compact_stage,eco,9_eco,$(COMPACT_ROUTED).odb,$(COMPACT_SDC_FUNC) flow/sram_pins.tcl flow/via_resistance.tcl flow/eco_steps.tcl flow/held_wires.tcl))
+
+# The placement and ECO stages write their DEF and parasitics beside their database.
+$(COMPACT_PLACED).def: $(COMPACT_PLACED).odb
+	test -s $@
+
+$(COMPACT_FINAL).def $(COMPACT_FINAL).slow.spef $(COMPACT_FINAL).fast.spef $(COMPACT_FINAL).spef: $(COMPACT_FINAL).odb
+	test -s $@
+
+$(COMPACT_LAYOUT_DIR)/%.v: $(COMPACT_LAYOUT_DIR)/%.odb
+	$(COMPACT_ENV) IN_DB=$< VERILOG_FILE=$@ $(call run_layout,scripts/write_views.tcl,$(COMPACT_LAYOUT_DIR)/$*.views.log)
+
+$(eval $(call digest,compact_gds,scripts/stream_gds.py $(COMPACT_FINAL).def $(LAYOUT_SRAM_LEF),python=$(PYTHON_EXE)))
+
+compact_gds: $(COMPACT_FINAL).gds
+
+$(COMPACT_FINAL).gds: $(STAMPS)/compact_gds.sum
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(COMPACT_FINAL).def --lef $(TECH_LEF) --lef $(CELL_LEF) \
+	    --lef $(LAYOUT_SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@ 2>&1 | tee $(COMPACT_FINAL).gds.log
+
+compact_layout: compact_gds
+
+.PHONY: compact_floorplan compact_power_grid compact_scan_swap compact_place compact_clock_tree compact_post_cts \
+    compact_route compact_final compact_eco compact_gds compact_layout
+
+# Equivalence of the derivative's synthesis and final netlist with its RTL
+COMPACT_SYNTH_PROOF_NETLIST := $(COMPACT_NETLIST)
+COMPACT_FINAL_PROOF_NETLIST := $(COMPACT_FINAL).v
+
+compact_equivalence_synth: $(COMPACT_SYNTH_PROOF_NETLIST) $(COMPACT_DESIGN)
+	$(call prove_equal,$(COMPACT_SYNTH_PROOF_NETLIST),$(COMPACT_SYNTH_DIR)/stages,$(COMPACT_DIR)/equivalence_synth,$(COMPACT_RTL))
+
+compact_equivalence: $(COMPACT_FINAL).v $(COMPACT_NETLIST)
+	$(call prove_equal,$(COMPACT_FINAL).v,$(COMPACT_SYNTH_DIR)/stages,$(COMPACT_DIR)/equivalence,$(COMPACT_RTL))
+
+compact_equivalence_final_synth: $(COMPACT_FINAL_PROOF_NETLIST) $(COMPACT_NETLIST)
+	$(call prove_netlists_equal,$(COMPACT_NETLIST),$(COMPACT_FINAL_PROOF_NETLIST),$(COMPACT_DIR)/equivalence_final_synth)
+
+.PHONY: compact_equivalence_synth compact_equivalence compact_equivalence_final_synth
+
+# Project checks on the derivative
+# The base's scripts, on the derivative's database, netlist and RTL, with its settings.
+COMPACT_SCAN_DIR := $(COMPACT_DIR)/scan
+COMPACT_XPROP_DIR := $(COMPACT_DIR)/xprop
+COMPACT_SOURCES_TOML := signoff/colorsep_compact.sources.toml
+
+compact_power_sources: $(COMPACT_FINAL).def
+	python3 scripts/power_sources.py --def $< --out $(COMPACT_DIR)/colorsep_compact.sources.toml
+	cmp $(COMPACT_DIR)/colorsep_compact.sources.toml $(COMPACT_SOURCES_TOML)
+
+compact_clock_report: $(COMPACT_LAYOUT_DIR)/6_post_cts.odb | $(LAYOUT_SRAM_LIB)
+	$(COMPACT_ENV) SDC_FILE=$(SDC_FUNC) IN_DB=$< $(call run_layout,scripts/clock_report.tcl,$(COMPACT_LAYOUT_DIR)/6_post_cts.clock_report.log)
+
+compact_clock_report_routed: $(COMPACT_FINAL).odb | $(LAYOUT_SRAM_LIB)
+	$(COMPACT_ENV) SDC_FILE=$(SDC_FUNC) IN_DB=$< SPEF_FILE=$(COMPACT_FINAL).spef \
+	    $(call run_layout,scripts/clock_report.tcl,$(COMPACT_FINAL).clock_report.log)
+	$(COMPACT_ENV) SDC_FILE=$(SDC_SHIFT) IN_DB=$< SPEF_FILE=$(COMPACT_FINAL).spef \
+	    $(call run_layout,scripts/clock_report.tcl,$(COMPACT_FINAL).clock_report_shift.log)
+
+compact_scan_shift: $(COMPACT_FINAL).v
+	SCAN_JOBS=$(THREADS) tclsh scripts/scan_shift.tcl $(COMPACT_FINAL).v $(COMPACT_SCAN_DIR)
+
+compact_xprop: $(COMPACT_FINAL).v $(COMPACT_DESIGN)
+	mkdir -p $(COMPACT_XPROP_DIR)
+	$(call simulate_four_state,xprop_tb,$(CELL_MODELS) $(SRAM_MODEL) $(COMPACT_RTL) tests/xprop/xprop_tb.sv,$(COMPACT_XPROP_DIR)/rtl.log)
+	grep -x 'XPROP PASS' $(COMPACT_XPROP_DIR)/rtl.log
+	$(call simulate_four_state,xprop_tb,$(CELL_MODELS) $(SRAM_MODEL) $(COMPACT_FINAL).v tests/xprop/xprop_tb.sv,$(COMPACT_XPROP_DIR)/netlist.log)
+	grep -x 'XPROP PASS' $(COMPACT_XPROP_DIR)/netlist.log
+
+compact_reset_domains: $(COMPACT_FINAL).v
+	tclsh scripts/reset_domains.tcl $(COMPACT_FINAL).v $(SLOW_LIB)
+
+compact_floorplan_check: $(COMPACT_FINAL).odb
+	$(COMPACT_ENV) IN_DB=$(COMPACT_FINAL).odb $(call run_layout,$(FLOORPLAN_CHECK),$(COMPACT_FINAL).floorplan_check.log)
+
+# The same on the placed design, which CI runs
+compact_floorplan_check_placed: $(COMPACT_PLACED).odb
+	$(COMPACT_ENV) IN_DB=$(COMPACT_PLACED).odb $(call run_layout,$(FLOORPLAN_CHECK),$(COMPACT_PLACED).floorplan_check.log)
+
+# Spare map of the derivative: every site of the core outside the macros within the ECO
+# stage's reach (Manhattan) of a spare gate, and the spares' share of the cell area
+COMPACT_SPARE_DEF := $(COMPACT_FINAL).def
+COMPACT_SPARE_MAP := $(COMPACT_DIR)/spares.txt
+COMPACT_SPARE_REACH := 150
+COMPACT_SPARE_SHARE := 3.0
+
+compact_spare_map: $(COMPACT_SPARE_DEF)
+	mkdir -p $(dir $(COMPACT_SPARE_MAP))
+	python3 scripts/spare_map.py --def $(COMPACT_SPARE_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(LAYOUT_SRAM_LEF) \
+	    --metric manhattan --reach $(COMPACT_SPARE_REACH) --require-reach --max-share $(COMPACT_SPARE_SHARE) \
+	    --out $(COMPACT_SPARE_MAP)
+
+COMPACT_SIGNOFF_CONFIG := signoff/colorsep_compact.toml
+COMPACT_SIGNOFF_RUN := $(BUILD)/signoff/colorsep-compact
+
+compact_sign_off: compact_sources compact_synth compact_gds
+	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+compact_signoff_figures:
+	$(call signoff_figures,$(COMPACT_DIR),$(COMPACT_SIGNOFF_RUN),$(COMPACT_SDC_FUNC))
+
+.PHONY: compact_power_sources compact_clock_report compact_clock_report_routed compact_scan_shift compact_xprop \
+    compact_reset_domains compact_floorplan_check compact_floorplan_check_placed compact_spare_map compact_sign_off \
+    compact_signoff_figures
+
+# Hand-off views of the derivative
+COMPACT_HANDOFF_DIR := $(COMPACT_DIR)/handoff
+COMPACT_HANDOFF_VIEWS := $(call handoff_views,$(COMPACT_HANDOFF_DIR))
+
+compact_handoff: $(COMPACT_HANDOFF_VIEWS)
+
+$(eval $(call handoff_rules,$(COMPACT_HANDOFF_DIR),$(COMPACT_FINAL),$(COMPACT_SDC_FUNC),$(COMPACT_SIGNOFF_RUN)))
+
+compact_handoff_sdc_check: $(COMPACT_HANDOFF_DIR)/colorsep_func.sdc $(COMPACT_HANDOFF_DIR)/colorsep_shift.sdc
+	$(call handoff_sdc_check,$(COMPACT_DIR),$(COMPACT_HANDOFF_DIR),$(COMPACT_SIGNOFF_RUN),$(COMPACT_SDC_FUNC))
+
+.PHONY: compact_handoff compact_handoff_sdc_check
+
 # Figures of the signed-off layouts
 # OpenROAD reads sign-off's own database, parasitics and constraints of each revision:
 # the divide step's slack and the worst slack of each interface's port paths at ss.
