@@ -706,8 +706,11 @@ $(COMPACT_DESIGN): $(STAMPS)/compact_sources.sum
 # names the folder under test, so that the check can be seen to fail on a changed copy.
 COMPACT_CHECKED := $(COMPACT_SRC)
 
+# design.json names each file by its folder, so it is compared with the folders taken out.
 compact_sources_check: $(COMPACT_DESIGN) $(METAL_DESIGN)
-	diff -r $(METAL_SRC) $(COMPACT_CHECKED)
+	diff -r --exclude=design.json $(METAL_SRC) $(COMPACT_CHECKED)
+	diff <(sed 's|$(METAL_SRC)/|SOURCES/|g' $(METAL_DESIGN)) \
+	    <(sed 's|$(COMPACT_CHECKED)/|SOURCES/|g; s|$(COMPACT_SRC)/|SOURCES/|g' $(COMPACT_CHECKED)/design.json)
 	@echo "compact sources: $$(find $(COMPACT_CHECKED) -type f | wc -l) files equal to the metal-only revision's"
 
 .PHONY: compact_sources compact_sources_check

@@ -153,6 +153,7 @@ check pins {
   set south_end [expr {[$die yMin] + round(100 * $dbu)}]
   set faults {}
   set counted 0
+  set south_xs {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set net [$bterm getNet]
@@ -179,6 +180,7 @@ check pins {
     } elseif {[regexp {^(ahb_|scan_)} $name] || $name in {hclk hresetn}} {
       set good [expr {$side eq "south" && $x < $west_column}]
       set rule "south edge in the west region"
+      lappend south_xs $x
     } else {
       set good 0
       set rule "no side assigned"
@@ -195,8 +197,12 @@ check pins {
     }
     incr counted
   }
+  set south_xs [lsort -integer $south_xs]
+  set span [expr {[llength $south_xs] > 1 ? [format ", %d south pins from x = %.1f to %.1f um, west column at %.1f um" \
+    [llength $south_xs] [expr {[lindex $south_xs 0] / double($dbu)}] [expr {[lindex $south_xs end] / double($dbu)}] \
+    [expr {$west_column / double($dbu)}]] : ""}]
   verdict pins [expr {[llength $faults] == 0}] \
-    [expr {[llength $faults] == 0 ? "$counted signal ports on their edges" : [join [lrange $faults 0 4] "; "]}]
+    [expr {[llength $faults] == 0 ? "$counted signal ports on their edges$span" : [join [lrange $faults 0 4] "; "]}]
 }
 
 # Macro orientation
