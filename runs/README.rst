@@ -45,6 +45,7 @@ metal_eco run 6             sign-off trial (6)            +0.055        0       
 signoff_6 (afa50a3) base     make signoff, PASS (8)        +0.396        0          +0.122      0             0             432,378
 signoff_6 (afa50a3) eco      make signoff, PASS (8)        +0.067        0          +0.121      0             0             434,415
 signoff_6 (afa50a3) metal    make signoff, OPEN (7)        +0.055        0          +0.121      0             0             434,415
+signoff_7 (1ec8f21) metal    sign-off, --release, PASS     +0.055        0          +0.121      0             0             434,415
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.
@@ -56,10 +57,13 @@ signoff_6 (afa50a3) metal    make signoff, OPEN (7)        +0.055        0      
 (5) Sign-off and every project check passed but the direct proofs of both
     final netlists, which gave no verdict; the two-step proofs passed
     (signoff_5).
-(6) Every check but the source checks; all passed but frozen, on sign-off's li1
-    entry, which counts every new contact to a cell pin (metal_eco).
-(7) Sign-off open only on its frozen li1 entry, a fault of the command; every
-    project check passed but the direct proof (signoff_6).
+(6) Every check but the source checks; all passed but frozen, on the
+    configuration's li1 entry, which counts every new contact to a cell pin
+    (metal_eco).
+(7) Sign-off open only on the configuration's frozen li1 entry, which asked
+    sign-off to forbid every new contact on a cell pin; every project check
+    passed but the direct proof (signoff_6). Release 1.2.1 took li1 out of the
+    frozen layers (signoff_7).
 (8) Sign-off and every project check passed but the direct proof of the
     final netlist, which gave no verdict; the two-step proof passed
     (signoff_6).

@@ -20,6 +20,28 @@ keeps the base layers.
 
 ![Routed layout of the channel protection revision: two columns of four SRAM banks, the weight generator, crossbar and tree in the spine, locators and configuration to the west, limiter and output buffer to the east](doc/layout.png)
 
+## Release 1.2.1
+
+Release 1.2.1 is commit 1ec8f21. It signs off the metal-only revision of
+release 1.2 with the `signoff` command. Its configuration had named li1 among
+the frozen layers; a frozen layer covers its vias too, and an L1M1 via (cut
+mcon) is a via on li1, so that entry forbade every new contact on a cell pin,
+which any metal-only change on spares needs. Commit 56328cf leaves li1 out and
+keeps the cells' own layers (base_layers), ports, pins, pin order, outline,
+clock tree, via4 and met5 frozen; `make metal_masks`, which fails on any li1
+difference, judges the li1 mask. The layout did not change. On release 1.2's
+clean build, in a clean checkout of 1ec8f21
+([runs/signoff_7.rst](runs/signoff_7.rst)):
+
+    signoff run signoff/colorsep_metal.toml --record
+    SIGNOFF PASS colorsep-metal: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff run signoff/colorsep_metal.toml --release
+    SIGNOFF PASS colorsep-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+All three revisions are now signed off. Every figure of the table below is
+release 1.2's and holds for release 1.2.1, but for the metal-only revision's
+frozen check, which passes on every item.
+
 ## Release 1.2
 
 Release 1.2 is commit afa50a3. `make signoff SIGNOFF_FLAGS=--record` from a
@@ -44,16 +66,15 @@ them):
     SIGNOFF PASS colorsep-eco: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF FAIL colorsep-metal (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, faults
 
-The base and the channel protection revision are signed off. The metal-only
-revision passes every check but one item of the frozen check, which stands in
-signoff/pending as a fault of the command: sign-off files every li1-to-met1
-contact under li1, so the contacts that any metal-only change makes on its
-spares' pins read as li1 changes. The XOR of the two revisions' GDS files
-(`make metal_masks`), which stands in, finds the li1 mask and every layer
-below it equal, and only the drawing layers of mcon, met1 to met4 and via to
-via3 changed. The metal-only revision is therefore not signed off by the
-command. The make step of its sign-off counts as passed, since the command exits 0 on
-SIGNOFF OPEN. The three failed project steps are the direct proofs of the final
+The base and the channel protection revision were signed off. The metal-only
+revision passed every check but one item of the frozen check, its li1 entry,
+which counted every new li1-to-met1 contact on the spares' pins as a li1
+change; the pending list then called this a fault of the command, which it was
+not, and release 1.2.1 mends the configuration. The XOR of the two revisions'
+GDS files (`make metal_masks`) found the li1 mask and every layer below it
+equal, and only the drawing layers of mcon, met1 to met4 and via to via3
+changed. The make step of its sign-off counted as passed, since the command
+exits 0 on SIGNOFF OPEN. The three failed project steps are the direct proofs of the final
 netlists against their RTL, which gave no verdict within 1800 s; each final
 netlist is proved equal to its RTL in two steps instead, and those proofs
 passed. The base's and the channel protection revision's layouts are release
@@ -89,7 +110,7 @@ estimate.
 | final netlist against RTL, two steps | equivalent | proved | proved | proved | `make equivalence_synth`, `equivalence_final_synth` and forms |
 | hand-off SDC, port slack against the project constraints | within 1 ps | 0.00 ps | 0.00 ps | 0.00 ps | `make handoff_sdc_check` and forms |
 | ECO cells added or moved | 400 | | 346 + 23 (sign-off's count 352 + 23) | 0 + 0 (sign-off's 1 + 0, the renamed spare flop) | `make eco_cell_count`, `metal_cell_count`, sign-off frozen |
-| ECO frozen against the revision before | unchanged | | ports, pins, pin order, outline, clock tree, met5 and via4 unchanged | base layers, ports, pins, pin order, outline, clock tree, via4 and met5 unchanged; li1 open (tool) | sign-off frozen |
+| ECO frozen against the revision before | unchanged | | ports, pins, pin order, outline, clock tree, met5 and via4 unchanged | base layers, ports, pins, pin order, outline, clock tree, via4 and met5 unchanged (1.2.1; 1.2 named li1 too, open) | sign-off frozen |
 | masks that the stepping changes | mcon, met1 to met4, via to via3 | | | those eight, no other layer | `make metal_masks` |
 | ECO clock and SRAM pin wires against the revision before | every shape equal | | 1,561 clock nets and 528 SRAM pin nets equal | 1,561 and 528 equal | `make eco_clock_wires`, `metal_clock_wires` |
 | ECO against the revision before, new register at reset | every result equal | | 400 of 400 results equal, same cycles | 400 of 400 equal, same cycles, LOCK clear | `make eco_compare`, `metal_compare` |
@@ -109,7 +130,9 @@ Closed:
 
 - The base and the channel protection revision pass every check of the
   `signoff` command with the same locked limits, and build byte for byte as
-  in release 1.1 (runs/signoff_6.rst).
+  in release 1.1 (runs/signoff_6.rst). The metal-only revision passes every
+  check of the command and its release bars since release 1.2.1
+  (runs/signoff_7.rst).
 - The metal-only revision is built on the channel protection revision's final
   database by a scripted stage (flow/metal_eco.tcl, metal/patch.tcl) with no
   cell added, removed, resized or moved: 17 spare gates, one spare flop and
@@ -137,10 +160,6 @@ Closed:
 
 Open, in [signoff/pending](signoff/pending) where it is a check:
 
-- The metal-only revision's frozen check fails on its li1 entry, which counts
-  every new li1-to-met1 contact as a li1 change. It is listed as a fault of
-  the command, with the GDS XOR standing in, and the revision is not signed
-  off by the command until that is mended.
 - The metal-only stage gives the tree no free track beside it, since with
   every other net held the channel protection ECO's keep-outs only made the
   router move free nets; the new wires that run beside the tree add 20 ps of
