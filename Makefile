@@ -847,6 +847,12 @@ COMPACT_SPARE_MAP := $(COMPACT_DIR)/spares.txt
 COMPACT_SPARE_REACH := 150
 COMPACT_SPARE_SHARE := 3.0
 
+# The same on the placed design, which CI runs
+compact_spare_map_placed: $(COMPACT_PLACED).def
+	python3 scripts/spare_map.py --def $(COMPACT_PLACED).def --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(LAYOUT_SRAM_LEF) \
+	    --metric manhattan --reach $(COMPACT_SPARE_REACH) --require-reach --max-share $(COMPACT_SPARE_SHARE) \
+	    --out $(COMPACT_DIR)/spares_placed.txt
+
 compact_spare_map: $(COMPACT_SPARE_DEF)
 	mkdir -p $(dir $(COMPACT_SPARE_MAP))
 	python3 scripts/spare_map.py --def $(COMPACT_SPARE_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(LAYOUT_SRAM_LEF) \
@@ -863,7 +869,8 @@ compact_signoff_figures:
 	$(call signoff_figures,$(COMPACT_DIR),$(COMPACT_SIGNOFF_RUN),$(COMPACT_SDC_FUNC))
 
 .PHONY: compact_power_sources compact_clock_report compact_clock_report_routed compact_scan_shift compact_xprop \
-    compact_reset_domains compact_floorplan_check compact_floorplan_check_placed compact_spare_map compact_sign_off \
+    compact_reset_domains compact_floorplan_check compact_floorplan_check_placed compact_spare_map compact_spare_map_placed \
+    compact_sign_off \
     compact_signoff_figures
 
 # Hand-off views of the derivative
@@ -935,7 +942,8 @@ eco_handoff_sdc_check: $(ECO_HANDOFF_DIR)/colorsep_func.sdc $(ECO_HANDOFF_DIR)/c
 # Every step runs, and the closing line counts them. The steps after placement read its
 # database, so they fail without running when placement has failed.
 CI_STEPS := tool_versions ci_signoff ci_eco_signoff ci_metal_signoff metal_mutants place equivalence early \
-    placed_checks floorplan_check
+    placed_checks floorplan_check compact_sources_check compact_place compact_floorplan_check_placed \
+    compact_spare_map_placed
 
 ci_signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
@@ -984,21 +992,25 @@ ECO_PROJECT_CHECKS := eco_power_sources eco_clock_wires eco_clock_report_routed 
 METAL_PROJECT_CHECKS := metal_power_sources metal_clock_wires metal_masks metal_clock_report_routed metal_scan_shift \
     metal_xprop metal_reset_domains metal_floorplan_check metal_cell_count metal_spares metal_equivalence_synth \
     metal_equivalence_final_synth metal_compare metal_signoff_figures metal_handoff_sdc_check
+COMPACT_PROJECT_CHECKS := compact_sources_check compact_power_sources compact_clock_report_routed compact_scan_shift \
+    compact_xprop compact_reset_domains compact_floorplan_check compact_spare_map compact_equivalence_synth \
+    compact_equivalence_final_synth compact_signoff_figures compact_handoff_sdc_check
 
 # The proofs of the final netlists take the longest, so they run beside the other steps.
-PROOF_STEPS := equivalence_final eco_equivalence metal_equivalence
+PROOF_STEPS := equivalence_final eco_equivalence metal_equivalence compact_equivalence
 PROOF_DIR := $(BUILD)/proofs
 
 # The hand-off SDC files follow each revision's sign-off run, in its hand-off SDC check.
 signoff: layout $(filter-out %.sdc,$(HANDOFF_VIEWS)) eco_gds $(filter-out %.sdc,$(ECO_HANDOFF_VIEWS)) \
-    metal_gds $(filter-out %.sdc,$(METAL_HANDOFF_VIEWS))
+    metal_gds $(filter-out %.sdc,$(METAL_HANDOFF_VIEWS)) compact_gds $(filter-out %.sdc,$(COMPACT_HANDOFF_VIEWS))
 	@rm -rf $(PROOF_DIR); mkdir -p $(PROOF_DIR); \
 	for step in $(PROOF_STEPS); do \
 	    ( if $(MAKE) --no-print-directory $$step > $(PROOF_DIR)/$$step.log 2>&1; then echo 0; else echo 1; fi \
 	        > $(PROOF_DIR)/$$step.status ) & \
 	done; \
 	passed=0; failed=0; \
-	for step in sign_off $(PROJECT_CHECKS) eco_sign_off $(ECO_PROJECT_CHECKS) metal_sign_off $(METAL_PROJECT_CHECKS); do \
+	for step in sign_off $(PROJECT_CHECKS) eco_sign_off $(ECO_PROJECT_CHECKS) metal_sign_off $(METAL_PROJECT_CHECKS) \
+	    compact_sign_off $(COMPACT_PROJECT_CHECKS); do \
 	    echo "signoff: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "signoff: $$step failed"; failed=$$((failed + 1)); fi; \
 	done; \
@@ -1020,7 +1032,7 @@ sign_off:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equivalence $(BUILD)/equivalence_final \
 	    $(BUILD)/equivalence_synth $(BUILD)/equivalence_final_synth $(BUILD)/eco $(BUILD)/metal \
-	    $(BUILD)/handoff $(BUILD)/handoff_sdc $(BUILD)/signoff $(STAMPS)
+	    $(BUILD)/handoff $(BUILD)/handoff_sdc $(BUILD)/compact $(BUILD)/signoff $(STAMPS)
 
 FORCE:
 

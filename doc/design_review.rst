@@ -547,3 +547,90 @@ L for a lesser risk.
        colorsep). The revision has its own model and bench patch.
      - Every bench run of each revision reads 0x4014 and PROTECT after reset
        and expects that revision's values.
+   * - M7
+     - The metal-only revision's frozen check named li1 among its layers. A
+       frozen layer covers its wires, vias and fill, and an L1M1 via (cut
+       mcon) is a via on li1, so every new contact on a spare's pin failed the
+       check (44 nets) and the revision stood open, listed as a fault of the
+       command, which it was not.
+     - S
+     - base_layers (the cells' own li1), via4 and met5 stay frozen and li1
+       leaves the layers; the GDS XOR of ``make metal_masks`` judges the li1
+       mask and fails on any li1 difference. The pending row is gone.
+     - ``signoff run signoff/colorsep_metal.toml --release`` (release 1.2.1,
+       runs/signoff_7.rst) and ``make metal_masks``.
+
+Compact derivative
+------------------
+
+The findings below concern the derivative's plan (Compact derivative, in
+Specification of colorsep), raised from the requirements and the signed-off
+revisions' documents and run records before it was built. Each names the run or
+check that covers it; the figures are those of the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 4 30 24
+
+   * - No.
+     - Failing case
+     - Sev
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - The slot cannot hold the base's outline target (1.3:1 at 46%): a 1.3:1
+       die no wider than 2,150 um is at most 1,654 um high, below four macro
+       rows, and the floorplan check held 46% and 1.3:1.
+     - S
+     - The slot is the derivative's outline target, in its limits (die width
+       and height at most 2,150 um). The floorplan check reads the
+       derivative's own settings: 59% within 0.5 points and 1.02:1 within 1%.
+     - Sign-off goals die_width_um and die_height_um (2149.58 and 2113.44 um)
+       and ``make compact_floorplan_check`` (58.90% at the floorplan, 1.017:1).
+   * - C2
+     - The 118 south pins, 4 um apart over 470 um in the base, no longer fit
+       the narrower west region; 65 to 80 of them would land under the west
+       column and run west through the 70 um margin below bank 0.
+     - S
+     - The pins keep the base's rule, 20 um from the west end to 20 um short of
+       the west column, which closes their pitch to about 2.5 um on met2.
+     - ``make compact_floorplan_check`` (118 south pins from x = 20.5 to
+       310.3 um, west column at 330.3 um) and the congestion map of the first
+       placement (runs/compact_layout.rst: the margin below bank 0 at 0.35 of
+       its tracks at worst).
+   * - C3
+     - Only the width shrinks, so the farthest sinks stay far from the root,
+       and spare flops in isolated clusters would add leaves of their own. The
+       tree builder's own leaves broke the register clock-pin slew in an
+       earlier trial.
+     - S
+     - The project's own leaf script builds the tree, as for the base. Spare
+       flops go only to clusters among registers on the clock's own net. A
+       trial tree on the first placement, with every spare and its flops in
+       place, was measured before the region split was kept.
+     - The trial tree in runs/compact_layout.rst (53 stand-in leaves with the
+       spare flops and 54 without; 3.311 ns and 0.678 ns at ss) and ``make
+       compact_clock_report_routed`` (insertion, skew, tree-pin and register
+       clock-pin slew at every corner and mode).
+   * - C4
+     - A reach of 150 um measured straight is up to 212 um Manhattan, while
+       the ECO stage takes a spare only within its Manhattan reach, and the
+       planned mix left out fa_1 and nor2b_1.
+     - S
+     - Reach is measured in Manhattan distance and this build's spare_reach is
+       150 um. Each cluster holds every gate kind that the two ECOs took, fa_1
+       and nor2b_1 among them. The share is taken at the 132 clusters that the
+       reach needs.
+     - ``make compact_spare_map`` (every site within 130.3 um, spares 2.60% of
+       the cell area), seen to fail on the channel protection revision's DEF
+       (runs/compact_layout.rst).
+   * - C5
+     - The plan counted 1,024 bits into the spine; 512 captured bits cross in
+       the built design, and the base's overflows were in and beside the west
+       region and at the east end of the lowest channels.
+     - L
+     - The spine is sized from its cells with the 512 crossing bits, and the
+       first placement is judged in the west region, at the lowest channels'
+       east ends and in the spine.
+     - The congestion map and layout picture of the first placement in
+       runs/compact_layout.rst.

@@ -8,7 +8,8 @@ the grid, the breakpoints, the reciprocals and the ink limit over a 32-bit
 AHB-Lite slave on the fabric clock. This page gives everything that can be seen
 at the ports and registers, and is the reference that the testbench and the
 model are written from. It covers the three revisions of the block (base,
-channel protection and metal-only, see Revisions), and says where they differ.
+channel protection and metal-only, see Revisions), and says where they differ;
+the compact derivative behaves as the metal-only revision.
 
 Ports
 -----
@@ -491,6 +492,13 @@ revision, while the reserved offset of the base reads 0. PROTECT must be read
 before software writes it, since a write of 0 would read the same as the base.
 Both revisions before the metal-only one ignore bit 1 of CTRL, so software
 that sets LOCK on them loses nothing but the protection.
+
+The compact derivative is the metal-only revision's function in a smaller
+outline, with the same RTL, registers and behaviour, so REVISION reads
+0x0000_0003 there too and software treats it as the metal-only revision. A
+register that told the two apart would change the function that the
+derivative keeps; the chip tells its parts apart by its own identification,
+which records which outline it instantiated.
 
 Spare and test logic
 --------------------

@@ -845,6 +845,131 @@ unmutated copy passes. ``make metal_compare`` runs the sustained workload on the
 revision, whose bus trace must show LOCK clear, and on the channel protection
 revision, and requires every result to be equal and in the same cycle.
 
+Compact derivative
+------------------
+
+The fourth build is an area-recovery part for a controller that places each
+engine in a square slot: the metal-only revision's function in a new outline,
+built from the RTL through every stage as a new all-layer part. The three
+released revisions stay as they are.
+
+Function. The derivative's sources are the metal-only revision's, made the same
+way (rtl/ with the patches in eco/ and then metal/ applied to a copy), and
+``make compact_sources_check`` holds them equal to that revision's, file for
+file. REVISION reads 0x0000_0003, because the derivative's registers and
+behaviour are that revision's; the chip tells its parts apart by its own
+identification (Revisions, in Interface of colorsep). The bench, model and cases
+are the metal-only revision's, unchanged.
+
+Outline
+~~~~~~~
+
+The slot replaces the base part's outline target (1.3:1 at 46% starting
+utilization), which it cannot hold: a 1.3:1 die no wider than 2,150 um is at
+most 1,654 um high, less than four macro rows need. The derivative's target is
+a die at most 2,150 um wide and 2,150 um high. The height stays what the base's
+four macro rows need with its three channels and its margins to the north and
+south edges, and the whole saving comes out of the width. Its floorplan check
+holds the utilization counted as the base counts it, 59% within 0.5 points,
+and the die's aspect, 1.02:1 within 1%.
+
+======================  ===================================================  ==========================
+Item                    Derivation                                           Value
+======================  ===================================================  ==========================
+core height             the base's: 769 rows                                 2,091.68 um
+core width              whole sites that 2,150 - 2 x 10.12 um leaves         4,629 sites, 2,129.34 um
+die                     core and 10.12 um (x), 10.88 um (y) on each side     2,149.58 x 2,113.44 um
+die area                                                                     4.543 mm2 (base 5.792 mm2)
+utilization             (346,968 + 2,276,308 um2) / 4.454 mm2                58.90% at the floorplan
+aspect                                                                       1.017:1
+free width              2,129.34 - 2 x 683.1 um                              763.1 um
+======================  ===================================================  ==========================
+
+Macros keep the base's arrangement: two columns of four, long side
+horizontal, unmirrored, port 0 facing west, with the base's row positions
+(edge margins of 69.5 um, gaps of 95.5 um before the tops move to 0.8 um above
+the 6.9 um grid).
+
+Split of the free width
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The free width is shared between the west region, the spine and the east
+region from each region's cell area at the base's first placement and from the
+derivative's own first placement, whose congestion map and picture are in
+Compact derivative, first placement, trial tree and layout (runs).
+
+==========  ==========  ===========================================  =============================================
+Region      Width       Cells at the first placement                 Reason
+==========  ==========  ===========================================  =============================================
+west        320 um      locate fence 44,770 um2 in 250 x 500 um       keeps the locator fence's width and height at
+                        (35.8%), fabric 5,140 um2 in 288 x 300 um     mid height beside the input pins, 30 um to the
+                        (5.9%), the address logic unfenced            halo and 38 um to the core edge for the pins'
+                                                                      wires
+spine       332.6 um    247,123 um2 in the spine fence (50.6%),       the rest: three quarters of the cells and
+                        1,794 um2 in the table read corner            the 512 captured bits that cross from the
+                                                                      channels
+east        110.4 um    39,854 um2 (24.3%)                            the limiter and output buffer beside the 66
+                                                                      output pins, at a quarter of the fence
+==========  ==========  ===========================================  =============================================
+
+The base's overflows were in and beside the west region and at the east ends
+of the lowest channels, so the first placement was judged there as well as in
+the spine. The wire demand map of the first placement puts the spine's bins at
+0.40 of their tracks on average and 1.05 at worst (the base: 0.23 and 1.17),
+the west region at 0.08 and 0.89, the east end of the lowest west channel at
+0.39 and 0.90 (the base: 0.43 and 1.11), and the margin below bank 0 at 0.35 at
+worst. The router found that the placement would route, its tightest area at
+120% of what detailed routing fills with ease and 4% of the die above 100%, and
+global routing then overflowed nowhere.
+
+Pins, power grid, clock and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pins keep the base's edges and rules. The 118 south pins (AHB, ``hclk``,
+``hresetn`` and scan) lie from 20 um east of the west end to 20 um short of the
+west column, which closes their pitch to about 2.5 um on met2: from x = 20.5 to
+310.3 um, west of the column at 330.3 um, so none lands under it. The floorplan
+check holds that span.
+
+The power grid is the base's scheme: met4 straps outside the macros, met5
+straps across the block fed only at their west and east ends, 35 straps a
+net, so 70 feed points a net in signoff/colorsep_compact.sources.toml, which
+``make compact_power_sources`` holds to the layout.
+
+The clock tree is the base's structure and script: the placed trunk from the
+southwest corner to the middle of the spine, the arms, sectors and taps, and
+the project's own leaves, with the macro clock pins on the register tree. One
+``clkbuf_16`` at the pin now drives both trunk inverters, so the port's driver
+sees its small input and the trunks a sharp edge. The trial tree on the first
+placement, with every spare cluster and its flops in place, read 3.270 ns of
+insertion with that buffer against 3.313 ns without it. Two arms for each part
+gained 21 ps but broke 0.75 ns at eight arm inputs, and a third trunk for the
+east arms read 3.434 ns, so neither is used. On the placement with the final
+spare grid the trial tree reads 3.311 ns and 0.678 ns of tree-pin slew at ss:
+0.189 ns of insertion in hand, 11 ps short of the 0.2 ns aimed at, and 72 ps of
+slew, against 30 ps aimed at (Compact derivative, first placement, trial tree
+and layout).
+
+Spare cells are spread over the whole core for changes that are not known yet.
+Clusters stand on a grid whose rows run 126.5 um apart from the middle of the
+south margin, so that a row runs through the middle of every channel and of
+the north margin, with clusters 180 um apart along a row and every other row
+shifted by half that. A grid point inside a macro or its halo moves to the
+nearer side beyond 8 um if that is within half a pitch. Each of the 132
+clusters holds one of each gate kind that the two ECOs took (fa_1, mux2_1,
+inv_1, nand2_1, nor2_1, and2_1, a21oi_1, o21ai_1, xor2_1) and two nor2b_1,
+the full adders' partner, with its tie cell, placed and fixed on legal sites
+before global placement. Spare flops (one ``sdfrtp_1`` and one ``sdfstp_1``)
+go only to clusters with at least four registers on the clock's own net within
+80 um after the first global placement, so that they join those registers'
+leaves, and to the cluster nearest the AHB slave's registers, on ``hclk``:
+18 flops in 9 clusters, outside the scan chains. Every register behind a clock
+gate is on a gated leaf, which a spare flop cannot join. Every site of the
+core outside the macros lies within 130.3 um (Manhattan) of a spare gate, and
+the ECO stage's reach is 150 um; the spares take 2.60% of the standard-cell
+area. ``make compact_spare_map`` reports both and fails on any site beyond
+150 um.
+
 Reference model and test cases
 ------------------------------
 

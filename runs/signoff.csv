@@ -16,6 +16,24 @@ colorsep,setup_slack_ns,0.395692
 colorsep,synth_cells,33208
 colorsep,timed_endpoints,19610
 colorsep,wire_length_um,2.89703e+06
+colorsep-compact,bench_cycles_per_pixel,4
+colorsep-compact,bench_latency_cycles,20
+colorsep-compact,bench_measure_end_ns,814986
+colorsep-compact,bench_measure_start_ns,795952
+colorsep-compact,cell_area_um2,449317
+colorsep-compact,core_area_um2,4.4539e+06
+colorsep-compact,die_area_um2,4.54301e+06
+colorsep-compact,excepted_endpoints,4652
+colorsep-compact,exceptions,18
+colorsep-compact,hold_slack_ns,0.112645
+colorsep-compact,max_delays_ns,51.764
+colorsep-compact,multicycles,3
+colorsep-compact,period_ns,11.764
+colorsep-compact,power_mw,68.2633
+colorsep-compact,setup_slack_ns,0.34311
+colorsep-compact,synth_cells,33635
+colorsep-compact,timed_endpoints,19713
+colorsep-compact,wire_length_um,3.12197e+06
 colorsep-eco,bench_cycles_per_pixel,4
 colorsep-eco,bench_latency_cycles,20
 colorsep-eco,bench_measure_end_ns,814986
