@@ -2,7 +2,8 @@ Integration notes
 =================
 
 These notes are for the team that places the six ``colorsep`` engines in the
-press controller. The behaviour at the ports and registers is given in
+press controller. The compact derivative, for a square slot, has a section of
+its own at the end. The behaviour at the ports and registers is given in
 Interface of colorsep, and the internal plan in Specification of colorsep.
 
 Block abstract
@@ -272,3 +273,83 @@ of the pixel input unit. None of the weight generator, the vertex crossbar, the
 accumulation tree, the AHB slave or the SRAM banks' pin logic lies within
 reach, so a later change there needs new cells and so a new base-layer
 stepping.
+
+The compact derivative
+----------------------
+
+The compact derivative is the metal-only revision's function for a controller
+that places each engine in a square slot of at most 2,150 x 2,150 um. Its RTL,
+registers, behaviour and REVISION value (3) are the metal-only revision's, so
+software treats it as that revision, and the chip tells the parts apart by its
+own identification. It is a new all-layer part, not a stepping of the others:
+its views replace theirs wholesale. ``make compact_handoff`` writes them to
+build/compact/handoff, made as the other revisions' are, with the metal-only
+revision's functional constraints (the base's and the two-cycle paths into the
+limiter's operands).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 2,149.58 x 2,113.44 um (4.543 mm2, 21.6% less than the base's
+2,740.68 x 2,113.44 um), with the same height and all of the saving in the
+width. The supply pins are the met5 straps of VPWR and VGND across the block,
+35 of each, meant to be joined at the west and east edges as on the other
+revisions. The signal pins keep their edges and order:
+
+=========  ========================================================  =================================
+Edge       Pins                                                      Place (um from the south or west)
+=========  ========================================================  =================================
+west       ``pix_in_*`` on met3                                      within 60 of mid height
+west       ``pix_clk``, ``pix_rst_n`` on met3                        20 to 60
+east       ``pix_out_*`` on met3                                     within 80 of mid height
+south      ``ahb_*``, ``hclk``, ``hresetn`` and ``scan_*`` on met2   x = 20.5 to 310.3, about 2.5 apart
+=========  ========================================================  =================================
+
+The 118 south pins stand closer than on the base (4 um apart) and all lie west
+of the west macro column, which starts at x = 330.3 um.
+
+Timing and power against the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At sign-off (runs/compact_layout.rst, ss_100C_1v60 unless named):
+
+=================================================  ==============  ===============
+Figure                                             Compact         Base (1.2)
+=================================================  ==============  ===============
+pix_clk setup, func                                +0.343 ns       +0.396 ns
+hold, func, ff                                     +0.113 ns       +0.122 ns
+pixel input budget, setup / hold                   +0.456 / +0.689 +0.544 / +0.673
+pixel output budget, setup / hold                  +1.027 / +1.269 +1.546 / +1.288
+AHB inputs, setup / hold                           +5.690 / +0.516 +6.777 / +0.557
+AHB outputs, setup / hold                          +7.788 / +1.029 +7.727 / +1.039
+pix_clk insertion, every sink                      3.410 ns        3.497 ns
+pix_clk skew, every sink                           0.444 ns        0.437 ns
+tree-pin transition, ss                            0.696 ns        0.736 ns
+power on the workload, tt                          68.26 mW        68.1 mW
+static drop, worse rail                            0.17%           0.20%
+=================================================  ==============  ===============
+
+Every port budget keeps at least 0.45 ns at ss. The pixel links and the AHB
+inputs keep less slack than on the base, the AHB outputs a little more; the
+worst path of each group is in the sign-off report (slack check). Power is the
+base's within 0.2 mW. The wire length is 3.12 m against the base's 2.90 m,
+0.22 m more; the derivative also carries the 132 spare clusters' tie nets
+over the whole core. A chip timed with another revision's views must take the
+derivative's own views with it.
+
+Spares and their reach
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has spare cells over the whole core rather than beside known
+changes: 132 clusters on a grid, each with fa_1, mux2_1, inv_1, nand2_1,
+nor2_1, and2_1, a21oi_1, o21ai_1, xor2_1, two nor2b_1 and a tie cell, and 18
+flops (one sdfrtp_1 and one sdfstp_1 in each of nine clusters: eight among the
+registers on the pixel clock's own net and one beside the AHB slave on
+``hclk``). Every site of the core outside the macros lies within 130.3 um
+(Manhattan) of an unused spare gate, inside the 150 um that the ECO stage
+reaches, so a later metal-only change can find gates anywhere; the spares take
+2.60% of the standard-cell area. Flops are scarcer: registers behind a clock
+gate sit on gated leaves, which a spare flop cannot join, so a change that
+needs a new register away from those nine clusters needs new cells.
+``make compact_spare_map`` lists the clusters and kinds in
+build/compact/spares.txt.

@@ -70,6 +70,18 @@ edge by bank 1, asks for 120% of what detailed routing fills with ease, and 4%
 of the die for over 100%. After the tree, global routing overflowed on no gcell
 edge in either pass, and detailed routing ended with 0 violations.
 
+.. image:: compact_demand_4_place.png
+   :alt: Wire demand over track supply of the first placement, 20 um bins, blue low to red at 1, macros grey
+
+The map above (runs/compact_demand_4_place.png) was written by
+``python3 scripts/demand_map.py --def build/compact/layout/4_place.def`` with
+the technology, cell and SRAM LEFs and ``--picture``; the picture below
+(runs/compact_layout_4_place.png) by scripts/layout_picture.tcl in OpenROAD
+from the same DEF, scaled to 500 pixels.
+
+.. image:: compact_layout_4_place.png
+   :alt: First placement of the compact derivative: two columns of four SRAM banks, the spine between them, the locators in the west, the east cells along the east edge
+
 The layout picture of the first placement shows the spine full from north to
 south, narrowed south of bank 1's top edge to the part east of the table read
 corner, the locators in a block at mid height in the west region, the east
