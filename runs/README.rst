@@ -46,6 +46,10 @@ signoff_6 (afa50a3) base     make signoff, PASS (8)        +0.396        0      
 signoff_6 (afa50a3) eco      make signoff, PASS (8)        +0.067        0          +0.121      0             0             434,415
 signoff_6 (afa50a3) metal    make signoff, OPEN (7)        +0.055        0          +0.121      0             0             434,415
 signoff_7 (1ec8f21) metal    sign-off, --release, PASS     +0.055        0          +0.121      0             0             434,415
+compact_layout trial         first placement, repair       +0.878        0          +0.142
+compact_layout run 5         repair after the tree         +0.553        0          +0.070
+compact_layout               GDS, ECO (flow's figures)     +0.302        0          +0.117      0             0 router
+compact_layout               sign-off, PASS                +0.343        0          +0.113      0             0             449,320
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.
@@ -70,5 +74,6 @@ signoff_7 (1ec8f21) metal    sign-off, --release, PASS     +0.055        0      
 
 ``scan_and_xprop``, ``spare_cells``, ``mutants_1``, ``flow_signoff_correlation``,
 ``equivalence_two_step``, ``handoff_sdc``, ``mask_xor`` and ``spare_map``
-record checks and comparisons rather than layouts. The eco_protect rows are the channel protection revision, judged on
+record checks and comparisons rather than layouts. The compact_layout rows are
+the compact derivative. The eco_protect rows are the channel protection revision, judged on
 the ECO stage's own extraction except where sign-off is named.
