@@ -313,21 +313,21 @@ Timing and power against the base
 
 At sign-off (runs/compact_layout.rst, ss_100C_1v60 unless named):
 
-=================================================  ==============  ===============
-Figure                                             Compact         Base (1.2)
-=================================================  ==============  ===============
-pix_clk setup, func                                +0.343 ns       +0.396 ns
-hold, func, ff                                     +0.113 ns       +0.122 ns
-pixel input budget, setup / hold                   +0.456 / +0.689 +0.544 / +0.673
-pixel output budget, setup / hold                  +1.027 / +1.269 +1.546 / +1.288
-AHB inputs, setup / hold                           +5.690 / +0.516 +6.777 / +0.557
-AHB outputs, setup / hold                          +7.788 / +1.029 +7.727 / +1.039
-pix_clk insertion, every sink                      3.410 ns        3.497 ns
-pix_clk skew, every sink                           0.444 ns        0.437 ns
-tree-pin transition, ss                            0.696 ns        0.736 ns
-power on the workload, tt                          68.26 mW        68.1 mW
-static drop, worse rail                            0.17%           0.20%
-=================================================  ==============  ===============
+=================================================  ================  ================
+Figure                                             Compact           Base (1.2)
+=================================================  ================  ================
+pix_clk setup, func                                +0.343 ns         +0.396 ns
+hold, func, ff                                     +0.113 ns         +0.122 ns
+pixel input budget, setup / hold                   +0.456 / +0.689   +0.544 / +0.673
+pixel output budget, setup / hold                  +1.027 / +1.269   +1.546 / +1.288
+AHB inputs, setup / hold                           +5.690 / +0.516   +6.777 / +0.557
+AHB outputs, setup / hold                          +7.788 / +1.029   +7.727 / +1.039
+pix_clk insertion, every sink                      3.410 ns          3.497 ns
+pix_clk skew, every sink                           0.444 ns          0.437 ns
+tree-pin transition, ss                            0.696 ns          0.736 ns
+power on the workload, tt                          68.26 mW          68.1 mW
+static drop, worse rail                            0.17%             0.20%
+=================================================  ================  ================
 
 Every port budget keeps at least 0.45 ns at ss. The pixel links and the AHB
 inputs keep less slack than on the base, the AHB outputs a little more; the

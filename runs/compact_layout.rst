@@ -57,7 +57,7 @@ east region                         0.75, 0.12       0.54, 0.03
 margin below bank 0                 0.35, 0.11       0.36, 0.10
 lowest west channel                 0.60, 0.24       0.67, 0.24
 its east end and mouth              0.90, 0.39       1.11, 0.43
-east end of the lowest east channel 0.41, 0.07       0.09, 0.02
+east end, lowest east channel       0.41, 0.07       0.09, 0.02
 ==================================  ===============  ===============
 
 The spine is the busiest part, at twice the base's mean, with its worst bin at
