@@ -671,7 +671,7 @@ metal_masks: $(METAL_MASKS_BEFORE) $(METAL_MASKS_AFTER)
 SPARE_DEF := $(METAL_FINAL).def
 SPARE_MAP := $(METAL_DIR)/spares.txt
 
-metal_spares: $(SPARE_DEF)
+metal_spares: $(SPARE_DEF) | $(LAYOUT_SRAM_LEF)
 	mkdir -p $(dir $(SPARE_MAP))
 	python3 scripts/spare_map.py --def $(SPARE_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(LAYOUT_SRAM_LEF) \
 	    --out $(SPARE_MAP)
@@ -707,11 +707,13 @@ $(COMPACT_DESIGN): $(STAMPS)/compact_sources.sum
 COMPACT_CHECKED := $(COMPACT_SRC)
 
 # design.json names each file by its folder, so it is compared with the folders taken out.
+# Python's byte-code caches, which the case generator may leave beside the model, are no
+# sources and are left out.
 compact_sources_check: $(COMPACT_DESIGN) $(METAL_DESIGN)
-	diff -r --exclude=design.json $(METAL_SRC) $(COMPACT_CHECKED)
+	diff -r --exclude=design.json --exclude=__pycache__ $(METAL_SRC) $(COMPACT_CHECKED)
 	diff <(sed 's|$(METAL_SRC)/|SOURCES/|g' $(METAL_DESIGN)) \
 	    <(sed 's|$(COMPACT_CHECKED)/|SOURCES/|g; s|$(COMPACT_SRC)/|SOURCES/|g' $(COMPACT_CHECKED)/design.json)
-	@echo "compact sources: $$(find $(COMPACT_CHECKED) -type f | wc -l) files equal to the metal-only revision's"
+	@echo "compact sources: $$(find $(COMPACT_CHECKED) -type f -not -path '*/__pycache__/*' | wc -l) files equal to the metal-only revision's"
 
 .PHONY: compact_sources compact_sources_check
 
@@ -848,12 +850,12 @@ COMPACT_SPARE_REACH := 150
 COMPACT_SPARE_SHARE := 3.0
 
 # The same on the placed design, which CI runs
-compact_spare_map_placed: $(COMPACT_PLACED).def
+compact_spare_map_placed: $(COMPACT_PLACED).def | $(LAYOUT_SRAM_LEF)
 	python3 scripts/spare_map.py --def $(COMPACT_PLACED).def --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(LAYOUT_SRAM_LEF) \
 	    --metric manhattan --reach $(COMPACT_SPARE_REACH) --require-reach --max-share $(COMPACT_SPARE_SHARE) \
 	    --out $(COMPACT_DIR)/spares_placed.txt
 
-compact_spare_map: $(COMPACT_SPARE_DEF)
+compact_spare_map: $(COMPACT_SPARE_DEF) | $(LAYOUT_SRAM_LEF)
 	mkdir -p $(dir $(COMPACT_SPARE_MAP))
 	python3 scripts/spare_map.py --def $(COMPACT_SPARE_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(LAYOUT_SRAM_LEF) \
 	    --metric manhattan --reach $(COMPACT_SPARE_REACH) --require-reach --max-share $(COMPACT_SPARE_SHARE) \
