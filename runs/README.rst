@@ -49,7 +49,11 @@ signoff_7 (1ec8f21) metal    sign-off, --release, PASS     +0.055        0      
 compact_layout trial         first placement, repair       +0.878        0          +0.142
 compact_layout run 5         repair after the tree         +0.553        0          +0.070
 compact_layout               GDS, ECO (flow's figures)     +0.302        0          +0.117      0             0 router
-compact_layout               sign-off, PASS                +0.343        0          +0.113      0             0             449,320
+compact_layout               sign-off, PASS                +0.343        0          +0.113      0             0             449,317
+signoff_8 (77bf89d) base     make signoff, release, PASS   +0.396        0          +0.122      0             0             432,378
+signoff_8 (77bf89d) eco      make signoff, release, PASS   +0.067        0          +0.121      0             0             434,415
+signoff_8 (77bf89d) metal    make signoff, release, PASS   +0.055        0          +0.121      0             0             434,415
+signoff_8 77bf89d compact    make signoff, release, PASS   +0.343        0          +0.113      0             0             449,317
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.

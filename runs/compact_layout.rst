@@ -171,7 +171,7 @@ hold +0.113 ns at ff (an AHB write data input) and +0.455 ns at ss, shift setup
 +0.865 ns; register clock-pin slew 130.75 ps at tt; static drop 0.17% on VGND
 and 0.16% on VPWR; 68.26 mW on the workload; DRC, LVS, antennas and routing
 clean; die 2149.6 x 2113.4 um against 2,150 um; 4 cycles a pixel and 20 of
-latency. Cell area 449,320 um2 and 3.122 m of wire.
+latency. Cell area 449,317 um2 and 3.122 m of wire.
 
 The project's checks on the same build all passed: the sources check (64
 files equal to the metal-only revision's; a copy with one line added to
