@@ -56,3 +56,19 @@ its GDS gives the same digest, 1acf972b89a0 (9,706,532 records).
 
 Release 1.3 is commit 77bf89d. Figures through the SRAMs rest on their
 typical-only view and are estimates.
+
+Record of the derivative from the clean build
+---------------------------------------------
+
+``signoff run signoff/colorsep_compact.toml --record`` then ran on the same
+clean build, in the same checkout brought to commit 29f6995 (documents only
+after 77bf89d), in about 14 min:
+
+::
+
+    SIGNOFF PASS colorsep-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote the derivative's 18 figures to runs/signoff.csv, which came out equal
+to the committed file, so the derivative's record is the clean run's as well.
+The three revisions' records were not written again in this release; their
+record checks passed against release 1.2's rows.

@@ -44,7 +44,9 @@ the three revisions' rows from release 1.2 (the metal-only one renewed
 unchanged in 1.2.1), and the derivative's row from its sign-off in the
 project's build of the same layout
 ([runs/compact_layout.rst](runs/compact_layout.rst)); the clean run measured
-the same figures and wrote no record. The four failed project steps are the
+the same figures and wrote no record, and a `--record` run of the derivative
+on the same clean build afterwards (SIGNOFF PASS, 29 passed) left
+runs/signoff.csv unchanged. The four failed project steps are the
 direct proofs of the final netlists against their RTL, which gave no verdict
 within 1800 s and are listed in signoff/pending; the two-step proofs of all
 four passed. The base's, the channel protection revision's and the metal-only
