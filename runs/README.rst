@@ -80,4 +80,6 @@ signoff_8 77bf89d compact    make signoff, release, PASS   +0.343        0      
 ``equivalence_two_step``, ``handoff_sdc``, ``mask_xor`` and ``spare_map``
 record checks and comparisons rather than layouts. The compact_layout rows are
 the compact derivative. The eco_protect rows are the channel protection revision, judged on
-the ECO stage's own extraction except where sign-off is named.
+the ECO stage's own extraction except where sign-off is named. ``releases``
+gives each release with its commit and the sign-off run that made it, newest
+first.
