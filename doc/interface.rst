@@ -308,8 +308,8 @@ The link goes down when ``hresetn`` is asserted. The assertion of
 ``pix_rst_n`` clears the pixel side at once and reaches the slave through two
 ``hclk`` flops, so the slave sees the link down once ``pix_rst_n`` has been low
 for four ``hclk`` periods (80 ns), which leaves one period for the wires. The
-link comes up again once the release of both resets has reached both domains. We count the rising edges of
-``hclk`` from the first one after the later release, which is edge 1. For
+link comes up again once the release of both resets has reached both domains. The rising edges of
+``hclk`` are counted from the first one after the later release, which is edge 1. For
 ``hresetn``, which is released synchronously, edge 1 is the first edge that
 samples it high.
 

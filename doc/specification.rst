@@ -105,7 +105,7 @@ cycle 17 of this pixel, so the channels and the pass flag are copied once more
 for the scaling.
 
 The latency is 20 cycles against the limit of 22, so two more stages can still
-be added where timing needs them. We scale all eight channels on four shared
+be added where timing needs them. All eight channels are scaled on four shared
 multipliers over cycles 18 and 19 rather than seven in one cycle. K goes
 through a multiplier like the others and is then selected unscaled, so the
 next stepping can scale K or protect another channel by changing that select,
@@ -584,7 +584,7 @@ Clock tree
 
 ``pix_clk`` enters at the south end of the west edge, far from most of the
 macros and from the spine, where most of the registers lie. The tree above
-the clock gates is placed by our own script, stage by stage, and the tree
+the clock gates is placed by the project's own script, stage by stage, and the tree
 builder makes only the ``hclk`` tree. The structure, from the leaves up, is as
 follows.
 
@@ -688,7 +688,7 @@ trial subtractions, the digit select and the remainder mux back to the
 remainder register. At placement it meets its clock with 2.161 ns to spare
 (Divide step).
 
-The static drop is small against its limit. We plan with 20 mW in the macros
+The static drop is small against its limit. The plan takes 20 mW in the macros
 (2.5 mW each, the figure that the drop analysis assumes) and 15 mW in the logic,
 an estimate that the sustained workload's activity will replace. At 1.60 V that
 is 22 mA on each net. A met5 strap of 2.74 mm at 3.2 um width and 0.0285 ohm a

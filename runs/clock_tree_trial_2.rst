@@ -1,8 +1,8 @@
 Second clock tree on the first placement
 =========================================
 
-We rebuilt the pix_clk tree on the placement of the first trial (4_place.odb,
-30,983 cells) and measured it with the insertion and skew script at
+The pix_clk tree was rebuilt on the placement of the first trial (4_place.odb,
+30,983 cells) and measured with the insertion and skew script at
 ss_100C_1v60, propagated clocks, placement estimates and the 5% late derate.
 Routing, extraction, repair after the tree and sign-off were not run, so every
 figure below is an estimate before routing.
@@ -29,7 +29,7 @@ Stage delays
 At ss a clkbuf_16 costs 0.20 ns with a light load and 1.08 ns per pF more, and
 a clkinv_16 0.06 to 0.11 ns and 0.67 ns per pF. The met3 and met4 clock wire
 is about 0.19 fF and 0.16 ohm per um, so on a 2.4 mm trunk the driver's load
-costs far more than the wire's own delay. We timed single chains from the pin
+costs far more than the wire's own delay. Single chains were timed from the pin
 to the centre of the spine:
 
 =================================================  ==================
@@ -53,7 +53,7 @@ One clkinv_16 at the pin drives the trunk to the centre of the spine. Three
 inverters at the centre drive the west, spine and east arms, a north and a
 south inverter in each column drive two taps each, and the taps are inverters
 too, so every path has four. The placed nets get double width and spacing on
-met1 to met4. Below the taps we build the leaves ourselves: the registers
+met1 to met4. Below the taps the project's script builds the leaves: the registers
 behind each gate are split into leaves of at most 24 pins within 160 um, and
 the leaves into branches of at most eight. A group with one branch has it
 beside its gate, and a group with more gets a root buffer beside the gate and

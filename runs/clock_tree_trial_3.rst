@@ -1,9 +1,9 @@
 Third clock tree, on the placement with repair
 ===============================================
 
-We built the pix_clk tree again on the newest placement (the re-synthesized
-netlist, placed setup WNS +0.853 ns with ideal clocks) and then added the
-repair after the tree as a stage of its own. Every figure is at
+The pix_clk tree was built again on the newest placement (the re-synthesized
+netlist, placed setup WNS +0.853 ns with ideal clocks), and the repair after
+the tree was then added as a stage of its own. Every figure is at
 ss_100C_1v60 with propagated clocks, placement estimates and the 5 % late
 derate, measured by the project's insertion and skew script over all 4,200
 pix_clk sinks, the 16 macro clock pins included. Routing and extraction were
@@ -20,7 +20,7 @@ this run               3.256 ns    0.499 ns  0.787 ns    0.005 ns
 limit                  3.5 ns      0.6 ns    3.5 ns      0.6 ns
 =====================  ==========  ========  ==========  ========
 
-Both limits are met, but not with the margin we aimed at (3.2 ns and
+Both limits are met, but not with the margin aimed at (3.2 ns and
 0.45 ns), so 0.24 ns of insertion and 0.10 ns of skew are left for routing
 and extraction. The latest sink is u_pixel_output.g_entry[4].value[25] at
 3.256 ns and the earliest is the clk1 pin of bank 3 at 2.757 ns. The figures
@@ -108,7 +108,7 @@ What is left open
 
 * The session that builds the tree reads its own latest sink 0.08 ns lower
   (3.173 ns) than the report script does on the saved database, and the
-  earliest sink 0.04 ns lower. We did not find why. Because of it the pad
+  earliest sink 0.04 ns lower. The cause was not found. Because of it the pad
   window does not translate exactly into the reported skew: windows of
   0.25 and 0.30 ns both gave 0.499 ns.
 * The earliest sinks are macro clock pins that share a leaf with later

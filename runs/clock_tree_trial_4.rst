@@ -3,7 +3,7 @@ Fourth clock tree, in the project's own build
 
 The third tree met both limits on an earlier netlist, but the project's own
 build (the make flow from synthesis through the repair stage) gave an
-insertion of 3.448 ns and a skew of 0.657 ns, over the 0.6 ns limit. We
+insertion of 3.448 ns and a skew of 0.657 ns, over the 0.6 ns limit. This run
 found why the tree-building session read its sinks lower than the report
 on the saved database, let the delay pads run until they converge, and
 made the spine's arms stronger. Every figure is at ss_100C_1v60 with
@@ -40,7 +40,7 @@ and extraction.
 Why the two sessions differed
 -----------------------------
 
-We compared the setup of the two sessions first. Both read the same
+The setup of the two sessions was compared first. Both read the same
 constraints, so the port's driving cell gives 0.354 ns at pix_clk in each.
 Both source the same wire and layer resistances, set the clock layers to
 met3 and met4, and propagate pix_clk. The paths differed only in the wire
@@ -60,8 +60,8 @@ the stored rule again changes nothing. Only a rule created anew in that
 session brought the figure back to 3.399 ns. The building session without
 the rule gave exactly the report's 3.448 ns.
 
-We now assign the rule after the last estimate, just before the database is
-written. The tree is therefore balanced and reported on the widths that
+The rule is now assigned after the last estimate, just before the database
+is written. The tree is therefore balanced and reported on the widths that
 every later session sees, which is the higher of the two estimates. The rule
 is still in the database for the router, and the routed wires will be wider
 than the estimates assume. The pads made by insert_buffer used to take the

@@ -2,8 +2,8 @@ Fifth clock tree, clock pin slew and scan enable
 ================================================
 
 The first sign-off run on a routed layout found three electrical faults in
-the clock tree and the repair stages. We fixed two of them in the tree and
-the repair after it, and kept the SRAM address and mask wires free of
+the clock tree and the repair stages. Two of them were fixed in the tree and
+the repair after it, and the SRAM address and mask wires were kept free of
 repair. All figures below come from the make flow through the repair stage
 (make post_cts clock_report), on placement estimates, so routing and
 extraction are still to come. Insertion and skew are at ss_100C_1v60 with
@@ -78,7 +78,7 @@ The copies of a clock gate were tied to its SCE net, a leaf of the placed
 scan enable tree, which then reached across the die (75 loads on
 scan_en_l13813). The functional constraints hold scan_en at 0, and the
 timer gives a constant net no wire load and no slew, so neither the repair
-stages nor our report saw it. The repair stage now lifts the case on
+stages nor the clock report saw it. The repair stage now lifts the case on
 scan_en, runs repair_design with a 30 % slew margin and sets the case
 again before timing repair. It inserted 47 buffers and resized 44 cells.
 The router's repair_design runs with the case set, so it never sees these
@@ -128,5 +128,5 @@ with leaf buffers were not run, so every figure rests on placement
 estimates. The settings change made the worktree rebuild floorplan to
 placement from the committed scripts. The "before" figures come from the
 placement copied from the main build, and they equal those of the
-previous run record (3.321 ns, 0.300 ns). We did not check that the
-rebuilt placement matches that copy exactly.
+previous run record (3.321 ns, 0.300 ns). Whether the rebuilt placement
+matches that copy exactly was not checked.

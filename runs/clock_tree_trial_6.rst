@@ -4,9 +4,9 @@ Sixth clock tree, routed insertion
 On the routed layout, extracted as the ECO stage extracts it (the kit's
 maximum calibre rules at ss and the kit's via resistances), the pix_clk
 tree read 3.682 ns of insertion against the 3.5 ns limit, where the
-placement estimates had read 3.41 ns. We measured each stage on both, found
-that the tree's double-width rule made the router step the long tree nets
-through single via3 cuts, and routed the tree at the default rule. Figures
+placement estimates had read 3.41 ns. Each stage was measured on both. The
+tree's double-width rule made the router step the long tree nets through
+single via3 cuts, so the tree was routed at the default rule. Figures
 are from ``make gds clock_report_routed`` on 9_eco, at ss_100C_1v60 with the
 5 % late derate.
 
@@ -25,7 +25,7 @@ setup WNS, ECO stage               +0.341 ns   +0.475 ns
 hold WNS, ECO stage                +0.131 ns   +0.130 ns
 =================================  ==========  ==========  =========
 
-Insertion is met, but not with the margin we wanted (aim 3.35 ns).
+Insertion is met, but not with the margin aimed at (3.35 ns).
 
 Stage delays
 ------------
@@ -66,7 +66,7 @@ nets. At the default rule clk_trunk routes with 11 via3 cuts, the arm
 input slew falls from 0.845 to 0.719 ns at ss, and the centre trunk's
 branch arrives about 0.2 ns earlier at the taps.
 
-We also tried a clkbuf_16 repeater at the corner of the centre trunk with
+A clkbuf_16 repeater was also tried at the corner of the centre trunk with
 clock wires estimated at 0.24 ohm/um: the buffer cost 0.64 ns, the arm
 inputs came 0.3 ns later, and the estimated latest sink was 3.652 ns, so
 that was dropped before routing.

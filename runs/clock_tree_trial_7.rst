@@ -67,7 +67,7 @@ as faults (about 10,000), and after three starts at that count it stopped
 repairing antennas in the timing ECO stage. Run 7 cuts each keep-out back
 from all held metal by the layer's spacing; the router then counts 170, and
 ``drt::check_drc`` after the keep-outs are removed reads 0 in the route,
-final and ECO stages. We also set the estimate's clock wire values to the
+final and ECO stages. The estimate's clock wire values were also set to the
 routed tree's (0.41 ohm and 0.149 fF per um); the tree stage's estimate did
 not move, so the setting was taken out again.
 
@@ -120,8 +120,8 @@ nets, whose new wires read up to 2.23 ns; a twentieth gave 3.10 ns. With no keep
 beside the leaves the base read 3.353 ns, but the revision then missed setup
 by 0.019 ns in the flow and left a net of its read-back path routed over
 2,587 um between cells 262 um apart (2.21 ns of slew at
-``u_cfg_cdc._1263_/B2``), and repair on that net's wires did not mend it. We
-had no fix that we could judge before the release run, so the flow keeps
+``u_cfg_cdc._1263_/B2``), and repair on that net's wires did not mend it. No
+fix could be judged before the release run, so the flow keeps
 release 1.0's route, and the base's routed insertion stays 3.497 ns.
 
 On the way, with the clock-path line in the constraints that every stage

@@ -3,7 +3,7 @@ Divide step restructured and compared with its first revision
 
 The limiter's divide step runs from the remainder register through three
 trial subtractions and the digit select back to the remainder, in one cycle.
-We restructured the divider and placed both revisions with the same flow, at
+The divider was restructured, and both revisions were placed with the same flow, at
 ss_100C_1v60 with 5 % OCV and 3 % setup uncertainty, on placement wire
 estimates and ideal clocks. The clock tree, routing, extraction and sign-off
 were not run on either.
@@ -36,8 +36,8 @@ the old form fired there.
 Placed slack of the loop
 ------------------------
 
-We synthesized and placed each revision with the project's stages, then
-reported the paths from the divider's remainder registers to themselves
+Each revision was synthesized and placed with the project's stages, and then
+the paths were reported from the divider's remainder registers to themselves
 (report_checks -from and -to on u_ink_limiter.u_divider.remainder_q and
 quotient_q).
 
@@ -99,10 +99,10 @@ as ripple chains of full adders (about 0.93 ns a falling carry at this
 corner), since the loop meets its clock with its synthesis margin either way,
 and the 11-bit chain came out at 5.85 ns against 5.59 ns for the 14-bit one.
 
-We also placed a copy that splits each 11-bit subtraction at bit 6 and
+A copy was also placed that splits each 11-bit subtraction at bit 6 and
 selects its upper half by the lower half's borrow. The loop went to
 +2.311 ns and the path from the stage 14 bit to +1.721 ns, for 30 more cells.
-We kept the simpler form, because the loop already closes with 2.2 ns to
+The simpler form was kept, because the loop already closes with 2.2 ns to
 spare at placement.
 
 Loop comparison
@@ -127,7 +127,7 @@ Results left at one per four cycles, from cycle 66,711 to 74,899. A one-off
 script also checked the 2,048 results against the reference model, and all
 matched.
 
-To see the comparison fail, we ran it on a copy of the divider whose select
+To see the comparison fail, it was run on a copy of the divider whose select
 for digit 2 took the sign of the S trial instead of the 2S trial. It exited
 with status 1 at the first result:
 
@@ -143,7 +143,7 @@ the script with status 1 as well.
 Unit checks
 -----------
 
-A unit testbench of our own, outside the repository, ran the restructured
+A unit testbench written for this check, outside the repository, ran the restructured
 divider over every A < S <= 1785 (1,594,005 pairs) against floor(256 A / S)
 with no error, in Verilator and in the four-state simulator. Both revisions
 gave the same quotient for all 4,194,304 pairs of 11-bit A and S. With stage
@@ -178,7 +178,7 @@ operands to remainder                                           +2.835 ns       
 
 The restructured divider placed gave +2.161 ns on the loop, and the routed,
 extracted layout gives it 0.65 ns more. The placed run timed ideal clocks on
-placement wire estimates, and we did not break that difference down. The ECO
+placement wire estimates, and that difference was not broken down. The ECO
 leaves the divider
 as it is, so the two revisions differ by 2 ps on the loop and 20 ps on the
 operand path, where the revision's new cycle 12 logic sits next to the

@@ -3,7 +3,7 @@ First timing ECO on the routed layout
 
 A full sign-off of 8_final found one setup miss and two hold misses, while the
 final stage's own timing on its extracted wires read setup +0.510 ns and hold
-+0.074 ns. We added a layout stage after the final one, flow/eco.tcl, which
++0.074 ns. A layout stage was added after the final one, flow/eco.tcl, which
 repairs the routed database in place and routes only what changed. The GDS,
 the routed clock report and the netlist checks now read its database, 9_eco.
 
@@ -118,8 +118,8 @@ cell area (um2)                  428,090            430,270             sign-off
 Sign-off on 9_eco
 -----------------
 
-We ran ``signoff run signoff/colorsep.toml --only
-slack,electrical,routing,antenna,placement --out build/signoff_eco`` on
+``signoff run signoff/colorsep.toml --only
+slack,electrical,routing,antenna,placement --out build/signoff_eco`` ran on
 9_eco.def and 9_eco.gds, in 6.5 minutes:
 
 .. code-block:: text

@@ -4,8 +4,8 @@ Final netlists proved in two steps
 The direct proofs of each revision's final routed netlist against its RTL
 ended without a verdict at their 1800 s budget in signoff_4. On the base, 140
 compare points at the SRAM data inputs stayed undecided. On the channel
-protection revision no relation between the registers was found. We now prove
-each final netlist the way a production flow does, in two steps through its
+protection revision no relation between the registers was found. Each final
+netlist is now proved the way a production flow does, in two steps through its
 synthesized netlist, with the same equivalence checker.
 
 Steps
@@ -37,7 +37,7 @@ Together the two steps tie the final netlist to the RTL. Step 2 shows that
 the final netlist, started in the same state as the synthesis and with each
 gate copy in its gate's state, stays in the same state and gives the same
 outputs. Step 1 shows that the synthesis
-behaves as the RTL after reset. The chain of the two is our argument and is
+behaves as the RTL after reset. The chain of the two is the project's argument and is
 not checked by a tool.
 
 Constants and mappings
@@ -75,7 +75,7 @@ buffers, resized cells, patch   Hold and repair buffers, scan_en's buffer tree, 
                                 the ECO's patch cones are compared as logic and need no mapping.
 ==============================  ==================================================================
 
-We tried the base's second step once without the rule on pulses and
+The base's second step was tried once without the rule on pulses and
 crossings and once without the gate copies standing for their gate. Both
 ended with exit 2, the first on the synchronizer stage that the chain reads
 and the second on the 256 copies without a partner.
@@ -147,7 +147,7 @@ The direct proofs, ``make equivalence_final`` and ``make eco_equivalence``,
 still end without a verdict. They stay in ``make signoff``, and the two-step
 proofs run there as project checks beside them. The chain of the two steps
 is an argument, not a proof that one tool made. Neither step looks at scan
-shift, at ``scan_out``, or at glitches on clocks and resets. We did not run
-``make signoff`` or a sign-off run, only the four targets and the runs with a
-changed gate. A faulty synthesis can hold ``make signoff`` for up to the
+shift, at ``scan_out``, or at glitches on clocks and resets. Neither
+``make signoff`` nor a sign-off run was made, only the four targets and the
+runs with a changed gate. A faulty synthesis can hold ``make signoff`` for up to the
 1800 s budget before the step fails.

@@ -4,14 +4,14 @@ Flow and sign-off timing on the base layout
 The ECO stage (flow/eco.tcl) repairs setup with a margin of 0.30 ns and hold
 with 0.10 ns, because sign-off had read the paths that failed on the earlier
 routed layout about 0.22 ns (setup) and 0.07 ns (hold) worse than the stage's
-own timing. We re-timed the worst paths of the signed-off base layout in both
+own timing. The worst paths of the signed-off base layout were re-timed in both
 set-ups to find where they part.
 
 The base is 9_eco as built at commit db26e3c. ``git log`` shows that no commit
 between db26e3c and 4bb23cf, which recorded the sign-off run, touched flow/, constraints/ or
 tools/. build/layout has been rebuilt from a later commit since, so the runs
 after that read sign-off's copy of the base DEF, whose SHA-256 (0176b04a...) is
-the one that sign-off recorded for 9_eco.def. All our runs and scripts are in
+the one that sign-off recorded for 9_eco.def. All the runs and scripts of this record are in
 build/correlation.
 
 What was compared
@@ -22,7 +22,7 @@ Flow set-up
    corners in one session (ss and ff cell Liberty, the layout's SRAM view),
    the functional SDC, propagated clocks, the kit's via resistance, the
    router's extraction with the calibre maximum and minimum rules, and each
-   SPEF read for its own corner. Our session gave the stage's own figures after
+   SPEF read for its own corner. This session gave the stage's own figures after
    repair (setup +0.475 ns, hold +0.130 ns).
 
 Sign-off set-up
@@ -32,9 +32,9 @@ Sign-off set-up
    SDC, on-chip variation analysis, recovery, removal and clock gating checks.
    It gave sign-off's figures exactly.
 
-We then crossed the two, each timer on the other's SPEF and the SDC read
-before or after the wires. Beside the four paths below, we compared the slack
-of every functional endpoint in sign-off's sta.tsv with the flow's. Derates
+The two were then crossed, each timer on the other's SPEF and the SDC read
+before or after the wires. Beside the four paths below, the slack of every
+functional endpoint in sign-off's sta.tsv was compared with the flow's. Derates
 (5 % on cells and wires, 10 % on the SRAM) apply in both. Removing them moves
 the setup path below from +0.475 to +1.059 ns in the flow session, so the
 remark in the record of the first timing ECO that set_timing_derate changed
@@ -134,7 +134,7 @@ endpoints. Those paths cross the die on long nets, for example
 ``u_cfg_cdc.write_data_q`` to the bank ``din0_q`` registers. Many register
 paths read pessimistic instead, by up to 0.30 ns, most of them in the weight
 generator and the output buffer. None
-of the router's extraction options that we tried (coupling threshold, search
+of the router's extraction options tried (coupling threshold, search
 reach and context depth, older engine versions, the legacy engine) moved the
 long-net capacitance toward sign-off's. No setting in flow/ causes this part.
 
@@ -165,7 +165,7 @@ $report_stem.before`` and ``report_timing_summary "before repair"``:
 
 Nothing between the two places needs the constraints, and the SDC is still
 read once. The extraction after repair keeps the register picked before it,
-which moves little because the tree is kept from repair. We ran these lines
+which moves little because the tree is kept from repair. These lines ran
 in a copy of the stage's set-up on the base layout (fourth row above), not the
 whole stage with repair and routing.
 
@@ -209,8 +209,8 @@ Not checked
 * flow/route.tcl and flow/final.tcl also read the SDC with the tree marked as
   built before they have wires, so their port budgets may start from the
   wrong register too. They were not re-timed.
-* Where sign-off reads better than the flow on the same wires, we did not find
-  out why. That is the hrdata_q paths from ``u_cfg_cdc.request`` under their
+* Where sign-off reads better than the flow on the same wires, the cause was
+  not found. That is the hrdata_q paths from ``u_cfg_cdc.request`` under their
   ``set_max_delay -ignore_clock_latency`` (5.5 ns) and output hold at
   ``pix_out_data``, ``scan_out`` and ``pix_in_ready`` (up to 0.32 ns at ss,
   0.12 ns at ff). They make the flow pessimistic, never optimistic.

@@ -1,12 +1,12 @@
 First floorplan, placement and trial clock tree
 ===============================================
 
-We ran the layout stages (floorplan, power grid, scan swap, placement, clock
-tree) on the first synthesized netlist, 30,983 cells and 4,259 flops, with the
+The layout stages (floorplan, power grid, scan swap, placement, clock
+tree) ran on the first synthesized netlist, 30,983 cells and 4,259 flops, with the
 functional constraints, at ss_100C_1v60 with 8 threads. The SRAM timing view is
 typical only, so every figure through a macro is an estimate. Routing, repair
 after the tree and sign-off were not run. Before the netlist existed, the same
-scripts were tried on a stand-in netlist of our own with the eight macros and
+scripts were tried on a stand-in netlist made for the trial, with the eight macros and
 37,700 cells, which is not part of the project.
 
 Floorplan
@@ -26,7 +26,7 @@ utilization            46.01 % at the floorplan, 46.98 % after the scan swap
 The kit's LEF puts port 0 read data on the bottom edge (141 to 530 um from the
 west end), port 0 write data on the bottom edge (116 to 296 um) and port 1 read
 data on the top edge (143 to 531 um), as the plan states. Port 0 has 47 control
-and write pins, port 1 has 11, so we summed the distance of all of them from the
+and write pins, port 1 has 11, so the distance of all of them was summed from the
 middle of the west region, where the address generator and the configuration
 registers sit, for each orientation:
 
@@ -102,7 +102,7 @@ Trial clock tree
 ----------------
 
 The trial tree misses both limits at ss_100C_1v60. hclk meets them (0.81 ns,
-4 ps). We changed the structure four times on the stand-in netlist and twice
+4 ps). The structure was changed four times on the stand-in netlist and twice
 on the real one:
 
 =====================================================  ==========  ========

@@ -74,7 +74,7 @@ whose wells already ran through those rows. via4 and met5 stay the same
 because the ECO kept the power grid.
 
 The last row is the metal-only revision's GDS as the stage had written it
-when we ran the check (11_metal.gds with sha256 starting 8ccd6f17842f). Its
+when the check ran (11_metal.gds with sha256 starting 8ccd6f17842f). Its
 only differences are the eight allowed layers:
 
 .. code-block:: text
@@ -104,12 +104,12 @@ pair                       read    XOR     texts   wall clock  memory
 Most of the XOR time goes into flattening the eight SRAM macros and the cells
 for every tile. On met1 of the bad pair, tiles of 100 um took 36 s against
 38 s at 250 um, and tiles of 1000 um 63 s. KLayout's deep mode took 105 s
-there, so we kept the tiles.
+there, so the tiles were kept.
 
 Error cases
 -----------
 
-We also ran the script on small GDS files written for the purpose in /tmp,
+The script also ran on small GDS files written for the purpose in /tmp,
 each against a file with one met1 box and one poly box.
 
 =================================================  ====  ==================================================
@@ -136,6 +136,6 @@ anchor only, not by size or orientation. The metal revision's table is from
 one state of a stage still being worked on, so ``make metal_masks`` has to run
 again on its final GDS, and only that run writes the hand-off copy.
 The layer map of stream_gds.py has no entry for the shapes of a DEF's FILLS
-section, which KLayout names met1.FILL and so on, so we expect fill placed
-there to be dropped before it reaches the GDS or this check. We did not try
-it, because the DEFs here have no such section.
+section, which KLayout names met1.FILL and so on, so fill placed there is
+expected to be dropped before it reaches the GDS or this check. This was not
+tried, because the DEFs here have no such section.

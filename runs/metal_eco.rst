@@ -11,8 +11,8 @@ typical-only view.
 Where the change goes
 ---------------------
 
-We read the channel protection revision's final netlist and timed its
-sign-off database at ss before writing the patch. The decoded register write
+The channel protection revision's final netlist was read and its sign-off
+database timed at ss before the patch was written. The decoded register write
 (the nand3 ``_4765_`` and the buf_12 ``rebuffer2355`` after it) drives the
 answer and ``cfg_done``, the HOLD strobe, PROTECT's strobe and all the
 clock-gate enables, and the answer side of it is the revision's worst path

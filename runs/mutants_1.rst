@@ -1,11 +1,11 @@
 Mutant survivors of the first testbench
 =======================================
 
-We ran ``signoff run signoff/colorsep.toml --only mutants`` on the RTL with the
-testbench as first landed, read the RTL around each survivor, and worked out
+``signoff run signoff/colorsep.toml --only mutants`` ran on the RTL with the
+testbench as first landed. The RTL around each survivor was read to work out
 which port behaviour it changes. Four of the six changed behaviour that users
-can see. One of these was already in the interface specification, and we
-added the other three to it. Each then got a check in the existing runs, with
+can see. One of these was already in the interface specification, and the
+other three were added to it. Each then got a check in the existing runs, with
 no new run. The other two are equivalent, and the reasons are given below. The
 design was not changed.
 
@@ -46,7 +46,7 @@ Register reads are checked always, and writes and table reads only when no
 pixel was accepted from 20 cycles before the address phase on. Those counts
 hold only on an idle link. A transfer sampled less than three ``hclk`` cycles
 after the previous one ended waits up to three cycles more, while the
-handshake returns to zero. We added that sentence to the specification, and
+handshake returns to zero. That sentence was added to the specification, and
 the bench allows it. All runs together now check 48,625 transfers. The mutant
 fails in every run, at the first register read (``read 0x4000 ... had 6 wait
 states, not 5 to 5``).
@@ -55,7 +55,7 @@ states, not 5 to 5``).
 waits for the pipeline, the mutant still makes the write in the one cycle in
 which ``cfg_abort`` is high, if the pipeline empties in exactly that cycle. The
 specification only said that a caught access is made once or not at all, and
-the mutant keeps to that. We added the rule that the RTL follows (Resets). The
+the mutant keeps to that. The rule that the RTL follows was added (Resets). The
 pixel domain sees the assertion at the second ``pix_clk`` edge after it, and a
 waiting access is made only if the pipeline is empty in the cycle that ends at
 that edge or earlier. The scoreboard now holds back each write that ``hresetn``
@@ -71,8 +71,8 @@ have been dropped. The mutant fails in all three resets runs (``read 0x410c
 ``stage1`` stays high through every reset after the first. The pixel logic then
 leaves reset one edge after ``pix_rst_n`` rises, not two. ``CTRL.HOLD`` keeps
 ``pix_in_ready`` low until software clears it, so only the slave sees the
-difference: the link comes up one ``pix_clk`` period early. We added the lower
-bound to the specification (Resets). The release travels through the
+difference: the link comes up one ``pix_clk`` period early. The lower bound
+was added to the specification (Resets). The release travels through the
 synchronizer, two more ``pix_clk`` edges and two ``hclk`` edges, so no transfer
 sampled within 3 x 11.764 + 2 x 20 = 75.3 ns of the release is carried. The
 scoreboard checks this bound on every transfer. The resets run now has a
@@ -86,7 +86,7 @@ three resets runs.
 after each write, the old value of the written register. The specification
 said nothing about ``ahb_hrdata`` outside a read. The register holds its value
 in the RTL, which is also what a bus monitor and the power figures expect, so
-we added to the specification (AHB-Lite slave) that ``ahb_hrdata`` is loaded
+the specification gained the rule (AHB-Lite slave) that ``ahb_hrdata`` is loaded
 only for the last cycle of a read answered OKAY and that ``hresetn`` clears it
 to 0. The bench's bus master now compares ``ahb_hrdata`` on every ``hclk`` edge
 with the last word read. The mutant fails every run at the first write.
@@ -125,7 +125,7 @@ The bench checked STATUS exactly only with the stream quiet. It now also
 checks that EMPTY reads 0 when accepted pixels cover the whole transfer, from
 its address phase to its end. Each pixel counts for 18 cycles after its
 acceptance, and it is before the output buffer for 19. The config runs check
-six such reads each. To see this check fail, we built the bench once on a copy
+six such reads each. To see this check fail, the bench was built once on a copy
 of config_regs.sv, outside the repository, in which EMPTY always reads 1. The
 config runs then fail at the first such read (``read 0x4004 ... returned
 0x00000001 with pixels in flight over the whole transfer``).
@@ -135,6 +135,6 @@ Runs
 
 The bench (``tb/run_bench.sh``, all twelve runs in Verilator) passes before and
 after, in 14.2 s and 11.8 s. The mutant check took 244 s before and 233 s
-after. Both used four cores. We ran each survivor on the new bench by hand, on
-the mutant check's netlist, before running the check again. Nothing was run on
+after. Both used four cores. Each survivor was run on the new bench by hand, on
+the mutant check's netlist, before the check ran again. Nothing was run on
 a netlist or in the four-state simulator for these changes.

@@ -1,7 +1,7 @@
 Repair at placement, locator region and synthesis margin
 ========================================================
 
-We closed setup at placement on pix_clk at ss_100C_1v60, with scan flops,
+Setup was closed at placement on pix_clk at ss_100C_1v60, with scan flops,
 clock gates, 5 % OCV (10 % on the SRAM's typical-only view) and 3 % setup
 uncertainty from the functional constraints, and ideal clocks. The goal was a
 worst slack no worse than -0.59 ns, 5 % of the period. Every figure here uses
@@ -10,9 +10,9 @@ SRAM view, so those are estimates. The clock tree, routing and sign-off were
 not run.
 
 The netlist of the first trial had been synthesized before the last changes
-to seven RTL files and the functional constraints. We synthesized the current
-RTL again (30,778 cells, 4,272 flops) and ran floorplan, grid, scan swap and
-placement on it. The weight generator now has its Y and K fraction copies,
+to seven RTL files and the functional constraints. The current RTL was
+synthesized again (30,778 cells, 4,272 flops), and floorplan, grid, scan swap
+and placement ran on it. The weight generator now has its Y and K fraction copies,
 which the old netlist lacked.
 
 Repair

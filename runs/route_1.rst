@@ -1,11 +1,11 @@
 First routing on the repaired clock tree
 ========================================
 
-We ran the new routing stage on the database after the tree and its repair
+The new routing stage ran on the database after the tree and its repair
 (6_post_cts.odb, 38,404 cells without the taps, and the eight macros), with
 signals on met1 to met4 and clocks on met3 and met4. The stage stops at global
 routing, because the channel between banks 0 and 1 in the west column
-overflows under every layer setting we tried. A trial past that point is
+overflows under every layer setting tried. A trial past that point is
 described below, and its figures are not a result of the stage. The SRAM timing
 view is typical only, so every path through a macro is an estimate.
 

@@ -1,21 +1,21 @@
 Second routing attempt: read path of the configuration port
 ===========================================================
 
-We pointed the layout at the platform's technology and cell LEFs, which
-sign-off reads, rebuilt from the floorplan and looked for the cause of the
-overflow between banks 0 and 1. The stage still stops at global routing, now
+The layout was pointed at the platform's technology and cell LEFs, which
+sign-off reads, and rebuilt from the floorplan. Then the cause of the overflow
+between banks 0 and 1 was sought. The stage still stops at global routing, now
 on 13 tracks over 11 gcell edges, none of them in that channel. Detailed
 routing, the final stage, the GDS and sign-off were not run. The netlist is
 the one synthesized from the current RTL (the weight generator changed since
-the first routing record), so the first row below is our own global route of
+the first routing record), so the first row below is a separate global route of
 the old database and not a run of the new one. The SRAM view is typical only.
 
 Cause
 -----
 
-We counted, on the guides of a global route of the old database, every net
-crossing a vertical line through the middle of the west column (x = 850 um)
-and traced each one through buffers and inverters to its source and sinks.
+On the guides of a global route of the old database, every net crossing a
+vertical line through the middle of the west column (x = 850 um) was counted
+and traced through buffers and inverters to its source and sinks.
 136 of the 246 nets between banks 0 and 1, and 93 of the 144 below bank 0,
 are captured port 0 words of a bank, each bit going to the crossbar and to
 a gate named after the fabric's read data register:
@@ -83,8 +83,8 @@ E: D with 40 um bands and one along the corner's top       18 on 18     spine we
 In D every overflowing edge is vertical and one or two tracks over a
 capacity of 12 to 16. Global-route wire length fell from 4.36 to 3.63 m.
 The router's met3 and met4 resources read 666,342 and 482,234 in the stage
-against 745,329 and 720,608 in our route of the old database; we did not
-find why (the two LEFs give those layers the same pitch, width and
+against 745,329 and 720,608 in that route of the old database. The
+cause was not found (the two LEFs give those layers the same pitch, width and
 spacing).
 
 Other figures of run D, all before routing:
@@ -108,10 +108,10 @@ What failed or was not run
   setup and hold, and the layout picture were not run.
 * ``make floorplan_check`` fails one of its checks on run D: "chain 1 forks
   or breaks after 126 flops; 3875 of 4272 scan flops are in chains", while
-  the placement log stitched 523 flops into each pixel chain. We did not find
-  the cause, and did not check whether it fails on the committed scripts
-  with the new netlist. scripts/ci_placed.tcl was not run.
+  the placement log stitched 523 flops into each pixel chain. The cause was
+  not found, and whether it fails on the committed scripts with the new
+  netlist was not checked. scripts/ci_placed.tcl was not run.
 * The remaining overflow sits where the configuration registers meet the
-  locator region and at the top of the table mux's corner. Next we would look
-  at which registers feed the locators across that edge before changing any
-  band again.
+  locator region and at the top of the table mux's corner. The next step would
+  be to look at which registers feed the locators across that edge before
+  changing any band again.

@@ -1,9 +1,9 @@
 Third routing attempt: configuration registers beside the locators
 ==================================================================
 
-We listed the nets over every overflowing gcell edge of the routing stage,
-with driver and sinks traced through buffers, then moved the configuration
-registers into the locator region and the port's address decode into the
+The nets over every overflowing gcell edge of the routing stage were listed,
+with driver and sinks traced through buffers. The configuration registers were
+then moved into the locator region and the port's address decode into the
 fabric region. The first global route of the stage now has no overflow. The
 stage still stops, now at the check after repair on global routes, on 3
 tracks over 3 gcell edges. Detailed routing, antennas, the final stage, the
@@ -124,8 +124,8 @@ What failed or was not run
   are mostly the words of bank 0's port 1 and bank 1's port 0, captured in
   that channel on their way to the crossbar and the table read mux, with
   repair buffers among them. In run A the capture registers of bank 2 and of
-  bank 5 (east column) also sat there, pulled by the same loads; we did not
-  recheck that in run D. The next step is to keep each bank's capture
+  bank 5 (east column) also sat there, pulled by the same loads. That was not
+  checked again in run D. The next step is to keep each bank's capture
   registers beside its own macro pins, then list the edges' nets again.
 * ``make placed_checks`` and ``make clock_report`` ran on run D's database
   after the tree and pass; ``make clock_report`` still reads 6_post_cts only.

@@ -1,10 +1,10 @@
 Fourth routing attempt: capture registers and the route reserve
 ================================================================
 
-The layout now runs through to the GDS. We tried to hold each bank's capture
-registers beside their macro pins and dropped the idea, because every variant
-overflowed more than the committed placement. We then halved the global
-route's reserve on met1 and met2. Both global routes of the stage, the first
+The layout now runs through to the GDS. Holding each bank's capture registers
+beside their macro pins was tried and dropped, because every variant
+overflowed more than the committed placement. The global route's reserve on
+met1 and met2 was then halved. Both global routes of the stage, the first
 one and the one after repair, then finish without overflow, and the detailed
 route ends with no violations and no antenna faults. Sign-off's placement,
 routing and antenna checks pass on the final DEF. The SRAM view is typical
@@ -13,8 +13,8 @@ only, so every path through a macro is an estimate.
 Capture registers
 -----------------
 
-We listed where the capture registers of each bank and port sat after the
-clock tree. Port 1's registers were beside their pins in six of the eight
+The places of the capture registers of each bank and port after the clock
+tree were listed. Port 1's registers were beside their pins in six of the eight
 banks. Port 0's had drifted toward the crossbar and the table read mux, up to
 750 um from their pins. Bank 3's were at y = 862 to 1028 um, with their pins
 at 1620 um. Some of bank 5's, from the east column, were at x = 1156 um, in
@@ -27,22 +27,22 @@ the spine:
 
    u_vertex_xbar._1063_ (a22o_1): A1 select, A2 capture0_q[16], B1 select, B2 capture0_q[0]
 
-We gave each bank and port a region 20 um deep along the span of its read
-data pins, found from the macro pins that drive the registers, and put each
-gate that reads two registers of port 1 into port 1's region. Port 0's words
-also feed the table read mux, so we tried port 0 both in and out of the
-bands. We also tried moving the read data registers of the configuration
-port into the table read corner, beside their hold gates.
+Each bank and port was given a region 20 um deep along the span of its read
+data pins, found from the macro pins that drive the registers, and each gate
+that reads two registers of port 1 went into port 1's region. Port 0's words
+also feed the table read mux, so port 0 was tried both in and out of the
+bands. The read data registers of the configuration port were also tried in
+the table read corner, beside their hold gates.
 
 The first global route of the stage then overflowed in every variant (runs B
 to E below). With port 0 in bands, every table word of banks 1 to 3 and 5 to
 7 ran down to the top of the table read corner (y = 490 to 503 um) and
 overflowed its vertical edges, which have a capacity of 13 or 14 tracks
 there. Left free, the same registers had lined up along that strip instead.
-The read data registers in the corner made it worse in both trials, and we
-did not find why. The placement is sensitive to such
+The read data registers in the corner made it worse in both trials, and the
+cause was not found. The placement is sensitive to such
 changes, and a one-track result does not tell a better placement from a
-lucky one. We kept none of these changes.
+lucky one. None of these changes was kept.
 
 Route reserve
 -------------
@@ -51,8 +51,8 @@ On the committed scripts the route after repair left one track over the
 adjusted capacity on each of three gcell edges, at the east end of the
 channel between banks 0 and 1. The router reported free tracks on all three.
 That channel needs nearly every horizontal track, and each edge under a met4
-strap has up to a third fewer vertical tracks than the others. We halved the
-reserve on met1 (0.1 to 0.05) and met2 (0.2 to 0.1) in flow/settings.tcl.
+strap has up to a third fewer vertical tracks than the others. The reserve was
+halved on met1 (0.1 to 0.05) and met2 (0.2 to 0.1) in flow/settings.tcl.
 met3 and met4 keep none, as before. The grid was not changed. The detailed
 route reached no violations in its sixth pass, so the smaller reserve is
 enough here.
@@ -113,8 +113,8 @@ What failed or was not run
   run.
 * In both global routes the router also counted tracks between the DEF's
   tracks on met3 and met4 (745,329 and 720,608 against 666,254 and 481,378).
-  The detailed route was clean all the same. We did not check how many wires
-  it put off the DEF's tracks.
+  The detailed route was clean all the same. How many wires it put off the
+  DEF's tracks was not checked.
 * The GDS stream warned that it found no LEF of the SRAM and drew a dummy
   macro before merging the SRAM layout. DRC and LVS were not run.
 * ``make clock_report`` still reads 6_post_cts only, not the routed database.

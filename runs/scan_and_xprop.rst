@@ -1,7 +1,7 @@
 Scan shift and four-state reset check
 =====================================
 
-We ran both checks on the netlist of the post-tree stage (6_post_cts), written
+Both checks ran on the netlist of the post-tree stage (6_post_cts), written
 from its database by ``make build/layout/6_post_cts.v``, and the four-state check
 also on the RTL. No routed netlist exists yet, so neither check has been run on
 the final layout.

@@ -1,7 +1,7 @@
 First full sign-off
 ===================
 
-We ran the whole sign-off once on a routed layout, however dirty, so that every
+The whole sign-off ran once on a routed layout, however dirty, so that every
 class of violation would be on the table. The layout came from the committed
 scripts at 63ce69d (with the spare cells) through the tree repair, then through
 a scratch copy of the routing stage that only warned on global-route overflow

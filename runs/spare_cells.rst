@@ -1,7 +1,7 @@
 Spare cells for the channel protection ECO
 ==========================================
 
-We added two groups of spare cells to the placement stage, so that the ECO
+Two groups of spare cells were added to the placement stage, so that the ECO
 described under ECO provisions in the Specification of colorsep finds gates
 and flops next to the logic it changes. The groups are made by
 flow/spares.tcl, which the placement stage sources right after global
@@ -44,13 +44,13 @@ one.
 Sizing
 ------
 
-We sized the limiter's mix from a synthesis of its operand logic before and
+The limiter's mix was sized from a synthesis of its operand logic before and
 after the change (sum S over the unprotected channels, protected sum as the
 total less S, allowance max(0, LIMIT - protected sum), a bypass select for
 each channel). The change came to 159 cells more: 64 mask gates (nor2b), 73
 full adders, 10 inverters, 8 muxes (a22o) and 18 small gates, less 14 cells
 that it removes, most of them buffers. The register decode needs about 25
-more by our count: an offset compare, a write enable, eight hold muxes and
+more, counted as follows: an offset compare, a write enable, eight hold muxes and
 eight read terms. Each group also holds flops for the eight register bits
 and a few more, so the register can sit at either end of its wires. This
 matters because today's limit path already spends 3.3 ns crossing the die
@@ -95,7 +95,7 @@ Protection from repair
 
 The gates and ties are dont_touch from the moment they are made. The flops
 are not, because the pix_clk tree moves their clock pins onto leaf buffers
-with insert_buffer. We tried them as dont_touch, and the clock tree stage
+with insert_buffer. In a trial with them as dont_touch, the clock tree stage
 stopped at its first stand-in buffer, because insert_buffer refuses a load
 pin on a dont_touch cell (spare_config_7 there).
 
@@ -111,7 +111,7 @@ it uses.
 Checks
 ------
 
-We compared the flow at this tree (HEAD, no spares) with the spares, both
+The flow at this tree (HEAD, no spares) was compared with the spares, both
 built in one folder each from the same synthesized netlist, through the
 stage after the tree.
 

@@ -4,7 +4,7 @@ SRAM address and mask pin drivers
 The SRAM view limits its 176 address and mask pins (addr0, addr1, wmask0 of
 each bank) to 0.04 ns of transition. The base signed off with those pins
 listed under ``[[timing.macro_pin]]``, at 0.044 to 0.047 ns at ss, each pin
-driven by an inv_16 beside it with a buf_6 in front. We redesigned the driver
+driven by an inv_16 beside it with a buf_6 in front. The driver was redesigned
 from the Liberty tables, and every pin now meets the limit at ss, tt and ff on
 the routed, extracted layout, so the entry is gone and sign-off holds the pins
 to the view's own limit. Figures are from ``make layout clock_report_routed``
@@ -75,8 +75,8 @@ at g_bank[5] din0_q. On placement estimates it is 3.444 ns where it was
 latest path runs through sector 17, whose five taps lie on both sides of the
 east column's lowest macro, so the sector inverter was placed at the macro's
 south edge and drives 0.46 pF in 0.77 ns, against 0.42 to 0.55 ns for the
-other sectors. We tried three changes at the tree stage, judged on the clock report, and
-kept none:
+other sectors. Three changes were tried at the tree stage, judged on the clock report, and
+none was kept:
 
 =======================================  ============  ============
 tree stage change                        estimate      routed
@@ -93,8 +93,8 @@ path later, and four bands in the east column gave the latest sink on the
 estimate 19 ps back but routed 5 ps later at another bank. Insertion stays
 met by 2 ps, and the revision, whose clock tree is frozen, has to keep it.
 
-We also tried to build the tree on the placement of the narrow inverters and
-swap them only after it, in the stage after the tree, so that the tree would
+A further trial built the tree on the placement of the narrow inverters and
+swapped them only after it, in the stage after the tree, so that the tree would
 see the base's old placement. Judged on the routed clock report:
 
 =============================================  ============  ================================

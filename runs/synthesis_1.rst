@@ -1,7 +1,7 @@
 Cell count at the first synthesis
 =================================
 
-We synthesized the complete RTL at ss_100C_1v60 with the functional
+The complete RTL was synthesized at ss_100C_1v60 with the functional
 constraints and, for synthesis alone, 1.5 ns of extra setup uncertainty on
 ``pix_clk`` (see Placement timing, first round). The counts below are from
 ``make synth`` at commit a916a2b (``build/synth/cell_counts.txt``), before scan
