@@ -245,7 +245,7 @@ fractions of 0, so the all-low product is 2^32 and its weight saturates at
 Worked example
 ~~~~~~~~~~~~~~
 
-We follow pixel 0x6F823D3B through the configuration of the full-grid test case
+The worked example follows pixel 0x6F823D3B through the configuration of the full-grid test case
 (6 x 6 x 6 x 9 nodes, LIMIT = 1,020). Its axis values are C = 59, M = 61,
 Y = 130 and K = 111. The model prints every step of it with
 ``python3 model/colorsep_model.py trace tests/cases/full_grid.hex 0x6F823D3B``.
@@ -326,7 +326,7 @@ two clocks to one ``pix_clk`` period and check no hold between them, because the
 data beside a synchronizer is held for the whole phase. The wait states that
 this gives at the bus are listed under AHB-Lite slave in Interface of colorsep.
 
-We use four phases rather than a toggle because of the resets. The reset value
+Four phases are used rather than a toggle because of the resets. The reset value
 of every handshake flop is its idle value, so a flop cleared by its own reset
 can only end a phase, never start or answer one. In a toggle handshake the
 phase lies in whether the two flops differ, and clearing one side alone turns
@@ -342,8 +342,8 @@ not yet made. That copy is also low while ``pix_rst_n`` is asserted, and it
 crosses back into ``hclk`` as the link state of the slave. While the link is
 down the slave starts no request, ends a pending one with ERROR and answers
 every new transfer with ERROR, so the link is up only once the release of both
-resets has reached both sides. We avoid a direct asynchronous clear from the
-other domain's reset because its release is asynchronous to the running clock,
+resets has reached both sides. A direct asynchronous clear from the
+other domain's reset is avoided because its release is asynchronous to the running clock,
 so the flops could leave reset in different cycles and show a false request or
 acknowledge (Design review, row R1).
 
