@@ -6,6 +6,9 @@ TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
 # Synthesis: synthesize OUT_DIR,SDC,RTL_FILES
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) 2>&1 | tee $(1)/synth.log
 
+# Synthesis of the faster grade, with the margin taken from its own period
+synthesize_fast = gatesyn tools/fast_synth.tcl $(1) $(2) $(3) 2>&1 | tee $(1)/synth.log
+
 # Layout: run_layout SCRIPT,LOG
 # Options that only this tool takes reach the scripts through LAYOUT_OPTIONS.
 LAYOUT_OPTIONS := tools/layout_options.tcl
