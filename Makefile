@@ -888,6 +888,116 @@ compact_handoff_sdc_check: $(COMPACT_HANDOFF_DIR)/colorsep_func.sdc $(COMPACT_HA
 
 .PHONY: compact_handoff compact_handoff_sdc_check
 
+# Faster grade
+# The metal-only revision's function with the pixel clock at 100 MHz, in the base's slot,
+# built from its RTL through every stage as a new part. Its sources are the metal-only
+# revision's with fast/rtl.patch applied, which restructures the paths that miss at 10 ns,
+# and its layout runs the base's stages with flow/fast_settings.tcl read after the base's
+# settings, into build/fast/layout.
+FAST_DIR := $(BUILD)/fast
+FAST_SRC := $(FAST_DIR)/src
+FAST_DESIGN := $(FAST_SRC)/design.json
+FAST_SETTINGS := flow/fast_settings.tcl
+# FAST_RTL_PATCH may name another patch, to try a change in a build folder of its own.
+FAST_RTL_PATCH := $(wildcard fast/rtl.patch)
+FAST_PATCHES := $(METAL_PATCHES) $(FAST_RTL_PATCH)
+FAST_PERIOD := 10.0
+
+# Constraints of the grade
+# Both modes read the period first and the crossing bounds last. The functional mode also
+# takes the revisions' two-cycle paths of the configuration into the limiter's operands.
+FAST_SDC_PERIOD := constraints/colorsep_fast_period.sdc
+FAST_SDC_CROSSINGS := constraints/colorsep_fast_crossings.sdc
+FAST_SDC_FUNC := $(FAST_SDC_PERIOD) constraints/colorsep_fast_func.sdc eco/colorsep_func.sdc $(FAST_SDC_CROSSINGS)
+FAST_SDC_SHIFT := $(FAST_SDC_PERIOD) constraints/colorsep_fast_shift.sdc $(FAST_SDC_CROSSINGS)
+
+$(eval $(call digest,fast_sources,$(FAST_PATCHES) scripts/eco_design.py scripts/fast_design.py $(shell git ls-files $(ECO_COPIED)),period=$(FAST_PERIOD) sdc=$(FAST_SDC_FUNC)))
+
+fast_sources: $(FAST_DESIGN)
+
+$(FAST_DESIGN): $(STAMPS)/fast_sources.sum
+	rm -rf $(FAST_SRC)
+	mkdir -p $(FAST_SRC)
+	cp -r $(ECO_COPIED) $(FAST_SRC)/
+	for patch in $(FAST_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(FAST_SRC) < $$patch; done
+	cd $(FAST_SRC) && python3 model/gen_cases.py --out tests/cases
+	python3 scripts/eco_design.py $@ $(FAST_SRC) > $@.copy
+	python3 scripts/fast_design.py $@.copy --period-ns $(FAST_PERIOD) --sdc $(FAST_SDC_FUNC) > $@.new
+	rm $@.copy
+	mv $@.new $@
+
+.PHONY: fast_sources
+
+# Synthesis of the grade
+# Synthesis reads one constraint file, so the functional files are joined in their order.
+FAST_SYNTH_DIR := $(FAST_DIR)/synth
+FAST_NETLIST := $(FAST_SYNTH_DIR)/colorsep.v
+FAST_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FAST_DESIGN)"))["files"]))')
+
+$(eval $(call digest,fast_synth,$(RTL) $(FAST_PATCHES) tools/fast_synth.tcl $(FAST_SDC_FUNC) scripts/cell_counts.tcl,threads=$(THREADS)))
+
+fast_synth: $(FAST_NETLIST)
+
+$(FAST_NETLIST): $(STAMPS)/fast_synth.sum $(FAST_DESIGN)
+	rm -rf $(FAST_SYNTH_DIR)
+	mkdir -p $(FAST_SYNTH_DIR)
+	cat $(FAST_SDC_FUNC) > $(FAST_SYNTH_DIR)/colorsep_func.sdc
+	$(call synthesize_fast,$(FAST_SYNTH_DIR),$(FAST_SYNTH_DIR)/colorsep_func.sdc,$(FAST_RTL))
+	tclsh scripts/cell_counts.tcl $@ $(SLOW_LIB) $(SRAM_LIB) | tee $(FAST_SYNTH_DIR)/cell_counts.txt
+
+.PHONY: fast_synth
+
+# Layout stages of the grade
+FAST_LAYOUT_DIR := $(FAST_DIR)/layout
+FAST_PLACED := $(FAST_LAYOUT_DIR)/4_place
+FAST_ROUTED := $(FAST_LAYOUT_DIR)/8_final
+FAST_FINAL := $(FAST_LAYOUT_DIR)/9_eco
+FAST_ENV = BUILD_DIR=$(FAST_LAYOUT_DIR) LAYOUT_SETTINGS=$(FAST_SETTINGS) SDC_FILE="$(FAST_SDC_FUNC)"
+
+# fast_stage STAGE,DATABASE,INPUT,MORE_FILES
+define fast_stage
+$(eval $(call digest,fast_$(1),flow/$(1).tcl flow/settings.tcl $(FAST_SETTINGS) $(3) $(4),threads=$(LAYOUT_THREADS)))
+
+fast_$(1): $(FAST_LAYOUT_DIR)/$(2).odb
+
+$(FAST_LAYOUT_DIR)/$(2).odb: $(STAMPS)/fast_$(1).sum | $(LAYOUT_SRAM_LIB)
+	mkdir -p $(FAST_LAYOUT_DIR)
+	$(FAST_ENV) NETLIST=$(FAST_NETLIST) IN_DB=$(3) OUT_DB=$$@ $$(call run_layout,flow/$(1).tcl,$(FAST_LAYOUT_DIR)/$(2).log)
+endef
+
+$(eval $(call fast_stage,floorplan,1_floorplan,$(FAST_NETLIST)))
+$(eval $(call fast_stage,power_grid,2_power_grid,$(FAST_LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call fast_stage,scan_swap,3_scan_swap,$(FAST_LAYOUT_DIR)/2_power_grid.odb))
+$(eval $(call fast_stage,place,4_place,$(FAST_LAYOUT_DIR)/3_scan_swap.odb,flow/scan_chains.tcl flow/spares.tcl flow/spare_grid.tcl flow/clock_trace.tcl $(FAST_SDC_FUNC)))
+$(eval $(call fast_stage,clock_tree,5_clock_tree,$(FAST_PLACED).odb,$(FAST_SDC_FUNC) flow/clock_trace.tcl))
+$(eval $(call fast_stage,post_cts,6_post_cts,$(FAST_LAYOUT_DIR)/5_clock_tree.odb,$(FAST_SDC_FUNC) flow/sram_pins.tcl))
+$(eval $(call fast_stage,route,7_route,$(FAST_LAYOUT_DIR)/6_post_cts.odb,$(FAST_SDC_FUNC) $(LAYOUT_SRAM_LEF) flow/sram_pins.tcl))
+$(eval $(call fast_stage,final,8_final,$(FAST_LAYOUT_DIR)/7_route.odb,$(FAST_SDC_FUNC)))
+$(eval $(call fast_stage,eco,9_eco,$(FAST_ROUTED).odb,$(FAST_SDC_FUNC) flow/sram_pins.tcl flow/via_resistance.tcl flow/eco_steps.tcl flow/held_wires.tcl))
+
+# The placement and ECO stages write their DEF and parasitics beside their database.
+$(FAST_PLACED).def: $(FAST_PLACED).odb
+	test -s $@
+
+$(FAST_FINAL).def $(FAST_FINAL).slow.spef $(FAST_FINAL).fast.spef $(FAST_FINAL).spef: $(FAST_FINAL).odb
+	test -s $@
+
+$(FAST_LAYOUT_DIR)/%.v: $(FAST_LAYOUT_DIR)/%.odb
+	$(FAST_ENV) IN_DB=$< VERILOG_FILE=$@ $(call run_layout,scripts/write_views.tcl,$(FAST_LAYOUT_DIR)/$*.views.log)
+
+$(eval $(call digest,fast_gds,scripts/stream_gds.py $(FAST_FINAL).def $(LAYOUT_SRAM_LEF),python=$(PYTHON_EXE)))
+
+fast_gds: $(FAST_FINAL).gds
+
+$(FAST_FINAL).gds: $(STAMPS)/fast_gds.sum
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(FAST_FINAL).def --lef $(TECH_LEF) --lef $(CELL_LEF) \
+	    --lef $(LAYOUT_SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@ 2>&1 | tee $(FAST_FINAL).gds.log
+
+fast_layout: fast_gds
+
+.PHONY: fast_floorplan fast_power_grid fast_scan_swap fast_place fast_clock_tree fast_post_cts \
+    fast_route fast_final fast_eco fast_gds fast_layout
+
 # Figures of the signed-off layouts
 # OpenROAD reads sign-off's own database, parasitics and constraints of each revision:
 # the divide step's slack and the worst slack of each interface's port paths at ss.

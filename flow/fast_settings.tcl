@@ -1,0 +1,46 @@
+# Layout settings of the faster grade, read after flow/settings.tcl
+# The grade is the metal-only revision's function at 100 MHz, a drop-in for the base's slot.
+# Every setting that is not named here is the base's, so the outline, macro places, pins and
+# power grid come out as the base's.
+
+# Outline
+# The die and core are the base's: the die 2740.68 um wide and the core as high as the
+# base's four macro rows, three channels and margins need. The utilization then follows
+# from the grade's cells, and the floorplan check holds the figure of its first synthesis.
+set die_width_target 2740.68
+set core_height_target 2091.68
+set target_utilization 0.46
+
+# Spare cells
+# Clusters on a grid over the whole core as in the compact derivative (flow/spare_grid.tcl),
+# with the same mix of gates, and flops only where registers lie around a cluster.
+set spare_units {}
+set spare_grid_cells {
+  sky130_fd_sc_hd__fa_1 1
+  sky130_fd_sc_hd__nor2b_1 2
+  sky130_fd_sc_hd__mux2_1 1
+  sky130_fd_sc_hd__inv_1 1
+  sky130_fd_sc_hd__nand2_1 1
+  sky130_fd_sc_hd__nor2_1 1
+  sky130_fd_sc_hd__and2_1 1
+  sky130_fd_sc_hd__a21oi_1 1
+  sky130_fd_sc_hd__o21ai_1 1
+  sky130_fd_sc_hd__xor2_1 1
+}
+set spare_grid_flops {
+  sky130_fd_sc_hd__sdfrtp_1 1
+  sky130_fd_sc_hd__sdfstp_1 1
+}
+set spare_row_pitch 126.5
+set spare_column_pitch 180.0
+set spare_column_phase 95.0
+set spare_grid_clearance 8.0
+set spare_flop_registers 4
+set spare_flop_radius 80.0
+set spare_fabric_clock hclk
+set spare_reach 150.0
+
+# Clock tree
+# One clkbuf_16 at the pin drives both trunk inverters, as in the compact derivative, where
+# it kept 43 ps of insertion against the tree without it.
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
