@@ -284,7 +284,7 @@ define handoff_sdc
 	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl 2>&1 | tee $@.log | grep '^handoff sdc'
 endef
 
-# handoff_rules DIR,FINAL,FUNC_SDC_FILES,SIGNOFF_RUN
+# handoff_rules DIR,FINAL,FUNC_SDC_FILES,SIGNOFF_RUN[,SHIFT_SDC_FILES]
 define handoff_rules
 $(1)/colorsep.gds: $(2).gds
 	mkdir -p $$(@D)
@@ -293,8 +293,8 @@ $(1)/colorsep.gds: $(2).gds
 $(1)/colorsep_func.sdc: $(3) scripts/handoff_sdc.tcl $(4)/layout/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(4)/parasitics/$(corner).spef)
 	$$(call handoff_sdc,$(2),$(4),$(3))
 
-$(1)/colorsep_shift.sdc: $(SDC_SHIFT) scripts/handoff_sdc.tcl $(4)/layout/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(4)/parasitics/$(corner).spef)
-	$$(call handoff_sdc,$(2),$(4),$(SDC_SHIFT))
+$(1)/colorsep_shift.sdc: $(or $(5),$(SDC_SHIFT)) scripts/handoff_sdc.tcl $(4)/layout/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(4)/parasitics/$(corner).spef)
+	$$(call handoff_sdc,$(2),$(4),$(or $(5),$(SDC_SHIFT)))
 
 $(1)/timing_model.sdc: $(3)
 	mkdir -p $$(@D)
@@ -952,7 +952,7 @@ FAST_LAYOUT_DIR := $(FAST_DIR)/layout
 FAST_PLACED := $(FAST_LAYOUT_DIR)/4_place
 FAST_ROUTED := $(FAST_LAYOUT_DIR)/8_final
 FAST_FINAL := $(FAST_LAYOUT_DIR)/9_eco
-FAST_ENV = BUILD_DIR=$(FAST_LAYOUT_DIR) LAYOUT_SETTINGS=$(FAST_SETTINGS) SDC_FILE="$(FAST_SDC_FUNC)"
+FAST_ENV = BUILD_DIR=$(FAST_LAYOUT_DIR) LAYOUT_SETTINGS=$(FAST_SETTINGS) SDC_FILE="$(FAST_SDC_FUNC)" PIN_TABLE=$(FAST_PIN_TABLE)
 
 # fast_stage STAGE,DATABASE,INPUT,MORE_FILES
 define fast_stage
@@ -965,7 +965,15 @@ $(FAST_LAYOUT_DIR)/$(2).odb: $(STAMPS)/fast_$(1).sum | $(LAYOUT_SRAM_LIB)
 	$(FAST_ENV) NETLIST=$(FAST_NETLIST) IN_DB=$(3) OUT_DB=$$@ $$(call run_layout,flow/$(1).tcl,$(FAST_LAYOUT_DIR)/$(2).log)
 endef
 
-$(eval $(call fast_stage,floorplan,1_floorplan,$(FAST_NETLIST)))
+# The grade keeps the base's pins: a table of the base floorplan's pin shapes, which the
+# grade's floorplan places shape for shape.
+FAST_PIN_TABLE := $(FAST_DIR)/base_pins.txt
+
+$(FAST_PIN_TABLE): $(LAYOUT_DIR)/1_floorplan.odb scripts/pin_table.tcl
+	mkdir -p $(@D)
+	IN_DB=$< PIN_TABLE=$@ $(call run_layout,scripts/pin_table.tcl,$(FAST_DIR)/base_pins.log)
+
+$(eval $(call fast_stage,floorplan,1_floorplan,$(FAST_NETLIST),$(FAST_PIN_TABLE)))
 $(eval $(call fast_stage,power_grid,2_power_grid,$(FAST_LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call fast_stage,scan_swap,3_scan_swap,$(FAST_LAYOUT_DIR)/2_power_grid.odb))
 $(eval $(call fast_stage,place,4_place,$(FAST_LAYOUT_DIR)/3_scan_swap.odb,flow/scan_chains.tcl flow/spares.tcl flow/spare_grid.tcl flow/clock_trace.tcl $(FAST_SDC_FUNC)))
@@ -998,17 +1006,147 @@ fast_layout: fast_gds
 .PHONY: fast_floorplan fast_power_grid fast_scan_swap fast_place fast_clock_tree fast_post_cts \
     fast_route fast_final fast_eco fast_gds fast_layout
 
+# Equivalence of the grade's synthesis and final netlist with its RTL
+FAST_SYNTH_PROOF_NETLIST := $(FAST_NETLIST)
+FAST_FINAL_PROOF_NETLIST := $(FAST_FINAL).v
+
+fast_equivalence_synth: $(FAST_SYNTH_PROOF_NETLIST) $(FAST_DESIGN)
+	$(call prove_equal,$(FAST_SYNTH_PROOF_NETLIST),$(FAST_SYNTH_DIR)/stages,$(FAST_DIR)/equivalence_synth,$(FAST_RTL))
+
+fast_equivalence: $(FAST_FINAL).v $(FAST_NETLIST)
+	$(call prove_equal,$(FAST_FINAL).v,$(FAST_SYNTH_DIR)/stages,$(FAST_DIR)/equivalence,$(FAST_RTL))
+
+fast_equivalence_final_synth: $(FAST_FINAL_PROOF_NETLIST) $(FAST_NETLIST)
+	$(call prove_netlists_equal,$(FAST_NETLIST),$(FAST_FINAL_PROOF_NETLIST),$(FAST_DIR)/equivalence_final_synth)
+
+.PHONY: fast_equivalence_synth fast_equivalence fast_equivalence_final_synth
+
+# Project checks on the grade
+# The base's scripts, on the grade's database, netlist and RTL, with its settings and
+# constraints. The grade keeps the base's grid and its feed points.
+FAST_SCAN_DIR := $(FAST_DIR)/scan
+FAST_XPROP_DIR := $(FAST_DIR)/xprop
+FAST_SOURCES_TOML := signoff/colorsep.sources.toml
+
+fast_power_sources: $(FAST_FINAL).def
+	python3 scripts/power_sources.py --def $< --out $(FAST_DIR)/colorsep_fast.sources.toml
+	cmp $(FAST_DIR)/colorsep_fast.sources.toml $(FAST_SOURCES_TOML)
+
+fast_clock_report: $(FAST_LAYOUT_DIR)/6_post_cts.odb | $(LAYOUT_SRAM_LIB)
+	$(FAST_ENV) IN_DB=$< $(call run_layout,scripts/clock_report.tcl,$(FAST_LAYOUT_DIR)/6_post_cts.clock_report.log)
+
+fast_clock_report_routed: $(FAST_FINAL).odb | $(LAYOUT_SRAM_LIB)
+	$(FAST_ENV) IN_DB=$< SPEF_FILE=$(FAST_FINAL).spef \
+	    $(call run_layout,scripts/clock_report.tcl,$(FAST_FINAL).clock_report.log)
+	$(FAST_ENV) SDC_FILE="$(FAST_SDC_SHIFT)" IN_DB=$< SPEF_FILE=$(FAST_FINAL).spef \
+	    $(call run_layout,scripts/clock_report.tcl,$(FAST_FINAL).clock_report_shift.log)
+
+fast_scan_shift: $(FAST_FINAL).v
+	SCAN_JOBS=$(THREADS) tclsh scripts/scan_shift.tcl $(FAST_FINAL).v $(FAST_SCAN_DIR)
+
+fast_xprop: $(FAST_FINAL).v $(FAST_DESIGN)
+	mkdir -p $(FAST_XPROP_DIR)
+	$(call simulate_four_state,xprop_tb,$(CELL_MODELS) $(SRAM_MODEL) $(FAST_RTL) tests/xprop/xprop_tb.sv,$(FAST_XPROP_DIR)/rtl.log)
+	grep -x 'XPROP PASS' $(FAST_XPROP_DIR)/rtl.log
+	$(call simulate_four_state,xprop_tb,$(CELL_MODELS) $(SRAM_MODEL) $(FAST_FINAL).v tests/xprop/xprop_tb.sv,$(FAST_XPROP_DIR)/netlist.log)
+	grep -x 'XPROP PASS' $(FAST_XPROP_DIR)/netlist.log
+
+fast_reset_domains: $(FAST_FINAL).v
+	tclsh scripts/reset_domains.tcl $(FAST_FINAL).v $(SLOW_LIB)
+
+fast_floorplan_check: $(FAST_FINAL).odb
+	$(FAST_ENV) IN_DB=$(FAST_FINAL).odb $(call run_layout,$(FLOORPLAN_CHECK),$(FAST_FINAL).floorplan_check.log)
+
+# The same on the placed design
+fast_floorplan_check_placed: $(FAST_PLACED).odb
+	$(FAST_ENV) IN_DB=$(FAST_PLACED).odb $(call run_layout,$(FLOORPLAN_CHECK),$(FAST_PLACED).floorplan_check.log)
+
+# Spare map of the grade: every site of the core outside the macros within the ECO stage's
+# reach (Manhattan) of a spare gate, and the spares' share of the cell area
+FAST_SPARE_DEF := $(FAST_FINAL).def
+FAST_SPARE_MAP := $(FAST_DIR)/spares.txt
+FAST_SPARE_REACH := 150
+FAST_SPARE_SHARE := 4.0
+
+fast_spare_map_placed: $(FAST_PLACED).def | $(LAYOUT_SRAM_LEF)
+	python3 scripts/spare_map.py --def $(FAST_PLACED).def --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(LAYOUT_SRAM_LEF) \
+	    --metric manhattan --reach $(FAST_SPARE_REACH) --require-reach --max-share $(FAST_SPARE_SHARE) \
+	    --out $(FAST_DIR)/spares_placed.txt
+
+fast_spare_map: $(FAST_SPARE_DEF) | $(LAYOUT_SRAM_LEF)
+	mkdir -p $(dir $(FAST_SPARE_MAP))
+	python3 scripts/spare_map.py --def $(FAST_SPARE_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(LAYOUT_SRAM_LEF) \
+	    --metric manhattan --reach $(FAST_SPARE_REACH) --require-reach --max-share $(FAST_SPARE_SHARE) \
+	    --out $(FAST_SPARE_MAP)
+
+# Path classes of a stage: the worst setup paths grouped by where they start and end
+fast_path_classes_placed: $(FAST_PLACED).odb
+	$(FAST_ENV) IN_DB=$< $(call run_layout,scripts/path_classes.tcl,$(FAST_PLACED).path_classes.log)
+
+fast_path_classes_post_cts: $(FAST_LAYOUT_DIR)/6_post_cts.odb
+	$(FAST_ENV) IN_DB=$< PROPAGATED=1 $(call run_layout,scripts/path_classes.tcl,$(FAST_LAYOUT_DIR)/6_post_cts.path_classes.log)
+
+FAST_SIGNOFF_CONFIG := signoff/colorsep_fast.toml
+FAST_SIGNOFF_RUN := $(BUILD)/signoff/colorsep-fast
+
+fast_sign_off: fast_sources fast_synth fast_gds
+	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+fast_signoff_figures:
+	$(call signoff_figures,$(FAST_DIR),$(FAST_SIGNOFF_RUN),$(FAST_SDC_FUNC),$(FAST_SDC_SHIFT))
+
+.PHONY: fast_power_sources fast_clock_report fast_clock_report_routed fast_scan_shift fast_xprop \
+    fast_reset_domains fast_floorplan_check fast_floorplan_check_placed fast_spare_map fast_spare_map_placed \
+    fast_path_classes_placed fast_path_classes_post_cts fast_sign_off fast_signoff_figures
+
+# The grade's RTL against the metal-only revision's: every output port on every clock edge of
+# the bench's runs at the grade's period, and the crossing's held-value assertion in a unit
+# testbench of cfg_cdc and in the logs of those runs. Each has a self-test that a copy one
+# cycle off fails.
+FAST_COMPARE_DIR := $(FAST_DIR)/compare
+
+fast_compare: $(FAST_DESIGN) $(METAL_DESIGN)
+	bash fast/compare.sh $(METAL_SRC) $(FAST_SRC) $(FAST_COMPARE_DIR)
+
+fast_compare_selftest: $(FAST_DESIGN)
+	bash fast/compare_selftest.sh $(FAST_SRC) $(FAST_DIR)/compare_selftest
+
+fast_crossing: fast_compare
+	bash fast/crossing_check.sh $(FAST_SRC) $(FAST_DIR)/crossing $(FAST_COMPARE_DIR)
+
+# The grade's pins, die and core against the base's
+fast_pins: $(FINAL).def $(FAST_FINAL).def
+	python3 scripts/compare_pins.py --reference $(FINAL).def --design $(FAST_FINAL).def
+
+fast_pins_selftest: $(FINAL).def $(FAST_FINAL).def
+	bash fast/compare_pins_selftest.sh $(FINAL).def $(FAST_FINAL).def $(FAST_DIR)/pins_selftest
+
+.PHONY: fast_compare fast_compare_selftest fast_crossing fast_pins fast_pins_selftest
+
+# Hand-off views of the grade
+FAST_HANDOFF_DIR := $(FAST_DIR)/handoff
+FAST_HANDOFF_VIEWS := $(call handoff_views,$(FAST_HANDOFF_DIR))
+
+fast_handoff: $(FAST_HANDOFF_VIEWS)
+
+$(eval $(call handoff_rules,$(FAST_HANDOFF_DIR),$(FAST_FINAL),$(FAST_SDC_FUNC),$(FAST_SIGNOFF_RUN),$(FAST_SDC_SHIFT)))
+
+fast_handoff_sdc_check: $(FAST_HANDOFF_DIR)/colorsep_func.sdc $(FAST_HANDOFF_DIR)/colorsep_shift.sdc
+	$(call handoff_sdc_check,$(FAST_DIR),$(FAST_HANDOFF_DIR),$(FAST_SIGNOFF_RUN),$(FAST_SDC_FUNC),$(FAST_SDC_SHIFT))
+
+.PHONY: fast_handoff fast_handoff_sdc_check
+
 # Figures of the signed-off layouts
 # OpenROAD reads sign-off's own database, parasitics and constraints of each revision:
 # the divide step's slack and the worst slack of each interface's port paths at ss.
-# signoff_figures REVISION_DIR,SIGNOFF_DIR,FUNC_SDC_FILES
+# signoff_figures REVISION_DIR,SIGNOFF_DIR,FUNC_SDC_FILES[,SHIFT_SDC_FILES]
 define signoff_figures
 	SIGNOFF_DIR=$(2) SDC_FILES="$(3)" \
 	    openroad -no_init -no_splash -exit scripts/divide_step.tcl > $(1)/divide_step.log
 	grep '^divide step' $(1)/divide_step.log
 	SIGNOFF_DIR=$(2) MODE=func SDC_FILES="$(3)" \
 	    openroad -no_init -no_splash -exit scripts/port_budgets.tcl > $(1)/port_budgets_func.log
-	SIGNOFF_DIR=$(2) MODE=shift SDC_FILES="$(SDC_SHIFT)" \
+	SIGNOFF_DIR=$(2) MODE=shift SDC_FILES="$(or $(4),$(SDC_SHIFT))" \
 	    openroad -no_init -no_splash -exit scripts/port_budgets.tcl > $(1)/port_budgets_shift.log
 	grep -h '^port budget' $(1)/port_budgets_func.log $(1)/port_budgets_shift.log
 endef
@@ -1026,13 +1164,13 @@ eco_signoff_figures:
 # each on the signed-off layout at every corner, so that both count from the reference pin
 # picked for all corners. The worst setup and hold slack of every port group at ss must agree
 # within 1 ps.
-# handoff_sdc_check REVISION_DIR,HANDOFF_DIR,SIGNOFF_RUN,FUNC_SDC_FILES
+# handoff_sdc_check REVISION_DIR,HANDOFF_DIR,SIGNOFF_RUN,FUNC_SDC_FILES[,SHIFT_SDC_FILES]
 define handoff_sdc_check
 	! grep -in signoff $(2)/colorsep_func.sdc $(2)/colorsep_shift.sdc
 	mkdir -p $(1)/handoff_sdc
 	$(call port_budgets,$(3),func,$(4),$(1)/handoff_sdc/project_func.log)
 	$(call port_budgets,$(3),func,$(2)/colorsep_func.sdc,$(1)/handoff_sdc/handoff_func.log)
-	$(call port_budgets,$(3),shift,$(SDC_SHIFT),$(1)/handoff_sdc/project_shift.log)
+	$(call port_budgets,$(3),shift,$(or $(5),$(SDC_SHIFT)),$(1)/handoff_sdc/project_shift.log)
 	$(call port_budgets,$(3),shift,$(2)/colorsep_shift.sdc,$(1)/handoff_sdc/handoff_shift.log)
 	tclsh scripts/compare_port_budgets.tcl 1 $(1)/handoff_sdc/project_func.log $(1)/handoff_sdc/handoff_func.log \
 	    $(1)/handoff_sdc/project_shift.log $(1)/handoff_sdc/handoff_shift.log | tee $(1)/handoff_sdc/compare.log

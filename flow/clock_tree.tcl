@@ -41,6 +41,12 @@ foreach inst [$block getInsts] {
   }
 }
 set spine_x [expr {($west_x2 + $east_x1) / 2}]
+set east_x2 $east_x1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [microns [[$inst getBBox] xMin]] >= $middle_x} {
+    set east_x2 [expr {max($east_x2, [microns [[$inst getBBox] xMax]])}]
+  }
+}
 set middle_y [expr {($core_y1 + $core_y2) / 2}]
 
 # Clock gates
@@ -256,13 +262,19 @@ foreach cluster [split_sinks $points $clock_tap_fanout $clock_tap_span] {
 # for the spine and the east, at the middle of its taps in the west. The
 # spine's arms are as strong as the others, because they reach as far
 # north and south (a clkinv_8 there took 0.76 ns into 0.36 pF).
+# With clock_east_arms set to outside, the east arms take only the taps east of the east
+# column, and the taps in its channels hang on the spine's arms, which lie nearer.
 set band_height [expr {($core_y2 - $core_y1) / 4}]
+set east_arm_x $east_x1
+if {[info exists clock_east_arms] && $clock_east_arms eq "outside"} {
+  set east_arm_x $east_x2
+}
 foreach tap $taps {
   lassign $tap input x y
   if {$x < $west_x2} {
     set part 0,[expr {min(3, int(($y - $core_y1) / $band_height))}]
   } else {
-    set part [expr {$x > $east_x1 ? 2 : 1}],[expr {$y < $middle_y ? 0 : 1}]
+    set part [expr {$x > $east_arm_x ? 2 : 1}],[expr {$y < $middle_y ? 0 : 1}]
   }
   lappend part_taps($part) $tap
 }

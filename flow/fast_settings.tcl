@@ -44,3 +44,8 @@ set spare_reach 150.0
 # One clkbuf_16 at the pin drives both trunk inverters, as in the compact derivative, where
 # it kept 43 ps of insertion against the tree without it.
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+# The first trial tree's latest sinks hung on the two east arms, which drove 0.64 and 0.60 ns
+# of slew into the sectors of both the east column's channels and the east region (four and
+# three sectors over 800 um across), while the spine's arms drove two sectors each. The
+# channel sectors lie nearer the spine's arms, so they move there.
+set clock_east_arms outside

@@ -210,6 +210,34 @@ set_io_pin_constraint -pin_names [get_ports pix_in_*] -region left:[expr {$middl
 set_io_pin_constraint -pin_names [get_ports {pix_clk pix_rst_n}] -region left:20-60
 set_io_pin_constraint -pin_names [get_ports pix_out_*] -region right:[expr {$middle - 80}]-[expr {$middle + 80}]
 set_io_pin_constraint -pin_names [get_ports {ahb_* hclk hresetn scan_*}] -region bottom:20-$west_end
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10
+# A part that drops into another's slot takes that part's pins from its table (PIN_TABLE),
+# shape for shape, instead of placing its own.
+if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+  set tech [[ord::get_db] getTech]
+  set channel [open $::env(PIN_TABLE)]
+  set placed {}
+  while {[gets $channel line] >= 0} {
+    lassign $line name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin table names $name, which the design does not have"
+    }
+    if {$name ni $placed} {
+      set bpin_of($name) [odb::dbBPin_create $bterm]
+      $bpin_of($name) setPlacementStatus PLACED
+      lappend placed $name
+    }
+    odb::dbBox_create $bpin_of($name) [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  }
+  close $channel
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+      error "pin table has no place for [$bterm getName]"
+    }
+  }
+  puts "pins: [llength $placed] pins from $::env(PIN_TABLE)"
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10
+}
 
 write_db $out_db

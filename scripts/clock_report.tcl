@@ -17,7 +17,10 @@ if {[catch {
     read_liberty -corner $corner $sram_lib
   }
   read_db $db_file
-  read_sdc $::env(SDC_FILE)
+  # SDC_FILE may name several files, read in order.
+  foreach sdc_file $::env(SDC_FILE) {
+    read_sdc $sdc_file
+  }
   source $rc_file
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_propagated_clock [all_clocks]
@@ -151,9 +154,12 @@ if {[catch {
   # Tree pins against the constraints' clock-path limit
   # Every input and output of the tree, register and macro clock pins included,
   # at each corner, in the mode whose constraints were read.
-  set channel [open $::env(SDC_FILE)]
-  set sdc_text [read $channel]
-  close $channel
+  set sdc_text ""
+  foreach sdc_file $::env(SDC_FILE) {
+    set channel [open $sdc_file]
+    append sdc_text [read $channel]
+    close $channel
+  }
   if {![regexp {set_max_transition\s+([0-9.]+)\s+-clock_path} $sdc_text match tree_slew_limit]} {
     error "$::env(SDC_FILE) sets no clock-path transition limit"
   }
