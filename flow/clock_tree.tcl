@@ -262,19 +262,18 @@ foreach cluster [split_sinks $points $clock_tap_fanout $clock_tap_span] {
 # for the spine and the east, at the middle of its taps in the west. The
 # spine's arms are as strong as the others, because they reach as far
 # north and south (a clkinv_8 there took 0.76 ns into 0.36 pF).
-# With clock_east_arms set to outside, the east arms take only the taps east of the east
-# column, and the taps in its channels hang on the spine's arms, which lie nearer.
+# With clock_east_arms set to apart, the taps in the east column's channels get arms of their
+# own at the centre, and the east arms keep the taps east of the column.
 set band_height [expr {($core_y2 - $core_y1) / 4}]
-set east_arm_x $east_x1
-if {[info exists clock_east_arms] && $clock_east_arms eq "outside"} {
-  set east_arm_x $east_x2
-}
+set east_apart [expr {[info exists clock_east_arms] && $clock_east_arms eq "apart"}]
 foreach tap $taps {
   lassign $tap input x y
   if {$x < $west_x2} {
     set part 0,[expr {min(3, int(($y - $core_y1) / $band_height))}]
+  } elseif {$east_apart && $x > $east_x1 && $x <= $east_x2} {
+    set part 3,[expr {$y < $middle_y ? 0 : 1}]
   } else {
-    set part [expr {$x > $east_arm_x ? 2 : 1}],[expr {$y < $middle_y ? 0 : 1}]
+    set part [expr {$x > $east_x1 ? 2 : 1}],[expr {$y < $middle_y ? 0 : 1}]
   }
   lappend part_taps($part) $tap
 }
@@ -291,11 +290,21 @@ foreach part [lsort [array names part_taps]] {
   }
   if {$column == 0} {
     lassign [middle $part_taps($part)] x y
-    lappend west_inputs [tree_cell $clock_arm_cell $arm_inputs $x $y clk_arm_${column}_$row]
+    set arm [tree_cell $clock_arm_cell $arm_inputs $x $y clk_arm_${column}_$row]
+    if {$east_apart && $row >= 2} {
+      lappend north_inputs $arm
+    } else {
+      lappend west_inputs $arm
+    }
   } else {
     set x [expr {$spine_x - 30.0 + 20.0 * $column}]
     set y [expr {$middle_y - 40.0 + 30.0 * $row}]
-    lappend centre_inputs [tree_cell $clock_arm_cell $arm_inputs $x $y clk_arm_${column}_$row]
+    set arm [tree_cell $clock_arm_cell $arm_inputs $x $y clk_arm_${column}_$row]
+    if {$east_apart && $column >= 2} {
+      lappend east_inputs $arm
+    } else {
+      lappend centre_inputs $arm
+    }
   }
 }
 puts [format "clock tree: %d taps, %d sectors" [llength $taps] $sectors]
@@ -308,6 +317,14 @@ set pin_box [[$block findBTerm pix_clk] getBBox]
 set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set trunk_inputs [list [tree_cell $clock_trunk_cell $centre_inputs [expr {$core_x1 + 4.0}] $pin_y clk_trunk] \
   [tree_cell $clock_trunk_cell $west_inputs [expr {$core_x1 + 4.0}] [expr {$pin_y + 10.0}] clk_trunk_west]]
+# With the channels' arms apart, six arms stand at the centre, too many for one trunk (0.75 ns
+# at their inputs in a trial), so the channels' and east region's arms get a trunk of their own.
+# The west trunk's wire then reached 0.77 ns at its farthest arm, in the north margin 3 mm
+# from the pin, so the two northern quarters of the west get a trunk of their own as well.
+if {$east_apart} {
+  lappend trunk_inputs [tree_cell $clock_trunk_cell $east_inputs [expr {$core_x1 + 4.0}] [expr {$pin_y + 20.0}] clk_trunk_east]
+  lappend trunk_inputs [tree_cell $clock_trunk_cell $north_inputs [expr {$core_x1 + 4.0}] [expr {$pin_y + 30.0}] clk_trunk_north]
+}
 # With clock_root_buffer set, one buffer at the pin drives both trunk inverters, so the
 # port's driver sees one small input and the trunks get a sharp edge.
 if {$clock_root_buffer ne ""} {

@@ -46,6 +46,10 @@ set spare_reach 150.0
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 # The first trial tree's latest sinks hung on the two east arms, which drove 0.64 and 0.60 ns
 # of slew into the sectors of both the east column's channels and the east region (four and
-# three sectors over 800 um across), while the spine's arms drove two sectors each. The
-# channel sectors lie nearer the spine's arms, so they move there.
-set clock_east_arms outside
+# three sectors over 800 um across), while the spine's arms drove two sectors each. With the
+# channel sectors on the spine's arms, the spine's south arm drove eight sectors and its slew
+# reached 0.77 ns after routing. The channels' taps therefore get two arms of their own at the
+# centre, beside the spine's and the east region's, and the four arms of the channels and the
+# east region hang on a trunk of their own from the pin. The two northern quarters of the west
+# take a fourth trunk, since one west trunk reached 0.77 ns of slew at its farthest arm.
+set clock_east_arms apart
