@@ -300,8 +300,10 @@ foreach part [lsort [array names part_taps]] {
     set x [expr {$spine_x - 30.0 + 20.0 * $column}]
     set y [expr {$middle_y - 40.0 + 30.0 * $row}]
     set arm [tree_cell $clock_arm_cell $arm_inputs $x $y clk_arm_${column}_$row]
-    if {$east_apart && $column >= 2} {
+    if {$east_apart && $column == 2} {
       lappend east_inputs $arm
+    } elseif {$east_apart && $column == 3} {
+      lappend channel_inputs $arm
     } else {
       lappend centre_inputs $arm
     }
@@ -318,12 +320,13 @@ set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set trunk_inputs [list [tree_cell $clock_trunk_cell $centre_inputs [expr {$core_x1 + 4.0}] $pin_y clk_trunk] \
   [tree_cell $clock_trunk_cell $west_inputs [expr {$core_x1 + 4.0}] [expr {$pin_y + 10.0}] clk_trunk_west]]
 # With the channels' arms apart, six arms stand at the centre, too many for one trunk (0.75 ns
-# at their inputs in a trial), so the channels' and east region's arms get a trunk of their own.
-# The west trunk's wire then reached 0.77 ns at its farthest arm, in the north margin 3 mm
-# from the pin, so the two northern quarters of the west get a trunk of their own as well.
+# at their inputs in a trial), so the channels' arms and the east region's get a trunk each. The
+# west trunk's wire reached 0.77 ns at its farthest arm, in the north margin 3 mm from the pin,
+# so the two northern quarters of the west get a trunk of their own as well.
 if {$east_apart} {
-  lappend trunk_inputs [tree_cell $clock_trunk_cell $east_inputs [expr {$core_x1 + 4.0}] [expr {$pin_y + 20.0}] clk_trunk_east]
-  lappend trunk_inputs [tree_cell $clock_trunk_cell $north_inputs [expr {$core_x1 + 4.0}] [expr {$pin_y + 30.0}] clk_trunk_north]
+  lappend trunk_inputs [tree_cell $clock_trunk_cell $channel_inputs [expr {$core_x1 + 4.0}] [expr {$pin_y + 20.0}] clk_trunk_channel]
+  lappend trunk_inputs [tree_cell $clock_trunk_cell $east_inputs [expr {$core_x1 + 4.0}] [expr {$pin_y + 30.0}] clk_trunk_east]
+  lappend trunk_inputs [tree_cell $clock_trunk_cell $north_inputs [expr {$core_x1 + 4.0}] [expr {$pin_y + 40.0}] clk_trunk_north]
 }
 # With clock_root_buffer set, one buffer at the pin drives both trunk inverters, so the
 # port's driver sees one small input and the trunks get a sharp edge.
