@@ -7,6 +7,7 @@ module crossing_tb;
   localparam real HCLK_HALF_NS = 10.0;
   localparam int MINIMUM_ACCESSES = 200;
   localparam real WATCHDOG_NS = 2000.0;
+  localparam logic [14:2] STATUS_ADDRESS = 13'h1001;
 
   // Run settings
   real phase_ns = 0.0;
@@ -35,7 +36,11 @@ module crossing_tb;
   logic [14:2] cfg_addr;
   logic [31:0] cfg_wdata;
   logic        cfg_done;
+  logic        cfg_done_accept;
   logic [31:0] cfg_rdata;
+  logic        cfg_status;
+  logic        pix_in_valid;
+  logic        ready;
   logic        cfg_abort;
 
   cfg_cdc dut (
@@ -57,7 +62,11 @@ module crossing_tb;
     .cfg_addr   (cfg_addr),
     .cfg_wdata  (cfg_wdata),
     .cfg_done   (cfg_done),
+    .cfg_done_accept (cfg_done_accept),
     .cfg_rdata  (cfg_rdata),
+    .cfg_status (cfg_status),
+    .pix_in_valid (pix_in_valid),
+    .ready      (ready),
     .cfg_abort  (cfg_abort)
   );
 
@@ -183,7 +192,7 @@ module crossing_tb;
           gap <= gap - 1;
         end else begin
           pending <= 1'b1;
-          address <= draw[14:2];
+          address <= (draw[27:25] == 3'b000) ? STATUS_ADDRESS : draw[14:2];
           write <= draw[20];
           write_data <= next_data ^ {draw[7:0], 24'h0};
           next_data <= next_data + 32'h0101_0103;
@@ -199,12 +208,41 @@ module crossing_tb;
 
   // Pixel side
   // Each access is answered 0 to 5 cycles after cfg_req rises, with read data that changes in
-  // every cycle.
+  // every cycle. The answer is given as the configuration registers give it: an accepted pixel
+  // holds back a register write and clears bit 0 of a STATUS read, and pix_in_ready is low from
+  // the cycle after a write or table access arrives until its answer. Pixels are offered at
+  // random, so accepts meet the first cycle of every kind of access.
   logic serving = 1'b0;
   int remaining = 0;
   int delay = 0;
+  logic due;
+  logic stalled;
+  logic accept;
+  logic answer;
+  int answers_accepted = 0;
+  int writes_held = 0;
+  int status_accepted = 0;
 
-  assign cfg_done = (cfg_req && delay == 0) || (serving && remaining == 0);
+  assign due = (cfg_req && delay == 0) || (serving && remaining == 0);
+  assign stalled = cfg_write | ~cfg_addr[14];
+  assign cfg_done = due;
+  assign cfg_done_accept = due & ~(cfg_write & cfg_addr[14]);
+  assign cfg_status = (cfg_addr[13:2] == 12'h001) & ~(due & ~cfg_addr[14]);
+  assign accept = pix_in_valid & ready;
+  assign answer = accept ? cfg_done_accept : cfg_done;
+
+  initial begin
+    pix_in_valid = 1'b0;
+    ready = 1'b0;
+  end
+
+  // Pixel offers and ready
+  always @(posedge pix_clk) begin
+    logic [31:0] offer;
+    offer = step(pixel_random);
+    pix_in_valid <= offer[0] | offer[1];
+    ready <= (offer[2] | offer[3]) & ~((cfg_req | serving) & stalled) & pix_rst_n;
+  end
 
   always @(posedge pix_clk) begin
     logic [31:0] draw;
@@ -215,7 +253,11 @@ module crossing_tb;
       error("cfg_abort with both sides up");
     end
 
-    if (cfg_done && (cfg_req || serving)) begin
+    if (due && accept && !cfg_done_accept && (cfg_req || serving)) begin
+      writes_held++;
+    end
+
+    if (answer && (cfg_req || serving)) begin
       if (issued.size() == 0) begin
         error("pixel side answered with no access issued");
       end else begin
@@ -228,17 +270,40 @@ module crossing_tb;
                           expected.write, {expected.address, 2'b00}, expected.data));
         end
         if (!cfg_write) begin
-          answers.push_back(cfg_rdata);
+          answers.push_back({cfg_rdata[31:1], cfg_rdata[0] & ~(accept & cfg_status)});
+        end
+      end
+      if (accept) begin
+        answers_accepted++;
+        if (!cfg_write && cfg_status) begin
+          status_accepted++;
         end
       end
       serving <= 1'b0;
       delay <= int'(draw % 6);
     end else if (cfg_req) begin
       serving <= 1'b1;
-      remaining <= delay - 1;
-    end else if (serving) begin
+      remaining <= (delay == 0) ? 0 : delay - 1;
+    end else if (serving && remaining != 0) begin
       remaining <= remaining - 1;
     end
+  end
+
+  // Answers taken by the crossing
+  // The crossing's acknowledge must rise exactly on the edges at which the pixel side answers,
+  // so that an answer taken in a cycle that holds it back cannot pass unseen.
+  logic acknowledge_before = 1'b0;
+  logic answered_before = 1'b0;
+
+  always @(posedge pix_clk) begin
+    if (pix_rst_n && answered_before && !(dut.acknowledge && !acknowledge_before)) begin
+      error("acknowledge did not rise after an answer from the pixel side");
+    end
+    if (pix_rst_n && !answered_before && dut.acknowledge && !acknowledge_before) begin
+      error("acknowledge rose without an answer from the pixel side");
+    end
+    acknowledge_before <= dut.acknowledge;
+    answered_before <= answer && (cfg_req || serving);
   end
 
   // Watchdog and verdict
@@ -258,7 +323,12 @@ module crossing_tb;
         if (issued.size() != 0 || answers.size() != 0) begin
           error("accesses left over at the end");
         end
-        $display("accesses %0d: writes %0d, reads %0d", completed, writes, reads);
+        if (answers_accepted == 0 || writes_held == 0 || status_accepted == 0) begin
+          error($sformatf("accept paths not exercised: %0d answers with an accept, %0d writes held back, %0d STATUS reads with an accept",
+                          answers_accepted, writes_held, status_accepted));
+        end
+        $display("accesses %0d: writes %0d, reads %0d, answers with an accept %0d, writes held back %0d, STATUS reads with an accept %0d",
+                 completed, writes, reads, answers_accepted, writes_held, status_accepted);
         if (errors == 0) begin
           $display("CROSSING PASS");
         end else begin
