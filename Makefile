@@ -1111,6 +1111,14 @@ fast_compare: $(FAST_DESIGN) $(METAL_DESIGN)
 fast_compare_selftest: $(FAST_DESIGN)
 	bash fast/compare_selftest.sh $(FAST_SRC) $(FAST_DIR)/compare_selftest
 
+# The same with random traffic, resets and bus accesses that meet accepted pixels, which the
+# bench's runs never make meet
+fast_compare_random: $(FAST_DESIGN) $(METAL_DESIGN)
+	bash fast/compare_random.sh $(METAL_SRC) $(FAST_SRC) $(FAST_DIR)/compare_random
+
+fast_compare_random_selftest: $(FAST_DESIGN)
+	bash fast/compare_random_selftest.sh $(FAST_SRC) $(FAST_DIR)/compare_random_selftest
+
 fast_crossing: fast_compare
 	bash fast/crossing_check.sh $(FAST_SRC) $(FAST_DIR)/crossing $(FAST_COMPARE_DIR)
 
@@ -1121,7 +1129,8 @@ fast_pins: $(FINAL).def $(FAST_FINAL).def
 fast_pins_selftest: $(FINAL).def $(FAST_FINAL).def
 	bash fast/compare_pins_selftest.sh $(FINAL).def $(FAST_FINAL).def $(FAST_DIR)/pins_selftest
 
-.PHONY: fast_compare fast_compare_selftest fast_crossing fast_pins fast_pins_selftest
+.PHONY: fast_compare fast_compare_selftest fast_compare_random fast_compare_random_selftest fast_crossing fast_pins \
+    fast_pins_selftest
 
 # Hand-off views of the grade
 FAST_HANDOFF_DIR := $(FAST_DIR)/handoff
@@ -1193,7 +1202,7 @@ eco_handoff_sdc_check: $(ECO_HANDOFF_DIR)/colorsep_func.sdc $(ECO_HANDOFF_DIR)/c
 # database, so they fail without running when placement has failed.
 CI_STEPS := tool_versions ci_signoff ci_eco_signoff ci_metal_signoff metal_mutants place equivalence early \
     placed_checks floorplan_check compact_sources_check compact_place compact_floorplan_check_placed \
-    compact_spare_map_placed
+    compact_spare_map_placed fast_compare fast_crossing fast_place fast_floorplan_check_placed fast_spare_map_placed
 
 ci_signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
@@ -1246,13 +1255,18 @@ COMPACT_PROJECT_CHECKS := compact_sources_check compact_power_sources compact_cl
     compact_xprop compact_reset_domains compact_floorplan_check compact_spare_map compact_equivalence_synth \
     compact_equivalence_final_synth compact_signoff_figures compact_handoff_sdc_check
 
+FAST_PROJECT_CHECKS := fast_compare fast_compare_random fast_crossing fast_pins fast_power_sources \
+    fast_clock_report_routed fast_scan_shift fast_xprop fast_reset_domains fast_floorplan_check fast_spare_map \
+    fast_equivalence_synth fast_equivalence_final_synth fast_signoff_figures fast_handoff_sdc_check
+
 # The proofs of the final netlists take the longest, so they run beside the other steps.
-PROOF_STEPS := equivalence_final eco_equivalence metal_equivalence compact_equivalence
+PROOF_STEPS := equivalence_final eco_equivalence metal_equivalence compact_equivalence fast_equivalence
 PROOF_DIR := $(BUILD)/proofs
 
 # The hand-off SDC files follow each revision's sign-off run, in its hand-off SDC check.
 signoff: layout $(filter-out %.sdc,$(HANDOFF_VIEWS)) eco_gds $(filter-out %.sdc,$(ECO_HANDOFF_VIEWS)) \
-    metal_gds $(filter-out %.sdc,$(METAL_HANDOFF_VIEWS)) compact_gds $(filter-out %.sdc,$(COMPACT_HANDOFF_VIEWS))
+    metal_gds $(filter-out %.sdc,$(METAL_HANDOFF_VIEWS)) compact_gds $(filter-out %.sdc,$(COMPACT_HANDOFF_VIEWS)) \
+    fast_gds $(filter-out %.sdc,$(FAST_HANDOFF_VIEWS))
 	@rm -rf $(PROOF_DIR); mkdir -p $(PROOF_DIR); \
 	for step in $(PROOF_STEPS); do \
 	    ( if $(MAKE) --no-print-directory $$step > $(PROOF_DIR)/$$step.log 2>&1; then echo 0; else echo 1; fi \
@@ -1260,7 +1274,7 @@ signoff: layout $(filter-out %.sdc,$(HANDOFF_VIEWS)) eco_gds $(filter-out %.sdc,
 	done; \
 	passed=0; failed=0; \
 	for step in sign_off $(PROJECT_CHECKS) eco_sign_off $(ECO_PROJECT_CHECKS) metal_sign_off $(METAL_PROJECT_CHECKS) \
-	    compact_sign_off $(COMPACT_PROJECT_CHECKS); do \
+	    compact_sign_off $(COMPACT_PROJECT_CHECKS) fast_sign_off $(FAST_PROJECT_CHECKS); do \
 	    echo "signoff: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "signoff: $$step failed"; failed=$$((failed + 1)); fi; \
 	done; \

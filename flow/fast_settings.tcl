@@ -6,10 +6,16 @@
 # Outline
 # The die and core are the base's: the die 2740.68 um wide and the core as high as the
 # base's four macro rows, three channels and margins need. The utilization then follows
-# from the grade's cells, and the floorplan check holds the figure of its first synthesis.
+# from the grade's cells (376,945 um2 at synthesis against the base's 342,428), and the
+# floorplan check holds that figure.
 set die_width_target 2740.68
 set core_height_target 2091.68
-set target_utilization 0.46
+set target_utilization 0.466
+
+# Placement
+# With the restructured accept terms, setup repair at placement took the buffer of pix_in_valid
+# out and tied four gates to the pin, which the port buffer rule of sign-off refuses.
+set keep_port_buffers 1
 
 # Spare cells
 # Clusters on a grid over the whole core as in the compact derivative (flow/spare_grid.tcl),

@@ -488,6 +488,11 @@ detailed_placement
 # stage.
 estimate_parasitics -placement
 buffer_ports
+# With keep_port_buffers set, the nets from the data inputs to their buffers stay as they are,
+# so that setup repair cannot take a buffer out and tie logic to the pin.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  set_dont_touch [get_nets -of_objects [get_ports {pix_in_* pix_out_ready ahb_*} -filter "direction == input"]]
+}
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
