@@ -67,7 +67,13 @@ set pins_before [all_net_pins]
 # No buffer is removed, so that no routed net loses its driver.
 global_route -start_incremental
 set locked [lock_held_cells]
-repair_design
+# A part may keep slew in hand here (eco_slew_margin, in percent), since the router's
+# extraction gives long nets less capacitance than sign-off's.
+if {[info exists eco_slew_margin]} {
+  repair_design -slew_margin $eco_slew_margin
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_last_gasp \
   -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again

@@ -16,6 +16,18 @@ set target_utilization 0.466
 # With the restructured accept terms, setup repair at placement took the buffer of pix_in_valid
 # out and tied four gates to the pin, which the port buffer rule of sign-off refuses.
 set keep_port_buffers 1
+# The grade's read data register holds its value through the same gate that selects the table
+# word, which the base's rules put in the table read corner while the register stayed in the
+# fabric region. Its own output then crossed the lowest west channel to that gate and back,
+# and the router's detour through the south margin left 1.55 ns of slew at the gate. The
+# registers therefore join the corner, and only their path to the bus slave crosses.
+set read_registers_in_corner 1
+
+# ECO stage
+# The first sign-off of the restructured grade found one pin at 1.536 ns of slew against
+# 1.5 ns, at the end of an 830 um wire from a small repair inverter, which the ECO stage's
+# extraction put under the limit. The stage keeps 15% of the slew limit in hand.
+set eco_slew_margin 15
 
 # Spare cells
 # Clusters on a grid over the whole core as in the compact derivative (flow/spare_grid.tcl),

@@ -223,6 +223,13 @@ foreach inst [array names read_cone] {
     incr decode_cells
   }
 }
+# With read_registers_in_corner set, the read data registers join the table read corner too,
+# so that a read mux that also holds a register's own value lies beside that register.
+if {[info exists read_registers_in_corner] && $read_registers_in_corner} {
+  foreach inst $table_reads {
+    set cell_module($inst) table_read
+  }
+}
 puts "read path: $table_read_cells cells between [llength $table_words] bank word registers\
   and [llength $table_reads] read data registers, $register_read_cells cells from the configuration\
   registers, $decode_cells cells of address decode"
