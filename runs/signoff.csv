@@ -52,6 +52,25 @@ colorsep-eco,setup_slack_ns,0.06736
 colorsep-eco,synth_cells,33543
 colorsep-eco,timed_endpoints,19650
 colorsep-eco,wire_length_um,2.98411e+06
+colorsep-fast,bench_cycles_per_pixel,4
+colorsep-fast,bench_latency_cycles,20
+colorsep-fast,bench_measure_end_ns,734780
+colorsep-fast,bench_measure_start_ns,718600
+colorsep-fast,cell_area_um2,475692
+colorsep-fast,core_area_um2,5.69029e+06
+colorsep-fast,die_area_um2,5.79226e+06
+colorsep-fast,excepted_endpoints,6968
+colorsep-fast,exceptions,16
+colorsep-fast,hold_slack_ns,0.114288
+colorsep-fast,max_delays_ns,70
+colorsep-fast,multicycles,3
+colorsep-fast,period_ns,10
+colorsep-fast,pixel_rate_mpix_s,25
+colorsep-fast,power_mw,76.6978
+colorsep-fast,setup_slack_ns,0.312582
+colorsep-fast,synth_cells,37184
+colorsep-fast,timed_endpoints,21911
+colorsep-fast,wire_length_um,3.0994e+06
 colorsep-metal,bench_cycles_per_pixel,4
 colorsep-metal,bench_latency_cycles,20
 colorsep-metal,bench_measure_end_ns,814986
