@@ -634,3 +634,75 @@ check that covers it; the figures are those of the runs named.
        east ends and in the spine.
      - The congestion map and layout picture of the first placement in
        runs/compact_layout.rst.
+
+Faster grade
+------------
+
+The findings below concern the grade's plan (Faster grade, in Specification of
+colorsep), raised from the requirements, the limits and the signed-off builds'
+documents and run records before it was built. The figures of the failing cases
+were worked by hand from the 85 MHz results; those of the runs are named with
+their runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 4 30 24
+
+   * - No.
+     - Failing case
+     - Sev
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The plan scaled the pixel links' delays with the period (3.74 and
+       4.25 ns), which the requirements do not grant. Unscaled, the output link
+       (4.88 ns inside the block at 85 MHz) is 0.18 ns short at 10 ns with
+       5.0 ns outside, and the base's worst input path 1.17 ns short at 4.4 ns.
+     - S
+     - The grade keeps 4.4 and 5.0 ns on every input and output of both links,
+       and both links are among the path classes that the first placement had
+       to close. The output link got a one-hot read pointer.
+     - Sign-off's port budgets and ``make fast_signoff_figures`` at 4.4 and
+       5.0 ns; the path classes of the first placement and after the
+       restructuring (runs/fast_rtl.rst: output link +0.373 ns placed, then
+       +0.933 ns).
+   * - F2
+     - Every crossing bound was one pixel period, the shift-mode file holding
+       the literal 11.764. The worst shift-mode path of each build, the held
+       address through the offset decode into the crossing's read data
+       register (+0.18 to +0.87 ns at 11.764 ns), is 0.9 to 1.6 ns short at
+       10 ns, and restructuring the RTL for it would fix the wrong thing.
+     - S
+     - Bounds from the handshake in both modes, from one period variable:
+       request and acknowledge one pixel period, held address, write data and
+       read data two. Two assertions in the grade's ``cfg_cdc`` check the held
+       values' stability in every testbench run.
+     - ``make fast_crossing`` (both assertions in the testbench's runs and in a
+       unit testbench, the copy that acts one pixel edge early caught at every
+       phase); sign-off's constrained and slack checks in both modes.
+   * - F3
+     - Detailed routing was to start within 5% of the period at placement, but
+       this floorplan lost 0.46 ns (base) and 0.54 ns (compact) from placement
+       to sign-off, and the ECO stage has recovered about 0.4 ns on one
+       endpoint only.
+     - S
+     - Detailed routing starts at placed setup slack of +0.5 ns or more at ss,
+       or after the tree with post-tree slack no worse than -0.1 ns.
+     - Placed and post-tree slack of every trial in runs/fast_layout.rst; the
+       final placement +0.567 ns and +0.343 ns after the tree. Trials 3 to 5
+       were routed for their trees without reading their post-tree slack
+       first, and are listed there.
+   * - F4
+     - The plan expected +1.2 ns on the divide step at 100 MHz; 2.814 - 1.764
+       + 0.053 gives +1.10 ns.
+     - L
+     - Corrected in the plan.
+     - ``make fast_signoff_figures`` on the signed-off layout.
+   * - F5
+     - The aim of 0.1 ns of insertion in hand has nothing behind it but the
+       clock pin buffer, which gave 43 ps in the derivative.
+     - L
+     - Kept as an aim and reported; the limit stays 3.5 ns. The grade's arms
+       and trunks were rebuilt from the trial trees' figures.
+     - The trial trees in runs/fast_layout.rst (3.309 ns on the final
+       placement) and ``make fast_clock_report_routed``.

@@ -9,7 +9,7 @@ AHB-Lite slave on the fabric clock. This page gives everything that can be seen
 at the ports and registers, and is the reference that the testbench and the
 model are written from. It covers the three revisions of the block (base,
 channel protection and metal-only, see Revisions), and says where they differ;
-the compact derivative behaves as the metal-only revision.
+the compact derivative and the faster grade behave as the metal-only revision.
 
 Ports
 -----
@@ -17,7 +17,7 @@ Ports
 ======================  ====  =====  =========  ==========================================
 Port                    Dir   Width  Clock      Meaning
 ======================  ====  =====  =========  ==========================================
-``pix_clk``             in    1                 pixel clock, 85 MHz
+``pix_clk``             in    1                 pixel clock, 85 MHz (100 MHz, faster grade)
 ``pix_rst_n``           in    1                 pixel-domain reset, active low, asynchronous
 ``pix_in_valid``        in    1      pix_clk    a pixel is offered
 ``pix_in_data``         in    32     pix_clk    ``{K, Y, M, C}``, C in bits 7:0
@@ -286,6 +286,21 @@ no wait state. Each leaves with or before the request or acknowledge that it
 travels with and is used at least two pixel periods later, while its path has
 the same bound of one.
 
+In the faster grade the pixel period is 10 ns. Its request and acknowledge keep
+the bound of one pixel period and its held values get two, which they still
+meet, since each is used more than two pixel periods after it leaves. The same
+derivation at 10 ns puts the acknowledge of a register read 40 to 70 ns after
+edge 0 and gives this table.
+
+==============  ==============  ================
+Access          Pipeline empty  Pixels in flight
+==============  ==============  ================
+Register read   5 to 6          5 to 6
+Register write  5 to 6          5 to 16
+Table write     5 to 6          5 to 16
+Table read      6 to 7          6 to 17
+==============  ==============  ================
+
 A transfer that closely follows an earlier one waits for the handshake to
 return to zero before its request rises. If its address phase is sampled g
 ``hclk`` cycles after the last transfer answered OKAY ended (g = 0 when it
@@ -499,6 +514,15 @@ outline, with the same RTL, registers and behaviour, so REVISION reads
 register that told the two apart would change the function that the
 derivative keeps; the chip tells its parts apart by its own identification,
 which records which outline it instantiated.
+
+The faster grade runs ``pix_clk`` at 100 MHz (10.000 ns) and is otherwise the
+metal-only revision at every port, cycle for cycle: the same registers, reset
+values, wait states in pixel clocks, latency and throughput. Its RTL is
+restructured inside for the shorter period, and its ports are compared with the
+metal-only revision's on every clock edge. REVISION reads 0x0000_0003 there too,
+for the same reason as in the compact derivative, and the chip tells the grades
+apart by its own identification. At 100 MHz a pixel every four cycles is
+25 Mpixel/s.
 
 Spare and test logic
 --------------------

@@ -970,6 +970,185 @@ the ECO stage's reach is 150 um; the spares take 2.60% of the standard-cell
 area. ``make compact_spare_map`` reports both and fails on any site beyond
 150 um.
 
+Faster grade
+------------
+
+The fifth build is the controller's faster grade: the metal-only revision's
+function with ``pix_clk`` at 100 MHz, so that one engine takes 25 Mpixel/s
+instead of 21.25. It is a new all-layer part, built from the RTL through every
+stage, that drops into the base's slot. The four released builds stay as they
+are.
+
+Function. The grade's sources are the metal-only revision's with
+fast/rtl.patch applied, which restructures the paths that miss at 10 ns
+inside the units (Path classes at 100 MHz, below). Every output port behaves as
+the metal-only revision's on every clock edge: ``make fast_compare`` compares
+them over the testbench's 12 runs at the grade's period, and ``make
+fast_compare_random`` over random traffic, resets and bus accesses that meet
+accepted pixels, which the testbench never makes meet. REVISION reads
+0x0000_0003, as in the compact derivative (Revisions, in Interface of
+colorsep). The testbench, model and cases are the metal-only revision's,
+unchanged.
+
+Targets
+~~~~~~~
+
+=====================================  ===========================  ===========================  ==================================================
+Item                                   Base                         Faster grade                 Reason
+=====================================  ===========================  ===========================  ==================================================
+``pix_clk``                            85 MHz, 11.764 ns            100 MHz, 10.000 ns           the grade
+setup uncertainty                      0.353 ns                     0.300 ns                     3% of each period, as in the base
+``hclk``, scan shift, hold             50 MHz, 25 MHz, 50 ps        unchanged                    the fabric and the tester do not change
+uncertainty
+pixel input and output delays          4.4 ns, 5.0 ns               4.4 ns, 5.0 ns               the requirements give them in ns; the
+                                                                                                 neighbours' logic and the channel's wire do not
+                                                                                                 shrink with the period
+crossing bounds                        one pixel period             request and acknowledge one  from the handshake (Crossing bounds, below)
+                                                                    pixel period, held values
+                                                                    two
+AHB delays                             10 ns                        10 ns                        on ``hclk``, unchanged
+insertion, skew, tree-pin slew         3.5 ns, 0.6 ns, 0.75 ns      unchanged                    chip-level limits
+outline                                2,740.68 x 2,113.44 um       the base's die, core, pins   a drop-in for the base's slot
+                                                                    and grid
+throughput, latency                    4 cycles, 20 cycles          4 cycles, 20 cycles          the testbench holds the latency at 20, within 22
+everything else                                                     as the base                  met1 to met4 for signals, met5 grid, 3% drop with
+                                                                                                 2.5 mW a macro, DRC, LVS, antennas
+=====================================  ===========================  ===========================  ==================================================
+
+The grade's limits add a goal on the pixel rate, 1,000 / (period x cycles a
+pixel) at least 25 Mpixel/s, which the grade meets exactly, and hold its die to
+the base's width and height.
+
+Path classes at 100 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal-only RTL was synthesized with the grade's constraints and placed in
+the base's floorplan first, and its worst paths were grouped by the register
+family (or port) where they start and end. Placement closed every class, the
+worst at +0.221 ns, but this floorplan lost 0.46 ns (base) and 0.54 ns (compact
+derivative) from placement to sign-off, and routed and signed off, the same RTL
+missed by 0.198 ns on the ``pix_in_valid`` paths into the table banks. Every
+class under +0.5 ns at placement was therefore restructured in the RTL, within
+the 20 cycles, without a new stage (Faster grade, path classes and RTL
+restructuring, in runs).
+
+====================================  ==========  =========================================================  ==========
+Class                                 First       Restructuring                                              After
+                                      placement                                                              (placed)
+====================================  ==========  =========================================================  ==========
+``pix_in_valid`` into the banks'      +0.297 to   access terms formed a cycle ahead from registered state     +1.287 and
+write gates, the crossing's read      +0.400;     as "due unless a pixel is accepted", each bank clearing     better
+data and acknowledge                  -0.198 at   them with its own accept (nine copies of ``ready``) in
+                                      sign-off    its last gate
+pixel output link                     +0.373      one-hot read pointer in two copies into an AND-OR select    +0.933
+weights into the tree's bit sums      +0.259      one copy of the weight registers for each ink of a cycle    +0.671
+Y and K fractions into the products   +0.221      a copy of each fraction and its complement for each         +0.567
+and weights                                       product
+C x M products into C x M x Y         +0.249      a second copy for the low-Y products                        +0.627
+``ink_pair`` into the limiter         +0.284      sum and headroom formed two channels a cycle over cycles    +1.373
+                                                  9 to 12
+locators, pixel and breakpoints       +0.319,     every breakpoint subtracted at once, the borrow as the      +0.833
+into the offset                       +0.416      compare
+``total_sum`` into ``ink_pair``       +0.484      the rounding constant a row of stage 2's tree               +1.153
+====================================  ==========  =========================================================  ==========
+
+The restructured RTL synthesizes to 37,184 cells and 376,945 um2 (the first
+synthesis 36,549 and 369,731 um2), and places at +0.567 ns. The divide step
+stays one cycle. The base signed it off with 2.814 ns to spare, and 1.764 ns
+less period with 0.053 ns less uncertainty leave about +1.10 ns at 10 ns
+(Design review, F4); ``make fast_signoff_figures`` reads it on the signed-off
+layout.
+
+Crossing bounds
+~~~~~~~~~~~~~~~
+
+The pixel and fabric clocks are asynchronous, and the paths between them are
+bounded by ``set_max_delay -ignore_clock_latency`` with no hold check, in both
+modes from the one period variable of constraints/colorsep_fast_period.sdc
+(constraints/colorsep_fast_crossings.sdc).
+
+* Request, acknowledge and the up states: one pixel period, 10.0 ns. Each
+  passes a two-flop synchronizer on the other side, and the wait states that the
+  bus sees (the grade's table in Interface of colorsep) rest on this bound.
+* Held address, write flag and write data: two pixel periods, 20.0 ns. The
+  address and write flag are loaded at the ``hclk`` edge that accepts the
+  address phase and the write data at the one that raises the request. The
+  first ``pix_clk`` edge after the request loads it into the first synchronizer
+  flop, the second into the second, and only the third acts on the held values
+  through ``cfg_req``. That edge comes more than two pixel periods after the
+  request, and the values are stable from then on.
+* Held read data: two pixel periods. It is loaded at the ``pix_clk`` edge that
+  raises the acknowledge and kept until the request falls. The bus slave loads
+  it on ``done``, which needs the acknowledge through both ``hclk``
+  synchronizer flops, so no ``hclk`` edge within two ``hclk`` periods (four
+  pixel periods) of the load samples it.
+
+Two assertions in the grade's ``cfg_cdc`` check these in every testbench run:
+each pixel edge that acts on an access finds the held address, write flag and
+write data as they were at the two pixel edges before it, and the held read data
+has not changed over the ``hclk`` period before ``done``, which is two pixel
+periods in the grade. ``make fast_crossing`` also runs them in a unit testbench
+of ``cfg_cdc`` with writes whose data change every time, where a copy that acts
+one pixel edge early (one synchronizer flop) fails the first assertion at every
+clock phase tried.
+
+In the base the bounds were all one pixel period, written as 11.764 ns in the
+shift-mode constraints. The worst shift-mode path of every build is the held
+address through the offset decode into the crossing's read data register, which
+at one pixel period of 10 ns would miss by 0.9 to 1.6 ns (Design review, F2);
+with two pixel periods it has room.
+
+Floorplan, clock and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, core, macro places, rows, power grid and regions are the base's, by
+the same script (flow/floorplan.tcl), with the die width and core height of the
+base given to it. Pins are placed from a table of the base floorplan's pin
+shapes (scripts/pin_table.tcl), so that each lands exactly where the base's
+does: the pin placer follows the netlist, and the grade's own run had moved
+192 of the 222 pins. ``make fast_pins`` holds every pin, the die and the core
+rows to the base's. The fences and regions keep the base's sizes, since the
+first placement's congestion map showed the spine at 0.23 of its tracks on
+average and 0.97 at worst and the west at 0.81 at worst. The starting
+utilization follows from the grade's cells, 46.6% against the base's 46.0%,
+and the floorplan check holds that figure.
+
+The clock tree is the base's structure and script, with the derivative's
+``clkbuf_16`` at the pin. The grade's arms differ: the taps in the east
+column's channels have two arms of their own at the centre, and five trunk
+inverters at the pin feed the spine's arms, the channels', the east region's
+and the west's southern and northern halves. In the first trial the east arms
+drove sectors across both the channels and the east region, and the routed tree
+went 24 ps over 3.5 ns (Faster grade, trials from placement to sign-off, in
+runs). The trial tree on the final placement reads 3.309 ns of insertion, 0.191
+ns in hand against 0.1 ns aimed at, and 0.616 ns of tree-pin slew at ss.
+
+Spare cells follow the compact derivative's plan: clusters on the same grid,
+with the same mix of gates, flops only in clusters among registers on the
+clock's own net. The base's larger core takes 199 clusters and 14 flops in
+7 clusters. ``make fast_spare_map`` holds every site of the core outside the
+macros within 150 um (Manhattan) of a spare gate, the ECO stage's reach, and
+the spares to 4% of the standard-cell area.
+
+Budgets at 10 ns
+~~~~~~~~~~~~~~~~
+
+===========================  ==================  ===============================================  ============
+Item                         Target              Derivation                                       Budget
+===========================  ==================  ===============================================  ============
+pixel input to register      input delay 4.4 ns  10.0 - 4.4 - 0.3                                 5.3 ns
+register to pixel output     output delay 5.0    10.0 - 5.0 - 0.3                                 4.7 ns
+AHB inputs and outputs       10 ns each          20 - 10 - 0.6                                    9.4 ns
+port register skew           3% or 500 ps        the tighter of the two, around the mean arrival  0.3 ns
+SRAM read to capture (est.)  half a cycle        5.0 - 0.583 - 0.3 - 0.3, equal arrival           3.8 ns
+SRAM address setup (est.)    one cycle           10.0 - 0.3 - 0.6 - 0.113 macro setup             9.0 ns
+divide step                  one cycle           10.0 - 0.3 - 0.6 - 0.3                           8.8 ns
+request and acknowledge      one pixel period                                                     10.0 ns
+held address and data        two pixel periods                                                    20.0 ns
+clock insertion, skew        3.5 ns, 0.6 ns      as the base                                      3.5, 0.6 ns
+static drop (est.)           3% of each rail     as the base                                      48 mV
+===========================  ==================  ===============================================  ============
+
 Reference model and test cases
 ------------------------------
 
