@@ -353,3 +353,71 @@ gate sit on gated leaves, which a spare flop cannot join, so a change that
 needs a new register away from those nine clusters needs new cells.
 ``make compact_spare_map`` lists the clusters and kinds in
 build/compact/spares.txt.
+
+The faster grade
+----------------
+
+The faster grade is the metal-only revision's function with ``pix_clk`` at
+100 MHz (10.000 ns), for a controller that needs 25 Mpixel/s from each engine.
+Its registers, behaviour and REVISION value (3) are the metal-only revision's at
+every port, cycle for cycle, so software treats it as that revision, and the
+chip tells the grades apart by its own identification. It is a new all-layer
+part that drops into the base's slot: the die (2,740.68 x 2,113.44 um), the
+core, every pin (name, place, layer and size), the met5 supply straps and their
+feed points are the base's, and ``make fast_pins`` holds them so. Its views
+replace the base's wholesale. ``make fast_handoff`` writes them to
+build/fast/handoff, made as the other builds' are, with the grade's own
+constraints (the period file, the functional or shift-mode file and the
+crossing bounds).
+
+Timing and power against the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the grade's sign-off (Faster grade, trials from placement to sign-off, in
+runs; ss_100C_1v60 unless named), against the base at 85 MHz:
+
+=================================================  ==================  ==================
+Figure                                             Grade, 100 MHz      Base, 85 MHz
+=================================================  ==================  ==================
+pix_clk setup, func                                +0.313 ns           +0.396 ns
+hold, func, ff                                     +0.114 ns           +0.122 ns
+pixel input budget 4.4 ns, setup / hold            +0.491 / +0.678     +0.544 / +0.673
+pixel output budget 5.0 ns, setup / hold           +0.839 / +1.197     +1.546 / +1.288
+AHB inputs 10 ns, setup / hold                     +6.840 / +0.539     +6.777 / +0.557
+AHB outputs 10 ns, setup / hold                    +7.583 / +1.039     +7.727 / +1.039
+pix_clk insertion, every sink                      3.359 ns            3.497 ns
+pix_clk skew, every sink                           0.466 ns            0.437 ns
+tree-pin transition, ss                            0.629 ns            0.736 ns
+power on the workload, tt                          76.70 mW            68.12 mW
+static drop, worse rail                            0.23%               0.20%
+=================================================  ==================  ==================
+
+The pixel links keep the requirements' 4.4 and 5.0 ns outside the block at
+100 MHz, with 0.49 ns and 0.84 ns in hand inside. The chip's own paths to the
+links must therefore fit the same budgets as on the base, in 1.764 ns less of
+each period. Power rises about 13%, with the clock and 10% more cells. The
+wire length is 3.10 m against the base's 2.90 m.
+
+Crossing bounds against the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the block the paths between ``hclk`` and ``pix_clk`` are bounded as
+follows, in both modes. A chip that times the block flat, or that reads the
+hand-off SDC, takes the same bounds.
+
+=====================================  ===================  ===================
+Paths                                  Grade                Base
+=====================================  ===================  ===================
+request, acknowledge and up states     10.0 ns, one pixel   11.764 ns, one
+                                       period               pixel period
+held address, write flag, write data   20.0 ns, two pixel   11.764 ns
+                                       periods
+held read data to the bus slave        20.0 ns              11.764 ns
+=====================================  ===================  ===================
+
+The held values are used only after the request or acknowledge has passed two
+synchronizer flops, which leaves them more than two pixel periods (Crossing
+bounds, in Specification of colorsep). The bus sees the same number of wait
+states as on the base for a register access, and up to one fewer for a table
+access, since each pixel period is shorter (the grade's table in Interface of
+colorsep).

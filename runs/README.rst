@@ -54,6 +54,10 @@ signoff_8 (77bf89d) base     make signoff, release, PASS   +0.396        0      
 signoff_8 (77bf89d) eco      make signoff, release, PASS   +0.067        0          +0.121      0             0             434,415
 signoff_8 (77bf89d) metal    make signoff, release, PASS   +0.055        0          +0.121      0             0             434,415
 signoff_8 77bf89d compact    make signoff, release, PASS   +0.343        0          +0.113      0             0             449,317
+fast_rtl first placement     placement with repair         +0.221        0                                                  469,324 (9)
+fast_layout trial 1          sign-off, slack only          -0.198        -0.956     +0.126
+fast_layout trial 8          sign-off, FAIL (10)           +0.219        0          +0.121      0             0             478,390
+fast_layout trial 10         sign-off, OPEN (11)           +0.313        0          +0.114      0                           475,692
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.
@@ -75,11 +79,16 @@ signoff_8 77bf89d compact    make signoff, release, PASS   +0.343        0      
 (8) Sign-off and every project check passed but the direct proof of the
     final netlist, which gave no verdict; the two-step proof passed
     (signoff_6).
+(9) The faster grade, metal-only RTL at 10 ns; cell area at the placement.
+(10) Port buffer of ``pix_in_valid`` missing, one gate-level run of the locked
+     testbench (listed), no record row yet.
+(11) Every group but drc and lvs, with --record; open on one gate-level run of
+     the locked testbench on both netlists (signoff/pending).
 
 ``scan_and_xprop``, ``spare_cells``, ``mutants_1``, ``flow_signoff_correlation``,
 ``equivalence_two_step``, ``handoff_sdc``, ``mask_xor`` and ``spare_map``
 record checks and comparisons rather than layouts. The compact_layout rows are
-the compact derivative. The eco_protect rows are the channel protection revision, judged on
+the compact derivative, and the fast_rtl and fast_layout rows the faster grade. The eco_protect rows are the channel protection revision, judged on
 the ECO stage's own extraction except where sign-off is named. ``releases``
 gives each release with its commit and the sign-off run that made it, newest
 first.
