@@ -689,7 +689,7 @@ their runs.
      - Detailed routing starts at placed setup slack of +0.5 ns or more at ss,
        or after the tree with post-tree slack no worse than -0.1 ns.
      - Placed and post-tree slack of every trial in runs/fast_layout.rst; the
-       final placement +0.567 ns and +0.343 ns after the tree. Trials 3 to 5
+       final placement +0.583 ns and +0.424 ns after the tree. Trials 3 to 5
        were routed for their trees without reading their post-tree slack
        first, and are listed there.
    * - F4
@@ -704,5 +704,5 @@ their runs.
      - L
      - Kept as an aim and reported; the limit stays 3.5 ns. The grade's arms
        and trunks were rebuilt from the trial trees' figures.
-     - The trial trees in runs/fast_layout.rst (3.309 ns on the final
+     - The trial trees in runs/fast_layout.rst (3.267 ns on the final
        placement) and ``make fast_clock_report_routed``.

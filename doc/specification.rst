@@ -1034,7 +1034,7 @@ restructuring, in runs).
 
 ====================================  ==========  =========================================================  ==========
 Class                                 First       Restructuring                                              After
-                                      placement                                                              (placed)
+                                      placement                                                              (trial 9)
 ====================================  ==========  =========================================================  ==========
 ``pix_in_valid`` into the banks'      +0.297 to   access terms formed a cycle ahead from registered state     +1.287 and
 write gates, the crossing's read      +0.400;     as "due unless a pixel is accepted", each bank clearing     better
@@ -1053,7 +1053,7 @@ into the offset                       +0.416      compare
 ====================================  ==========  =========================================================  ==========
 
 The restructured RTL synthesizes to 37,184 cells and 376,945 um2 (the first
-synthesis 36,549 and 369,731 um2), and places at +0.567 ns. The divide step
+synthesis 36,549 and 369,731 um2), and places at +0.583 ns. The divide step
 stays one cycle. The base signed it off with 2.814 ns to spare, and 1.764 ns
 less period with 0.053 ns less uncertainty leave about +1.10 ns at 10 ns
 (Design review, F4); ``make fast_signoff_figures`` reads it on the signed-off
@@ -1109,9 +1109,18 @@ does: the pin placer follows the netlist, and the grade's own run had moved
 192 of the 222 pins. ``make fast_pins`` holds every pin, the die and the core
 rows to the base's. The fences and regions keep the base's sizes, since the
 first placement's congestion map showed the spine at 0.23 of its tracks on
-average and 0.97 at worst and the west at 0.81 at worst. The starting
-utilization follows from the grade's cells, 46.6% against the base's 46.0%,
-and the floorplan check holds that figure.
+average and 0.97 at worst and the west at 0.81 at worst. One membership
+changes: the read data registers of ``cfg_cdc`` join the table read corner.
+The grade's read mux also holds the register's own value, and with the
+register in the fabric region its output crossed the lowest west channel to the
+corner and back, which the router took round through the south margin (1.55 ns
+of slew at the mux). Only the registers' path to the bus slave crosses now,
+bounded by two pixel periods. The starting utilization follows from the grade's
+cells, 46.6% against the base's 46.0%, and the floorplan check holds that
+figure. The flow keeps the data inputs' nets from pin to port buffer untouched
+through repair, since setup repair at placement otherwise tied logic to the
+``pix_in_valid`` pin, and the ECO stage's repair keeps 15% of the slew limit in
+hand.
 
 The clock tree is the base's structure and script, with the derivative's
 ``clkbuf_16`` at the pin. The grade's arms differ: the taps in the east
@@ -1120,8 +1129,9 @@ inverters at the pin feed the spine's arms, the channels', the east region's
 and the west's southern and northern halves. In the first trial the east arms
 drove sectors across both the channels and the east region, and the routed tree
 went 24 ps over 3.5 ns (Faster grade, trials from placement to sign-off, in
-runs). The trial tree on the final placement reads 3.309 ns of insertion, 0.191
-ns in hand against 0.1 ns aimed at, and 0.616 ns of tree-pin slew at ss.
+runs). The trial tree on the final placement reads 3.267 ns of insertion, 0.233
+ns in hand against 0.1 ns aimed at, and 0.610 ns of tree-pin slew at ss; routed,
+3.359 ns (0.141 ns in hand), 0.466 ns of skew and 0.629 ns.
 
 Spare cells follow the compact derivative's plan: clusters on the same grid,
 with the same mix of gates, flops only in clusters among registers on the

@@ -89,9 +89,11 @@ weights into the tree                Two copies of the weight registers, one for
                                      slot that passes the first level unchanged.
 ===================================  ====================================================================
 
-The final placement of the restructured RTL (``make fast_path_classes_placed``
-on the committed build, which also keeps the data inputs' port buffers) meets
-the clock at +0.567 ns, with 11,292 endpoints in 688 classes.
+The placement of the restructured RTL in layout trial 9 (``make
+fast_path_classes_placed``, with the data inputs' port buffers kept) met the
+clock at +0.567 ns, with 11,292 endpoints in 688 classes; the table gives its
+classes. The final layout, trial 10, moved only the read data registers and
+placed at +0.583 ns.
 
 =====================================================================  ==========  ==========
 Class                                                                  First       After
@@ -122,7 +124,8 @@ breakpoints to ``u_locate_k.offset_q``                                 +0.319   
 
 The crossbar's paths into the tree were not changed and lost about 0.14 ns,
 since the tree's cells moved with the two weight copies. After the clock tree
-the worst class is ``weights`` to ``bit_sum`` at +0.343 ns
+the worst class was ``weights`` to ``bit_sum`` at +0.343 ns in trial 9 (+0.424 ns
+in trial 10)
 (``make fast_path_classes_post_cts``), within the -0.1 ns that detailed routing
 may start from.
 
