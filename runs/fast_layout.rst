@@ -154,6 +154,40 @@ run takes another course. Every RTL run passes, since the simulator starts the
 memories at zero. The bench is locked and stays as it is; the two items stand
 in signoff/pending.
 
+Project checks
+--------------
+
+The grade's project checks ran on trial 10's layout in the project's build,
+one after another while other runs shared the machine:
+
+===================================  ======  ==================================================================
+Target                               Result  Figure
+===================================  ======  ==================================================================
+``fast_compare``, in fast_crossing   pass    12 runs, 1,524,633 clock edges equal to the metal-only revision's
+``fast_compare_random``              pass    8 seeds, 4,799,997 edges equal, 24,916 accesses beside accepts
+``fast_crossing``                    pass    18 unit runs, the early copy caught at all 6 phases
+``fast_pins``                        pass    222 pins, die and core rows equal to the base's
+``fast_power_sources``               pass    the base's 70 feed points a net
+``fast_clock_report_routed``         pass    3.359 ns, 0.466 ns, 0.629 ns at ss, both modes
+``fast_floorplan_check``             pass    46.63% against 46.6%, 1.297:1, 9 chains
+``fast_spare_map``                   pass    farthest site 129.3 um, spares 3.58% of the cell area
+``fast_scan_shift``                  pass    9 chains, 24 spare flops outside them
+``fast_xprop``                       pass    528 samples of the control outputs, none unknown
+``fast_reset_domains``               pass
+``fast_equivalence_synth``           pass    the synthesis equal to the grade's RTL
+``fast_equivalence_final_synth``     pass    the final netlist equal to the synthesis, register by register
+``fast_equivalence``                 listed  INCONCLUSIVE at 1800 s, 166 compare points (trial 9's netlist)
+===================================  ======  ==================================================================
+
+The self-tests failed as they should: a copy whose weight generator loads
+stage 2 one cycle late fails ``fast_compare`` in 11 of 12 runs, a copy that
+starts an access beside an accepted pixel fails ``fast_compare_random`` in all
+8 seeds, and a DEF with ``ahb_haddr[0]`` moved by one met2 track fails
+``fast_pins`` (``make fast_compare_selftest``, ``fast_compare_random_selftest``,
+``fast_pins_selftest``). The first ``fast_xprop`` run stopped on the crossing
+assertion, which compared write data that no write had loaded, unknown in four
+states; the assertions now compare by case equality.
+
 Clock tree
 ----------
 
