@@ -1202,7 +1202,8 @@ eco_handoff_sdc_check: $(ECO_HANDOFF_DIR)/colorsep_func.sdc $(ECO_HANDOFF_DIR)/c
 # database, so they fail without running when placement has failed.
 CI_STEPS := tool_versions ci_signoff ci_eco_signoff ci_metal_signoff metal_mutants place equivalence early \
     placed_checks floorplan_check compact_sources_check compact_place compact_floorplan_check_placed \
-    compact_spare_map_placed fast_compare fast_crossing fast_place fast_floorplan_check_placed fast_spare_map_placed
+    compact_spare_map_placed ci_fast_signoff fast_compare fast_crossing fast_place fast_floorplan_check_placed \
+    fast_spare_map_placed
 
 ci_signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
@@ -1213,7 +1214,10 @@ ci_eco_signoff: eco_sources
 ci_metal_signoff: metal_sources
 	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_metal
 
-.PHONY: ci_metal_signoff
+ci_fast_signoff: fast_sources
+	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_fast
+
+.PHONY: ci_metal_signoff ci_fast_signoff
 
 ci:
 	@passed=0; failed=0; placed=1; \
