@@ -74,6 +74,10 @@ release bars and passes every project check but these, listed in
 - `metal_equivalence` does the same on the metal-only revision.
 - `compact_equivalence` does the same on the compact derivative.
 
+The proofs in two steps stand in for them
+([Final netlists proved in two steps](runs/equivalence_two_step.rst)). Margins
+short of their aim and other limits are listed under Release 1.3 in Releases.
+
 The faster grade is not signed off. Its sign-off is open on one run of the
 locked testbench, on both netlists, and its direct proof is listed like the
 others:
@@ -81,12 +85,11 @@ others:
 - `colorsep-fast:gatesim:synth/test=lock,seed=2` and `final/...`: the scoreboard starts unwritten table words at zero, the gate-level runs start the SRAMs at random, and at 10 ns this run reads back a locked, never-written word. The bench is locked.
 - `fast_equivalence` gives no verdict in 1800 s, like the others.
 
-Every other check of the grade passes; DRC and LVS were last run on trial 9's
-layout, and release 1.4's clean run repeats them on the final one.
-
-The proofs in two steps stand in for them
-([Final netlists proved in two steps](runs/equivalence_two_step.rst)). Margins
-short of their aim and other limits are listed under Release 1.3 in Releases.
+Every other check of the grade passes. DRC and LVS were last run on trial 9's
+layout, and release 1.4's clean run repeats them on the final one. Margins
+under the grade's aims: the divide step keeps +0.816 ns against the +1.10 ns
+expected, and one control mutant (an unreachable term of the metal-only
+RTL) survives ([layout record](runs/fast_layout.rst)).
 
 ## Building and testing
 
