@@ -158,7 +158,9 @@ Project checks
 --------------
 
 The grade's project checks ran on trial 10's layout in the project's build,
-one after another while other runs shared the machine:
+one after another while other runs shared the machine. The hand-off views and
+the figures read the record run's folder (``FAST_SIGNOFF_RUN`` given on the
+command line):
 
 ===================================  ======  ==================================================================
 Target                               Result  Figure
@@ -177,6 +179,9 @@ Target                               Result  Figure
 ``fast_equivalence_synth``           pass    the synthesis equal to the grade's RTL
 ``fast_equivalence_final_synth``     pass    the final netlist equal to the synthesis, register by register
 ``fast_equivalence``                 listed  INCONCLUSIVE at 1800 s, 166 compare points (trial 9's netlist)
+``fast_handoff``                     built   GDS, LEF, netlists, Liberty and SPEF at ss, tt and ff, SDC a mode
+``fast_handoff_sdc_check``           pass    12 port groups, largest difference 0.00 ps
+``fast_signoff_figures``             read    the port budgets and divide step of the Sign-off table
 ===================================  ======  ==================================================================
 
 The self-tests failed as they should: a copy whose weight generator loads
