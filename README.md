@@ -114,7 +114,7 @@ the checkout, and a clean checkout starts with none.
 ## Continuous integration
 
 `make ci`, run through `.ci/run`, takes sign-off's source checks (lock, design,
-bench, mutants, coverage) on the three revisions, the metal-only revision's
+bench, mutants, coverage) on the three revisions and the faster grade, the metal-only revision's
 mutants of the lock and REVISION, the flow through placement, the proof of the
 placed netlist against the RTL, the early sign-off and the placement and
 floorplan checks. Then it runs the derivative's sources check, layout through
@@ -122,8 +122,8 @@ placement, floorplan check and spare map, the faster grade's port comparison
 and crossing check, its layout through placement, floorplan check and spare
 map, and a count of the steps. The
 derivative's source checks are left out, since its sources equal the metal-only
-revision's. In a clean clone with an empty HOME it passed 14 of 14 steps in 21
-minutes at 77bf89d, beside a sign-off run.
+revision's. In a clean clone with an empty HOME it passed 20 of 20 steps in 21
+minutes at 0a8443c, beside a sign-off run.
 
 ## Releases
 
