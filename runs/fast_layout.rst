@@ -189,7 +189,10 @@ stage 2 one cycle late fails ``fast_compare`` in 11 of 12 runs, a copy that
 starts an access beside an accepted pixel fails ``fast_compare_random`` in all
 8 seeds, and a DEF with ``ahb_haddr[0]`` moved by one met2 track fails
 ``fast_pins`` (``make fast_compare_selftest``, ``fast_compare_random_selftest``,
-``fast_pins_selftest``). The first ``fast_xprop`` run stopped on the crossing
+``fast_pins_selftest``). The spare map with the grade's reach and share fails
+on the base's DEF, whose spares stand in two groups: 31,661 of 33,526 site
+samples lie beyond 150 um (scripts/spare_map.py run by hand with the
+arguments of ``make fast_spare_map``). The first ``fast_xprop`` run stopped on the crossing
 assertion, which compared write data that no write had loaded, unknown in four
 states; the assertions now compare by case equality.
 
