@@ -50,7 +50,7 @@ compact_layout trial         first placement, repair       +0.878        0      
 compact_layout run 5         repair after the tree         +0.553        0          +0.070
 compact_layout               GDS, ECO (flow's figures)     +0.302        0          +0.117      0             0 router
 compact_layout               sign-off, PASS                +0.343        0          +0.113      0             0             449,317
-signoff_8 (77bf89d) base     make signoff, release, PASS   +0.396        0          +0.122      0             0             432,378
+signoff_8 (77bf89d) base    make signoff, release, PASS   +0.396        0          +0.122      0             0             432,378
 signoff_8 (77bf89d) eco      make signoff, release, PASS   +0.067        0          +0.121      0             0             434,415
 signoff_8 (77bf89d) metal    make signoff, release, PASS   +0.055        0          +0.121      0             0             434,415
 signoff_8 77bf89d compact    make signoff, release, PASS   +0.343        0          +0.113      0             0             449,317
@@ -58,6 +58,11 @@ fast_rtl first placement     placement with repair         +0.221        0      
 fast_layout trial 1          sign-off, slack only          -0.198        -0.956     +0.126
 fast_layout trial 8          sign-off, FAIL (10)           +0.219        0          +0.121      0             0             478,390
 fast_layout trial 10         sign-off, OPEN (11)           +0.313        0          +0.114      0                           475,692
+signoff_9 (4967abc) base    make signoff, release, PASS   +0.396        0          +0.122      0             0             432,378
+signoff_9 (4967abc) eco     make signoff, release, PASS   +0.067        0          +0.121      0             0             434,415
+signoff_9 (4967abc) metal   make signoff, release, PASS   +0.055        0          +0.121      0             0             434,415
+signoff_9 4967abc compact   make signoff, release, PASS   +0.343        0          +0.113      0             0             449,317
+signoff_9 (4967abc) fast    release run, FAIL (12)        +0.313        0          +0.114      0             0             475,692
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.
@@ -84,6 +89,8 @@ fast_layout trial 10         sign-off, OPEN (11)           +0.313        0      
      testbench (listed), no record row yet.
 (11) Every group but drc and lvs, with --record; open on one gate-level run of
      the locked testbench on both netlists (signoff/pending).
+(12) Every check passed but gatesim, on the two listed gate-level runs of the
+     locked testbench; DRC and LVS clean on the final layout (signoff_9).
 
 ``scan_and_xprop``, ``spare_cells``, ``mutants_1``, ``flow_signoff_correlation``,
 ``equivalence_two_step``, ``handoff_sdc``, ``mask_xor`` and ``spare_map``

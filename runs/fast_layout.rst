@@ -95,7 +95,8 @@ Sign-off
 
 ``signoff run signoff/colorsep_fast.toml --record`` on trial 10's layout, with
 every group but drc and lvs (which passed on trial 9's layout in 1,742 and
-1,097 s and run again in the release's clean build), ended SIGNOFF PARTIAL:
+1,097 s and passed again on trial 10's layout in release 1.4's clean run),
+ended SIGNOFF PARTIAL:
 26 groups passed and gatesim is open. It wrote the grade's row of
 runs/signoff.csv.
 
@@ -172,7 +173,7 @@ Target                               Result  Figure
 ``fast_power_sources``               pass    the base's 70 feed points a net
 ``fast_clock_report_routed``         pass    3.359 ns, 0.466 ns, 0.629 ns at ss, both modes
 ``fast_floorplan_check``             pass    46.63% against 46.6%, 1.297:1, 9 chains
-``fast_spare_map``                   pass    farthest site 129.3 um, spares 3.58% of the cell area
+``fast_spare_map``                   pass    farthest site 129.3 um, spares 3.58% of the cell area (1)
 ``fast_scan_shift``                  pass    9 chains, 24 spare flops outside them
 ``fast_xprop``                       pass    528 samples of the control outputs, none unknown
 ``fast_reset_domains``               pass
@@ -183,6 +184,13 @@ Target                               Result  Figure
 ``fast_handoff_sdc_check``           pass    12 port groups, largest difference 0.00 ps
 ``fast_signoff_figures``             read    the port budgets and divide step of the Sign-off table
 ===================================  ======  ==================================================================
+
+(1) Release 1.4's clean run read 3.67% on the same final DEF (17,463 of
+    475,470 um2 of standard cells, Release 1.4: clean-checkout sign-off of the
+    five configurations). The 3.58% above was written from a run in the
+    project's build whose log did not survive a change of machine; it is not
+    reproduced, and 3.67% is the figure that stands. The farthest site,
+    129.3 um, is the same.
 
 The self-tests failed as they should: a copy whose weight generator loads
 stage 2 one cycle late fails ``fast_compare`` in 11 of 12 runs, a copy that

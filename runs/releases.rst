@@ -3,8 +3,95 @@ Releases
 
 A release is one commit whose clean checkout rebuilt the released builds from
 the RTL to GDS and their hand-off views, and passed the ``signoff`` command on
-them. Every figure through the SRAMs rests on the macro's typical-only Liberty
+each build that it signs off. Every figure through the SRAMs rests on the macro's typical-only Liberty
 view and is an estimate.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 4967abc. ``make signoff SIGNOFF_FLAGS=--release`` ran
+from a clean checkout of that commit into an empty build folder and took
+4 h 04 min (Release 1.4: clean-checkout sign-off of the five
+configurations). It rebuilt the three revisions, the compact derivative and
+the faster grade from the RTL to GDS and their hand-off views, ran the
+``signoff`` command with its release bars on each configuration, and then
+every project check of each.
+
+::
+
+    SIGNOFF PASS colorsep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS colorsep-eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS colorsep-metal: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS colorsep-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL colorsep-fast (not signed off): 29 passed; failed: gatesim; not applicable: frozen, rebuilt, levels, faults
+    70 passed, 6 failed
+
+The base, the channel protection and metal-only revisions and the compact
+derivative are signed off. Their DEF files equal byte for byte those of
+release 1.3's commit rebuilt on the same machine, and their GDS files give
+release 1.3's recorded digests with the write dates masked.
+The faster grade, colorsep-fast at 100 MHz in the base's slot, is in the
+release and not signed off: its ``signoff`` run with the release bars
+failed on gatesim alone, where the locked testbench's run ``test=lock,seed=2``
+fails at gate level on both netlists, and passed the other 29 checks, DRC and
+LVS on its final layout among them. Its record check held all 21 figures
+to the row that its record run on trial 10's layout wrote (Faster grade,
+trials from placement to sign-off).
+
+The six failed steps of ``make signoff`` are the grade's sign-off and the five
+direct proofs of the final netlists, which gave no verdict within 1800 s. All
+stand in signoff/pending; the two-step proofs of all five passed.
+
+Targets of the changes themselves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These targets belong to the revisions' and the derivative's changes, not to
+every build. The figures are release 1.2's and 1.2.1's (the revisions) and
+1.3's (the derivative), whose layouts release 1.4 rebuilt unchanged.
+
+=============================================  ===================  ==============================================
+Target (specification)                         Limit                Figure (check)
+=============================================  ===================  ==============================================
+restructured divide step against its first     every cycle equal    base: 74,964 cycles equal (``make loop``);
+revision                                                            the others keep the divider unchanged
+ECO cells added or moved                       400                  channel protection: 346 + 23 (sign-off's
+                                                                    count 352 + 23); metal-only: 0 + 0 (sign-off's
+                                                                    1 + 0, the renamed spare flop)
+                                                                    (``make eco_cell_count``, ``metal_cell_count``)
+ECO frozen against the revision before         unchanged            channel protection: ports, pins, pin order,
+                                                                    outline, clock tree, met5 and via4; metal-only:
+                                                                    base layers, ports, pins, pin order, outline,
+                                                                    clock tree, via4 and met5 (sign-off frozen)
+masks that the stepping changes                mcon, met1 to met4,  those eight, no other layer
+                                               via to via3          (``make metal_masks``)
+ECO clock and SRAM pin wires against the       every shape equal    1,561 clock nets and 528 SRAM pin nets equal,
+revision before                                                     on both revisions (``make eco_clock_wires``,
+                                                                    ``metal_clock_wires``)
+ECO against the revision before, new           every result equal   400 of 400 results equal, same cycles; on the
+register at reset                                                   metal-only revision with LOCK clear
+                                                                    (``make eco_compare``, ``metal_compare``)
+sources against the metal-only revision's      every file equal     derivative: 64 files equal
+                                                                    (``make compact_sources_check``)
+=============================================  ===================  ==============================================
+
+Open at this release
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's open list below stands for the four builds it released. For the
+faster grade:
+
+* The locked testbench's run ``test=lock,seed=2`` fails at gate level on both
+  netlists, on its scoreboard's zero start of unwritten table words (above);
+  listed in signoff/pending.
+* The direct proof of its final netlist gives no verdict in 1800 s; the
+  two-step proof stands in.
+* Its divide step keeps +0.816 ns (loop) and +0.767 ns (from the operands),
+  against the +1.10 ns expected from the base's figure.
+* One mutant in control logic survives (19 of 20 caught): a term of the
+  metal-only RTL that no state reaches.
+
+The README is about 10,600 characters, over the 9,000 aimed at, since its
+table carries five builds.
 
 Release 1.3
 -----------
