@@ -38,6 +38,9 @@ LVS on its final layout among them. Its record check held all 21 figures
 to the row that its record run on trial 10's layout wrote (Faster grade,
 trials from placement to sign-off).
 
+A ``--record`` run of the grade on the same clean build afterwards gave
+SIGNOFF OPEN, open on gatesim alone, and left runs/signoff.csv unchanged.
+
 The six failed steps of ``make signoff`` are the grade's sign-off and the five
 direct proofs of the final netlists, which gave no verdict within 1800 s. All
 stand in signoff/pending; the two-step proofs of all five passed.

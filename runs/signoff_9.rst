@@ -107,3 +107,18 @@ record run on trial 10's layout (the record check, 21 of 21 figures).
 
 Release 1.4 is commit 4967abc. Figures through the SRAMs rest on their
 typical-only view and are estimates.
+
+Record of the grade from the clean build
+----------------------------------------
+
+``signoff run signoff/colorsep_fast.toml --record`` then ran on the same clean
+build and checkout, with every group, in 1,704 s:
+
+::
+
+    SIGNOFF OPEN colorsep-fast (not signed off): 28 passed; open: gatesim; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote the grade's 19 figures to runs/signoff.csv, which came out equal to
+the committed file, so the grade's record is the clean build's as well. DRC
+(1,695 s) and LVS (940 s) passed again; gatesim is open on the two listed
+items only.
