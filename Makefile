@@ -1122,6 +1122,39 @@ fast_compare_random_selftest: $(FAST_DESIGN)
 fast_crossing: fast_compare
 	bash fast/crossing_check.sh $(FAST_SRC) $(FAST_DIR)/crossing $(FAST_COMPARE_DIR)
 
+# Never-written table words
+# Release 1.4's scoreboard and the fixed one on the metal-only revision at the grade's period,
+# from the start states of a gate-level run, then the fixed one on two design copies that it
+# must fail.
+UNWRITTEN_DIR := $(BUILD)/unwritten
+UNWRITTEN_STARTS := ones,random1,random2,random3
+UNWRITTEN_COPIES := release_1_4_scoreboard locked_write_lands caught_write_altered
+
+unwritten_copies: $(METAL_DESIGN)
+	rm -rf $(UNWRITTEN_DIR)
+	mkdir -p $(UNWRITTEN_DIR)
+	for copy in $(UNWRITTEN_COPIES); do \
+	    cp -r $(METAL_SRC) $(UNWRITTEN_DIR)/$$copy && \
+	    patch -p1 -s --no-backup-if-mismatch -d $(UNWRITTEN_DIR)/$$copy < tests/unwritten/$$copy.patch || exit 2; \
+	done
+
+bench_unwritten: unwritten_copies
+	bash tests/unwritten/run.sh $(UNWRITTEN_DIR)/release_1_4_scoreboard $(UNWRITTEN_DIR)/release_1_4_run fail \
+	    $(FAST_PERIOD) $(UNWRITTEN_STARTS) "+test=lock +seed=2"
+	bash tests/unwritten/run.sh $(METAL_SRC) $(UNWRITTEN_DIR)/fixed_run pass $(FAST_PERIOD) $(UNWRITTEN_STARTS) \
+	    "+test=lock +seed=2"
+	bash tests/unwritten/run.sh $(UNWRITTEN_DIR)/locked_write_lands $(UNWRITTEN_DIR)/locked_write_lands_run fail \
+	    11.764 zero @design
+	bash tests/unwritten/run.sh $(UNWRITTEN_DIR)/caught_write_altered $(UNWRITTEN_DIR)/caught_write_altered_run fail \
+	    11.764 zero @design
+
+# The run script must fail when release 1.4's scoreboard is expected to pass.
+bench_unwritten_selftest: unwritten_copies
+	bash tests/unwritten/run.sh $(UNWRITTEN_DIR)/release_1_4_scoreboard $(UNWRITTEN_DIR)/selftest_run pass \
+	    $(FAST_PERIOD) ones "+test=lock +seed=2"; test $$? -eq 1
+
+.PHONY: unwritten_copies bench_unwritten bench_unwritten_selftest
+
 # The grade's pins, die and core against the base's
 fast_pins: $(FINAL).def $(FAST_FINAL).def
 	python3 scripts/compare_pins.py --reference $(FINAL).def --design $(FAST_FINAL).def
@@ -1259,7 +1292,7 @@ COMPACT_PROJECT_CHECKS := compact_sources_check compact_power_sources compact_cl
     compact_xprop compact_reset_domains compact_floorplan_check compact_spare_map compact_equivalence_synth \
     compact_equivalence_final_synth compact_signoff_figures compact_handoff_sdc_check
 
-FAST_PROJECT_CHECKS := fast_compare fast_compare_random fast_crossing fast_pins fast_power_sources \
+FAST_PROJECT_CHECKS := bench_unwritten fast_compare fast_compare_random fast_crossing fast_pins fast_power_sources \
     fast_clock_report_routed fast_scan_shift fast_xprop fast_reset_domains fast_floorplan_check fast_spare_map \
     fast_equivalence_synth fast_equivalence_final_synth fast_signoff_figures fast_handoff_sdc_check
 
