@@ -1124,11 +1124,11 @@ fast_crossing: fast_compare
 
 # Never-written table words
 # Release 1.4's scoreboard and the fixed one on the metal-only revision at the grade's period,
-# from the start states of a gate-level run, then the fixed one on two design copies that it
+# from the start states of a gate-level run, then the fixed one on three design copies that it
 # must fail.
 UNWRITTEN_DIR := $(BUILD)/unwritten
 UNWRITTEN_STARTS := ones,random1,random2,random3
-UNWRITTEN_COPIES := release_1_4_scoreboard locked_write_lands caught_write_altered
+UNWRITTEN_COPIES := release_1_4_scoreboard locked_write_lands caught_write_altered reset_write_altered
 
 unwritten_copies: $(METAL_DESIGN)
 	rm -rf $(UNWRITTEN_DIR)
@@ -1147,11 +1147,13 @@ bench_unwritten: unwritten_copies
 	    11.764 zero @design
 	bash tests/unwritten/run.sh $(UNWRITTEN_DIR)/caught_write_altered $(UNWRITTEN_DIR)/caught_write_altered_run fail \
 	    11.764 zero @design
+	bash tests/unwritten/run.sh $(UNWRITTEN_DIR)/reset_write_altered $(UNWRITTEN_DIR)/reset_write_altered_run fail \
+	    11.764 zero @design
 
 # The run script must fail when release 1.4's scoreboard is expected to pass.
 bench_unwritten_selftest: unwritten_copies
-	bash tests/unwritten/run.sh $(UNWRITTEN_DIR)/release_1_4_scoreboard $(UNWRITTEN_DIR)/selftest_run pass \
-	    $(FAST_PERIOD) ones "+test=lock +seed=2"; test $$? -eq 1
+	status=0; bash tests/unwritten/run.sh $(UNWRITTEN_DIR)/release_1_4_scoreboard $(UNWRITTEN_DIR)/selftest_run \
+	    pass $(FAST_PERIOD) ones "+test=lock +seed=2" || status=$$?; test $$status -eq 1
 
 .PHONY: unwritten_copies bench_unwritten bench_unwritten_selftest
 
