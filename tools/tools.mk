@@ -98,6 +98,56 @@ printf '%s\n' \
 cd "$$(realpath $(3))" && eqcheck --config job.yaml
 endef
 
+# Equivalence of two RTL copies from reset: prove_from_reset GOLDEN_RTL,CANDIDATE_RTL,WORK_DIR,CUT_MODULES,VERDICT
+# Each copy is written as a reference in which the modules of CUT_MODULES are boxes, so their
+# outputs are free inputs of the proof and their inputs are compared. The checker reads word
+# cells in the golden alone, so Yosys lowers both references to gate cells alike and ties the
+# x of their unreachable case arms to 0. Both designs start from the reset, held for eight
+# cycles, so a state that no reset reaches cannot fail the proof, as it would in a paired or
+# strict one. scan_en and scan_mode are held low, the functional mode, and every other input
+# is free on every cycle.
+# VERDICT is equivalent, or different for a self-test that a difference must fail; any other
+# end, a budget or a refused input among them, fails the target.
+define prove_from_reset
+rm -rf $(3)
+mkdir -p $(3)/in
+gatesyn ref --top colorsep --lib $(SLOW_LIB) --lib $(SRAM_LIB) $(addprefix --blackbox ,$(4)) \
+    --findings $(3)/in/golden.findings -o $(3)/in/golden_words.v $(1)
+gatesyn ref --top colorsep --lib $(SLOW_LIB) --lib $(SRAM_LIB) $(addprefix --blackbox ,$(4)) \
+    --findings $(3)/in/candidate.findings -o $(3)/in/candidate_words.v $(2)
+cmp $(3)/in/golden_words.v.boxes $(3)/in/candidate_words.v.boxes
+for design in golden candidate; do \
+    TMPDIR=/tmp yosys -q -l $(3)/lower_$$design.log -p "read_verilog -lib $(3)/in/$${design}_words.v.boxes; \
+        read_verilog -icells $(3)/in/$${design}_words.v; read_liberty -lib $(SLOW_LIB); read_liberty -lib $(SRAM_LIB); \
+        hierarchy -top colorsep; techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr $(3)/in/$$design.v"; \
+done
+printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/golden.v', 'in/golden_words.v.boxes']" \
+    "  - ['in/candidate.v', 'in/golden_words.v.boxes']" \
+    "verilog_design1_top: colorsep" \
+    "verilog_design2_top: colorsep" \
+    "liberty_files: ['$(SLOW_LIB)', '$(SRAM_LIB)']" \
+    "mode: reset" \
+    "fine_cells: both" \
+    "clock: [pix_clk, hclk]" \
+    "control_rule: off" \
+    "reset: {pix_rst_n: 0, hresetn: 0}" \
+    "reset_cycles: 8" \
+    "constants: {scan_en: 0, scan_mode: 0}" \
+    "threads: $(THREADS)" \
+    "budget_wall_s: $(EQUIVALENCE_SECONDS)" \
+    "report_json: report.json" \
+    "trace_vcd: difference.vcd" \
+    "log_file: eqcheck.log" > $(3)/job.yaml
+cd "$$(realpath $(3))" && { status=0; eqcheck --config job.yaml || status=$$?; echo $$status > exit_code; }
+case "$(5):$$(cat $(3)/exit_code)" in \
+    equivalent:0) grep 'Verdict: EQUIVALENT' $(3)/eqcheck.log ;; \
+    different:1) grep 'Verdict: NOT-EQUIVALENT' $(3)/eqcheck.log ;; \
+    *) echo "expected $(5), the checker ended with exit $$(cat $(3)/exit_code)" >&2; exit 1 ;; \
+esac
+endef
+
 # Tools on the path, with their versions
 tool_versions:
 	@for tool in gatesyn laypnr eqcheck signoff; do \
