@@ -1167,6 +1167,76 @@ fast_pins_selftest: $(FINAL).def $(FAST_FINAL).def
 .PHONY: fast_compare fast_compare_selftest fast_compare_random fast_compare_random_selftest fast_crossing fast_pins \
     fast_pins_selftest
 
+# Surviving control mutant of the grade
+# Sign-off's mutant that holds 'state == IDLE' at 1 in config_regs' waiting term survives the
+# bench. It acts only while a table access is under way and cfg_req is high, and the crossing
+# raises cfg_req for the first cycle of a request alone. config_regs by itself, with cfg_req
+# free, does reach it, so both proofs keep the crossing, the pixel input and their reset, and
+# leave free what the other modules drive. fast/config_mutant.patch draws the mutant on a copy
+# of the grade's RTL. Each self-test draws a mutant that a register read reaches
+# (fast/config_mutant_reachable.patch), and its proof must find the difference.
+FAST_MUTANT_DIR := $(FAST_DIR)/config_mutant
+FAST_MUTANT_CUT := axis_locator weight_gen bank_addr_gen table_bank vertex_xbar accum_tree ink_limiter \
+    pixel_output ahb_slave
+
+# fast_mutant_sources NAME,PATCH
+define fast_mutant_sources
+$(eval $(call digest,fast_mutant_$(1),$(2) $(STAMPS)/fast_sources.sum,))
+
+$(FAST_MUTANT_DIR)/$(1)/src/rtl/config_regs.sv: $(STAMPS)/fast_mutant_$(1).sum $(FAST_DESIGN)
+	rm -rf $(FAST_MUTANT_DIR)/$(1)/src
+	mkdir -p $(FAST_MUTANT_DIR)/$(1)/src
+	cp -r $(FAST_SRC)/rtl $(FAST_MUTANT_DIR)/$(1)/src/
+	patch -p1 --no-backup-if-mismatch -s -d $(FAST_MUTANT_DIR)/$(1)/src < $(2)
+	! cmp -s $(FAST_SRC)/rtl/config_regs.sv $$@
+endef
+
+$(eval $(call fast_mutant_sources,survivor,fast/config_mutant.patch))
+$(eval $(call fast_mutant_sources,reachable,fast/config_mutant_reachable.patch))
+
+fast_mutant_rtl = $(patsubst $(FAST_SRC)/%,$(FAST_MUTANT_DIR)/$(1)/src/%,$(FAST_RTL))
+
+# From reset in the equivalence checker, with the other modules cut out at their pins
+
+fast_config_mutant_equivalence: $(FAST_MUTANT_DIR)/survivor/src/rtl/config_regs.sv
+	$(call prove_from_reset,$(FAST_RTL),$(call fast_mutant_rtl,survivor),$(FAST_MUTANT_DIR)/equivalence,$(FAST_MUTANT_CUT),equivalent)
+
+fast_config_mutant_equivalence_selftest: $(FAST_MUTANT_DIR)/reachable/src/rtl/config_regs.sv
+	$(call prove_from_reset,$(FAST_RTL),$(call fast_mutant_rtl,reachable),$(FAST_MUTANT_DIR)/equivalence_selftest,$(FAST_MUTANT_CUT),different)
+
+# config_regs by itself, with the crossing and the pixel input cut out as well, so cfg_req is
+# free: the checker must find the survivor there.
+fast_config_mutant_alone: $(FAST_MUTANT_DIR)/survivor/src/rtl/config_regs.sv
+	$(call prove_from_reset,$(FAST_RTL),$(call fast_mutant_rtl,survivor),$(FAST_MUTANT_DIR)/alone,$(FAST_MUTANT_CUT) pixel_input cfg_cdc,different)
+
+# A miter of the path with the grade's config_regs and the mutant's (fast/config_mutant_miter.sv),
+# proved with sby from a common reset. The copies lose the crossing's and the pixel input's
+# assertions, which sby's reader does not take, and the mutant's module is renamed so that both
+# elaborate together.
+FAST_MITER_FILES := clock_gate.sv sync_2ff.sv pixel_input.sv cfg_cdc.sv config_regs.sv
+
+# fast_miter NAME,VERDICT
+define fast_miter
+rm -rf $(FAST_MUTANT_DIR)/miter_$(1)
+mkdir -p $(FAST_MUTANT_DIR)/miter_$(1)
+cp $(addprefix $(FAST_SRC)/rtl/,$(FAST_MITER_FILES)) fast/config_mutant_miter.sv fast/config_mutant.sby $(FAST_MUTANT_DIR)/miter_$(1)/
+perl -0pi -e 's/^ *assert property \(.*?\);\n//msg' $(FAST_MUTANT_DIR)/miter_$(1)/pixel_input.sv $(FAST_MUTANT_DIR)/miter_$(1)/cfg_cdc.sv
+! grep -n 'assert property' $(FAST_MUTANT_DIR)/miter_$(1)/*.sv
+sed 's/^module config_regs (/module config_regs_mutant (/' $(FAST_MUTANT_DIR)/$(1)/src/rtl/config_regs.sv > $(FAST_MUTANT_DIR)/miter_$(1)/config_regs_mutant.sv
+grep -q '^module config_regs_mutant (' $(FAST_MUTANT_DIR)/miter_$(1)/config_regs_mutant.sv
+cd $(FAST_MUTANT_DIR)/miter_$(1) && { status=0; sby -f config_mutant.sby > sby.log 2>&1 || status=$$?; tail -4 sby.log; \
+    grep -q '$(2)' sby.log || { echo "expected $(2), sby ended with exit $$status" >&2; exit 1; }; }
+endef
+
+fast_config_mutant_proof: $(FAST_MUTANT_DIR)/survivor/src/rtl/config_regs.sv
+	$(call fast_miter,survivor,DONE (PASS, rc=0))
+
+fast_config_mutant_proof_selftest: $(FAST_MUTANT_DIR)/reachable/src/rtl/config_regs.sv
+	$(call fast_miter,reachable,DONE (FAIL, rc=2))
+
+.PHONY: fast_config_mutant_equivalence fast_config_mutant_equivalence_selftest fast_config_mutant_alone \
+    fast_config_mutant_proof fast_config_mutant_proof_selftest
+
 # Hand-off views of the grade
 FAST_HANDOFF_DIR := $(FAST_DIR)/handoff
 FAST_HANDOFF_VIEWS := $(call handoff_views,$(FAST_HANDOFF_DIR))
@@ -1294,7 +1364,7 @@ COMPACT_PROJECT_CHECKS := compact_sources_check compact_power_sources compact_cl
     compact_xprop compact_reset_domains compact_floorplan_check compact_spare_map compact_equivalence_synth \
     compact_equivalence_final_synth compact_signoff_figures compact_handoff_sdc_check
 
-FAST_PROJECT_CHECKS := bench_unwritten fast_compare fast_compare_random fast_crossing fast_pins fast_power_sources \
+FAST_PROJECT_CHECKS := bench_unwritten fast_config_mutant_proof fast_config_mutant_equivalence fast_compare fast_compare_random fast_crossing fast_pins fast_power_sources \
     fast_clock_report_routed fast_scan_shift fast_xprop fast_reset_domains fast_floorplan_check fast_spare_map \
     fast_equivalence_synth fast_equivalence_final_synth fast_signoff_figures fast_handoff_sdc_check
 
