@@ -706,3 +706,47 @@ their runs.
        and trunks were rebuilt from the trial trees' figures.
      - The trial trees in runs/fast_layout.rst (3.267 ns on the final
        placement) and ``make fast_clock_report_routed``.
+
+Testbench after release 1.4
+---------------------------
+
+The case below was found in the grade's gate-level runs of release 1.4 and
+worked back to the testbench. The second row is the grade's surviving control
+mutant from the same release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 4 30 24
+
+   * - No.
+     - Failing case
+     - Sev
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - A reset catches a table write to a word that no run has written. The
+       scoreboard takes the old value as its own zero, while the tables have
+       no reset, so a blocked (LOCK) or abandoned write leaves the memory's
+       start value and the read is refused. At 10 ns ``test=lock,seed=2`` reads
+       word 0x17e0 so on both gate-level netlists of the grade, from every
+       start.
+     - S
+     - Such a write admits any old value, and the first read fixes the word in
+       the scoreboard. A known word keeps its two candidates.
+     - ``make bench_unwritten``: release 1.4's scoreboard fails and the fixed
+       one passes that run on the metal-only RTL at 10 ns from all ones and
+       three random starts, and the fixed one fails three design copies.
+       Sign-off's gatesim on all five configurations (runs/bench_unwritten.rst).
+   * - T2
+     - The grade's control mutant that holds ``state == IDLE`` at 1 in
+       config_regs' ``waiting`` term survives every testbench run, and was
+       called unreachable from reasoning alone.
+     - L
+     - None needed. config_regs alone does reach it (``cfg_req`` held high
+       into a table state), but the crossing raises ``cfg_req`` only in a
+       request's first cycle, while config_regs is idle. The design and the
+       mutant draw are unchanged.
+     - ``make fast_config_mutant_proof`` (miter of the access paths from
+       reset, proved). The equivalence checker's from-reset run on the path
+       is undecided and listed; on config_regs alone it finds the mutant
+       (runs/config_mutant.rst).
