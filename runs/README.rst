@@ -63,6 +63,11 @@ signoff_9 (4967abc) eco     make signoff, release, PASS   +0.067        0       
 signoff_9 (4967abc) metal   make signoff, release, PASS   +0.055        0          +0.121      0             0             434,415
 signoff_9 4967abc compact   make signoff, release, PASS   +0.343        0          +0.113      0             0             449,317
 signoff_9 (4967abc) fast    release run, FAIL (12)        +0.313        0          +0.114      0             0             475,692
+signoff_10 (9630341) base   make signoff, release, PASS   +0.396        0          +0.122      0             0             432,378
+signoff_10 (9630341) eco    make signoff, release, PASS   +0.067        0          +0.121      0             0             434,415
+signoff_10 (9630341) metal  make signoff, release, PASS   +0.055        0          +0.121      0             0             434,415
+signoff_10 9630341 compact  make signoff, release, PASS   +0.343        0          +0.113      0             0             449,317
+signoff_10 (9630341) fast   make signoff, release, PASS   +0.313        0          +0.114      0             0             475,692
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.
@@ -93,8 +98,9 @@ signoff_9 (4967abc) fast    release run, FAIL (12)        +0.313        0       
      locked testbench; DRC and LVS clean on the final layout (signoff_9).
 
 ``scan_and_xprop``, ``spare_cells``, ``mutants_1``, ``flow_signoff_correlation``,
-``equivalence_two_step``, ``handoff_sdc``, ``mask_xor`` and ``spare_map``
-record checks and comparisons rather than layouts. The compact_layout rows are
+``equivalence_two_step``, ``handoff_sdc``, ``mask_xor``, ``spare_map``,
+``bench_unwritten`` and ``config_mutant`` record checks and comparisons rather
+than layouts. The compact_layout rows are
 the compact derivative, and the fast_rtl and fast_layout rows the faster grade. The eco_protect rows are the channel protection revision, judged on
 the ECO stage's own extraction except where sign-off is named. ``releases``
 gives each release with its commit and the sign-off run that made it, newest

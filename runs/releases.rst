@@ -6,6 +6,39 @@ the RTL to GDS and their hand-off views, and passed the ``signoff`` command on
 each build that it signs off. Every figure through the SRAMs rests on the macro's typical-only Liberty
 view and is an estimate.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is commit 9630341. ``make signoff SIGNOFF_FLAGS=--release`` ran
+from a clean checkout of that commit into an empty build folder and took
+4 h 17 min (Release 1.4.1: the faster grade signed off with the fixed
+scoreboard). It rebuilt the five builds from the RTL to GDS and their hand-off
+views, ran the ``signoff`` command with its release bars on each
+configuration, and then every project check of each.
+
+::
+
+    SIGNOFF PASS colorsep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS colorsep-eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS colorsep-metal: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS colorsep-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS colorsep-fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    72 passed, 5 failed
+
+All five builds are signed off. The release changes the testbench alone: the
+scoreboard no longer takes a table word that no run has written as zero when a
+reset catches a write to it (Never-written table words). The five final DEF
+files equal release 1.4's byte for byte, and their GDS files give release
+1.4's recorded digests with the write dates masked. A ``--record`` run of the grade on the
+same clean build afterwards gave SIGNOFF PASS and left runs/signoff.csv
+unchanged.
+
+The failed steps of ``make signoff`` are the five direct proofs of the final
+netlists, which gave no verdict within 1800 s. They stand in signoff/pending,
+and the two-step proofs of all five passed. The grade's surviving control
+mutant was proved unreachable after the release commit (Surviving control
+mutant of the faster grade); its checker run is listed as undecided.
+
 Release 1.4
 -----------
 
