@@ -14,17 +14,17 @@ the compact derivative, the metal-only function in a 2,150 um square slot,
 
 ## Targets and results
 
-The figures are release 1.4's clean run at 4967abc
-([Release 1.4](runs/signoff_9.rst)). Its four released layouts equal release
-1.3's byte for byte, so their figures are those recorded in 1.2 and 1.3; the
-faster grade's equal its record run at 3156c11
-([layout record](runs/fast_layout.rst)). Figures through the SRAMs rest on
+The figures are release 1.4.1's clean run at 9630341
+([Release 1.4.1](runs/signoff_10.rst)). Its five layouts equal release 1.4's
+byte for byte, and the four released before it equal 1.3's, so their figures
+are those recorded in 1.2 and 1.3; the faster grade's equal its record run at
+3156c11 ([layout record](runs/fast_layout.rst)). Figures through the SRAMs rest on
 the macro's typical-only Liberty view and are estimates. The revisions' own ECO
 targets and other figures are in [Releases](runs/releases.rst).
 
 | Target (specification) | Limit | Base | Channel protection | Metal-only | Compact | Faster grade | Source |
 |---|---|---|---|---|---|---|---|
-| run record (commit) | | release 1.4 (4967abc), as 1.2 (afa50a3) | same | same | release 1.4, as 1.3 (77bf89d) | release 1.4, as its record run (3156c11) | |
+| run record (commit) | | release 1.4.1 (9630341), as 1.2 (afa50a3) | same | same | release 1.4.1, as 1.3 (77bf89d) | release 1.4.1, as its record run (3156c11) | |
 | pix_clk setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | +0.396 ns | +0.067 ns | +0.055 ns | +0.343 ns | +0.313 ns at 10 ns | sign-off slack |
 | hold, func, ff_n40C_1v95 (ss) | slack >= 0 | +0.122 ns (+0.476) | +0.121 ns (+0.481) | +0.121 ns (+0.481) | +0.113 ns (+0.455) | +0.114 ns (+0.455) | sign-off slack |
 | shift (25 MHz) setup, ss | slack >= 0 | +0.396 ns | +0.287 ns | +0.180 ns | +0.865 ns | +6.248 ns | sign-off slack |
@@ -58,23 +58,23 @@ targets and other figures are in [Releases](runs/releases.rst).
 
 ## Closed and open
 
-Release 1.4 signs off the base, the channel protection and metal-only
-revisions and the compact derivative: each gives SIGNOFF PASS with the release
-bars. Every project check passes but these, listed in
-[signoff/pending](signoff/pending):
+Release 1.4.1 signs off all five builds: the base, the channel protection and
+metal-only revisions, the compact derivative and the faster grade each give
+SIGNOFF PASS with the release bars. Every project check passes but these,
+listed in [signoff/pending](signoff/pending):
 
 - `equivalence_final`, `eco_equivalence`, `metal_equivalence`, `compact_equivalence`, `fast_equivalence`: the direct proof of each final netlist gives no verdict in 1800 s. The two-step proofs pass and stand in ([Final netlists proved in two steps](runs/equivalence_two_step.rst)).
+- `fast_config_mutant_equivalence`: the equivalence checker leaves the grade's surviving control mutant undecided on the access path from reset. A miter of the two paths proves the mutant unreachable and stands in ([Surviving control mutant](runs/config_mutant.rst)). This check and its proof came after the release commit.
 
-The faster grade is in the release but not signed off: its run with the
-release bars fails on gatesim alone and passes the other 29 checks, DRC and
-LVS among them. Its open items:
-
-- `colorsep-fast:gatesim:synth/test=lock,seed=2` and `final/...`: the locked testbench's scoreboard takes unwritten table words as zero, gate-level runs start the SRAMs at random, and at 10 ns this run reads back a locked, never-written word. The metal-only RTL fails the same way at 10 ns from a random start. The bench is locked.
+The grade's gate-level failure of release 1.4 was the testbench's: its
+scoreboard took table words that no run had written as zero. The fixed
+scoreboard admits any old value for such a word and is seen to fail on three
+faulty design copies ([Never-written table words](runs/bench_unwritten.rst)).
 
 Margins short of their aims: the base's tree keeps 3 ps of its 3.5 ns insertion
 limit, the grade's divide step +0.816 ns against +1.10 ns expected, and one
-control mutant of the grade (an unreachable term of the metal-only RTL)
-survives. These and other limits are listed under each release in Releases.
+control mutant of the grade survives the testbench, proved unreachable. These
+and other limits are listed under each release in Releases.
 
 ## Building and testing
 
@@ -85,8 +85,8 @@ the specific tools stays in tools/ ([Tools](tools/README.rst)).
 
 `make signoff` rebuilds the five builds from a clean checkout to GDS and
 hand-off views, runs `signoff run` on each configuration in signoff/, then
-every project check of each (listed in [Release 1.4](runs/signoff_9.rst)).
-Only SIGNOFF PASS signs a build off. Other targets: `make bench`,
+every project check of each (listed in [Release 1.4.1](runs/signoff_10.rst)).
+Only SIGNOFF PASS signs a build off. Other targets: `make bench`, `bench_unwritten`,
 `bench_four_state`, `loop`, and the layout, hand-off and check targets with
 their `eco_`, `metal_`, `compact_` and `fast_` forms. A layout stage runs again
 only when its inputs' content changes. `build/` may be a link to a folder
@@ -100,12 +100,13 @@ revision's own mutants, the base's flow through placement with its proof,
 early sign-off and floorplan checks, the derivative's sources check, placement,
 floorplan check and spare map, and the grade's port comparison, crossing check,
 placement, floorplan check and spare map. In a clean clone with an empty HOME
-it passed 20 of 20 steps at 4967abc, in 36 min beside release 1.4's run.
+it passed 20 of 20 steps at 9630341, in 42 min beside release 1.4.1's run.
 
 ## Releases
 
 | Release | Commit | Run record |
 |---|---|---|
+| 1.4.1 | 9630341 | [Release 1.4.1: the faster grade signed off with the fixed scoreboard](runs/signoff_10.rst) |
 | 1.4 | 4967abc | [Release 1.4: clean-checkout sign-off of the five configurations](runs/signoff_9.rst) |
 | 1.3 | 77bf89d | [Release 1.3: clean-checkout sign-off of the four configurations](runs/signoff_8.rst) |
 | 1.2.1 | 1ec8f21 | [Sign-off of the metal-only revision, release 1.2.1](runs/signoff_7.rst) |
