@@ -21,7 +21,7 @@ A caught table write to a word that is not yet known now opens the address
 with no old value, and the first read of the word is taken as its contents, as
 a plain write would set it. A known word keeps exactly the candidates it had,
 the old value and the written one, and no stimulus changed. The change is in
-``tb/colorsep_scoreboard.sv`` alone (commit 2c1385d). eco/tb.patch and
+``tb/colorsep_scoreboard.sv`` alone (commit b908176). eco/tb.patch and
 metal/tb.patch were not regenerated, because both still apply as they stand:
 every hunk applies with a line offset and none with fuzz.
 
@@ -71,7 +71,7 @@ the shell stops at the script's exit status before it is tested. Commit
 Regression of every configuration
 ---------------------------------
 
-On the fixed testbench at 2c1385d, sign-off's source checks (``make
+On the fixed testbench at b908176, sign-off's source checks (``make
 ci_signoff``, ``ci_eco_signoff``, ``ci_metal_signoff``, ``ci_fast_signoff``
 and ``signoff run signoff/colorsep_compact.toml --only
 lock,design,bench,mutants,coverage``):
@@ -88,7 +88,7 @@ colorsep-fast      16 of 16    30 of 30            19 of 20            100% / 99
 
 ``signoff run <configuration> --only gatesim --out build/signoff/gatesim_<name>``
 on release 1.4's synthesized and final netlists, with the fixed testbench at
-2c1385d, each run from three random starts and all ones:
+b908176, each run from three random starts and all ones:
 
 =================  ===============================  ========
 Configuration      Items                            Time
