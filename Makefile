@@ -1250,6 +1250,221 @@ fast_handoff_sdc_check: $(FAST_HANDOFF_DIR)/colorsep_func.sdc $(FAST_HANDOFF_DIR
 
 .PHONY: fast_handoff fast_handoff_sdc_check
 
+# Power recovery stepping
+# The metal-only revision's function at 85 MHz with the 16 macro clock pins gated, in the base's
+# slot, built from its RTL through every stage as a new part. Its sources are the metal-only
+# revision's with lp/rtl.patch applied, and its layout runs the base's stages with
+# flow/lp_settings.tcl read after the base's settings, into build/lp/layout.
+LP_DIR := $(BUILD)/lp
+LP_SRC := $(LP_DIR)/src
+LP_DESIGN := $(LP_SRC)/design.json
+LP_SETTINGS := flow/lp_settings.tcl
+# LP_RTL_PATCH may name another patch, to try a change in a build folder of its own.
+LP_RTL_PATCH := $(wildcard lp/rtl.patch)
+LP_PATCHES := $(METAL_PATCHES) $(LP_RTL_PATCH)
+
+# Constraints of the stepping: the metal-only revision's, at the base's period
+LP_SDC_FUNC := $(ECO_SDC_FUNC)
+LP_SDC_SHIFT := $(SDC_SHIFT)
+
+$(eval $(call digest,lp_sources,$(LP_PATCHES) scripts/eco_design.py $(shell git ls-files $(ECO_COPIED)),))
+
+lp_sources: $(LP_DESIGN)
+
+$(LP_DESIGN): $(STAMPS)/lp_sources.sum
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r $(ECO_COPIED) $(LP_SRC)/
+	for patch in $(LP_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(LP_SRC) < $$patch; done
+	cd $(LP_SRC) && python3 model/gen_cases.py --out tests/cases
+	python3 scripts/eco_design.py $@ $(LP_SRC) > $@.new
+	mv $@.new $@
+
+.PHONY: lp_sources
+
+# Synthesis of the stepping
+# Synthesis reads one constraint file, so the functional files are joined in their order.
+LP_SYNTH_DIR := $(LP_DIR)/synth
+LP_NETLIST := $(LP_SYNTH_DIR)/colorsep.v
+LP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))')
+
+$(eval $(call digest,lp_synth,$(RTL) $(LP_PATCHES) tools/synth.tcl $(LP_SDC_FUNC) scripts/cell_counts.tcl,threads=$(THREADS)))
+
+lp_synth: $(LP_NETLIST)
+
+$(LP_NETLIST): $(STAMPS)/lp_synth.sum $(LP_DESIGN)
+	rm -rf $(LP_SYNTH_DIR)
+	mkdir -p $(LP_SYNTH_DIR)
+	cat $(LP_SDC_FUNC) > $(LP_SYNTH_DIR)/colorsep_func.sdc
+	$(call synthesize,$(LP_SYNTH_DIR),$(LP_SYNTH_DIR)/colorsep_func.sdc,$(LP_RTL))
+	tclsh scripts/cell_counts.tcl $@ $(SLOW_LIB) $(SRAM_LIB) | tee $(LP_SYNTH_DIR)/cell_counts.txt
+
+.PHONY: lp_synth
+
+# Layout stages of the stepping
+# The stepping keeps the base's pins from the same table of the base floorplan's pin shapes
+# as the grade. Between the tree and its repair, the tree's last round of delay pads is
+# judged on global routes (flow/clock_balance.tcl).
+LP_LAYOUT_DIR := $(LP_DIR)/layout
+LP_PLACED := $(LP_LAYOUT_DIR)/4_place
+LP_ROUTED := $(LP_LAYOUT_DIR)/8_final
+LP_FINAL := $(LP_LAYOUT_DIR)/9_eco
+LP_PIN_TABLE := $(FAST_PIN_TABLE)
+LP_ENV = BUILD_DIR=$(LP_LAYOUT_DIR) LAYOUT_SETTINGS=$(LP_SETTINGS) SDC_FILE="$(LP_SDC_FUNC)" PIN_TABLE=$(LP_PIN_TABLE)
+
+# lp_stage STAGE,DATABASE,INPUT,MORE_FILES
+define lp_stage
+$(eval $(call digest,lp_$(1),flow/$(1).tcl flow/settings.tcl $(LP_SETTINGS) $(3) $(4),threads=$(LAYOUT_THREADS)))
+
+lp_$(1): $(LP_LAYOUT_DIR)/$(2).odb
+
+$(LP_LAYOUT_DIR)/$(2).odb: $(STAMPS)/lp_$(1).sum | $(LAYOUT_SRAM_LIB)
+	mkdir -p $(LP_LAYOUT_DIR)
+	$(LP_ENV) NETLIST=$(LP_NETLIST) IN_DB=$(3) OUT_DB=$$@ $$(call run_layout,flow/$(1).tcl,$(LP_LAYOUT_DIR)/$(2).log)
+endef
+
+$(eval $(call lp_stage,floorplan,1_floorplan,$(LP_NETLIST),$(LP_PIN_TABLE)))
+$(eval $(call lp_stage,power_grid,2_power_grid,$(LP_LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call lp_stage,scan_swap,3_scan_swap,$(LP_LAYOUT_DIR)/2_power_grid.odb))
+$(eval $(call lp_stage,place,4_place,$(LP_LAYOUT_DIR)/3_scan_swap.odb,flow/scan_chains.tcl flow/spares.tcl flow/spare_grid.tcl flow/clock_trace.tcl $(LP_SDC_FUNC)))
+$(eval $(call lp_stage,clock_tree,5_clock_tree,$(LP_PLACED).odb,$(LP_SDC_FUNC) flow/clock_trace.tcl))
+$(eval $(call lp_stage,clock_balance,5_clock_balance,$(LP_LAYOUT_DIR)/5_clock_tree.odb,$(LP_SDC_FUNC)))
+$(eval $(call lp_stage,post_cts,6_post_cts,$(LP_LAYOUT_DIR)/5_clock_balance.odb,$(LP_SDC_FUNC) flow/sram_pins.tcl))
+$(eval $(call lp_stage,route,7_route,$(LP_LAYOUT_DIR)/6_post_cts.odb,$(LP_SDC_FUNC) $(LAYOUT_SRAM_LEF) flow/sram_pins.tcl))
+$(eval $(call lp_stage,final,8_final,$(LP_LAYOUT_DIR)/7_route.odb,$(LP_SDC_FUNC)))
+$(eval $(call lp_stage,eco,9_eco,$(LP_ROUTED).odb,$(LP_SDC_FUNC) flow/sram_pins.tcl flow/via_resistance.tcl flow/eco_steps.tcl flow/held_wires.tcl))
+
+# The placement and ECO stages write their DEF and parasitics beside their database.
+$(LP_PLACED).def: $(LP_PLACED).odb
+	test -s $@
+
+$(LP_FINAL).def $(LP_FINAL).slow.spef $(LP_FINAL).fast.spef $(LP_FINAL).spef: $(LP_FINAL).odb
+	test -s $@
+
+$(LP_LAYOUT_DIR)/%.v: $(LP_LAYOUT_DIR)/%.odb
+	$(LP_ENV) IN_DB=$< VERILOG_FILE=$@ $(call run_layout,scripts/write_views.tcl,$(LP_LAYOUT_DIR)/$*.views.log)
+
+$(eval $(call digest,lp_gds,scripts/stream_gds.py $(LP_FINAL).def $(LAYOUT_SRAM_LEF),python=$(PYTHON_EXE)))
+
+lp_gds: $(LP_FINAL).gds
+
+$(LP_FINAL).gds: $(STAMPS)/lp_gds.sum
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(LP_FINAL).def --lef $(TECH_LEF) --lef $(CELL_LEF) \
+	    --lef $(LAYOUT_SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@ 2>&1 | tee $(LP_FINAL).gds.log
+
+lp_layout: lp_gds
+
+.PHONY: lp_floorplan lp_power_grid lp_scan_swap lp_place lp_clock_tree lp_clock_balance lp_post_cts \
+    lp_route lp_final lp_eco lp_gds lp_layout
+
+# Equivalence of the stepping's synthesis and final netlist with its RTL
+LP_SYNTH_PROOF_NETLIST := $(LP_NETLIST)
+LP_FINAL_PROOF_NETLIST := $(LP_FINAL).v
+
+lp_equivalence_synth: $(LP_SYNTH_PROOF_NETLIST) $(LP_DESIGN)
+	$(call prove_equal,$(LP_SYNTH_PROOF_NETLIST),$(LP_SYNTH_DIR)/stages,$(LP_DIR)/equivalence_synth,$(LP_RTL))
+
+lp_equivalence: $(LP_FINAL).v $(LP_NETLIST)
+	$(call prove_equal,$(LP_FINAL).v,$(LP_SYNTH_DIR)/stages,$(LP_DIR)/equivalence,$(LP_RTL))
+
+lp_equivalence_final_synth: $(LP_FINAL_PROOF_NETLIST) $(LP_NETLIST)
+	$(call prove_netlists_equal,$(LP_NETLIST),$(LP_FINAL_PROOF_NETLIST),$(LP_DIR)/equivalence_final_synth)
+
+.PHONY: lp_equivalence_synth lp_equivalence lp_equivalence_final_synth
+
+# Project checks on the stepping
+# The base's scripts, on the stepping's database, netlist and RTL, with its settings and
+# constraints. The stepping keeps the base's grid and its feed points.
+LP_SCAN_DIR := $(LP_DIR)/scan
+LP_XPROP_DIR := $(LP_DIR)/xprop
+
+lp_power_sources: $(LP_FINAL).def
+	python3 scripts/power_sources.py --def $< --out $(LP_DIR)/colorsep_lp.sources.toml
+	cmp $(LP_DIR)/colorsep_lp.sources.toml signoff/colorsep.sources.toml
+
+lp_clock_report: $(LP_LAYOUT_DIR)/6_post_cts.odb | $(LAYOUT_SRAM_LIB)
+	$(LP_ENV) IN_DB=$< $(call run_layout,scripts/clock_report.tcl,$(LP_LAYOUT_DIR)/6_post_cts.clock_report.log)
+
+lp_clock_report_routed: $(LP_FINAL).odb | $(LAYOUT_SRAM_LIB)
+	$(LP_ENV) IN_DB=$< SPEF_FILE=$(LP_FINAL).spef \
+	    $(call run_layout,scripts/clock_report.tcl,$(LP_FINAL).clock_report.log)
+	$(LP_ENV) SDC_FILE="$(LP_SDC_SHIFT)" IN_DB=$< SPEF_FILE=$(LP_FINAL).spef \
+	    $(call run_layout,scripts/clock_report.tcl,$(LP_FINAL).clock_report_shift.log)
+
+lp_scan_shift: $(LP_FINAL).v
+	SCAN_JOBS=$(THREADS) tclsh scripts/scan_shift.tcl $(LP_FINAL).v $(LP_SCAN_DIR)
+
+lp_xprop: $(LP_FINAL).v $(LP_DESIGN)
+	mkdir -p $(LP_XPROP_DIR)
+	$(call simulate_four_state,xprop_tb,$(CELL_MODELS) $(SRAM_MODEL) $(LP_RTL) tests/xprop/xprop_tb.sv,$(LP_XPROP_DIR)/rtl.log)
+	grep -x 'XPROP PASS' $(LP_XPROP_DIR)/rtl.log
+	$(call simulate_four_state,xprop_tb,$(CELL_MODELS) $(SRAM_MODEL) $(LP_FINAL).v tests/xprop/xprop_tb.sv,$(LP_XPROP_DIR)/netlist.log)
+	grep -x 'XPROP PASS' $(LP_XPROP_DIR)/netlist.log
+
+lp_reset_domains: $(LP_FINAL).v
+	tclsh scripts/reset_domains.tcl $(LP_FINAL).v $(SLOW_LIB)
+
+lp_floorplan_check: $(LP_FINAL).odb
+	$(LP_ENV) IN_DB=$(LP_FINAL).odb $(call run_layout,$(FLOORPLAN_CHECK),$(LP_FINAL).floorplan_check.log)
+
+# The same on the placed design
+lp_floorplan_check_placed: $(LP_PLACED).odb
+	$(LP_ENV) IN_DB=$(LP_PLACED).odb $(call run_layout,$(FLOORPLAN_CHECK),$(LP_PLACED).floorplan_check.log)
+
+# Spare map of the stepping, held to the grade's reach and share
+LP_SPARE_DEF := $(LP_FINAL).def
+LP_SPARE_MAP := $(LP_DIR)/spares.txt
+
+lp_spare_map_placed: $(LP_PLACED).def | $(LAYOUT_SRAM_LEF)
+	python3 scripts/spare_map.py --def $(LP_PLACED).def --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(LAYOUT_SRAM_LEF) \
+	    --metric manhattan --reach $(FAST_SPARE_REACH) --require-reach --max-share $(FAST_SPARE_SHARE) \
+	    --out $(LP_DIR)/spares_placed.txt
+
+lp_spare_map: $(LP_SPARE_DEF) | $(LAYOUT_SRAM_LEF)
+	mkdir -p $(dir $(LP_SPARE_MAP))
+	python3 scripts/spare_map.py --def $(LP_SPARE_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(LAYOUT_SRAM_LEF) \
+	    --metric manhattan --reach $(FAST_SPARE_REACH) --require-reach --max-share $(FAST_SPARE_SHARE) \
+	    --out $(LP_SPARE_MAP)
+
+# Path classes of a stage: the worst setup paths grouped by where they start and end
+lp_path_classes_placed: $(LP_PLACED).odb
+	$(LP_ENV) IN_DB=$< $(call run_layout,scripts/path_classes.tcl,$(LP_PLACED).path_classes.log)
+
+lp_path_classes_post_cts: $(LP_LAYOUT_DIR)/6_post_cts.odb
+	$(LP_ENV) IN_DB=$< PROPAGATED=1 $(call run_layout,scripts/path_classes.tcl,$(LP_LAYOUT_DIR)/6_post_cts.path_classes.log)
+
+LP_SIGNOFF_CONFIG := signoff/colorsep_lp.toml
+LP_SIGNOFF_RUN := $(BUILD)/signoff/colorsep-lp
+
+lp_sign_off: lp_sources lp_synth lp_gds
+	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+lp_signoff_figures:
+	$(call signoff_figures,$(LP_DIR),$(LP_SIGNOFF_RUN),$(LP_SDC_FUNC),$(LP_SDC_SHIFT))
+
+.PHONY: lp_power_sources lp_clock_report lp_clock_report_routed lp_scan_shift lp_xprop \
+    lp_reset_domains lp_floorplan_check lp_floorplan_check_placed lp_spare_map lp_spare_map_placed \
+    lp_path_classes_placed lp_path_classes_post_cts lp_sign_off lp_signoff_figures
+
+# The stepping's pins, die and core against the base's
+lp_pins: $(FINAL).def $(LP_FINAL).def
+	python3 scripts/compare_pins.py --reference $(FINAL).def --design $(LP_FINAL).def
+
+.PHONY: lp_pins
+
+# Hand-off views of the stepping
+LP_HANDOFF_DIR := $(LP_DIR)/handoff
+LP_HANDOFF_VIEWS := $(call handoff_views,$(LP_HANDOFF_DIR))
+
+lp_handoff: $(LP_HANDOFF_VIEWS)
+
+$(eval $(call handoff_rules,$(LP_HANDOFF_DIR),$(LP_FINAL),$(LP_SDC_FUNC),$(LP_SIGNOFF_RUN),$(LP_SDC_SHIFT)))
+
+lp_handoff_sdc_check: $(LP_HANDOFF_DIR)/colorsep_func.sdc $(LP_HANDOFF_DIR)/colorsep_shift.sdc
+	$(call handoff_sdc_check,$(LP_DIR),$(LP_HANDOFF_DIR),$(LP_SIGNOFF_RUN),$(LP_SDC_FUNC),$(LP_SDC_SHIFT))
+
+.PHONY: lp_handoff lp_handoff_sdc_check
+
 # Figures of the signed-off layouts
 # OpenROAD reads sign-off's own database, parasitics and constraints of each revision:
 # the divide step's slack and the worst slack of each interface's port paths at ss.
