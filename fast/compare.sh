@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # Compares every output port of two source trees on every clock edge of the bench's runs
-# Usage: fast/compare.sh REFERENCE_SRC GRADE_SRC WORK_DIR
+# Usage: fast/compare.sh REFERENCE_SRC GRADE_SRC WORK_DIR [PERIOD_NS]
+# The runs take pix_clk at PERIOD_NS, the grade's 10.0 ns unless given.
 
 set -u
 
-if [ $# -ne 3 ]; then
-    echo "usage: $0 REFERENCE_SRC GRADE_SRC WORK_DIR"
+if [ $# -ne 3 ] && [ $# -ne 4 ]; then
+    echo "usage: $0 REFERENCE_SRC GRADE_SRC WORK_DIR [PERIOD_NS]"
     exit 1
 fi
 
@@ -14,7 +15,7 @@ tracer="$here/port_trace.sv"
 reference=$(cd "$1" 2>/dev/null && pwd) || { echo "COMPARE FAIL: no source tree $1"; exit 1; }
 grade=$(cd "$2" 2>/dev/null && pwd) || { echo "COMPARE FAIL: no source tree $2"; exit 1; }
 work=$3
-period=+period_ns=10.0
+period=+period_ns=${4:-10.0}
 jobs=4
 run_seconds=120
 
@@ -23,6 +24,7 @@ fail() {
     exit 1
 }
 
+[[ $period =~ ^\+period_ns=[0-9]+(\.[0-9]+)?$ ]] || fail "period '${4:-}' is not a number of ns"
 command -v verilator > /dev/null || fail "verilator not found"
 command -v python3 > /dev/null || fail "python3 not found"
 [ -f "$tracer" ] || fail "no port tracer $tracer"
@@ -53,7 +55,7 @@ for tree in "$reference" "$grade"; do
     fi
 done
 
-# Runs from the grade's design file, each at the grade's period
+# Runs from the grade's design file, each at the period
 mapfile -t runs < <(python3 -c '
 import json, sys
 for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]:

@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # Runs two colorsep trees side by side under random pixel traffic, bus accesses and resets, and
 # compares every output port on every clock edge
-# Usage: fast/compare_random.sh REFERENCE_SRC GRADE_SRC WORK_DIR
+# Usage: fast/compare_random.sh REFERENCE_SRC GRADE_SRC WORK_DIR [PERIOD_NS]
+# pix_clk runs at PERIOD_NS, the grade's 10.0 ns unless given.
 
 set -u
 
-if [ $# -ne 3 ]; then
-    echo "usage: $0 REFERENCE_SRC GRADE_SRC WORK_DIR"
+if [ $# -ne 3 ] && [ $# -ne 4 ]; then
+    echo "usage: $0 REFERENCE_SRC GRADE_SRC WORK_DIR [PERIOD_NS]"
     exit 1
 fi
 
@@ -15,6 +16,7 @@ bench="$here/compare_random_tb.sv"
 reference=$(cd "$1" 2>/dev/null && pwd) || { echo "RANDOM COMPARE FAIL: no source tree $1"; exit 1; }
 grade=$(cd "$2" 2>/dev/null && pwd) || { echo "RANDOM COMPARE FAIL: no source tree $2"; exit 1; }
 work=$3
+period=${4:-10.0}
 seeds=(1 2 3 4 5 6 7 8)
 cycles=400000
 jobs=4
@@ -26,6 +28,7 @@ fail() {
     exit 1
 }
 
+[[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "period '$period' is not a number of ns"
 command -v verilator > /dev/null || fail "verilator not found"
 [ -f "$bench" ] || fail "no testbench $bench"
 for tree in "$reference" "$grade"; do
@@ -81,10 +84,19 @@ reference_modules=$(prefix_tree "$reference" reference) || fail "could not prefi
 grade_modules=$(prefix_tree "$grade" grade) || fail "could not prefix the modules of $grade"
 echo "modules prefixed: $reference_modules of the reference, $grade_modules of the grade"
 
+# Collisions
+# They are counted in the second tree's configuration registers, from the grade's deferred
+# start where it has one and else from the metal-only revision's wait for an empty pipeline.
+collision_count=()
+if ! grep -qw go_due "$grade/rtl/config_regs.sv"; then
+    collision_count=(-DACCESS_WAITS_FOR_PIPE)
+    echo "collisions counted from the access's wait for an empty pipeline"
+fi
+
 # Build
 start=$(date +%s)
 (cd "$work" && verilator --binary --timing --assert -j $jobs --build-jobs $jobs \
-    --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+    --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY "${collision_count[@]}" \
     --top-module compare_random_tb "$bench" reference/*.sv reference/*.v grade/*.sv grade/*.v \
     --Mdir verilator -o compare_random_tb) > "$work/build.log" 2>&1 \
     || fail "build failed, see $work/build.log"
@@ -95,11 +107,11 @@ echo "build took $(( $(date +%s) - start )) s"
 run_seed() {
     local seed=$1
     timeout $run_seconds "$work/verilator/compare_random_tb" +seed=$seed +cycles=$cycles \
-        > "$work/seed_$seed.log" 2>&1
+        +period_ns=$period > "$work/seed_$seed.log" 2>&1
     echo $? > "$work/seed_$seed.status"
 }
 export -f run_seed
-export work cycles run_seconds
+export work cycles period run_seconds
 
 start=$(date +%s)
 printf '%s\n' "${seeds[@]}" | xargs -n 1 -P $jobs bash -c 'run_seed "$@"' run_seed

@@ -3,7 +3,6 @@
 
 module compare_random_tb;
 
-  localparam real PIX_HALF_NS = 5.0;
   localparam real HCLK_HALF_NS = 10.0;
   localparam real RESET_NS = 60.0;
   localparam real EDGE_MARGIN_NS = 0.2;
@@ -158,9 +157,16 @@ module compare_random_tb;
     $display("seed %0d, %0d pix_clk cycles, hclk phase %0.3f ns", seed, cycles, phase_ns);
   end
 
+  // pix_clk at +period_ns, the grade's 10 ns unless given
+  real pix_half_ns = 5.0;
+
   initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      pix_half_ns = period_ns / 2.0;
+    end
     forever begin
-      #(PIX_HALF_NS);
+      #(pix_half_ns);
       pix_clk = ~pix_clk;
     end
   end
@@ -381,14 +387,25 @@ module compare_random_tb;
 
   function automatic bit clear_of_pixel_edges(real at);
     real inside_period;
-    inside_period = at - PIX_HALF_NS * $floor(at / PIX_HALF_NS);
-    return inside_period > EDGE_MARGIN_NS && inside_period < PIX_HALF_NS - EDGE_MARGIN_NS;
+    inside_period = at - pix_half_ns * $floor(at / pix_half_ns);
+    return inside_period > EDGE_MARGIN_NS && inside_period < pix_half_ns - EDGE_MARGIN_NS;
+  endfunction
+
+  // A reset of a whole number of half periods ends at the phase at which it started, as at
+  // 10 ns. At other periods its end is checked as well.
+  function automatic bit release_clear_of_pixel_edges(real at);
+    if (RESET_NS == pix_half_ns * $floor(RESET_NS / pix_half_ns)) begin
+      return 1'b1;
+    end
+    return clear_of_pixel_edges(at + RESET_NS);
   endfunction
 
   task automatic pixel_reset();
     real offset;
     @(posedge pix_clk);
-    offset = 0.3 + real'(step(reset_random) % 4400) / 1000.0;
+    do begin
+      offset = 0.3 + real'(step(reset_random) % 4400) / 1000.0;
+    end while (!release_clear_of_pixel_edges($realtime + offset));
     #(offset);
     pix_rst_n = 1'b0;
     #(RESET_NS);
@@ -400,7 +417,7 @@ module compare_random_tb;
     do begin
       @(posedge hclk);
       offset = 0.5 + real'(step(reset_random) % 2500) / 1000.0;
-    end while (!clear_of_pixel_edges($realtime + offset));
+    end while (!clear_of_pixel_edges($realtime + offset) || !release_clear_of_pixel_edges($realtime + offset));
     #(offset);
     hresetn = 1'b0;
     #(RESET_NS);
@@ -420,7 +437,7 @@ module compare_random_tb;
     forever begin
       logic [31:0] draw;
       draw = step(reset_random);
-      #(real'(5000 + (draw % 60000)) * 2.0 * PIX_HALF_NS / 10.0);
+      #(real'(5000 + (draw % 60000)) * 2.0 * pix_half_ns / 10.0);
       case (int'(draw[31:30]))
         0: begin
           pixel_resets++;
@@ -475,7 +492,9 @@ module compare_random_tb;
   // Accesses that meet an accepted pixel, from the grade's configuration registers
   // A start that is due (go_due) or an answer (cfg_done or cfg_done_accept) in a cycle that
   // accepts a pixel is a collision. Requests that arrive with an accepted pixel are counted
-  // beside them.
+  // beside them. A second tree with the metal-only revision's registers (ACCESS_WAITS_FOR_PIPE)
+  // has no go_due, and its start is due when an access waits on an empty pipeline behind the
+  // accepted pixel.
   int collisions = 0;
   int deferred_starts = 0;
   int accepted_answers = 0;
@@ -488,6 +507,22 @@ module compare_random_tb;
     compare_ports("pix_clk");
     pixel_edges++;
 
+`ifdef ACCESS_WAITS_FOR_PIPE
+    accept = u_grade.stage_valid[0];
+    if (u_grade.u_config_regs.rst_n && accept) begin
+      logic start_due;
+      start_due = u_grade.u_config_regs.waiting && !u_grade.u_config_regs.cfg_abort
+          && u_grade.u_pixel_input.stage_q == '0;
+      if (start_due) begin
+        deferred_starts++;
+      end
+      if (u_grade.u_config_regs.cfg_done) begin
+        accepted_answers++;
+      end
+      if (start_due || u_grade.u_config_regs.cfg_done) begin
+        collisions++;
+      end
+`else
     accept = u_grade.u_config_regs.accept;
     if (u_grade.u_config_regs.rst_n && accept) begin
       if (u_grade.u_config_regs.go_due) begin
@@ -499,6 +534,7 @@ module compare_random_tb;
       if (u_grade.u_config_regs.go_due || u_grade.u_config_regs.cfg_done || u_grade.u_config_regs.cfg_done_accept) begin
         collisions++;
       end
+`endif
       if (u_grade.u_config_regs.cfg_req) begin
         arrivals++;
       end
