@@ -99,8 +99,8 @@ signoff_10 (9630341) fast   make signoff, release, PASS   +0.313        0       
 
 ``scan_and_xprop``, ``spare_cells``, ``mutants_1``, ``flow_signoff_correlation``,
 ``equivalence_two_step``, ``handoff_sdc``, ``mask_xor``, ``spare_map``,
-``bench_unwritten`` and ``config_mutant`` record checks and comparisons rather
-than layouts. The compact_layout rows are
+``bench_unwritten``, ``config_mutant`` and ``lp_rtl`` record checks and
+comparisons rather than layouts. The compact_layout rows are
 the compact derivative, and the fast_rtl and fast_layout rows the faster grade. The eco_protect rows are the channel protection revision, judged on
 the ECO stage's own extraction except where sign-off is named. ``releases``
 gives each release with its commit and the sign-off run that made it, newest
