@@ -17,6 +17,13 @@ set target_utilization 0.461
 # As in the grade, the nets from the data inputs to their port buffers stay as they are
 # through repair, which the port buffer rule of sign-off asks for.
 set keep_port_buffers 1
+# The read mux of cfg_cdc sits in the table read corner and the read data registers in the
+# fabric region, so 32 bits crossed the lowest west channel twice. In the first layout the
+# gate and leaf buffer of bank 0's port 1 clock stand at that channel's mouth, and the ECO
+# stage's reroutes of three mux inputs went round through the south margin, up to 2.29 ns
+# of slew against 1.5 ns at sign-off. As in the grade, the registers join the corner, so
+# only their path to the bus slave crosses.
+set read_registers_in_corner 1
 
 # ECO stage
 # As in the grade, the stage's repair keeps 15% of the slew limit in hand against the
