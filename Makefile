@@ -218,7 +218,8 @@ bench_four_state:
 	@failed=0; for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_FOUR_STATE_DIR)/$$(echo $$run | tr -d '+').log; \
 	    $(call simulate_bench,$$(echo $$run | tr ',' ' '),$$log) || true; \
-	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "$$run passed"; else echo "$$run FAILED, see $$log"; failed=$$((failed + 1)); fi; \
+	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|ssertion failed' $$log; then \
+	        echo "$$run passed"; else echo "$$run FAILED, see $$log"; failed=$$((failed + 1)); fi; \
 	done; test $$failed -eq 0
 
 # Loop comparison of the divide step with its first revision
@@ -1452,6 +1453,50 @@ lp_pins: $(FINAL).def $(LP_FINAL).def
 
 .PHONY: lp_pins
 
+# The stepping's RTL against the metal-only revision's: every output port at every clock edge
+# of the bench's runs and of random runs with resets and bus accesses that meet accepted
+# pixels, at the base's period. Each self-test runs a copy whose bank enable is a cycle late.
+LP_PERIOD_NS := 11.764
+
+lp_compare: $(LP_DESIGN) $(METAL_DESIGN)
+	bash fast/compare.sh $(METAL_SRC) $(LP_SRC) $(LP_DIR)/compare $(LP_PERIOD_NS)
+
+lp_compare_selftest: $(LP_DESIGN)
+	bash lp/compare_selftest.sh bench $(LP_SRC) $(LP_DIR)/compare_selftest
+
+lp_compare_random: $(LP_DESIGN) $(METAL_DESIGN)
+	bash fast/compare_random.sh $(METAL_SRC) $(LP_SRC) $(LP_DIR)/compare_random $(LP_PERIOD_NS)
+
+lp_compare_random_selftest: $(LP_DESIGN)
+	bash lp/compare_selftest.sh random $(LP_SRC) $(LP_DIR)/compare_random_selftest
+
+# The macro clock assertion of the banks over every bench run from zero, all-ones and random
+# start values, and its self-test on copies with an enable held high and with port 1's gates
+# on port 1's select alone
+lp_gate_assertion: $(LP_DESIGN)
+	bash lp/gate_assertion.sh check $(LP_SRC) $(LP_DIR)/gate_assertion
+
+lp_gate_assertion_selftest: $(LP_DESIGN)
+	bash lp/gate_assertion.sh selftest $(LP_SRC) $(LP_DIR)/gate_assertion_selftest
+
+# The stepping's bench in four-state simulation, every run from unknown start values
+# The simulator reports a failed assertion and runs on, so its log is searched as well.
+LP_FOUR_STATE_DIR := $(LP_DIR)/bench_four_state
+LP_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(LP_DESIGN)"))["bench"]["plusargs"]))')
+
+lp_bench_four_state: $(LP_DESIGN)
+	rm -rf $(LP_FOUR_STATE_DIR)
+	mkdir -p $(LP_FOUR_STATE_DIR)
+	@failed=0; for run in $(LP_BENCH_RUNS); do \
+	    log=$(abspath $(LP_FOUR_STATE_DIR))/$$(echo $$run | tr -d '+').log; \
+	    (cd $(LP_SRC) && $(call simulate_bench,$$(echo $$run | tr ',' ' '),$$log)) || true; \
+	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|ssertion failed' $$log; then \
+	        echo "$$run passed"; else echo "$$run FAILED, see $$log"; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0
+
+.PHONY: lp_compare lp_compare_selftest lp_compare_random lp_compare_random_selftest lp_gate_assertion \
+    lp_gate_assertion_selftest lp_bench_four_state
+
 # Hand-off views of the stepping
 LP_HANDOFF_DIR := $(LP_DIR)/handoff
 LP_HANDOFF_VIEWS := $(call handoff_views,$(LP_HANDOFF_DIR))
@@ -1523,7 +1568,8 @@ eco_handoff_sdc_check: $(ECO_HANDOFF_DIR)/colorsep_func.sdc $(ECO_HANDOFF_DIR)/c
 CI_STEPS := tool_versions ci_signoff ci_eco_signoff ci_metal_signoff metal_mutants place equivalence early \
     placed_checks floorplan_check compact_sources_check compact_place compact_floorplan_check_placed \
     compact_spare_map_placed ci_fast_signoff fast_compare fast_crossing fast_place fast_floorplan_check_placed \
-    fast_spare_map_placed
+    fast_spare_map_placed ci_lp_signoff lp_compare lp_gate_assertion lp_gate_assertion_selftest lp_place \
+    lp_floorplan_check_placed lp_spare_map_placed
 
 ci_signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
@@ -1537,7 +1583,10 @@ ci_metal_signoff: metal_sources
 ci_fast_signoff: fast_sources
 	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_fast
 
-.PHONY: ci_metal_signoff ci_fast_signoff
+ci_lp_signoff: lp_sources
+	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_lp
+
+.PHONY: ci_metal_signoff ci_fast_signoff ci_lp_signoff
 
 ci:
 	@passed=0; failed=0; placed=1; \
@@ -1583,31 +1632,79 @@ FAST_PROJECT_CHECKS := bench_unwritten fast_config_mutant_proof fast_config_muta
     fast_clock_report_routed fast_scan_shift fast_xprop fast_reset_domains fast_floorplan_check fast_spare_map \
     fast_equivalence_synth fast_equivalence_final_synth fast_signoff_figures fast_handoff_sdc_check
 
-# The proofs of the final netlists take the longest, so they run beside the other steps.
-PROOF_STEPS := equivalence_final eco_equivalence metal_equivalence compact_equivalence fast_equivalence
-PROOF_DIR := $(BUILD)/proofs
+LP_PROJECT_CHECKS := lp_compare lp_compare_selftest lp_compare_random lp_compare_random_selftest lp_gate_assertion \
+    lp_gate_assertion_selftest lp_pins lp_power_sources lp_clock_report_routed lp_scan_shift lp_xprop lp_reset_domains \
+    lp_floorplan_check lp_spare_map lp_equivalence_synth lp_equivalence_final_synth lp_signoff_figures \
+    lp_macro_clock_timing lp_power_breakdown lp_handoff_sdc_check
 
-# The hand-off SDC files follow each revision's sign-off run, in its hand-off SDC check.
-signoff: layout $(filter-out %.sdc,$(HANDOFF_VIEWS)) eco_gds $(filter-out %.sdc,$(ECO_HANDOFF_VIEWS)) \
+# Sign-off order, and each build's sign-off step and project checks
+SIGNOFF_BUILDS := base eco metal compact fast lp
+SIGN_OFF_base := sign_off
+SIGN_OFF_eco := eco_sign_off
+SIGN_OFF_metal := metal_sign_off
+SIGN_OFF_compact := compact_sign_off
+SIGN_OFF_fast := fast_sign_off
+SIGN_OFF_lp := lp_sign_off
+CHECKS_base := $(PROJECT_CHECKS)
+CHECKS_eco := $(ECO_PROJECT_CHECKS)
+CHECKS_metal := $(METAL_PROJECT_CHECKS)
+CHECKS_compact := $(COMPACT_PROJECT_CHECKS)
+CHECKS_fast := $(FAST_PROJECT_CHECKS)
+CHECKS_lp := $(LP_PROJECT_CHECKS)
+
+# The hand-off SDC files follow each build's sign-off run, in its hand-off SDC check.
+SIGNOFF_VIEWS := layout $(filter-out %.sdc,$(HANDOFF_VIEWS)) eco_gds $(filter-out %.sdc,$(ECO_HANDOFF_VIEWS)) \
     metal_gds $(filter-out %.sdc,$(METAL_HANDOFF_VIEWS)) compact_gds $(filter-out %.sdc,$(COMPACT_HANDOFF_VIEWS)) \
-    fast_gds $(filter-out %.sdc,$(FAST_HANDOFF_VIEWS))
-	@rm -rf $(PROOF_DIR); mkdir -p $(PROOF_DIR); \
-	for step in $(PROOF_STEPS); do \
-	    ( if $(MAKE) --no-print-directory $$step > $(PROOF_DIR)/$$step.log 2>&1; then echo 0; else echo 1; fi \
-	        > $(PROOF_DIR)/$$step.status ) & \
-	done; \
+    fast_gds $(filter-out %.sdc,$(FAST_HANDOFF_VIEWS)) lp_gds $(filter-out %.sdc,$(LP_HANDOFF_VIEWS))
+
+# The proofs of the final netlists take the longest, so they run beside the other steps, two
+# at a time.
+PROOF_STEPS := equivalence_final eco_equivalence metal_equivalence compact_equivalence fast_equivalence lp_equivalence
+PROOF_DIR := $(BUILD)/proofs
+PROOF_LANES := 2
+
+# Parallel work
+# The six builds are made side by side, at most SIGNOFF_JOBS steps at once. Then the sign-off
+# runs go one at a time, and each build's project checks run in the background while the next
+# build is signed off. Every step writes its log and status into STEP_DIR, and the closing
+# line counts them all.
+SIGNOFF_JOBS := 4
+STEP_DIR := $(BUILD)/steps
+
+# signoff_chain BUILD
+define signoff_chain
+echo "signoff: $(SIGN_OFF_$(1))"; \
+if $(MAKE) --no-print-directory $(SIGN_OFF_$(1)); then passed=$$((passed + 1)); \
+else echo "signoff: $(SIGN_OFF_$(1)) failed"; failed=$$((failed + 1)); fi; \
+( for step in $(CHECKS_$(1)); do \
+    if $(MAKE) --no-print-directory $$step > $(STEP_DIR)/$$step.log 2>&1; then echo 0; else echo 1; fi \
+        > $(STEP_DIR)/$$step.status; \
+  done ) &
+endef
+
+# step_tally DIR,STEPS
+define step_tally
+for step in $(2); do \
+    echo "signoff: $$step"; tail -n 3 $(1)/$$step.log; \
+    if [ "$$(cat $(1)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+    else echo "signoff: $$step failed, see $(1)/$$step.log"; failed=$$((failed + 1)); fi; \
+done;
+endef
+
+signoff:
+	@rm -rf $(PROOF_DIR) $(STEP_DIR); mkdir -p $(PROOF_DIR) $(STEP_DIR); \
+	echo "signoff: builds"; \
+	if ! $(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(SIGNOFF_VIEWS); then \
+	    echo "signoff: the builds failed"; echo "0 passed, 1 failed"; exit 1; \
+	fi; \
+	printf '%s\n' $(PROOF_STEPS) | xargs -P $(PROOF_LANES) -I STEP sh -c \
+	    'if $(MAKE) --no-print-directory STEP > $(PROOF_DIR)/STEP.log 2>&1; then echo 0; else echo 1; fi \
+	        > $(PROOF_DIR)/STEP.status' & \
 	passed=0; failed=0; \
-	for step in sign_off $(PROJECT_CHECKS) eco_sign_off $(ECO_PROJECT_CHECKS) metal_sign_off $(METAL_PROJECT_CHECKS) \
-	    compact_sign_off $(COMPACT_PROJECT_CHECKS) fast_sign_off $(FAST_PROJECT_CHECKS); do \
-	    echo "signoff: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "signoff: $$step failed"; failed=$$((failed + 1)); fi; \
-	done; \
+	$(foreach build,$(SIGNOFF_BUILDS),$(call signoff_chain,$(build))) \
 	wait; \
-	for step in $(PROOF_STEPS); do \
-	    echo "signoff: $$step"; tail -n 3 $(PROOF_DIR)/$$step.log; \
-	    if [ "$$(cat $(PROOF_DIR)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
-	    else echo "signoff: $$step failed, see $(PROOF_DIR)/$$step.log"; failed=$$((failed + 1)); fi; \
-	done; \
+	$(call step_tally,$(STEP_DIR),$(foreach build,$(SIGNOFF_BUILDS),$(CHECKS_$(build)))) \
+	$(call step_tally,$(PROOF_DIR),$(PROOF_STEPS)) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -1620,7 +1717,8 @@ sign_off:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/equivalence $(BUILD)/equivalence_final \
 	    $(BUILD)/equivalence_synth $(BUILD)/equivalence_final_synth $(BUILD)/eco $(BUILD)/metal \
-	    $(BUILD)/handoff $(BUILD)/handoff_sdc $(BUILD)/compact $(BUILD)/signoff $(STAMPS)
+	    $(BUILD)/handoff $(BUILD)/handoff_sdc $(BUILD)/compact $(BUILD)/fast $(BUILD)/lp $(BUILD)/proofs \
+	    $(BUILD)/steps $(BUILD)/signoff $(STAMPS)
 
 FORCE:
 
