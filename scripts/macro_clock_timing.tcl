@@ -1,6 +1,6 @@
 # Macro clock gates and the falling-edge read on a signed-off layout, one corner a session
 # SIGNOFF_DIR is the sign-off run's folder, SDC_FILES the functional constraints and CORNER the
-# corner. DB_FILE and SPEF_FILE, when given, stand for the run's database and parasitics, such as
+# corner. IN_DB and SPEF_FILE, when given, stand for the run's database and parasitics, such as
 # a layout stage's. UNGATED=1 lets a design without macro clock gates pass.
 if {[catch {
   set corner $::env(CORNER)
@@ -10,8 +10,8 @@ if {[catch {
     default { error "corner $corner is neither ss nor ff" }
   }
   set ungated [expr {[info exists ::env(UNGATED)] && $::env(UNGATED) eq "1"}]
-  if {[info exists ::env(DB_FILE)] && [info exists ::env(SPEF_FILE)]} {
-    set database $::env(DB_FILE)
+  if {[info exists ::env(IN_DB)] && [info exists ::env(SPEF_FILE)]} {
+    set database $::env(IN_DB)
     set parasitics $::env(SPEF_FILE)
   } else {
     set database $::env(SIGNOFF_DIR)/layout/final.odb
