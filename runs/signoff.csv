@@ -71,6 +71,24 @@ colorsep-fast,setup_slack_ns,0.312582
 colorsep-fast,synth_cells,37184
 colorsep-fast,timed_endpoints,21911
 colorsep-fast,wire_length_um,3.0994e+06
+colorsep-lp,bench_cycles_per_pixel,4
+colorsep-lp,bench_latency_cycles,20
+colorsep-lp,bench_measure_end_ns,814986
+colorsep-lp,bench_measure_start_ns,795952
+colorsep-lp,cell_area_um2,447683
+colorsep-lp,core_area_um2,5.69029e+06
+colorsep-lp,die_area_um2,5.79226e+06
+colorsep-lp,excepted_endpoints,4740
+colorsep-lp,exceptions,18
+colorsep-lp,hold_slack_ns,0.114646
+colorsep-lp,max_delays_ns,51.764
+colorsep-lp,multicycles,3
+colorsep-lp,period_ns,11.764
+colorsep-lp,power_mw,30.8035
+colorsep-lp,setup_slack_ns,0.720307
+colorsep-lp,synth_cells,34135
+colorsep-lp,timed_endpoints,19713
+colorsep-lp,wire_length_um,2.95242e+06
 colorsep-metal,bench_cycles_per_pixel,4
 colorsep-metal,bench_latency_cycles,20
 colorsep-metal,bench_measure_end_ns,814986
