@@ -1510,6 +1510,42 @@ lp_handoff_sdc_check: $(LP_HANDOFF_DIR)/colorsep_func.sdc $(LP_HANDOFF_DIR)/colo
 
 .PHONY: lp_handoff lp_handoff_sdc_check
 
+# Power of the stepping by group against the metal-only revision, from sign-off's power
+# report by instance of both runs on the same workload, with the estimate of the plan
+lp_power_breakdown:
+	mkdir -p $(LP_DIR)
+	python3 scripts/power_breakdown.py --stepping $(LP_SIGNOFF_RUN) --reference $(METAL_SIGNOFF_RUN) \
+	    --estimate 49 50 | tee $(LP_DIR)/power_breakdown.txt
+
+# Macro clock gates at ss and ff and the falling-edge read at ss, one corner a session
+# macro_clock_timing SIGNOFF_RUN,SDC_FILES,LOG_STEM[,UNGATED]
+define macro_clock_timing
+	UNGATED=$(4) SIGNOFF_DIR=$(1) SDC_FILES="$(2)" CORNER=ss_100C_1v60 \
+	    openroad -no_init -no_splash -exit scripts/macro_clock_timing.tcl | tee $(3)_ss.log \
+	    | grep '^macro clock gate: worst\|^macro clock gate: no\|^falling-edge read: worst\|^macro clock timing'
+	UNGATED=$(4) SIGNOFF_DIR=$(1) SDC_FILES="$(2)" CORNER=ff_n40C_1v95 \
+	    openroad -no_init -no_splash -exit scripts/macro_clock_timing.tcl | tee $(3)_ff.log \
+	    | grep '^macro clock gate: worst\|^macro clock gate: no\|^macro clock timing'
+endef
+
+lp_macro_clock_timing:
+	mkdir -p $(LP_DIR)
+	$(call macro_clock_timing,$(LP_SIGNOFF_RUN),$(LP_SDC_FUNC),$(LP_DIR)/macro_clock_timing)
+
+# The base's run as the reference: its macro clock pins run free.
+macro_clock_timing_reference:
+	$(call macro_clock_timing,$(SIGNOFF_RUN),$(SDC_FUNC),$(BUILD)/macro_clock_timing,1)
+
+# The same on the stepping's final layout with the layout's own extraction, whose database
+# the layout tool writes
+lp_macro_clock_timing_layout: $(LP_FINAL).odb
+	IN_DB=$< SPEF_FILE=$(LP_FINAL).slow.spef SDC_FILES="$(LP_SDC_FUNC)" CORNER=ss_100C_1v60 \
+	    $(call run_layout,scripts/macro_clock_timing.tcl,$(LP_FINAL).macro_clock_timing_ss.log)
+	IN_DB=$< SPEF_FILE=$(LP_FINAL).fast.spef SDC_FILES="$(LP_SDC_FUNC)" CORNER=ff_n40C_1v95 \
+	    $(call run_layout,scripts/macro_clock_timing.tcl,$(LP_FINAL).macro_clock_timing_ff.log)
+
+.PHONY: lp_power_breakdown lp_macro_clock_timing macro_clock_timing_reference lp_macro_clock_timing_layout
+
 # Figures of the signed-off layouts
 # OpenROAD reads sign-off's own database, parasitics and constraints of each revision:
 # the divide step's slack and the worst slack of each interface's port paths at ss.
