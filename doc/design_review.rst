@@ -750,3 +750,64 @@ mutant from the same release.
        reset, proved). The equivalence checker's from-reset run on the path
        is undecided and listed; on config_regs alone it finds the mutant
        (runs/config_mutant.rst).
+
+Power recovery stepping
+-----------------------
+
+The findings below concern the stepping's plan (Power recovery stepping, in
+Specification of colorsep). They were raised from the requirements, the
+macro's Liberty and netlist, and the signed-off builds' specification and RTL
+before the stepping was built, and come from reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 4 30 24
+
+   * - No.
+     - Failing case
+     - Sev
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - With each port's clock gated by its own select, a port never latches a
+       deselect. The macro's netlist opens the latched row's wordline while
+       the clock is low and precharges only while it is high, so after a
+       stream port 1 keeps its last row open, and a table write by port 0 to
+       that row meets unprecharged bitlines. Power-up and scan shift leave the
+       latched selects random. No zero-delay model shows it.
+     - S
+     - The two gates of a bank share one enable, the OR of the two port
+       selects, so a table access also clocks port 1 with its select high and
+       closes its row before port 0 writes. At full rate both ports read in
+       the same cycles, so the workload's power does not change.
+     - The gate assertion in every testbench run (``make lp_gate_assertion``,
+       36 runs from zero, all-ones and random starts), which fails on a copy
+       with an enable held high and on a copy with port 1's gates on port 1's
+       select (``make lp_gate_assertion_selftest``). ``make lp_compare_random``
+       over bus accesses between and during streams (runs/lp_rtl.rst).
+   * - P2
+     - An enable taken from the chip select flops, which ``pix_rst_n`` clears
+       asynchronously, falls inside the gate's latch window when the reset
+       asserts next to an edge, and can cut a pulse shorter than the macro's
+       0.978 ns minimum into its clock. A write caught by the reset could then
+       land at a mixed address.
+     - S
+     - The enable is a flop of its own with the same next value and no reset,
+       so it changes only just after a clock edge. The reset reaches the macro
+       through ``csb`` and ``web`` as in the base.
+     - The reset runs of the locked testbench at RTL and on both gate-level
+       netlists (sign-off's bench and gatesim groups); the gate assertion
+       allows exactly the first edge that samples the reset; the gates' enable
+       checks at ss and ff (``make lp_macro_clock_timing``).
+   * - P3
+     - Keeping the base's tree and swapping only the macro leaves does not
+       move the latest sink, which sits behind pads set on placement
+       estimates that read about 0.1 ns early along the spine. The base ended
+       3 ps inside 3.5 ns, so a 3.40 ns aim had nothing behind it.
+     - L
+     - The grade's tree, and a balancing stage after it that judges the last
+       round of pads on global routes, so that the latest sink carries no
+       pads.
+     - The trial trees and the balancing stage's rounds (runs/lp_layout.rst)
+       and ``make lp_clock_report_routed``: 3.290 ns over every sink, the aim
+       reached with 0.110 ns in hand.

@@ -421,3 +421,50 @@ bounds, in Specification of colorsep). The bus sees the same number of wait
 states as on the base for a register access, and up to one fewer for a table
 access, since each pixel period is shorter (the grade's table in Interface of
 colorsep).
+
+The power recovery stepping
+---------------------------
+
+The stepping is the metal-only revision's function at 85 MHz with the 16 SRAM
+clock pins gated, for a controller that carries six engines. Its registers,
+behaviour and REVISION value (3) are the metal-only revision's at every port,
+cycle for cycle, so software treats it as that revision, and the chip tells it
+apart by its own identification. It is a new all-layer part that drops into
+the base's slot. The die, the core, every pin (name, place, layer and size),
+the met5 supply straps and their feed points are the base's, and ``make
+lp_pins`` holds them so. ``make lp_handoff`` writes its views to
+build/lp/handoff, made as the other builds' are, with the metal-only revision's
+constraints.
+
+Nothing changes for the chip at the ports. The macro clock gates sit inside
+the block. Their test enable is ``scan_en``, like every other gate, so scan
+shift clocks the macros as before.
+
+Timing and power against the metal-only revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the stepping's sign-off (Sign-off of the power recovery stepping, in runs;
+ss_100C_1v60 unless named), against the metal-only revision of release 1.4.1:
+
+=================================================  ==================  ==================
+Figure                                             Stepping            Metal-only
+=================================================  ==================  ==================
+pix_clk setup, func                                +0.720 ns           +0.055 ns
+hold, func, ff                                     +0.115 ns           +0.121 ns
+pixel input budget 4.4 ns, setup / hold            +1.010 / +0.688     +0.055 / +0.668
+pixel output budget 5.0 ns, setup / hold           +1.319 / +1.243     +1.531 / +1.299
+AHB inputs 10 ns, setup / hold                     +5.787 / +0.586     +6.776 / +0.557
+AHB outputs 10 ns, setup / hold                    +7.603 / +1.000     +7.725 / +1.040
+pix_clk insertion, every sink                      3.290 ns            3.443 ns
+pix_clk skew, every sink                           0.449 ns            0.399 ns
+tree-pin transition, ss                            0.628 ns            0.728 ns
+power on the workload, tt                          30.80 mW            68.11 mW
+=================================================  ==================  ==================
+
+The power on the workload falls by 37.3 mW. Nearly all of it is the macros'
+clock pins, which now pulse only at the edges where a port samples an access.
+The workload run streams pixels for about 19 us of its 815 us. At full rate
+the gated pins would draw about 18.8 mW, so an engine that streams without a
+pause draws about 49 mW (Power, under Power recovery stepping, in
+Specification of colorsep). A controller budget should take that figure for
+sustained printing.

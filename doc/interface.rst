@@ -9,7 +9,8 @@ AHB-Lite slave on the fabric clock. This page gives everything that can be seen
 at the ports and registers, and is the reference that the testbench and the
 model are written from. It covers the three revisions of the block (base,
 channel protection and metal-only, see Revisions), and says where they differ;
-the compact derivative and the faster grade behave as the metal-only revision.
+the compact derivative, the faster grade and the power recovery stepping behave
+as the metal-only revision.
 
 Ports
 -----
@@ -524,13 +525,22 @@ for the same reason as in the compact derivative, and the chip tells the grades
 apart by its own identification. At 100 MHz a pixel every four cycles is
 25 Mpixel/s.
 
+The power recovery stepping is the metal-only revision at 85 MHz with the SRAM
+clocks gated inside. Every port behaves as the metal-only revision's on every
+clock edge, with the same registers, reset values, wait states, latency and
+throughput, and REVISION reads 0x0000_0003. Nothing that software can see
+depends on the gating. Table words keep their contents while the stream is
+idle, and a table access meets the same outcome and wait states as in the
+metal-only revision. The chip tells the stepping apart by its own
+identification.
+
 Spare and test logic
 --------------------
 
 Scan shift runs both clocks at 25 MHz with ``scan_mode`` and ``scan_en`` high.
 While ``scan_mode`` is high, the reset synchronizer of the pixel domain and the
 direct reset of the fabric domain are held inactive, and while ``scan_en`` is
-high every clock gate is open. The SRAM contents are outside the
-scan chains. In the metal-only revision ``CTRL.LOCK`` is a scan flop like the
+high every clock gate is open, the stepping's SRAM clock gates among them. The
+SRAM contents are outside the scan chains. In the metal-only revision ``CTRL.LOCK`` is a scan flop like the
 other registers, so a scan test can leave it set, and ``pix_rst_n`` after the
 test clears it.

@@ -1159,6 +1159,173 @@ clock insertion, skew        3.5 ns, 0.6 ns      as the base                    
 static drop (est.)           3% of each rail     as the base                                      48 mV
 ===========================  ==================  ===============================================  ============
 
+Power recovery stepping
+-----------------------
+
+The sixth build is a stepping of the metal-only revision's function that draws
+less power at the same clock, for a controller that carries six engines. It is
+a new all-layer part, built from the RTL through every stage, that drops into
+the base's slot: the base's die, core, pins and power grid, with ``pix_clk`` at
+85 MHz. The five released builds stay as they are.
+
+Where the power goes. Release 1.4.1's sign-off gives 68.1 mW at tt on the
+workload run for the base and the metal-only revision. Of that, 57.7 mW is in
+the eight macros: the 2.5 mW a macro that the requirements assume, and 37.6 mW
+from the macros' clock pins. The macro's Liberty charges 13.81 pJ for each
+transition of a clock pin whatever its chip select, so each of the 16 pins
+costs 2.35 mW at 85 MHz while it runs free, as every pin does in the other
+builds. A port samples a selected access in two of a pixel's four cycles at
+full rate, in none while the stream is idle, and port 0 also in the cycle of a
+table access.
+
+Change. A clock gate (the ``clock_gate`` wrapper) stands in front of each of
+the 16 macro clock pins. The two gates of a bank share one enable, the OR of
+the bank's two port selects, so a bank's pins pulse at exactly the edges at
+which either port samples a selected read or write. The enable is a flop of
+its own beside the chip select flops in ``table_bank``, with the same next
+value as the selects and no reset. The gates' test enable is ``scan_en``, as
+for every other gate. The change is lp/rtl.patch on the metal-only revision's
+RTL, one change a hunk: the enable flop, the gates on the pins, and an assertion.
+Nothing else changes. The latency stays at 20 cycles with a pixel every 4
+cycles, the registers stay as they are, and REVISION reads 0x0000_0003.
+
+Two hazards shape the enable. First, the macro latches its chip select only at
+a rising clock edge. Its netlist opens the latched row's wordline while the
+clock is low and precharges only while it is high. A port whose clock stops
+after an access therefore keeps that row open until its next edge. With a gate
+for each port on its own select, port 1 would keep its last row open after a
+stream, and a table write by port 0 to that row would meet unprecharged
+bitlines. No zero-delay model shows this. With the shared enable, a table
+access on port 0 also clocks port 1 with its select high, which closes port 1's
+row before port 0 writes. At full rate both ports read in the same cycles, so
+the workload's power does not change. Second, ``pix_rst_n`` clears the chip
+select flops asynchronously. An enable taken from them would fall inside the
+gate's latch window when the reset asserts next to an edge, and could cut a
+pulse shorter than the macro's 0.978 ns minimum pulse width into its clock.
+The macro would then take part of a new address and data, and a write caught by
+the reset would land at a mixed address. The enable flop has no reset, so it
+changes only just after a clock edge, and the reset reaches the macro through
+``csb`` and ``web`` as in the base. The pins may then pulse once more after the
+reset asserts, with both selects high, which the macro ignores.
+
+Verification. The testbench, model, cases and the metal-only revision's
+testbench and model patches are the stepping's, unchanged, and pass on it.
+``make lp_compare`` runs the testbench's 12 runs on the stepping and on the
+metal-only revision, and ``make lp_compare_random`` runs random traffic,
+resets and bus accesses that meet accepted pixels. Both require every output
+port to be equal at every clock edge, and each has a self-test on a copy with
+port 1's enable one cycle late. A gate held open changes no port, only power,
+so the assertion in ``table_bank`` checks the pins themselves. At every
+``pix_clk`` edge, both pins of a bank pulse exactly when either select is low.
+The one exception is the first edge that samples ``pix_rst_n`` asserted, and
+the first two edges after power-up go unchecked. ``make lp_gate_assertion``
+runs every testbench run from zero, all-ones and random start values, and its
+self-test requires the assertion to fail on a copy with an enable held high
+and on a copy whose port 1 gates follow port 1's select alone.
+
+Targets
+~~~~~~~
+
+=====================================  ===========================  ===========================  ==================================================
+Item                                   Base                         Stepping                     Reason
+=====================================  ===========================  ===========================  ==================================================
+``pix_clk``, ``hclk``, scan shift      85, 50, 25 MHz               unchanged                    the same slot and system
+port delays, uncertainty, corners      as the base                  unchanged
+power at tt on the workload run,       no goal (68.1 mW in          at most 52.0 mW              six engines on the controller's power budget
+with 2.5 mW a macro                    release 1.4.1)
+insertion, skew, tree-pin slew         3.5 ns, 0.6 ns, 0.75 ns      unchanged, insertion aimed   the tree's latest sink judged after global routing
+                                                                    at 3.40 ns
+outline                                2,740.68 x 2,113.44 um       the base's die, core, pins   a drop-in for the base's slot
+                                                                    and grid
+throughput, latency                    4 cycles, 20 cycles          4 cycles, 20 cycles          the testbench holds the latency at 20, within 22
+spare cells                            groups beside known ECOs     the grade's grid: every      as the grade
+                                                                    site within 150 um, at most
+                                                                    4% of the cell area
+everything else                                                     as the base                  met1 to met4 for signals, met5 grid, 3% drop, DRC,
+                                                                                                 LVS, antennas
+=====================================  ===========================  ===========================  ==================================================
+
+Floorplan, clock and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, core, macro places, rows, power grid, regions and pins are the base's,
+from the same scripts and the base floorplan's pin table, as in the grade. The
+starting utilization follows from the stepping's cells, 46.1% against the
+base's 46.0%. As in the grade, the read data registers of ``cfg_cdc`` join the
+table read corner. In the first layout the ECO stage rerouted three mux inputs
+from the configuration registers round the south margin, past the gate and
+leaf buffer of bank 0's port 1 clock at the mouth of the lowest west channel,
+and sign-off read 2.29 ns of slew on one of them. With the registers in the
+corner, only their path to the bus slave crosses that channel. (Power recovery
+stepping, layouts from placement to sign-off, in runs.)
+
+The tree is the grade's. Each macro clock pin's gate takes the place of the
+stand-in that fed the pin in the other builds. The tree script treats it like
+every other gate and drives the pin through a leaf buffer beside the gate. The
+macro leaves are the earliest in the tree, so the gates alone do not move the
+latest sink. That sink sits behind pads that were set on placement estimates,
+which read about 0.1 ns early along the spine. A balancing stage
+(flow/clock_balance.tcl) therefore follows the tree. It routes every net
+globally, reads the arrivals, and while the latest sink is behind pads, takes
+one pad out of the path of each sink within 0.05 ns of the latest, then routes
+again. In the final layout it took out one pad, and on global routes the sinks
+then read 2.903 to 3.414 ns with the latest one behind no pad. Routed, the tree reads 3.290 ns of
+insertion over every sink, the macro clock pins included, so the 3.40 ns aim is
+reached with 0.110 ns in hand. It also reads 0.449 ns of skew and 0.628 ns of
+tree-pin slew at ss (``make lp_clock_report_routed``). Every picosecond by which
+a macro clock pin is later than its capture flops comes off the half cycle of
+the falling-edge read, as in the base (Budgets, below).
+
+Spare cells follow the grade's grid, mix and flop rule. ``make lp_spare_map``
+holds every site of the core outside the macros within 150 um (Manhattan) of a
+spare gate, and the spares to 4% of the standard-cell area (3.86%).
+
+Power
+~~~~~
+
+Sign-off gives 30.80 mW at tt on the workload run, against the goal of at
+most 52.0 mW. ``make lp_power_breakdown`` groups sign-off's power report by
+instance of this run and of the metal-only revision's release 1.4.1 run.
+
+==========================================  ==========  ===========  ==========
+Group                                       Stepping    Metal-only   Difference
+==========================================  ==========  ===========  ==========
+macros, by their Liberty view               0.84 mW     37.71 mW     -36.86 mW
+macros, 2.5 mW each as assumed              20.00       20.00        0
+the 16 macro clock gates                    0.04                     +0.04
+clock tree, gates and copies, pads          8.09        8.59         -0.50
+registers                                   1.05        1.01         +0.04
+the rest                                    0.78        0.81         -0.03
+total                                       30.80       68.11        -37.31
+==========================================  ==========  ===========  ==========
+
+The plan estimated 49 to 50 mW, which halves the pins' 37.6 mW as at full rate
+over the whole run. That holds only while the stream runs. The workload run
+lasts 815 us, and most of it loads the tables over the bus. Pixels stream for
+about 19 us of it, and port 0's select is low in about 1.9% of the cycles, so
+the gated pins draw 0.84 mW. At full rate they would draw about 18.8 mW, which
+gives the plan's figure. The clock tree shrinks by the pads that the macro
+leaves no longer need (0.91 against 1.47 mW).
+
+Further levers were taken only where the report shows one worth at least
+0.5 mW. None of the RTL reaches that. The largest unit outside the clock tree
+is ``cfg_cdc`` at 0.23 mW, and each bank at 0.14 mW. The clock tree's pads, at
+0.91 mW, are the one part above the threshold. They hold the skew to 0.449 ns
+and the hold margins, so they stay.
+
+Budgets
+~~~~~~~
+
+The budgets are the base's. The macro's read data leaves on the falling edge,
+so the read's half cycle runs from the macro clock pin to the capture
+registers, and any time by which the pin is later than their clock pins comes
+off it. ``make lp_macro_clock_timing`` reads sign-off's database and
+parasitics one corner at a time. The worst of the 16 ports keeps +3.031 ns at
+ss (bank 6, port 0, pin 9 ps later than its register), against +3.127 ns in
+the base. No pin is later than its capture registers by more than 0.378 ns.
+The gates' enable checks keep +8.108 ns of setup and +1.151 ns of hold at ss,
+and +0.339 ns of hold at ff.
+
 Reference model and test cases
 ------------------------------
 

@@ -68,6 +68,10 @@ signoff_10 (9630341) eco    make signoff, release, PASS   +0.067        0       
 signoff_10 (9630341) metal  make signoff, release, PASS   +0.055        0          +0.121      0             0             434,415
 signoff_10 9630341 compact  make signoff, release, PASS   +0.343        0          +0.113      0             0             449,317
 signoff_10 (9630341) fast   make signoff, release, PASS   +0.313        0          +0.114      0             0             475,692
+lp_layout 1                  ECO stage (flow's figures)    +0.740        0          +0.126      0             0 router
+lp_layout 2                  sign-off, FAIL (13)           +0.428        0          +0.123      0             0             449,260
+lp_layout 3                  sign-off, --record, PASS      +0.720        0          +0.115      0             0             447,683
+lp_signoff (b0ebe84)         --release, own folder (14)
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.
@@ -96,12 +100,16 @@ signoff_10 (9630341) fast   make signoff, release, PASS   +0.313        0       
      the locked testbench on both netlists (signoff/pending).
 (12) Every check passed but gatesim, on the two listed gate-level runs of the
      locked testbench; DRC and LVS clean on the final layout (signoff_9).
+(13) Slew and capacitance on three read mux inputs of ``cfg_cdc`` that the
+     ECO stage rerouted round the south margin, and no record row yet.
+(14) The release bars on the --record run's layout (lp_signoff).
 
 ``scan_and_xprop``, ``spare_cells``, ``mutants_1``, ``flow_signoff_correlation``,
 ``equivalence_two_step``, ``handoff_sdc``, ``mask_xor``, ``spare_map``,
 ``bench_unwritten``, ``config_mutant`` and ``lp_rtl`` record checks and
 comparisons rather than layouts. The compact_layout rows are
-the compact derivative, and the fast_rtl and fast_layout rows the faster grade. The eco_protect rows are the channel protection revision, judged on
+the compact derivative, the fast_rtl and fast_layout rows the faster grade, and
+the lp_layout and lp_signoff rows the power recovery stepping. The eco_protect rows are the channel protection revision, judged on
 the ECO stage's own extraction except where sign-off is named. ``releases``
 gives each release with its commit and the sign-off run that made it, newest
 first.

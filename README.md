@@ -4,11 +4,13 @@
 controller, in sky130_fd_sc_hd at 85 MHz with eight 512x32 dual-port SRAM
 macros. It maps 8-bit CMYK pixels to eight 8-bit ink channels by interpolation
 in a nonuniform 4D grid, limits the total ink and gives one result every four
-cycles. Five builds are made: the base, the channel protection revision (an
+cycles. Six builds are made: the base, the channel protection revision (an
 ECO), the metal-only revision (on spare cells, with metal and via layers alone),
 the compact derivative, the metal-only function in a 2,150 um square slot,
-21.6% smaller than the base, and the faster grade, the metal-only function at
-100 MHz (25 Mpixel/s) in the base's slot.
+21.6% smaller than the base, the faster grade, the metal-only function at
+100 MHz (25 Mpixel/s) in the base's slot, and the power recovery stepping, the
+metal-only function at 85 MHz in the base's slot with the SRAM clock pins
+gated, which draws 30.80 mW on the workload against 68.11 mW.
 
 ![Routed layout of the channel protection revision](doc/layout.png)
 
@@ -18,43 +20,51 @@ The figures are release 1.4.1's clean run at 9630341
 ([Release 1.4.1](runs/signoff_10.rst)). Its five layouts equal release 1.4's
 byte for byte, and the four released before it equal 1.3's, so their figures
 are those recorded in 1.2 and 1.3; the faster grade's equal its record run at
-3156c11 ([layout record](runs/fast_layout.rst)). Figures through the SRAMs rest on
-the macro's typical-only Liberty view and are estimates. The revisions' own ECO
+3156c11 ([layout record](runs/fast_layout.rst)). The power recovery stepping is
+signed off but not yet released: its figures are its `--record` sign-off at
+b0ebe84 and the project checks on that layout
+([Sign-off of the power recovery stepping](runs/lp_signoff.rst)). Figures
+through the SRAMs rest on the macro's typical-only Liberty view and are
+estimates. The base's and metal-only revision's falling-edge read figures are
+`scripts/macro_clock_timing.tcl` on release 1.4.1's sign-off runs. The revisions' own ECO
 targets and other figures are in [Releases](runs/releases.rst).
 
-| Target (specification) | Limit | Base | Channel protection | Metal-only | Compact | Faster grade | Source |
-|---|---|---|---|---|---|---|---|
-| run record (commit) | | release 1.4.1 (9630341), as 1.2 (afa50a3) | same | same | release 1.4.1, as 1.3 (77bf89d) | release 1.4.1, as its record run (3156c11) | |
-| pix_clk setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | +0.396 ns | +0.067 ns | +0.055 ns | +0.343 ns | +0.313 ns at 10 ns | sign-off slack |
-| hold, func, ff_n40C_1v95 (ss) | slack >= 0 | +0.122 ns (+0.476) | +0.121 ns (+0.481) | +0.121 ns (+0.481) | +0.113 ns (+0.455) | +0.114 ns (+0.455) | sign-off slack |
-| shift (25 MHz) setup, ss | slack >= 0 | +0.396 ns | +0.287 ns | +0.180 ns | +0.865 ns | +6.248 ns | sign-off slack |
-| hold uncertainty | 50 ps | 50 ps on both clocks | 50 ps | 50 ps | 50 ps | 50 ps | constraints/colorsep_func.sdc, sign-off sdc |
-| pixel input budget 4.4 ns, worst setup / hold, func (shift) | slack >= 0 | +0.544 / +0.673 (+22.333 / +0.673) | +0.067 / +0.665 (+21.856 / +0.665) | +0.055 / +0.668 (+21.844 / +0.668) | +0.456 / +0.689 (+22.245 / +0.689) | +0.491 / +0.678 (+23.991 / +0.678) | `make signoff_figures` and forms |
-| pixel output budget 5.0 ns, worst setup / hold, func (shift) | slack >= 0 | +1.546 / +1.288 (+23.935 / +1.288) | +1.532 / +1.298 (+23.921 / +1.298) | +1.531 / +1.299 (+23.920 / +1.299) | +1.027 / +1.269 (+23.416 / +1.269) | +0.839 / +1.197 (+24.939 / +1.197) | `make signoff_figures` and forms |
-| AHB budget 10 ns, inputs, worst setup / hold, func (shift) | slack >= 0 | +6.777 / +0.557 (+26.177 / +0.557) | +6.776 / +0.557 (+26.176 / +0.557) | +6.776 / +0.557 (+26.176 / +0.557) | +5.690 / +0.516 (+25.090 / +0.516) | +6.840 / +0.539 (+26.240 / +0.539) | `make signoff_figures` and forms |
-| AHB budget 10 ns, outputs, worst setup / hold, func (shift) | slack >= 0 | +7.727 / +1.039 (+27.127 / +1.039) | +7.725 / +1.040 (+27.125 / +1.040) | +7.725 / +1.040 (+27.125 / +1.040) | +7.788 / +1.029 (+27.188 / +1.029) | +7.583 / +1.039 (+26.983 / +1.039) | `make signoff_figures` and forms |
-| clock insertion, every sink incl. SRAM clock pins, ss | 3.5 ns | 3.497 ns | 3.423 ns | 3.443 ns | 3.410 ns | 3.359 ns | `make clock_report_routed` and forms |
-| clock skew, every sink, ss | 0.6 ns | 0.437 ns | 0.394 ns | 0.399 ns | 0.444 ns | 0.466 ns | `make clock_report_routed` and forms |
-| clock-path transition, every tree pin, ss (tt, ff), both modes | 0.75 ns (constraints) | 0.736 ns (0.566, 0.509) | 0.712 ns (0.548, 0.493) | 0.728 ns (0.559, 0.503) | 0.696 ns (0.499, 0.431) | 0.629 ns (0.471, 0.421) | `make clock_report_routed` and forms |
-| register clock-pin slew, tt (ss, ff) | 150 ps | 141 ps (210, 111) | 143 ps (213, 112) | 144 ps (215, 113) | 148 ps (222, 116) | 138 ps (205, 111) | clock report, sign-off clocks |
-| throughput, sustained workload | 4 cycles a pixel | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | sign-off bench |
-| latency, accept to output valid | 22 cycles | 20 | 20 | 20 | 20 | 20 | sign-off bench |
-| outline 1.3:1, 46% start, die area goal | 5,800,000 um2 | 2740.68 x 2113.44 um, 5,792,263 um2 | same | same | not its target: the slot below | the base's slot: 2740.68 x 2113.44 um, pins, core and grid equal to the base's | sign-off goals, `make floorplan_check` |
-| slot: die width and height, compact | 2,150 um each | | | | 2149.58 x 2113.44 um, 4,543,008 um2; 58.90% at 1.017:1 against 59% and 1.02:1 | | sign-off goals, `make compact_floorplan_check` |
-| signal layers | met1 to met4 | met1 to met4, met5 supply only | same | same | same | same | sign-off routing, floorplan check |
-| static drop per rail, 2.5 mW a macro, fed at the met5 strap ends | 3% | 0.20% (3.7 mV) | 0.20% (3.7 mV) | 0.20% (3.7 mV) | 0.17% (3.0 mV) | 0.23% (4.1 mV) | sign-off ir |
-| DRC, LVS, antennas, router | none | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | sign-off |
-| divide step, one cycle, routed, ss: loop / from operands | slack >= 0 | +2.814 / +2.835 ns | +2.813 / +2.812 ns | +2.813 / +2.812 ns | +2.168 / +2.297 ns | +0.816 / +0.767 ns | `make signoff_figures` and forms |
-| final netlist against RTL, two steps | equivalent | proved | proved | proved | proved | proved | `make equivalence_synth`, `equivalence_final_synth` and forms |
-| hand-off SDC, port slack against the project constraints | within 1 ps | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps | `make handoff_sdc_check` and forms |
-| spare gates within the ECO stage's reach of every site, Manhattan; spares' share of the cell area | 150 um; 3% | | | | 130.3 um; 2.60% (132 clusters) | 129.3 um; 3.67% (199 clusters, limit 4%) | `make compact_spare_map` |
-| pixel rate, grade | 25 Mpixel/s | 21.25 | 21.25 | 21.25 | 21.25 | 25.0 | sign-off goals |
-| ports against the metal-only revision's, every clock edge | equal | | | | | 1,524,633 edges of the bench's 12 runs; 4,799,997 edges of 8 random runs, 24,916 accesses beside accepted pixels | `make fast_compare`, `fast_compare_random` |
-| held crossing values stable two pixel periods before use | assertion holds | | | | | every bench run; early copy caught | `make fast_crossing` |
-| pins, die and core against the base's | equal | | | | | 222 pins, die and core rows equal | `make fast_pins` |
-| power on the workload, tt | | 68.12 mW | 68.10 mW | 68.11 mW | 68.26 mW | 76.70 mW | sign-off power |
-| cell area | | 432,378 um2 | 434,415 um2 | 434,415 um2 | 449,317 um2 | 475,692 um2 | sign-off placement |
-| wire length | | 2.90 m | 2.98 m | 2.99 m | 3.12 m | 3.10 m | sign-off routing |
+| Target (specification) | Limit | Base | Channel protection | Metal-only | Compact | Faster grade | Power recovery stepping | Source |
+|---|---|---|---|---|---|---|---|---|
+| run record (commit) | | release 1.4.1 (9630341), as 1.2 (afa50a3) | same | same | release 1.4.1, as 1.3 (77bf89d) | release 1.4.1, as its record run (3156c11) | its --record sign-off at b0ebe84, not yet released | |
+| pix_clk setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | +0.396 ns | +0.067 ns | +0.055 ns | +0.343 ns | +0.313 ns at 10 ns | +0.720 ns | sign-off slack |
+| hold, func, ff_n40C_1v95 (ss) | slack >= 0 | +0.122 ns (+0.476) | +0.121 ns (+0.481) | +0.121 ns (+0.481) | +0.113 ns (+0.455) | +0.114 ns (+0.455) | +0.115 ns (+0.381) | sign-off slack |
+| shift (25 MHz) setup, ss | slack >= 0 | +0.396 ns | +0.287 ns | +0.180 ns | +0.865 ns | +6.248 ns | +1.111 ns | sign-off slack |
+| hold uncertainty | 50 ps | 50 ps on both clocks | 50 ps | 50 ps | 50 ps | 50 ps | 50 ps | constraints/colorsep_func.sdc, sign-off sdc |
+| pixel input budget 4.4 ns, worst setup / hold, func (shift) | slack >= 0 | +0.544 / +0.673 (+22.333 / +0.673) | +0.067 / +0.665 (+21.856 / +0.665) | +0.055 / +0.668 (+21.844 / +0.668) | +0.456 / +0.689 (+22.245 / +0.689) | +0.491 / +0.678 (+23.991 / +0.678) | +1.010 / +0.688 (+22.799 / +0.688) | `make signoff_figures` and forms |
+| pixel output budget 5.0 ns, worst setup / hold, func (shift) | slack >= 0 | +1.546 / +1.288 (+23.935 / +1.288) | +1.532 / +1.298 (+23.921 / +1.298) | +1.531 / +1.299 (+23.920 / +1.299) | +1.027 / +1.269 (+23.416 / +1.269) | +0.839 / +1.197 (+24.939 / +1.197) | +1.319 / +1.243 (+23.708 / +1.243) | `make signoff_figures` and forms |
+| AHB budget 10 ns, inputs, worst setup / hold, func (shift) | slack >= 0 | +6.777 / +0.557 (+26.177 / +0.557) | +6.776 / +0.557 (+26.176 / +0.557) | +6.776 / +0.557 (+26.176 / +0.557) | +5.690 / +0.516 (+25.090 / +0.516) | +6.840 / +0.539 (+26.240 / +0.539) | +5.787 / +0.586 (+25.187 / +0.586) | `make signoff_figures` and forms |
+| AHB budget 10 ns, outputs, worst setup / hold, func (shift) | slack >= 0 | +7.727 / +1.039 (+27.127 / +1.039) | +7.725 / +1.040 (+27.125 / +1.040) | +7.725 / +1.040 (+27.125 / +1.040) | +7.788 / +1.029 (+27.188 / +1.029) | +7.583 / +1.039 (+26.983 / +1.039) | +7.603 / +1.000 (+27.003 / +1.000) | `make signoff_figures` and forms |
+| clock insertion, every sink incl. SRAM clock pins, ss | 3.5 ns | 3.497 ns | 3.423 ns | 3.443 ns | 3.410 ns | 3.359 ns | 3.290 ns (3.40 ns aimed at, reached) | `make clock_report_routed` and forms |
+| clock skew, every sink, ss | 0.6 ns | 0.437 ns | 0.394 ns | 0.399 ns | 0.444 ns | 0.466 ns | 0.449 ns | `make clock_report_routed` and forms |
+| clock-path transition, every tree pin, ss (tt, ff), both modes | 0.75 ns (constraints) | 0.736 ns (0.566, 0.509) | 0.712 ns (0.548, 0.493) | 0.728 ns (0.559, 0.503) | 0.696 ns (0.499, 0.431) | 0.629 ns (0.471, 0.421) | 0.628 ns (0.470, 0.419) | `make clock_report_routed` and forms |
+| register clock-pin slew, tt (ss, ff) | 150 ps | 141 ps (210, 111) | 143 ps (213, 112) | 144 ps (215, 113) | 148 ps (222, 116) | 138 ps (205, 111) | 142 ps (211, 111) | clock report, sign-off clocks |
+| throughput, sustained workload | 4 cycles a pixel | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | sign-off bench |
+| latency, accept to output valid | 22 cycles | 20 | 20 | 20 | 20 | 20 | 20 | sign-off bench |
+| outline 1.3:1, 46% start, die area goal | 5,800,000 um2 | 2740.68 x 2113.44 um, 5,792,263 um2 | same | same | not its target: the slot below | the base's slot: 2740.68 x 2113.44 um, pins, core and grid equal to the base's | the base's slot, as the grade's | sign-off goals, `make floorplan_check` |
+| slot: die width and height, compact | 2,150 um each | | | | 2149.58 x 2113.44 um, 4,543,008 um2; 58.90% at 1.017:1 against 59% and 1.02:1 |  | | sign-off goals, `make compact_floorplan_check` |
+| signal layers | met1 to met4 | met1 to met4, met5 supply only | same | same | same | same | same | sign-off routing, floorplan check |
+| static drop per rail, 2.5 mW a macro, fed at the met5 strap ends | 3% | 0.20% (3.7 mV) | 0.20% (3.7 mV) | 0.20% (3.7 mV) | 0.17% (3.0 mV) | 0.23% (4.1 mV) | 0.09% (1.7 mV) | sign-off ir |
+| DRC, LVS, antennas, router | none | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | sign-off |
+| divide step, one cycle, routed, ss: loop / from operands | slack >= 0 | +2.814 / +2.835 ns | +2.813 / +2.812 ns | +2.813 / +2.812 ns | +2.168 / +2.297 ns | +0.816 / +0.767 ns | +2.688 / +2.657 ns | `make signoff_figures` and forms |
+| final netlist against RTL, two steps | equivalent | proved | proved | proved | proved | proved | proved | `make equivalence_synth`, `equivalence_final_synth` and forms |
+| hand-off SDC, port slack against the project constraints | within 1 ps | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps | `make handoff_sdc_check` and forms |
+| spare gates within the ECO stage's reach of every site, Manhattan; spares' share of the cell area | 150 um; 3% | | | | 130.3 um; 2.60% (132 clusters) | 129.3 um; 3.67% (199 clusters, limit 4%) | 129.3 um; 3.86% (199 clusters, limit 4%) | `make compact_spare_map`, `fast_spare_map`, `lp_spare_map` |
+| pixel rate, grade | 25 Mpixel/s | 21.25 | 21.25 | 21.25 | 21.25 | 25.0 | 21.25 | sign-off goals |
+| ports against the metal-only revision's, every clock edge | equal | | | | | 1,524,633 edges of the bench's 12 runs; 4,799,997 edges of 8 random runs, 24,916 accesses beside accepted pixels | 1,507,241 edges of the bench's 12 runs; 5,082,236 edges of 8 random runs, 26,635 accesses beside accepted pixels | `make fast_compare`, `fast_compare_random`, `lp_compare`, `lp_compare_random` |
+| held crossing values stable two pixel periods before use | assertion holds | | | | | every bench run; early copy caught |  | `make fast_crossing` |
+| pins, die and core against the base's | equal | | | | | 222 pins, die and core rows equal | 222 pins, die and core rows equal | `make fast_pins`, `lp_pins` |
+| power on the workload, tt | | 68.12 mW | 68.10 mW | 68.11 mW | 68.26 mW | 76.70 mW | 30.80 mW (goal 52.0 mW) | sign-off power |
+| macro clock pins pulse exactly at the edges where a select is low, but the first after a reset | assertion holds | | | | | | every bench run from zero, all-ones and random starts (36); held-open and per-port copies caught | `make lp_gate_assertion` and its self-test |
+| macro clock gates' enable checks, ss (ff) | slack >= 0 | | | | | | setup +8.108 ns, hold +1.151 ns (+0.339) | `make lp_macro_clock_timing` |
+| falling-edge read, macro pin to capture registers, worst of 16 ports, ss | slack >= 0 | +3.127 ns | | +3.131 ns | | | +3.031 ns | `make lp_macro_clock_timing`, `macro_clock_timing_reference` |
+| cell area | | 432,378 um2 | 434,415 um2 | 434,415 um2 | 449,317 um2 | 475,692 um2 | 447,683 um2 | sign-off placement |
+| wire length | | 2.90 m | 2.98 m | 2.99 m | 3.12 m | 3.10 m | 2.95 m | sign-off routing |
 
 ## Closed and open
 
@@ -71,6 +81,19 @@ scoreboard took table words that no run had written as zero. The fixed
 scoreboard admits any old value for such a word and is seen to fail on three
 faulty design copies ([Never-written table words](runs/bench_unwritten.rst)).
 
+The power recovery stepping gives SIGNOFF PASS with its locked limits
+(`signoff run signoff/colorsep_lp.toml --record` at b0ebe84), and every project
+check of its chain in `make signoff` passes on that layout but the direct proof
+of its final netlist, listed like the others:
+
+- `lp_equivalence`: no verdict in 1800 s. The two-step proof passes and stands in.
+
+The stepping is not yet in a release. Release 1.5, with all six builds from a
+clean checkout, is open. The power figure of 30.80 mW is over the whole
+workload run, which streams pixels for about 19 us of its 815 us. An engine
+that streams without a pause draws about 49 mW
+([Specification](doc/specification.rst), Power recovery stepping).
+
 Margins short of their aims: the base's tree keeps 3 ps of its 3.5 ns insertion
 limit, the grade's divide step +0.816 ns against +1.10 ns expected, and one
 control mutant of the grade survives the testbench, proved unreachable. These
@@ -83,12 +106,15 @@ synthesis, layout, simulation and equivalence, Verilator, KLayout, OpenROAD,
 Python 3 with NumPy, `patch` and the sky130A kit in `$PDK_ROOT`. All that names
 the specific tools stays in tools/ ([Tools](tools/README.rst)).
 
-`make signoff` rebuilds the five builds from a clean checkout to GDS and
-hand-off views, runs `signoff run` on each configuration in signoff/, then
-every project check of each (listed in [Release 1.4.1](runs/signoff_10.rst)).
+`make signoff` rebuilds the six builds from a clean checkout to GDS and
+hand-off views, four steps at a time, then runs `signoff run` on each
+configuration in signoff/ one at a time. Each build's project checks run in
+the background while the next build is signed off, and the direct proofs run
+two at a time beside them. Every step's log is in build/steps or build/proofs,
+and the closing line counts them all.
 Only SIGNOFF PASS signs a build off. Other targets: `make bench`, `bench_unwritten`,
 `bench_four_state`, `loop`, and the layout, hand-off and check targets with
-their `eco_`, `metal_`, `compact_` and `fast_` forms. A layout stage runs again
+their `eco_`, `metal_`, `compact_`, `fast_` and `lp_` forms. A layout stage runs again
 only when its inputs' content changes. `build/` may be a link to a folder
 outside the checkout; a clean checkout starts with none.
 
@@ -98,9 +124,11 @@ outside the checkout; a clean checkout starts with none.
 mutants, coverage) on the three revisions and the faster grade, the metal-only
 revision's own mutants, the base's flow through placement with its proof,
 early sign-off and floorplan checks, the derivative's sources check, placement,
-floorplan check and spare map, and the grade's port comparison, crossing check,
-placement, floorplan check and spare map. In a clean clone with an empty HOME
-it passed 20 of 20 steps at 9630341, in 42 min beside release 1.4.1's run.
+floorplan check and spare map, the grade's port comparison, crossing check,
+placement, floorplan check and spare map, and the stepping's source checks,
+port comparison, gate assertion with its self-test, placement, floorplan check
+and spare map. In a clean clone with an empty HOME it passed 20 of 20 steps at
+9630341, in 42 min beside release 1.4.1's run.
 
 ## Releases
 
