@@ -111,6 +111,29 @@ shows the base's arrangement. The spine runs between the columns, the locators
 and input register sit in the west, and the limiter and output buffer sit at
 the east edge.
 
+Spare share at placement
+------------------------
+
+The spare grid is the grade's, 199 clusters of 11 gates and a tie, 18 flops in
+9 of them. On layout 3 ``make lp_spare_map`` passes, with every site within
+129.3 um of a spare gate and the spares at 3.86% of the cells. At placement,
+before the tree and repair add their 28,000 um2, the same spares are 4.12% of
+the cells, and ``make lp_spare_map_placed`` fails:
+
+::
+
+    sites: 33526 samples on rows, 0 beyond 150 um; farthest 129.3 um from a gate at (1815.1, 505.9)
+    spare area: 17268 um2 of 419277 um2 of standard cells, 4.12 %
+    verdict: spares take 4.12 % of the standard-cell area, over 4 %
+
+The grade passes at placement because it has more cells. A trial layout with
+the columns 190 um apart, at a phase of 125 um, took 174 clusters and 3.63% at
+placement, with the farthest site 143.2 um from a spare. It kept 3.39% on its
+final layout. But the ECO stage again left four pins over the slew limit (up to
+1.96 ns) on the read mux inputs of ``cfg_cdc`` that cross the lowest west
+channel, so that layout was not taken. The share is judged on the final
+layout, and the placed check is kept out of CI and listed in the README.
+
 Not done
 --------
 

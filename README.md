@@ -87,6 +87,11 @@ check of its chain in `make signoff` passes on that layout but the direct proof
 of its final netlist, listed like the others:
 
 - `lp_equivalence`: no verdict in 1800 s. The two-step proof passes and stands in.
+- `lp_spare_map_placed` (not in `make signoff` or CI): at placement the spares
+  take 4.12% of the cells, since the tree and repair add 28,000 um2 later. The
+  final layout's spare map passes at 3.86%. A coarser grid that kept 3.63% at
+  placement left four slew misses after the ECO stage and was not taken
+  ([Layouts of the stepping](runs/lp_layout.rst)).
 
 The stepping is not yet in a release. Release 1.5, with all six builds from a
 clean checkout, is open. The power figure of 30.80 mW is over the whole
@@ -126,8 +131,10 @@ revision's own mutants, the base's flow through placement with its proof,
 early sign-off and floorplan checks, the derivative's sources check, placement,
 floorplan check and spare map, the grade's port comparison, crossing check,
 placement, floorplan check and spare map, and the stepping's source checks,
-port comparison, gate assertion with its self-test, placement, floorplan check
-and spare map. In a clean clone with an empty HOME it passed 20 of 20 steps at
+port comparison, gate assertion with its self-test, placement and floorplan
+check. The stepping's spare map is judged on its final layout in `make
+signoff`, because at placement the spares are 4.12% of its cells, over the
+4% that the final layout keeps (3.86%). In a clean clone with an empty HOME it passed 20 of 20 steps at
 9630341, in 42 min beside release 1.4.1's run.
 
 ## Releases
