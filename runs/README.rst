@@ -71,7 +71,7 @@ signoff_10 (9630341) fast   make signoff, release, PASS   +0.313        0       
 lp_layout 1                  ECO stage (flow's figures)    +0.740        0          +0.126      0             0 router
 lp_layout 2                  sign-off, FAIL (13)           +0.428        0          +0.123      0             0             449,260
 lp_layout 3                  sign-off, --record, PASS      +0.720        0          +0.115      0             0             447,683
-lp_signoff (b0ebe84)         --release, own folder (14)
+lp_signoff (b0ebe84)         sign-off, --release, PASS     +0.720        0          +0.115      0             0             447,683
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.
@@ -102,7 +102,8 @@ lp_signoff (b0ebe84)         --release, own folder (14)
      locked testbench; DRC and LVS clean on the final layout (signoff_9).
 (13) Slew and capacitance on three read mux inputs of ``cfg_cdc`` that the
      ECO stage rerouted round the south margin, and no record row yet.
-(14) The release bars on the --record run's layout (lp_signoff).
+(14) The release bars on the --record run's layout, in a folder of its own
+     (lp_signoff).
 
 ``scan_and_xprop``, ``spare_cells``, ``mutants_1``, ``flow_signoff_correlation``,
 ``equivalence_two_step``, ``handoff_sdc``, ``mask_xor``, ``spare_map``,

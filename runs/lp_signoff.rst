@@ -26,6 +26,16 @@ control logic were caught. The survivor is the same ``table_bank == 3'(b)``
 term held at 1 in the write enable of ``bank_addr_gen`` that the metal-only RTL
 has. It moves only the write data gate of banks that are not selected.
 
+The release bars were then checked on the same layout, with ``signoff run
+signoff/colorsep_lp.toml --release --out build/signoff/lp_release`` (1,946 s),
+which also compares the run with its record row:
+
+::
+
+    PASS  record       20 of 20 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1934 s
+    SIGNOFF PASS colorsep-lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Project checks
 --------------
 
