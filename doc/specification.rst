@@ -1170,8 +1170,8 @@ the base's slot: the base's die, core, pins and power grid, with ``pix_clk`` at
 
 Where the power goes. Release 1.4.1's sign-off gives 68.1 mW at tt on the
 workload run for the base and the metal-only revision. Of that, 57.7 mW is in
-the eight macros: the 2.5 mW a macro that the requirements assume, and 37.6 mW
-from the macros' clock pins. The macro's Liberty charges 13.81 pJ for each
+the eight macros: the 2.5 mW a macro that the requirements assume, and 37.7 mW
+of the macros' Liberty power, nearly all of it their clock pins. The macro's Liberty charges 13.81 pJ for each
 transition of a clock pin whatever its chip select, so each of the 16 pins
 costs 2.35 mW at 85 MHz while it runs free, as every pin does in the other
 builds. A port samples a selected access in two of a pixel's four cycles at
