@@ -137,7 +137,10 @@ layout, and the placed check is kept out of CI and listed in the README.
 Not done
 --------
 
-Layout 1 was not signed off, and layout 3's first sign-off ran with
+The route stage runs global and detailed routing in one run, and stops before
+detailed routing on any overflow. The timing at global route in the table was
+read from its log afterwards. The post-tree slack was read before each route
+was started, but not the slew at global route. Layout 1 was not signed off, and layout 3's first sign-off ran with
 ``--record`` (Sign-off of the stepping in runs/lp_signoff.rst). The demand maps
 of layouts 1 and 2 were written over by layout 3's. Their worst bin, 1.28 at
 (1,240, 480 um), is quoted above from the run log.

@@ -108,6 +108,15 @@ to excuse the first edge of a run as it does the first edge of a reset. The
 check stays as it is and fails until then. Whether the runs from ones and the
 random start pass beyond 12 ns was not seen.
 
+The assertion was then changed (commit 939baff) to leave the first two rising
+edges after power-up unchecked, found by ``$past(clk, 4)`` not being 1. That
+history is 0 at the start in Verilator and unknown in the four-state
+simulator. By the second edge the enables' inputs have their reset values in
+every start state, and the first edge of every later reset is still the only
+one excused. ``make lp_gate_assertion`` then passed all 36 runs (71 s), and the
+self-test still failed on both copies at table_bank.sv:180 and :182 (172 s).
+Sign-off's bench and the four-state runs passed again on the changed RTL.
+
 Four-state simulation
 ---------------------
 
