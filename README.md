@@ -134,8 +134,8 @@ placement, floorplan check and spare map, and the stepping's source checks,
 port comparison, gate assertion with its self-test, placement and floorplan
 check. The stepping's spare map is judged on its final layout in `make
 signoff`, because at placement the spares are 4.12% of its cells, over the
-4% that the final layout keeps (3.86%). In a clean clone with an empty HOME it passed 20 of 20 steps at
-9630341, in 42 min beside release 1.4.1's run.
+4% that the final layout keeps (3.86%). In a clean clone with an empty HOME it passed 26 of 26 steps at
+3bbe469, in 40 min beside a partial run of `make signoff`.
 
 ## Releases
 
