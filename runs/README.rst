@@ -72,6 +72,8 @@ lp_layout 1                  ECO stage (flow's figures)    +0.740        0      
 lp_layout 2                  sign-off, FAIL (13)           +0.428        0          +0.123      0             0             449,260
 lp_layout 3                  sign-off, --record, PASS      +0.720        0          +0.115      0             0             447,683
 lp_signoff (b0ebe84)         sign-off, --release, PASS     +0.720        0          +0.115      0             0             447,683
+lp_signoff (19fba67)         make signoff, metal and lp    +0.720        0          +0.115      0             0             447,683
+                             only, release, PASS (15)
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.
@@ -104,6 +106,10 @@ lp_signoff (b0ebe84)         sign-off, --release, PASS     +0.720        0      
      ECO stage rerouted round the south margin, and no record row yet.
 (14) The release bars on the --record run's layout, in a folder of its own
      (lp_signoff).
+(15) A rehearsal of the parallel make signoff in a clean clone: all six parts
+     built, the five released DEF files equal to release 1.4.1's, the
+     metal-only revision and the stepping signed off with their checks; the
+     two direct proofs gave no verdict (lp_signoff).
 
 ``scan_and_xprop``, ``spare_cells``, ``mutants_1``, ``flow_signoff_correlation``,
 ``equivalence_two_step``, ``handoff_sdc``, ``mask_xor``, ``spare_map``,

@@ -137,9 +137,39 @@ at 10 ns are unchanged (runs/lp_rtl.rst). The four-state bench rule now also
 fails on a failed assertion in a log, because the simulator reports one and
 runs on. Its stepping form fails all 12 runs on the held-open copy.
 
+Rehearsal of make signoff
+-------------------------
+
+``make signoff`` now builds the six parts side by side and overlaps each part's
+project checks with the next sign-off. It was rehearsed at 19fba67 in a clean
+clone with an empty build folder, with the release bars and two of the six
+sign-offs: ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_BUILDS="metal lp"
+PROOF_STEPS="metal_equivalence lp_equivalence"``. It ran for 5,773 s beside
+CI's clean run.
+
+=======================================  ===========================================================
+Step                                     Result
+=======================================  ===========================================================
+builds of all six parts, 4 at a time     about 5 min
+the five released parts' DEF files       byte-equal to release 1.4.1's clean build
+their GDS digests                        4952750d5805, 711e92eb7016, 41d5b5434b02, 1acf972b89a0,
+                                         16b734b8e163, release 1.4.1's
+the stepping's DEF                       byte-equal to the signed-off layout 3
+metal-only sign-off, --release           SIGNOFF PASS, 31 passed, 38 min
+stepping sign-off, --release             SIGNOFF PASS, 30 passed, 35 min
+project checks of both parts             all 35 passed; ``lp_power_breakdown`` read the metal-only
+                                         run of the same make run (30.80 against 68.11 mW)
+direct proofs                            both INCONCLUSIVE at 1,800 s, listed
+closing line                             37 passed, 2 failed
+=======================================  ===========================================================
+
+At that pace a run of all six parts takes about four hours. That is the
+builds, six sign-offs of 33 to 45 minutes one after another, and the
+stepping's checks after the last sign-off.
+
 Not run
 -------
 
-The direct proof is listed in signoff/pending. The power breakdown of
-``make signoff`` against the same release's metal-only run has not run yet,
-since no release run of six builds has been made.
+The direct proof is listed in signoff/pending. No run of ``make signoff`` over
+all six parts has been made yet. Release 1.5 needs that run from a clean
+checkout.
