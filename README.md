@@ -94,7 +94,11 @@ of its final netlist, listed like the others:
   ([Layouts of the stepping](runs/lp_layout.rst)).
 
 The stepping is not yet in a release. Release 1.5, with all six builds from a
-clean checkout, is open. The power figure of 30.80 mW is over the whole
+clean checkout, is open. A rehearsal of the parallel `make signoff` at 19fba67,
+with the release bars on the metal-only revision and the stepping, built all
+six parts, found the five released DEF files equal to release 1.4.1's and
+passed every step but the two direct proofs
+([Sign-off of the power recovery stepping](runs/lp_signoff.rst)). The power figure of 30.80 mW is over the whole
 workload run, which streams pixels for about 19 us of its 815 us. An engine
 that streams without a pause draws about 49 mW
 ([Specification](doc/specification.rst), Power recovery stepping).
@@ -116,8 +120,7 @@ hand-off views, four steps at a time, then runs `signoff run` on each
 configuration in signoff/ one at a time. Each build's project checks run in
 the background while the next build is signed off, and the direct proofs run
 two at a time beside them. Every step's log is in build/steps or build/proofs,
-and the closing line counts them all.
-Only SIGNOFF PASS signs a build off. Other targets: `make bench`, `bench_unwritten`,
+and the closing line counts them all. Only SIGNOFF PASS signs a build off. Other targets: `make bench`, `bench_unwritten`,
 `bench_four_state`, `loop`, and the layout, hand-off and check targets with
 their `eco_`, `metal_`, `compact_`, `fast_` and `lp_` forms. A layout stage runs again
 only when its inputs' content changes. `build/` may be a link to a folder
