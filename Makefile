@@ -929,6 +929,23 @@ $(FAST_DESIGN): $(STAMPS)/fast_sources.sum
 
 .PHONY: fast_sources
 
+# Crossing with its wire delays at their bounds
+# cfg_cdc alone in both grades, the faster grade's copy from its patched sources. The delay
+# runs also take a copy whose return-to-zero window is four edges, which must fail at the
+# bounds, and the reset runs need the abandoned write made after a 60 ns pix_rst_n and never
+# after 100 ns.
+CROSSING_DIR := $(BUILD)/crossing
+
+crossing_delays: $(FAST_DESIGN)
+	bash tests/crossing/run.sh delays base . $(CROSSING_DIR)/delays_base
+	bash tests/crossing/run.sh delays fast $(FAST_SRC) $(CROSSING_DIR)/delays_fast
+
+crossing_reset_length: $(FAST_DESIGN)
+	bash tests/crossing/run.sh reset_length base . $(CROSSING_DIR)/reset_base
+	bash tests/crossing/run.sh reset_length fast $(FAST_SRC) $(CROSSING_DIR)/reset_fast
+
+.PHONY: crossing_delays crossing_reset_length
+
 # Synthesis of the grade
 # Synthesis reads one constraint file, so the functional files are joined in their order.
 FAST_SYNTH_DIR := $(FAST_DIR)/synth
@@ -1608,7 +1625,7 @@ CI_STEPS := tool_versions ci_signoff ci_eco_signoff ci_metal_signoff metal_mutan
     placed_checks floorplan_check compact_sources_check compact_place compact_floorplan_check_placed \
     compact_spare_map_placed ci_fast_signoff fast_compare fast_crossing fast_place fast_floorplan_check_placed \
     fast_spare_map_placed ci_lp_signoff lp_compare lp_gate_assertion lp_gate_assertion_selftest lp_place \
-    lp_floorplan_check_placed
+    lp_floorplan_check_placed crossing_delays crossing_reset_length
 
 ci_signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
@@ -1656,7 +1673,7 @@ power_sources: $(FINAL).def
 # The sign-off command judges the layout, then the project's own checks cover
 # what it does not measure. Every check runs, and the closing line counts them.
 PROJECT_CHECKS := power_sources clock_report_routed scan_shift xprop reset_domains floorplan_check loop signoff_figures \
-    equivalence_synth equivalence_final_synth handoff_sdc_check
+    equivalence_synth equivalence_final_synth handoff_sdc_check crossing_delays crossing_reset_length
 ECO_PROJECT_CHECKS := eco_power_sources eco_clock_wires eco_clock_report_routed eco_scan_shift eco_xprop eco_reset_domains \
     eco_floorplan_check eco_cell_count eco_equivalence_synth eco_equivalence_final_synth eco_compare eco_signoff_figures \
     eco_handoff_sdc_check

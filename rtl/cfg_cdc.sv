@@ -109,10 +109,14 @@ module cfg_cdc (
 
   assign read_data = read_data_q;
 
-  // Request and acknowledge agree once the request has been low for four cycles.
+  // Request and acknowledge agree once the request has been low for six cycles.
+  // With each crossing path at its bound of one pixel period, the fall of the acknowledge can
+  // reach the slave five pixel periods (58.8 ns) after the request falls, 1.2 ns before the
+  // third edge, which may then miss it. The two flops take it at the fourth and fifth edges.
   // verilator lint_off SYNCASYNCNET
   assert property (@(posedge hclk) disable iff (!hresetn)
-    (!request && $past(!request) && $past(!request, 2) && $past(!request, 3)) |-> !acknowledge_sync);
+    (!request && $past(!request) && $past(!request, 2) && $past(!request, 3) && $past(!request, 4)
+     && $past(!request, 5)) |-> !acknowledge_sync);
   // verilator lint_on SYNCASYNCNET
 
   // Pixel side
