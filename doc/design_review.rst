@@ -69,12 +69,22 @@ Findings on the plan
      - Both halves are cleared when either reset is asserted (through a
        synchronizer for the other domain, see row R1). No request starts until
        both releases have reached both sides, and transfers meanwhile end with
-       ERROR. An access caught by a reset is made once or not at all. Each reset
-       lasts at least 60 ns.
-     - The three cases at the minimum reset length. Each reset in every cycle
+       ERROR. An access caught by a reset is made once or not at all.
+       ``pix_rst_n`` lasts at least 100 ns and ``hresetn`` at least 60 ns
+       (Clocks and resets, in Specification of colorsep).
+     - The three cases at the minimum reset lengths. Each reset in every cycle
        of a read and of a write. A scoreboard that every transfer is made at
        most once and returns its own data. An assertion that request and
-       acknowledge agree after four idle ``hclk`` cycles.
+       acknowledge agree once the request has been low for six ``hclk``
+       cycles, five in the faster grade. ``make crossing_reset_length``, a
+       unit run of the crossing with every crossing path at its bound over
+       many clock phases in both grades, which requires the abandoned write
+       to be made after a 60 ns ``pix_rst_n`` in some runs and never after
+       100 ns. ``make crossing_delays``, a unit run of ``cfg_cdc`` with
+       transport delays up to each path's bound on the request, acknowledge
+       and up-state paths, over many clock phases in both grades, where
+       register and table accesses each check their own data and a copy with
+       a window of four edges fails at the bounds.
    * - 6
      - With the long side vertical, a macro's only reachable supply shapes
        (vertical met4 bars at its short ends) run parallel to the horizontal
@@ -172,6 +182,7 @@ Findings on the plan
        word read back.
 
 The bench runs named above pass on the RTL at commit 8111692 and later. The
+two unit runs of the crossing in row 5 are not among them. The
 layout findings were run on the routed layout of commit 4f5a5b4 (ECO stage
 9_eco). Finding 6: sign-off's macros and grid checks pass, with six or seven
 met5 straps of each net crossing every macro supply bar, each through a via4.
@@ -259,9 +270,11 @@ The crossing was planned as a toggle request and acknowledge and was built as
 a four-phase one, because a flop cleared by its own reset can then only end a
 phase, never start or answer one. A reviewer who had no part in the design
 worked the changed crossing through from the requirements and the plan alone.
-It found the 60 ns minimum reset, the link-up time, the wait states and every
-reset in every phase of a transfer sound, with no replayed or duplicated
-access, and reported the cases below.
+It found the 60 ns minimum of ``hresetn``, the link-up time, the wait states
+and every reset in every phase of a transfer sound, with no replayed or
+duplicated access, and reported the cases below. Its worked cases took no wire
+delay on the crossing. With every crossing path at its bound, ``pix_rst_n``
+needs 100 ns (Clocks and resets, in Specification of colorsep).
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +322,7 @@ access, and reported the cases below.
        abandons a waiting access.
      - L
      - The interface now says made or abandoned, and that ready may rise from
-       the next cycle.
+       the second cycle after the abandonment.
      - Bench run resets (stream at four cycles a pixel through ``hresetn``).
    * - C5
      - A table write caught by ``pix_rst_n`` can end with ERROR although the word

@@ -41,7 +41,8 @@ routed clock report checks that limit in both modes.
 
 ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires,
 because the bus-facing flops take it directly. ``pix_rst_n`` may be released at
-any time. Each reset must stay low for at least 60 ns.
+any time. ``pix_rst_n`` must stay low for at least 100 ns and ``hresetn`` for
+at least 60 ns.
 
 Port budgets
 ------------

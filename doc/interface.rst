@@ -46,6 +46,11 @@ Port                    Dir   Width  Clock      Meaning
 ``scan_out``            out   9                 chain outputs
 ======================  ====  =====  =========  ==========================================
 
+Both clocks run at their rated frequencies, for which the wait states, link
+timing and reset lengths are derived. Other frequencies are not supported.
+Either clock may stop while no bus transfer is in progress, and the other
+domain runs on.
+
 Output channels, in order from bit 0: C, M, Y, K, orange (O), green (G),
 violet (V) and a spare channel (S). All eight are computed alike by
 interpolation. K is the only channel that the base limiter leaves unscaled.
@@ -57,24 +62,33 @@ Pixel stream
 ------------
 
 A pixel is accepted in a cycle of ``pix_clk`` in which ``pix_in_valid`` and
-``pix_in_ready`` are both high. ``pix_in_ready`` is driven from a register.
-It is low
+``pix_in_ready`` are both high. ``pix_in_ready`` is driven from a register,
+and ``pix_out_valid`` and ``pix_out_data`` from the output buffer's registers
+through its read select, so no input reaches any of them within a cycle.
+``pix_in_ready`` is low
 
 * while the pixel domain is in reset,
 * in the three cycles after each accepted pixel, so that pixels are at least
   four cycles apart,
 * while the output buffer has no free entry for every pixel in flight, counting
-  the one that would be accepted,
+  the one that would be accepted. Entries are counted at the start of the cycle
+  before, so an entry that the sink frees counts from the second cycle after it
+  is taken,
 * while ``CTRL.HOLD`` is set,
-* from the cycle after a write or a table read arrives in the pixel domain until
-  that access has been made or abandoned.
+* from the cycle after a write or a table read arrives in the pixel domain to
+  the cycle after the pixel side answers or abandons it.
+
+For example, a register write that arrives behind a pixel accepted in cycle 0,
+with no other pixel in flight, is answered in cycle 20, and the next pixel is
+accepted in cycle 22 at the earliest.
 
 A result is offered on ``pix_out_valid`` exactly 20 cycles after its pixel was
 accepted when the output buffer holds no earlier result. The latency is never
 less than 20 cycles, and behind earlier results that the sink has not taken a
 result waits in the buffer. Results leave in the order in which their pixels were accepted,
 and none is ever dropped. ``pix_out_data`` is stable while ``pix_out_valid`` is
-high and ``pix_out_ready`` is low.
+high and ``pix_out_ready`` is low. ``pix_out_data`` has no meaning while
+``pix_out_valid`` is low.
 
 The output buffer holds nine results. A source that is never idle and a sink
 that is always ready give one result every four cycles. ``pix_out_ready`` can
@@ -186,9 +200,10 @@ Resets
 ``pix_rst_n`` and ``hresetn`` are asserted asynchronously. ``hresetn`` must be
 released synchronously to ``hclk``, as AHB-Lite requires. ``pix_rst_n`` may be
 released at any time, and is released into the pixel logic through a
-synchronizer, two ``pix_clk`` cycles later. Each reset must be held low for at
-least 60 ns, which is three ``hclk`` periods, so that each domain sees the
-other's reset.
+synchronizer, two ``pix_clk`` cycles later. ``pix_rst_n`` must be held low for
+at least 100 ns, so that the slave has dropped an abandoned request before the
+pixel side leaves reset, and ``hresetn`` for at least 60 ns (three ``hclk``
+periods), so that the pixel domain sees it.
 
 ``pix_rst_n`` alone
 
@@ -212,17 +227,18 @@ edge after it, or at the third when the assertion falls in the first edge's
 sampling window. A write or table read that is waiting for the pipeline is made
 only if the pipeline is empty in the cycle that ends at that edge or in an
 earlier one, and is otherwise abandoned. ``pix_in_ready`` may rise again from
-the cycle after the abandonment. ``CTRL.LOCK`` lives in the pixel domain and
-keeps its value through ``hresetn`` alone, so after the link is up the same
+the second cycle after the abandonment. ``CTRL.LOCK`` lives in the pixel domain
+and keeps its value through ``hresetn`` alone, so after the link is up the same
 writes are blocked as before.
 
 An access that is in progress when either reset is asserted is made once or not
 at all. Its response tells which only in one direction: OKAY means that the
 access was made (a read returns the word read), and ERROR means that it may or
-may not have been made (a table write caught this way may have landed). While
-the pixel domain is in reset, and after any reset until the link to the pixel
-domain is up again, every NONSEQ or SEQ transfer to the slave ends with an
-ERROR response and has no effect. The bus-facing flops leave reset with
+may not have been made (a table write caught this way may have landed). A read
+that ``pix_rst_n`` catches and that ends OKAY returns the word from before the
+reset. While the pixel domain is in reset, and after any reset until the link
+to the pixel domain is up again, every NONSEQ or SEQ transfer to the slave ends
+with an ERROR response and has no effect. The bus-facing flops leave reset with
 ``hresetn`` itself, so the slave captures a transfer in the first cycle after
 ``hresetn`` is released and answers it with ERROR. The edges at which the link
 comes up are given under Responses and the link.
@@ -438,11 +454,11 @@ Ordering and conflicts
 ----------------------
 
 * A write (register or table) or a table read that arrives in the pixel domain
-  holds ``pix_in_ready`` low from the next cycle until every pixel accepted up
-  to and including the cycle of its arrival has reached the output buffer, and
-  is then made. Those pixels use the old configuration, every later pixel the
-  new one. A pixel accepted in the cycle in which the request arrives is one of
-  the earlier pixels.
+  holds ``pix_in_ready`` low (Pixel stream) and waits until every pixel accepted
+  up to and including the cycle of its arrival has reached the output buffer,
+  and is then made. Those pixels use the old configuration, every later pixel
+  the new one. A pixel accepted in the cycle in which the request arrives is one
+  of the earlier pixels.
 * Register reads are made at once, without holding the stream, and return the
   value at that time.
 * The output buffer keeps draining while an access waits, so an access waits at

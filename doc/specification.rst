@@ -213,7 +213,10 @@ Number formats
 --------------
 
 All arithmetic is on unsigned integers. A fraction of 1/256 of an interval is
-the unit of f, and 2^-16 is the unit of a weight.
+the unit of f, and 2^-16 is the unit of a weight. The limiter's rows give the
+base first and then the channel protection and later revisions, whose limiter
+counts the unprotected channels and takes the sum P of the protected ones off
+the limit (Ink limit, in Interface of colorsep).
 
 =====================  =====  ==============================================  ====================
 Quantity               Bits   Meaning                                         Range
@@ -233,6 +236,11 @@ LIMIT, allowance A     11     A = max(0, LIMIT - K)                           0 
 2S, 3S                 13     divisor multiples, registered once a pixel      up to 5,355
 remainder R            11     below S between steps                           0 to 1,784
 shifted remainder 4R   13     the operand of the three trials in a step       below 7,140
+S, revisions           11     sum of the unprotected channels                 0 to 2,040
+A, revisions           11     A = max(0, LIMIT - P), P the protected sum      0 to 2,047
+2S, 3S, revisions      13     divisor multiples, as in the base               up to 6,120
+R, revisions           11     below S between steps                           0 to 2,039
+4R, revisions          13     as in the base                                  at most 8,156
 quotient q             8      floor(256 A / S), in units of 2^-8              0 to 255
 scaled channel         8      (channel x q) >> 8                              0 to 254
 =====================  =====  ==============================================  ====================
@@ -326,6 +334,22 @@ two clocks to one ``pix_clk`` period and check no hold between them, because the
 data beside a synchronizer is held for the whole phase. The wait states that
 this gives at the bus are listed under AHB-Lite slave in Interface of colorsep.
 
+An assertion in ``cfg_cdc`` checks at every ``hclk`` edge that the synchronized
+acknowledge is low once the request has been low for six cycles, or five in the
+faster grade. With every crossing path at its bound, the fall of the request
+takes one pixel period to cross, and the pixel side drops the acknowledge at its
+third edge after that, up to four pixel periods after the request fell. The
+fall of the acknowledge takes one pixel period more to reach the slave, five
+pixel periods in all (58.8 ns at 85 MHz, 50 ns at 100 MHz). At 85 MHz that is
+only 1.2 ns before the third ``hclk`` edge after the fall, which may then miss
+it, so the slave's two flops take it at the fourth and fifth edges and the
+sixth samples it low. At 100 MHz the third edge comes 10 ns later and takes it,
+so five cycles are enough. ``make crossing_delays`` runs ``cfg_cdc`` alone in
+both grades with transport delays up to each path's bound on the request,
+acknowledge and up-state paths, over many clock phases, with register and table
+accesses that each check their own data. It also runs a copy whose window is
+four edges, which must fail at the bounds.
+
 Four phases are used rather than a toggle because of the resets. The reset value
 of every handshake flop is its idle value, so a flop cleared by its own reset
 can only end a phase, never start or answer one. In a toggle handshake the
@@ -358,12 +382,33 @@ captures the first transfer after the release and can answer it with ERROR
 while the pixel domain is not yet ready, rather than lose it with OKAY (Design
 review, row R3).
 
-Each reset must last at least 60 ns, three ``hclk`` periods. The other domain
-sees the reset as a level through a two-flop synchronizer, and an edge that
-falls in the level's setup window can resolve either way. A level of three
-periods of the slower clock is sampled cleanly by at least two edges, so it is
-seen for certain. In the pixel domain 60 ns is five cycles. The pipeline and
-the buffer are cleared asynchronously and need no clock.
+``pix_rst_n`` must last at least 100 ns. The slave sees the link down as late
+as 80 ns after the assertion (Responses and the link, in Interface of colorsep)
+and drops the request at its next edge, 100 ns after the assertion. The fall
+then takes up to one pixel period on the wire to reach the pixel side's
+synchronizer, so it arrives there up to about 112 ns after the assertion at
+85 MHz and 110 ns at 100 MHz. The pixel side leaves reset at the second
+``pix_clk`` edge after the release and takes any request that is high then as a
+new access. Its synchronizer samples the request from two pixel periods after
+the release (23.5 ns at 85 MHz, 20 ns at 100 MHz), and the request must already
+be low then. The release must therefore come more than 100 ns plus one pixel
+period less two pixel periods after the assertion, which is 88.2 ns at 85 MHz
+and 90 ns at 100 MHz, and 100 ns covers both. A shorter reset lets a write that
+the reset abandoned be made after the release. A CTRL write of 0 would then
+clear HOLD with no software write after the reset, and a locked table write
+would land after the reset that cleared LOCK.
+
+``hresetn`` must last at least 60 ns, three ``hclk`` periods. It clears the
+request itself at once, so no request is left high to be taken after the
+release. The pixel side must still see the reset, which reaches it as a level
+through a two-flop synchronizer, where an edge that falls in the level's setup
+window can resolve either way. The fabric flop is low at the pixel synchronizer
+within one pixel period of the assertion and stays low until the ``hclk`` edge
+after the release, so 60 ns is sampled cleanly by at least two ``pix_clk``
+edges. The pixel side then drops its acknowledge at its next edge, and that
+fall reaches the slave within five pixel periods of the assertion (58.8 ns,
+50 ns in the faster grade), before the slave's first edge after the release.
+The pipeline and the buffer are cleared asynchronously and need no clock.
 
 ``pix_rst_n`` returns every register to its reset value, which leaves
 ``CTRL.HOLD`` set, so no pixel is computed from the cleared configuration
