@@ -113,8 +113,8 @@ lp_signoff (19fba67)         make signoff, metal and lp    +0.720        0      
 
 ``scan_and_xprop``, ``spare_cells``, ``mutants_1``, ``flow_signoff_correlation``,
 ``equivalence_two_step``, ``handoff_sdc``, ``mask_xor``, ``spare_map``,
-``bench_unwritten``, ``config_mutant`` and ``lp_rtl`` record checks and
-comparisons rather than layouts. The compact_layout rows are
+``bench_unwritten``, ``config_mutant``, ``lp_rtl`` and ``crossing_bounds``
+record checks and comparisons rather than layouts. The compact_layout rows are
 the compact derivative, the fast_rtl and fast_layout rows the faster grade, and
 the lp_layout and lp_signoff rows the power recovery stepping. The eco_protect rows are the channel protection revision, judged on
 the ECO stage's own extraction except where sign-off is named. ``releases``
