@@ -88,6 +88,33 @@ module crossing_delay_tb;
     .q        (pix_reset_n)
   );
 
+  // Release of the pixel logic
+  // The synchronized reset rises at the second pix_clk edge after the pin's release, never at
+  // the first, whatever the synchronizer held before the reset.
+  initial begin
+    forever begin
+      @(posedge pix_rst_pin);
+      fork : release_check
+        begin
+          @(posedge pix_clk);
+          @(negedge pix_clk);
+          if (pix_reset_sync_n !== 1'b0) begin
+            error("the pixel logic left reset at the first pix_clk edge after the release of pix_rst_n");
+          end
+          @(posedge pix_clk);
+          @(negedge pix_clk);
+          if (pix_reset_sync_n !== 1'b1) begin
+            error("the pixel logic did not leave reset at the second pix_clk edge after the release of pix_rst_n");
+          end
+        end
+        begin
+          @(negedge pix_rst_pin);
+        end
+      join_any
+      disable release_check;
+    end
+  end
+
   // Held values on their way across
   wire_delay #(.WIDTH(13)) u_address_wire (
     .d        (address_held),

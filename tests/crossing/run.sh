@@ -296,7 +296,22 @@ if [ "$mode" = delays ]; then
 fi
 
 # Pixel reset length
-build current || fail "build of cfg_cdc failed, see $work/current/build.log"
+# A copy of reset_sync whose first flop keeps its value through the reset must be caught
+# leaving reset one edge early, after a reset that follows a run with the flop at 1.
+mkdir -p "$work/early_release"
+cp "$work/current/cfg_cdc.sv" "$work/early_release/"
+awk '/if \(!rst_in_n\)/ { inside = 1 } inside && /stage1 <= 1.b0;/ { inside = 0; next } { print }' \
+    "$work/current/reset_sync.sv" > "$work/early_release/reset_sync.sv"
+removed=$(diff "$work/current/reset_sync.sv" "$work/early_release/reset_sync.sv" | grep -c '^<')
+added=$(diff "$work/current/reset_sync.sv" "$work/early_release/reset_sync.sv" | grep -c '^>')
+[ "$removed" -eq 1 ] && [ "$added" -eq 0 ] \
+    || fail "the early-release copy of reset_sync.sv removed $removed lines and added $added, not one and none"
+build current &
+current_build=$!
+build early_release &
+copy_build=$!
+wait $current_build || fail "build of cfg_cdc failed, see $work/current/build.log"
+wait $copy_build || fail "build of the early-release copy failed, see $work/early_release/build.log"
 handshake_top=$(at_bound $handshake_bound)
 held_top=$(at_bound $held_bound)
 bound_args=$(delay_args $handshake_top $handshake_top $handshake_top $handshake_top $held_top $held_top $held_top)
@@ -338,6 +353,24 @@ for ((k = 0; k < 16; k++)); do
 done
 cat "$work/pixel_reset.list" "$work/fabric_reset.list" > "$work/current.list"
 run_list current "$work/current.list"
+
+# Early-release copy at 100 ns, on the first 40 reset times
+head -n 40 "$work/combinations.txt" | while read -r i hclk_offset pixel_offset; do
+    echo "early_release_L100_$i +test=pixel_reset +seed=$((seed * 1000 + i)) +reset_ns=100 +reset_hclk_ns=$hclk_offset +reset_pixel_ns=$pixel_offset $bound_args"
+done > "$work/early_release.list"
+run_list early_release "$work/early_release.list"
+early_runs=0
+early_caught=0
+while read -r name _; do
+    early_runs=$((early_runs + 1))
+    log="$work/logs/$name.log"
+    if [ "$(exit_code "$log")" != "" ] && grep -q 'CROSSING FAIL: the pixel logic left reset at the first pix_clk edge' "$log"; then
+        early_caught=$((early_caught + 1))
+    fi
+done < "$work/early_release.list"
+echo "early-release copy of reset_sync: caught leaving reset at the first edge in $early_caught of $early_runs runs"
+[ "$early_runs" -eq 40 ] && [ "$early_caught" -eq "$early_runs" ] \
+    || fail "the early-release copy of reset_sync passed $((early_runs - early_caught)) of $early_runs runs"
 
 # Pixel reset runs
 # Each log is classified in one pass: the write landed after the release (the run may then
