@@ -74,6 +74,12 @@ lp_layout 3                  sign-off, --record, PASS      +0.720        0      
 lp_signoff (b0ebe84)         sign-off, --release, PASS     +0.720        0          +0.115      0             0             447,683
 lp_signoff (19fba67)         make signoff, metal and lp    +0.720        0          +0.115      0             0             447,683
                              only, release, PASS (15)
+signoff_11 (42214b5) base   make signoff, release, PASS   +0.396        0          +0.122      0             0             432,378
+signoff_11 (42214b5) eco    make signoff, release, PASS   +0.067        0          +0.121      0             0             434,415
+signoff_11 (42214b5) metal  make signoff, release, PASS   +0.055        0          +0.121      0             0             434,415
+signoff_11 42214b5 compact  make signoff, release, PASS   +0.343        0          +0.113      0             0             449,317
+signoff_11 (42214b5) fast   make signoff, release, PASS   +0.313        0          +0.114      0             0             475,692
+signoff_11 (42214b5) lp     make signoff, release, PASS   +0.720        0          +0.115      0             0             447,683
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.

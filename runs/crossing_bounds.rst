@@ -116,8 +116,29 @@ faster grade            30397ebf8142                16b734b8e163    11,028,155
 power recovery          db9ff08a37f9                c248efc05f74    10,524,105
 ======================  ==========================  ==============  ===========
 
-No ECO or metal change was needed, and none was written. The builds are not
-yet signed off again with these changes.
+No ECO or metal change was needed, and none was written. Release 1.5
+(42214b5) signed all six builds off again with both changes (Release 1.5: six
+builds signed off, the power recovery stepping among them).
+
+A control mutant lost
+---------------------
+
+With the pixel resets at 100 ns, the faster grade's sign-off bench no longer
+catches mutant 90 of its draw, ``u_pix_reset_sync.stage1`` never reset, which
+lets the pixel logic leave reset one edge early after a reset that follows a
+run. The same draw on the testbench of ad4b2b0 caught it in ``test=resets``.
+The crossing bench now checks after every release of ``pix_rst_n`` that the
+synchronized reset is still low after the first ``pix_clk`` edge and high
+after the second, and ``make crossing_reset_length`` runs a copy of
+reset_sync.sv without that flop's reset, one line removed, on 40 reset times
+at 100 ns (d16741b):
+
+::
+
+    early-release copy of reset_sync: caught leaving reset at the first edge in 40 of 40 runs
+
+in each grade. Sign-off counts its own bench only, so the mutant stays a
+survivor there (18 of 20 control mutants, against a bar of 70%).
 
 Weaknesses
 ----------

@@ -6,6 +6,45 @@ the RTL to GDS and their hand-off views, and passed the ``signoff`` command on
 each build that it signs off. Every figure through the SRAMs rests on the macro's typical-only Liberty
 view and is an estimate.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 42214b5. ``make signoff SIGNOFF_FLAGS=--release`` ran
+from a clean checkout of that commit into an empty build folder, on a machine
+that had built none of the project before, and took 2 h 46 min (Release 1.5:
+six builds signed off, the power recovery stepping among them). It rebuilt the
+six builds from the RTL to GDS and their hand-off views, ran the ``signoff``
+command with its release bars on each configuration, and ran every project
+check of each.
+
+::
+
+    SIGNOFF PASS colorsep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS colorsep-eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS colorsep-metal: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS colorsep-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS colorsep-fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS colorsep-lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    96 passed, 7 failed
+
+All six builds are signed off. The release brings the power recovery
+stepping, the metal-only function with the SRAM clock pins gated, at 30.80 mW
+on the workload against 68.11 mW (Sign-off of the power recovery stepping).
+The crossing's handshake assertion checks a window derived from the crossing
+bounds, six ``hclk`` edges and five in the faster grade, and the testbench
+holds ``pix_rst_n`` for its minimum of 100 ns (Crossing at its delay bounds).
+Neither changes a netlist: the five released builds' DEF files equal release
+1.4.1's byte for byte and give its recorded GDS digests, and the stepping's
+layout gives the figures of its ``--record`` sign-off at b0ebe84.
+
+The failed steps are the six direct proofs of the final netlists, which gave
+no verdict within 1800 s, and the grade's mutant equivalence run. They stand
+in signoff/pending, and the two-step proofs and the miter stand in for them.
+With the longer pixel resets the grade's sign-off bench no longer catches one
+control mutant (18 of 20 against 19 of 20), a reset synchronizer whose first
+flop keeps its value. The crossing bench catches that fault after the release
+commit (d16741b); sign-off's own count keeps it as a survivor.
+
 Release 1.4.1
 -------------
 
