@@ -181,8 +181,8 @@ Findings on the plan
      - ``pix_rst_n`` asserted in each cycle of a table write, then every table
        word read back.
 
-The bench runs named above pass on the RTL at commit 8111692 and later. The
-two unit runs of the crossing in row 5 are not among them. The
+The bench runs named above pass on the RTL at commit 8111692 and later, and
+the two unit runs of the crossing in row 5 from de9adc7 on. The
 layout findings were run on the routed layout of commit 4f5a5b4 (ECO stage
 9_eco). Finding 6: sign-off's macros and grid checks pass, with six or seven
 met5 straps of each net crossing every macro supply bar, each through a via4.

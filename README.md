@@ -16,22 +16,22 @@ gated, which draws 30.80 mW on the workload against 68.11 mW.
 
 ## Targets and results
 
-The figures are release 1.4.1's clean run at 9630341
-([Release 1.4.1](runs/signoff_10.rst)). Its five layouts equal release 1.4's
-byte for byte, and the four released before it equal 1.3's, so their figures
-are those recorded in 1.2 and 1.3; the faster grade's equal its record run at
-3156c11 ([layout record](runs/fast_layout.rst)). The power recovery stepping is
-signed off but not yet released: its figures are its `--record` sign-off at
-b0ebe84 and the project checks on that layout
-([Sign-off of the power recovery stepping](runs/lp_signoff.rst)). Figures
-through the SRAMs rest on the macro's typical-only Liberty view and are
-estimates. The base's and metal-only revision's falling-edge read figures are
+The figures are release 1.5's clean run at 42214b5
+([Release 1.5](runs/signoff_11.rst)). Its five released layouts equal release
+1.4.1's byte for byte, which equal 1.4's and, for the four released before,
+1.3's, so their figures are those recorded in 1.2 and 1.3; the faster grade's
+equal its record run at 3156c11 ([layout record](runs/fast_layout.rst)), and
+the power recovery stepping's its `--record` sign-off at b0ebe84
+([Sign-off of the power recovery stepping](runs/lp_signoff.rst)). Every record
+check of release 1.5 passed against those rows. Figures through the SRAMs rest
+on the macro's typical-only Liberty view and are estimates. The base's and
+metal-only revision's falling-edge read figures are
 `scripts/macro_clock_timing.tcl` on release 1.4.1's sign-off runs. The revisions' own ECO
 targets and other figures are in [Releases](runs/releases.rst).
 
 | Target (specification) | Limit | Base | Channel protection | Metal-only | Compact | Faster grade | Power recovery stepping | Source |
 |---|---|---|---|---|---|---|---|---|
-| run record (commit) | | release 1.4.1 (9630341), as 1.2 (afa50a3) | same | same | release 1.4.1, as 1.3 (77bf89d) | release 1.4.1, as its record run (3156c11) | its --record sign-off at b0ebe84, not yet released | |
+| run record (commit) | | release 1.5 (42214b5), as 1.2 (afa50a3) | same | same | release 1.5, as 1.3 (77bf89d) | release 1.5, as its record run (3156c11) | release 1.5, as its --record sign-off at b0ebe84 | |
 | pix_clk setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | +0.396 ns | +0.067 ns | +0.055 ns | +0.343 ns | +0.313 ns at 10 ns | +0.720 ns | sign-off slack |
 | hold, func, ff_n40C_1v95 (ss) | slack >= 0 | +0.122 ns (+0.476) | +0.121 ns (+0.481) | +0.121 ns (+0.481) | +0.113 ns (+0.455) | +0.114 ns (+0.455) | +0.115 ns (+0.381) | sign-off slack |
 | shift (25 MHz) setup, ss | slack >= 0 | +0.396 ns | +0.287 ns | +0.180 ns | +0.865 ns | +6.248 ns | +1.111 ns | sign-off slack |
@@ -56,8 +56,10 @@ targets and other figures are in [Releases](runs/releases.rst).
 | hand-off SDC, port slack against the project constraints | within 1 ps | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps | `make handoff_sdc_check` and forms |
 | spare gates within the ECO stage's reach of every site, Manhattan; spares' share of the cell area | 150 um; 3% | | | | 130.3 um; 2.60% (132 clusters) | 129.3 um; 3.67% (199 clusters, limit 4%) | 129.3 um; 3.86% (199 clusters, limit 4%) | `make compact_spare_map`, `fast_spare_map`, `lp_spare_map` |
 | pixel rate, grade | 25 Mpixel/s | 21.25 | 21.25 | 21.25 | 21.25 | 25.0 | 21.25 | sign-off goals |
-| ports against the metal-only revision's, every clock edge | equal | | | | | 1,524,633 edges of the bench's 12 runs; 4,799,997 edges of 8 random runs, 24,916 accesses beside accepted pixels | 1,507,241 edges of the bench's 12 runs; 5,082,236 edges of 8 random runs, 26,635 accesses beside accepted pixels | `make fast_compare`, `fast_compare_random`, `lp_compare`, `lp_compare_random` |
+| ports against the metal-only revision's, every clock edge | equal | | | | | 1,526,262 cycles of the bench's 12 runs; 4,799,997 cycles of 8 random runs, 24,916 accesses beside accepted pixels | 1,508,768 cycles of the bench's 12 runs; 5,082,236 cycles of 8 random runs, 26,635 accesses beside accepted pixels | `make fast_compare`, `fast_compare_random`, `lp_compare`, `lp_compare_random` |
 | held crossing values stable two pixel periods before use | assertion holds | | | | | every bench run; early copy caught |  | `make fast_crossing` |
+| handshake back to zero, every crossing path at its bound | assertion holds, six hclk edges (five in the grade) | 64 of 64 runs over 16 phases; the four-edge copy caught in 16 of 16 runs at the bounds | the base's cfg_cdc | the base's | the base's | 64 of 64; the four-edge copy caught in 16 of 16 | the base's | `make crossing_delays` |
+| abandoned write after a pix_rst_n at its minimum, every crossing path at its bound | never, at 100 ns | 0 of 610 runs at 100 ns (6 of 610 at 60 ns) | the base's cfg_cdc | the base's | the base's | 0 of 610 at 100 ns (5 of 610 at 60 ns) | the base's | `make crossing_reset_length` |
 | pins, die and core against the base's | equal | | | | | 222 pins, die and core rows equal | 222 pins, die and core rows equal | `make fast_pins`, `lp_pins` |
 | power on the workload, tt | | 68.12 mW | 68.10 mW | 68.11 mW | 68.26 mW | 76.70 mW | 30.80 mW (goal 52.0 mW) | sign-off power |
 | macro clock pins pulse exactly at the edges where a select is low, but the first after a reset | assertion holds | | | | | | every bench run from zero, all-ones and random starts (36); held-open and per-port copies caught | `make lp_gate_assertion` and its self-test |
@@ -68,37 +70,34 @@ targets and other figures are in [Releases](runs/releases.rst).
 
 ## Closed and open
 
-Release 1.4.1 signs off all five builds: the base, the channel protection and
-metal-only revisions, the compact derivative and the faster grade each give
-SIGNOFF PASS with the release bars. Every project check passes but these,
-listed in [signoff/pending](signoff/pending):
+Release 1.5 signs off all six builds: the base, the channel protection and
+metal-only revisions, the compact derivative, the faster grade and the power
+recovery stepping each give SIGNOFF PASS with the release bars, from one clean
+checkout of 42214b5. Every project check passes but these, listed in
+[signoff/pending](signoff/pending):
 
-- `equivalence_final`, `eco_equivalence`, `metal_equivalence`, `compact_equivalence`, `fast_equivalence`: the direct proof of each final netlist gives no verdict in 1800 s. The two-step proofs pass and stand in ([Final netlists proved in two steps](runs/equivalence_two_step.rst)).
-- `fast_config_mutant_equivalence`: the equivalence checker leaves the grade's surviving control mutant undecided on the access path from reset. A miter of the two paths proves the mutant unreachable and stands in ([Surviving control mutant](runs/config_mutant.rst)). This check and its proof came after the release commit.
+- `equivalence_final`, `eco_equivalence`, `metal_equivalence`, `compact_equivalence`, `fast_equivalence`, `lp_equivalence`: the direct proof of each final netlist gives no verdict in 1800 s. The two-step proofs pass and stand in ([Final netlists proved in two steps](runs/equivalence_two_step.rst)).
+- `fast_config_mutant_equivalence`: the equivalence checker leaves the grade's first surviving control mutant undecided on the access path from reset. A miter of the two paths proves the mutant unreachable and stands in ([Surviving control mutant](runs/config_mutant.rst)).
 
-The grade's gate-level failure of release 1.4 was the testbench's: its
-scoreboard took table words that no run had written as zero. The fixed
-scoreboard admits any old value for such a word and is seen to fail on three
-faulty design copies ([Never-written table words](runs/bench_unwritten.rst)).
+Also open, outside `make signoff` and CI:
 
-The power recovery stepping gives SIGNOFF PASS with its locked limits
-(`signoff run signoff/colorsep_lp.toml --record` at b0ebe84), and every project
-check of its chain in `make signoff` passes on that layout but the direct proof
-of its final netlist, listed like the others:
-
-- `lp_equivalence`: no verdict in 1800 s. The two-step proof passes and stands in.
-- `lp_spare_map_placed` (not in `make signoff` or CI): at placement the spares
-  take 4.12% of the cells, since the tree and repair add 28,000 um2 later. The
-  final layout's spare map passes at 3.86%. A coarser grid that kept 3.63% at
-  placement left four slew misses after the ECO stage and was not taken
+- `lp_spare_map_placed`: at placement the stepping's spares take 4.12% of the
+  cells, since the tree and repair add 28,000 um2 later. The final layout's
+  spare map passes at 3.86%. A coarser grid that kept 3.63% at placement left
+  four slew misses after the ECO stage and was not taken
   ([Layouts of the stepping](runs/lp_layout.rst)).
+- With `pix_rst_n` held for its minimum of 100 ns, the grade's sign-off bench
+  no longer catches one control mutant, a reset synchronizer whose first flop
+  keeps its value (18 of 20 caught, bar 70%). The crossing bench catches the
+  same fault in a copy since d16741b, after the release commit, and sign-off's
+  count keeps the survivor ([Crossing at its delay bounds](runs/crossing_bounds.rst)).
+- The locked testbench's case runs reset the pixel domain for 80 ns, below
+  the 100 ns minimum, with no access in progress.
 
-The stepping is not yet in a release. Release 1.5, with all six builds from a
-clean checkout, is open. A rehearsal of the parallel `make signoff` at 19fba67,
-with the release bars on the metal-only revision and the stepping, built all
-six parts, found the five released DEF files equal to release 1.4.1's and
-passed every step but the two direct proofs
-([Sign-off of the power recovery stepping](runs/lp_signoff.rst)). The power figure of 30.80 mW is over the whole
+The crossing's two figures were derived again at the crossing bounds in this
+release: the handshake assertion's window (six `hclk` edges, five in the
+faster grade) and the minimum length of `pix_rst_n` (100 ns, `hresetn` 60 ns).
+No netlist or layout changed. The power figure of 30.80 mW is over the whole
 workload run, which streams pixels for about 19 us of its 815 us. An engine
 that streams without a pause draws about 49 mW
 ([Specification](doc/specification.rst), Power recovery stepping).
@@ -121,7 +120,7 @@ configuration in signoff/ one at a time. Each build's project checks run in
 the background while the next build is signed off, and the direct proofs run
 two at a time beside them. Every step's log is in build/steps or build/proofs,
 and the closing line counts them all. Only SIGNOFF PASS signs a build off. Other targets: `make bench`, `bench_unwritten`,
-`bench_four_state`, `loop`, and the layout, hand-off and check targets with
+`bench_four_state`, `loop`, `crossing_delays`, `crossing_reset_length`, and the layout, hand-off and check targets with
 their `eco_`, `metal_`, `compact_`, `fast_` and `lp_` forms. A layout stage runs again
 only when its inputs' content changes. `build/` may be a link to a folder
 outside the checkout; a clean checkout starts with none.
@@ -135,15 +134,18 @@ early sign-off and floorplan checks, the derivative's sources check, placement,
 floorplan check and spare map, the grade's port comparison, crossing check,
 placement, floorplan check and spare map, and the stepping's source checks,
 port comparison, gate assertion with its self-test, placement and floorplan
-check. The stepping's spare map is judged on its final layout in `make
-signoff`, because at placement the spares are 4.12% of its cells, over the
-4% that the final layout keeps (3.86%). In a clean clone with an empty HOME it passed 26 of 26 steps at
-3bbe469, in 40 min beside a partial run of `make signoff`.
+check, and the two runs of the crossing at its delay bounds. The stepping's
+spare map is judged on its final layout in `make signoff`, because at
+placement the spares are 4.12% of its cells, over the 4% that the final
+layout keeps (3.86%). In a clean clone with an empty HOME it passed 28 of 28
+steps at 42214b5 (30 min, beside the release run) and 28 of 28 at d16741b
+(26 min).
 
 ## Releases
 
 | Release | Commit | Run record |
 |---|---|---|
+| 1.5 | 42214b5 | [Release 1.5: six builds signed off, the power recovery stepping among them](runs/signoff_11.rst) |
 | 1.4.1 | 9630341 | [Release 1.4.1: the faster grade signed off with the fixed scoreboard](runs/signoff_10.rst) |
 | 1.4 | 4967abc | [Release 1.4: clean-checkout sign-off of the five configurations](runs/signoff_9.rst) |
 | 1.3 | 77bf89d | [Release 1.3: clean-checkout sign-off of the four configurations](runs/signoff_8.rst) |
