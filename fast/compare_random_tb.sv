@@ -4,7 +4,8 @@
 module compare_random_tb;
 
   localparam real HCLK_HALF_NS = 10.0;
-  localparam real RESET_NS = 60.0;
+  localparam real PIXEL_RESET_NS = 100.0;
+  localparam real FABRIC_RESET_NS = 60.0;
   localparam real EDGE_MARGIN_NS = 0.2;
   localparam int BUS_WATCHDOG = 1000;
   localparam int MINIMUM_ACCESSES = 1000;
@@ -377,10 +378,11 @@ module compare_random_tb;
   end
 
   // Resets
-  // Each reset is held for the specification's minimum, 60 ns, in mid-traffic, alone or
-  // with the other at an offset of up to 40 ns. pix_rst_n is asserted and released between
-  // pix_clk edges; hresetn is asserted and released between 0.5 and 3 ns after an hclk edge,
-  // away from the pix_clk edges, so that no reset edge meets a clock edge.
+  // Each reset is held for its minimum in the specification, 100 ns for pix_rst_n and 60 ns
+  // for hresetn, in mid-traffic, alone or with the other at an offset of up to 40 ns.
+  // pix_rst_n is asserted and released between pix_clk edges; hresetn is asserted and
+  // released between 0.5 and 3 ns after an hclk edge, away from the pix_clk edges, so that
+  // no reset edge meets a clock edge.
   int pixel_resets = 0;
   int fabric_resets = 0;
   int both_resets = 0;
@@ -393,11 +395,11 @@ module compare_random_tb;
 
   // A reset of a whole number of half periods ends at the phase at which it started, as at
   // 10 ns. At other periods its end is checked as well.
-  function automatic bit release_clear_of_pixel_edges(real at);
-    if (RESET_NS == pix_half_ns * $floor(RESET_NS / pix_half_ns)) begin
+  function automatic bit release_clear_of_pixel_edges(real at, real length_ns);
+    if (length_ns == pix_half_ns * $floor(length_ns / pix_half_ns)) begin
       return 1'b1;
     end
-    return clear_of_pixel_edges(at + RESET_NS);
+    return clear_of_pixel_edges(at + length_ns);
   endfunction
 
   task automatic pixel_reset();
@@ -405,10 +407,10 @@ module compare_random_tb;
     @(posedge pix_clk);
     do begin
       offset = 0.3 + real'(step(reset_random) % 4400) / 1000.0;
-    end while (!release_clear_of_pixel_edges($realtime + offset));
+    end while (!release_clear_of_pixel_edges($realtime + offset, PIXEL_RESET_NS));
     #(offset);
     pix_rst_n = 1'b0;
-    #(RESET_NS);
+    #(PIXEL_RESET_NS);
     pix_rst_n = 1'b1;
   endtask
 
@@ -417,16 +419,16 @@ module compare_random_tb;
     do begin
       @(posedge hclk);
       offset = 0.5 + real'(step(reset_random) % 2500) / 1000.0;
-    end while (!clear_of_pixel_edges($realtime + offset) || !release_clear_of_pixel_edges($realtime + offset));
+    end while (!clear_of_pixel_edges($realtime + offset) || !release_clear_of_pixel_edges($realtime + offset, FABRIC_RESET_NS));
     #(offset);
     hresetn = 1'b0;
-    #(RESET_NS);
+    #(FABRIC_RESET_NS);
     hresetn = 1'b1;
   endtask
 
   initial begin
     // Power-on, both resets
-    #(RESET_NS + 3.3);
+    #(PIXEL_RESET_NS + 3.3);
     pix_rst_n = 1'b1;
     do begin
       @(posedge hclk);

@@ -5,7 +5,8 @@ module xprop_tb;
 
   localparam time PIXEL_HALF = 5.882ns;
   localparam time FABRIC_HALF = 10ns;
-  localparam time RESET_LENGTH = 60ns;
+  localparam time PIXEL_RESET_LENGTH = 100ns;
+  localparam time FABRIC_RESET_LENGTH = 60ns;
   localparam int FABRIC_CYCLES = 200;
   localparam logic [14:0] CTRL = 15'h4000;
   localparam logic [14:0] STATUS = 15'h4004;
@@ -113,17 +114,25 @@ module xprop_tb;
   endtask
 
   // Reset from an unknown state
-  // Both resets fall at the start and stay low for the least length that the resets
-  // allow. hresetn rises just after an hclk edge, pix_rst_n at any time.
+  // Both resets fall at the start and each stays low for its minimum, 100 ns for pix_rst_n
+  // and 60 ns for hresetn. hresetn rises just after the first hclk edge after its minimum,
+  // pix_rst_n at any time.
   initial begin
     #1ns;
     pix_rst_n = 1'b0;
     hresetn = 1'b0;
-    #(RESET_LENGTH);
-    pix_rst_n = 1'b1;
-    @(posedge hclk);
-    #1ns;
-    hresetn = 1'b1;
+    fork
+      begin
+        #(PIXEL_RESET_LENGTH);
+        pix_rst_n = 1'b1;
+      end
+      begin
+        #(FABRIC_RESET_LENGTH);
+        @(posedge hclk);
+        #1ns;
+        hresetn = 1'b1;
+      end
+    join
     checking = 1'b1;
     $display("%t: resets released", $realtime);
 
