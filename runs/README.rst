@@ -80,6 +80,7 @@ signoff_11 (42214b5) metal  make signoff, release, PASS   +0.055        0       
 signoff_11 42214b5 compact  make signoff, release, PASS   +0.343        0          +0.113      0             0             449,317
 signoff_11 (42214b5) fast   make signoff, release, PASS   +0.313        0          +0.114      0             0             475,692
 signoff_11 (42214b5) lp     make signoff, release, PASS   +0.720        0          +0.115      0             0             447,683
+reset_minimum (6dc7d0f)     make signoff, six PASS (16)
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.
@@ -116,6 +117,9 @@ signoff_11 (42214b5) lp     make signoff, release, PASS   +0.720        0       
      built, the five released DEF files equal to release 1.4.1's, the
      metal-only revision and the stepping signed off with their checks; the
      two direct proofs gave no verdict (lp_signoff).
+(16) make signoff with the release bars in a clean clone, every pixel reset of
+     the tests at its 100 ns minimum: all six builds PASS, with the figures and
+     layouts of signoff_11 (reset_minimum).
 
 ``scan_and_xprop``, ``spare_cells``, ``mutants_1``, ``flow_signoff_correlation``,
 ``equivalence_two_step``, ``handoff_sdc``, ``mask_xor``, ``spare_map``,

@@ -157,7 +157,8 @@ Weaknesses
 - The ``pix_rst_n`` wire to the reset synchronizer is not modelled. With
   one pixel period on it, the shortest safe length would rise to about 72 ns
   by the same reasoning (not run).
-- The locked testbench's case runs reset the pixel domain for 80 ns between
-  cases, and its start-up reset lasts 97 to 137 ns. Both are below or near
-  the new minimum. No access is in progress at either, so the fault above
-  cannot arise there, but they do not apply the stated minimum.
+- At this record's commit the locked testbench's case runs reset the pixel
+  domain for 80 ns between cases, and its start-up reset lasted 97 to 137 ns.
+  No access is in progress at either, so the fault above could not arise
+  there. Since 1021ee0 they hold 100 ns and 100 to 140 ns (Reset minimum in
+  every test).

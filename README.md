@@ -16,9 +16,12 @@ gated, which draws 30.80 mW on the workload against 68.11 mW.
 
 ## Targets and results
 
-The figures are release 1.5's clean run at 42214b5
-([Release 1.5](runs/signoff_11.rst)). Its five released layouts equal release
-1.4.1's byte for byte, which equal 1.4's and, for the four released before,
+The figures are the clean run of `make signoff` at 6dc7d0f, which holds every
+pixel reset of the tests at its 100 ns minimum
+([Reset minimum in every test](runs/reset_minimum.rst)). Its six layouts equal
+those of release 1.5 (42214b5, [Release 1.5](runs/signoff_11.rst)) byte for
+byte. The five released ones equal release
+1.4.1's, which equal 1.4's and, for the four released before,
 1.3's, so their figures are those recorded in 1.2 and 1.3; the faster grade's
 equal its record run at 3156c11 ([layout record](runs/fast_layout.rst)), and
 the power recovery stepping's its `--record` sign-off at b0ebe84
@@ -31,7 +34,7 @@ targets and other figures are in [Releases](runs/releases.rst).
 
 | Target (specification) | Limit | Base | Channel protection | Metal-only | Compact | Faster grade | Power recovery stepping | Source |
 |---|---|---|---|---|---|---|---|---|
-| run record (commit) | | release 1.5 (42214b5), as 1.2 (afa50a3) | same | same | release 1.5, as 1.3 (77bf89d) | release 1.5, as its record run (3156c11) | release 1.5, as its --record sign-off at b0ebe84 | |
+| run record (commit) | | 6dc7d0f, as release 1.5 (42214b5) and 1.2 (afa50a3) | same | same | 6dc7d0f, as release 1.5 and 1.3 (77bf89d) | 6dc7d0f, as release 1.5 and its record run (3156c11) | 6dc7d0f, as release 1.5 and its --record sign-off at b0ebe84 | |
 | pix_clk setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | +0.396 ns | +0.067 ns | +0.055 ns | +0.343 ns | +0.313 ns at 10 ns | +0.720 ns | sign-off slack |
 | hold, func, ff_n40C_1v95 (ss) | slack >= 0 | +0.122 ns (+0.476) | +0.121 ns (+0.481) | +0.121 ns (+0.481) | +0.113 ns (+0.455) | +0.114 ns (+0.455) | +0.115 ns (+0.381) | sign-off slack |
 | shift (25 MHz) setup, ss | slack >= 0 | +0.396 ns | +0.287 ns | +0.180 ns | +0.865 ns | +6.248 ns | +1.111 ns | sign-off slack |
@@ -56,7 +59,7 @@ targets and other figures are in [Releases](runs/releases.rst).
 | hand-off SDC, port slack against the project constraints | within 1 ps | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps | `make handoff_sdc_check` and forms |
 | spare gates within the ECO stage's reach of every site, Manhattan; spares' share of the cell area | 150 um; 3% | | | | 130.3 um; 2.60% (132 clusters) | 129.3 um; 3.67% (199 clusters, limit 4%) | 129.3 um; 3.86% (199 clusters, limit 4%) | `make compact_spare_map`, `fast_spare_map`, `lp_spare_map` |
 | pixel rate, grade | 25 Mpixel/s | 21.25 | 21.25 | 21.25 | 21.25 | 25.0 | 21.25 | sign-off goals |
-| ports against the metal-only revision's, every clock edge | equal | | | | | 1,526,262 cycles of the bench's 12 runs; 4,799,997 cycles of 8 random runs, 24,916 accesses beside accepted pixels | 1,508,768 cycles of the bench's 12 runs; 5,082,236 cycles of 8 random runs, 26,635 accesses beside accepted pixels | `make fast_compare`, `fast_compare_random`, `lp_compare`, `lp_compare_random` |
+| ports against the metal-only revision's, every clock edge | equal | | | | | 1,526,313 cycles of the bench's 12 runs; 4,799,997 cycles of 8 random runs, 24,409 accesses beside accepted pixels | 1,508,849 cycles of the bench's 12 runs; 5,082,236 cycles of 8 random runs, 26,616 accesses beside accepted pixels | `make fast_compare`, `fast_compare_random`, `lp_compare`, `lp_compare_random` |
 | held crossing values stable two pixel periods before use | assertion holds | | | | | every bench run; early copy caught |  | `make fast_crossing` |
 | handshake back to zero, every crossing path at its bound | assertion holds, six hclk edges (five in the grade) | 64 of 64 runs over 16 phases; the four-edge copy caught in 16 of 16 runs at the bounds | the base's cfg_cdc | the base's | the base's | 64 of 64; the four-edge copy caught in 16 of 16 | the base's | `make crossing_delays` |
 | abandoned write after a pix_rst_n at its minimum, every crossing path at its bound | never, at 100 ns | 0 of 610 runs at 100 ns (6 of 610 at 60 ns) | the base's cfg_cdc | the base's | the base's | 0 of 610 at 100 ns (5 of 610 at 60 ns) | the base's | `make crossing_reset_length` |
@@ -73,7 +76,11 @@ targets and other figures are in [Releases](runs/releases.rst).
 Release 1.5 signs off all six builds: the base, the channel protection and
 metal-only revisions, the compact derivative, the faster grade and the power
 recovery stepping each give SIGNOFF PASS with the release bars, from one clean
-checkout of 42214b5. Every project check passes but these, listed in
+checkout of 42214b5. Every pixel reset of the tests now lasts its 100 ns
+minimum, and a clean run of the same kind at 6dc7d0f gives SIGNOFF PASS on all six
+again, with the same layouts
+([Reset minimum in every test](runs/reset_minimum.rst)). In both runs every
+project check passes but these, listed in
 [signoff/pending](signoff/pending):
 
 - `equivalence_final`, `eco_equivalence`, `metal_equivalence`, `compact_equivalence`, `fast_equivalence`, `lp_equivalence`: the direct proof of each final netlist gives no verdict in 1800 s. The two-step proofs pass and stand in ([Final netlists proved in two steps](runs/equivalence_two_step.rst)).
@@ -89,10 +96,9 @@ Also open, outside `make signoff` and CI:
 - With `pix_rst_n` held for its minimum of 100 ns, the grade's sign-off bench
   no longer catches one control mutant, a reset synchronizer whose first flop
   keeps its value (18 of 20 caught, bar 70%). The crossing bench catches the
-  same fault in a copy since d16741b, after the release commit, and sign-off's
-  count keeps the survivor ([Crossing at its delay bounds](runs/crossing_bounds.rst)).
-- The locked testbench's case runs reset the pixel domain for 80 ns, below
-  the 100 ns minimum, with no access in progress.
+  same fault in a copy since d16741b, and sign-off's count keeps the survivor
+  ([Crossing at its delay bounds](runs/crossing_bounds.rst),
+  [Reset minimum in every test](runs/reset_minimum.rst)).
 
 The crossing's two figures were derived again at the crossing bounds in this
 release: the handshake assertion's window (six `hclk` edges, five in the
@@ -138,8 +144,8 @@ check, and the two runs of the crossing at its delay bounds. The stepping's
 spare map is judged on its final layout in `make signoff`, because at
 placement the spares are 4.12% of its cells, over the 4% that the final
 layout keeps (3.86%). In a clean clone with an empty HOME it passed 28 of 28
-steps at 42214b5 (30 min, beside the release run) and 28 of 28 at d16741b
-(26 min).
+steps at 42214b5 (30 min, beside the release run), at d16741b (26 min) and at
+6dc7d0f (28 min, beside the clean sign-off).
 
 ## Releases
 
