@@ -160,10 +160,14 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb
 clock_report: $(LAYOUT_DIR)/6_post_cts.odb | $(LAYOUT_SRAM_LIB)
 	IN_DB=$< $(call run_layout,scripts/clock_report.tcl,$(LAYOUT_DIR)/6_post_cts.clock_report.log)
 
-# The same on the routed layout, with the ECO stage's extracted parasitics, in each mode
+# The same on the routed layout, in each mode, on the wires that the sign-off run extracted
+# (maximum RC at ss, minimum at ff), so the build's sign-off runs first. The layout stages'
+# own extraction gives long nets 7 to 17% less capacitance, and read at every corner it
+# passed trunk inputs that reach 0.80 ns of slew at ss on sign-off's wires.
 clock_report_routed: $(FINAL).odb | $(LAYOUT_SRAM_LIB)
-	IN_DB=$< SPEF_FILE=$(FINAL).spef $(call run_layout,scripts/clock_report.tcl,$(FINAL).clock_report.log)
-	IN_DB=$< SPEF_FILE=$(FINAL).spef SDC_FILE=$(SDC_SHIFT) \
+	test $(SIGNOFF_RUN)/layout/final.odb -nt $(FINAL).def || { echo "$(SIGNOFF_RUN) is older than $(FINAL).def, run the sign-off first" >&2; exit 1; }
+	IN_DB=$< PARASITICS_DIR=$(SIGNOFF_RUN)/parasitics $(call run_layout,scripts/clock_report.tcl,$(FINAL).clock_report.log)
+	IN_DB=$< PARASITICS_DIR=$(SIGNOFF_RUN)/parasitics SDC_FILE=$(SDC_SHIFT) \
 	    $(call run_layout,scripts/clock_report.tcl,$(FINAL).clock_report_shift.log)
 
 .PHONY: clock_report clock_report_routed
@@ -449,8 +453,9 @@ eco_power_sources: $(ECO_FINAL).def
 	cmp $(ECO_DIR)/colorsep.sources.toml signoff/colorsep.sources.toml
 
 eco_clock_report_routed: $(ECO_FINAL).odb | $(LAYOUT_SRAM_LIB)
-	IN_DB=$< SPEF_FILE=$(ECO_FINAL).spef $(call run_layout,scripts/clock_report.tcl,$(ECO_FINAL).clock_report.log)
-	IN_DB=$< SPEF_FILE=$(ECO_FINAL).spef SDC_FILE=$(SDC_SHIFT) \
+	test $(ECO_SIGNOFF_RUN)/layout/final.odb -nt $(ECO_FINAL).def || { echo "$(ECO_SIGNOFF_RUN) is older than $(ECO_FINAL).def, run the sign-off first" >&2; exit 1; }
+	IN_DB=$< PARASITICS_DIR=$(ECO_SIGNOFF_RUN)/parasitics $(call run_layout,scripts/clock_report.tcl,$(ECO_FINAL).clock_report.log)
+	IN_DB=$< PARASITICS_DIR=$(ECO_SIGNOFF_RUN)/parasitics SDC_FILE=$(SDC_SHIFT) \
 	    $(call run_layout,scripts/clock_report.tcl,$(ECO_FINAL).clock_report_shift.log)
 
 # The base's chains of 523 and 88 flops, with two PROTECT flops in each of the four
@@ -597,8 +602,9 @@ metal_power_sources: $(METAL_FINAL).def
 	cmp $(METAL_DIR)/colorsep.sources.toml signoff/colorsep.sources.toml
 
 metal_clock_report_routed: $(METAL_FINAL).odb | $(LAYOUT_SRAM_LIB)
-	IN_DB=$< SPEF_FILE=$(METAL_FINAL).spef $(call run_layout,scripts/clock_report.tcl,$(METAL_FINAL).clock_report.log)
-	IN_DB=$< SPEF_FILE=$(METAL_FINAL).spef SDC_FILE=$(SDC_SHIFT) \
+	test $(METAL_SIGNOFF_RUN)/layout/final.odb -nt $(METAL_FINAL).def || { echo "$(METAL_SIGNOFF_RUN) is older than $(METAL_FINAL).def, run the sign-off first" >&2; exit 1; }
+	IN_DB=$< PARASITICS_DIR=$(METAL_SIGNOFF_RUN)/parasitics $(call run_layout,scripts/clock_report.tcl,$(METAL_FINAL).clock_report.log)
+	IN_DB=$< PARASITICS_DIR=$(METAL_SIGNOFF_RUN)/parasitics SDC_FILE=$(SDC_SHIFT) \
 	    $(call run_layout,scripts/clock_report.tcl,$(METAL_FINAL).clock_report_shift.log)
 
 # The channel protection revision's chains, with the LOCK register in the first, as the
@@ -818,9 +824,10 @@ compact_clock_report: $(COMPACT_LAYOUT_DIR)/6_post_cts.odb | $(LAYOUT_SRAM_LIB)
 	$(COMPACT_ENV) SDC_FILE=$(SDC_FUNC) IN_DB=$< $(call run_layout,scripts/clock_report.tcl,$(COMPACT_LAYOUT_DIR)/6_post_cts.clock_report.log)
 
 compact_clock_report_routed: $(COMPACT_FINAL).odb | $(LAYOUT_SRAM_LIB)
-	$(COMPACT_ENV) SDC_FILE=$(SDC_FUNC) IN_DB=$< SPEF_FILE=$(COMPACT_FINAL).spef \
+	test $(COMPACT_SIGNOFF_RUN)/layout/final.odb -nt $(COMPACT_FINAL).def || { echo "$(COMPACT_SIGNOFF_RUN) is older than $(COMPACT_FINAL).def, run the sign-off first" >&2; exit 1; }
+	$(COMPACT_ENV) SDC_FILE=$(SDC_FUNC) IN_DB=$< PARASITICS_DIR=$(COMPACT_SIGNOFF_RUN)/parasitics \
 	    $(call run_layout,scripts/clock_report.tcl,$(COMPACT_FINAL).clock_report.log)
-	$(COMPACT_ENV) SDC_FILE=$(SDC_SHIFT) IN_DB=$< SPEF_FILE=$(COMPACT_FINAL).spef \
+	$(COMPACT_ENV) SDC_FILE=$(SDC_SHIFT) IN_DB=$< PARASITICS_DIR=$(COMPACT_SIGNOFF_RUN)/parasitics \
 	    $(call run_layout,scripts/clock_report.tcl,$(COMPACT_FINAL).clock_report_shift.log)
 
 compact_scan_shift: $(COMPACT_FINAL).v
@@ -1054,9 +1061,10 @@ fast_clock_report: $(FAST_LAYOUT_DIR)/6_post_cts.odb | $(LAYOUT_SRAM_LIB)
 	$(FAST_ENV) IN_DB=$< $(call run_layout,scripts/clock_report.tcl,$(FAST_LAYOUT_DIR)/6_post_cts.clock_report.log)
 
 fast_clock_report_routed: $(FAST_FINAL).odb | $(LAYOUT_SRAM_LIB)
-	$(FAST_ENV) IN_DB=$< SPEF_FILE=$(FAST_FINAL).spef \
+	test $(FAST_SIGNOFF_RUN)/layout/final.odb -nt $(FAST_FINAL).def || { echo "$(FAST_SIGNOFF_RUN) is older than $(FAST_FINAL).def, run the sign-off first" >&2; exit 1; }
+	$(FAST_ENV) IN_DB=$< PARASITICS_DIR=$(FAST_SIGNOFF_RUN)/parasitics \
 	    $(call run_layout,scripts/clock_report.tcl,$(FAST_FINAL).clock_report.log)
-	$(FAST_ENV) SDC_FILE="$(FAST_SDC_SHIFT)" IN_DB=$< SPEF_FILE=$(FAST_FINAL).spef \
+	$(FAST_ENV) SDC_FILE="$(FAST_SDC_SHIFT)" IN_DB=$< PARASITICS_DIR=$(FAST_SIGNOFF_RUN)/parasitics \
 	    $(call run_layout,scripts/clock_report.tcl,$(FAST_FINAL).clock_report_shift.log)
 
 fast_scan_shift: $(FAST_FINAL).v
@@ -1404,9 +1412,10 @@ lp_clock_report: $(LP_LAYOUT_DIR)/6_post_cts.odb | $(LAYOUT_SRAM_LIB)
 	$(LP_ENV) IN_DB=$< $(call run_layout,scripts/clock_report.tcl,$(LP_LAYOUT_DIR)/6_post_cts.clock_report.log)
 
 lp_clock_report_routed: $(LP_FINAL).odb | $(LAYOUT_SRAM_LIB)
-	$(LP_ENV) IN_DB=$< SPEF_FILE=$(LP_FINAL).spef \
+	test $(LP_SIGNOFF_RUN)/layout/final.odb -nt $(LP_FINAL).def || { echo "$(LP_SIGNOFF_RUN) is older than $(LP_FINAL).def, run the sign-off first" >&2; exit 1; }
+	$(LP_ENV) IN_DB=$< PARASITICS_DIR=$(LP_SIGNOFF_RUN)/parasitics \
 	    $(call run_layout,scripts/clock_report.tcl,$(LP_FINAL).clock_report.log)
-	$(LP_ENV) SDC_FILE="$(LP_SDC_SHIFT)" IN_DB=$< SPEF_FILE=$(LP_FINAL).spef \
+	$(LP_ENV) SDC_FILE="$(LP_SDC_SHIFT)" IN_DB=$< PARASITICS_DIR=$(LP_SIGNOFF_RUN)/parasitics \
 	    $(call run_layout,scripts/clock_report.tcl,$(LP_FINAL).clock_report_shift.log)
 
 lp_scan_shift: $(LP_FINAL).v

@@ -24,8 +24,25 @@ if {[catch {
   source $rc_file
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_propagated_clock [all_clocks]
-  if {[info exists ::env(SPEF_FILE)]} {
+  # Wires
+  # PARASITICS_DIR names a folder with one SPEF for each corner, named as the kit's Liberty
+  # files end: sign-off's extraction, maximum RC at ss and minimum at ff. It gives long nets
+  # 7 to 17% more capacitance than the layout stages' own, whose slow file, read at every
+  # corner through SPEF_FILE, passed tree pins at 0.736 ns that reach 0.80 ns on sign-off's.
+  # Without either, the wires are estimated from the placement.
+  set corner_files {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
+  if {[info exists ::env(PARASITICS_DIR)]} {
+    foreach {corner ending} $corner_files {
+      set spef_file $::env(PARASITICS_DIR)/$ending.spef
+      if {![file isfile $spef_file]} {
+        error "$spef_file is missing"
+      }
+      read_spef -corner $corner $spef_file
+    }
+    puts "clock report: wires of $::env(PARASITICS_DIR), one file for each corner"
+  } elseif {[info exists ::env(SPEF_FILE)]} {
     read_spef $::env(SPEF_FILE)
+    puts "clock report: wires of $::env(SPEF_FILE) at every corner"
   } else {
     estimate_parasitics -placement
   }
@@ -197,7 +214,7 @@ if {[catch {
   # The functional constraints hold scan_en at 0, and the timer gives a
   # constant net no slew, so the case is lifted to read the enable's wires.
   unset_case_analysis [get_ports scan_en]
-  if {![info exists ::env(SPEF_FILE)]} {
+  if {![info exists ::env(SPEF_FILE)] && ![info exists ::env(PARASITICS_DIR)]} {
     estimate_parasitics -placement
   }
   set enable_pins {}
