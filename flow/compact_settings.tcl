@@ -74,7 +74,7 @@ set spare_reach 150.0
 # 3.313 ns without, and 0.635 ns against 0.648 ns of tree-pin slew at ss.
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 
-# Tree changes on the routed layout
+# Tree cells moved on the routed layout
 # On sign-off's extraction of the routed derivative (the layout of release 1.5), the west
 # trunk gave its farthest arm, in the north quarter, 0.755 ns of slew at ss, over the
 # constraints' 0.75 ns on clock paths. That arm stood at the middle of its taps, 510 um east
@@ -83,5 +83,4 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 # slew at ss, 0.577 ns of skew (0.510 before) and 3.550 ns of insertion (3.551 before). A
 # buffer at the arm's branch gave 0.702 ns but 0.734 ns of skew, and the trunk's inverter
 # moved 0.72 mm along its route 3.746 ns of insertion.
-set clock_trunk_repeaters {}
 set clock_tree_moves {clk_arm_0_3 330.0 1590.0}

@@ -74,9 +74,8 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 # east region hang on a trunk of their own from the pin. The two northern quarters of the west
 # take a fourth trunk, since one west trunk reached 0.77 ns of slew at its farthest arm.
 set clock_east_arms apart
-# The apart arms hang on four trunks, which met the clock-path limit, so the ECO stage adds
-# no repeater.
-set clock_trunk_repeaters {}
+# The apart arms hang on four trunks, which meet the clock-path limit, so the ECO stage
+# moves no tree cell.
 set clock_tree_moves {}
 
 # Clock balance on global routes (flow/clock_balance.tcl)

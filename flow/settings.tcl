@@ -152,23 +152,23 @@ set clock_root_buffer ""
 set clock_pad_cell sky130_fd_sc_hd__clkbuf_1
 set clock_pad_window 0.30
 set clock_pad_rounds 12
-# Tree changes on the routed layout
-# The ECO stage adds a clock buffer on a tree net for each entry of clock_trunk_repeaters (the
-# net, the buffer's name, its place in um, and the tree cells that move behind it), and moves
-# each tree cell of clock_tree_moves to the place given, along its routed wires.
-# On sign-off's extraction of the routed base (the layout of release 1.5), the centre trunk
-# gave its four arm inputs 0.800 ns of slew at ss, over the constraints' 0.75 ns on clock
-# paths. Its inverter stood at the pin in the south-west corner and drove 2.56 mm of wire,
-# 0.45 pF and 723 ohm, up the west region and east to the spine; the wire outweighs the arms'
-# 0.16 pF, so a second trunk for two of the arms still gave 0.80 ns, and a buffer halfway
-# along gave 0.46 ns but made those sinks 0.18 ns later and the skew 0.745 ns. The pin
-# therefore drives one buffer, as in the compact derivative, which drives the west trunk's
-# inverter beside it and the centre trunk's inverter, moved 1.06 mm along the trunk's route,
-# up the west region. Sign-off's wires then give 0.700 ns of tree-pin slew at ss, 0.500 ns
-# of skew (0.569 before) and 3.596 ns of insertion (3.647 before); with the inverter 0.84
-# or 1.23 mm along, 3.611 or 3.623 ns.
-set clock_trunk_repeaters {pix_clk clk_root 14.0 64.0 {clk_trunk clk_trunk_west}}
-set clock_tree_moves {clk_trunk 390.0 750.0}
+# Tree cells moved on the routed layout
+# The ECO stage moves each tree cell of clock_tree_moves to the place given (um), along its
+# routed wires. The base moves none, and its centre trunk breaks the constraints' 0.75 ns
+# on clock paths at ss: on sign-off's extraction of the routed base (the layout of release
+# 1.5) its four arm inputs read 0.800 ns. The trunk's inverter stands at the pin in the
+# south-west corner and drives 2.56 mm of wire, 0.45 pF and 723 ohm, up the west region and
+# east to the spine; the wire outweighs the arms' 0.16 pF. Every change tried that met the
+# limit moved the centre's clock against the west's, and the base's tree keeps 31 ps of skew
+# and the channel protection revision 67 ps of setup in hand (runs/clock_slew_signoff_wires):
+# - a second trunk from the pin for two of the arms: 0.803 ns on the new trunk, insertion
+#   3.870 ns;
+# - a buffer halfway along the trunk: 0.712 ns, skew 0.745 ns;
+# - a buffer at the pin before both trunks and the centre trunk's inverter moved 1.06 mm
+#   along its route: 0.700 ns, skew 0.500 ns, insertion 3.596 ns, but the channel
+#   protection revision's ECO then missed setup by 0.121 ns on the stage's own extraction,
+#   and by 0.047 ns with a pad before the limiter's result leaf.
+set clock_tree_moves {}
 set leaf_skew 0.25
 set insertion_limit 3.5
 set skew_limit 0.6
