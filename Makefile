@@ -163,12 +163,16 @@ clock_report: $(LAYOUT_DIR)/6_post_cts.odb | $(LAYOUT_SRAM_LIB)
 # The same on the routed layout, in each mode, on the wires that the sign-off run extracted
 # (maximum RC at ss, minimum at ff), so the build's sign-off runs first. The layout stages'
 # own extraction gives long nets 7 to 17% less capacitance, and read at every corner it
-# passed trunk inputs that reach 0.80 ns of slew at ss on sign-off's wires.
+# passed trunk inputs that reach 0.80 ns of slew at ss on sign-off's wires. Both modes run,
+# and the step fails if either fails.
 clock_report_routed: $(FINAL).odb | $(LAYOUT_SRAM_LIB)
 	test $(SIGNOFF_RUN)/layout/final.odb -nt $(FINAL).def || { echo "$(SIGNOFF_RUN) is older than $(FINAL).def, run the sign-off first" >&2; exit 1; }
-	IN_DB=$< PARASITICS_DIR=$(SIGNOFF_RUN)/parasitics $(call run_layout,scripts/clock_report.tcl,$(FINAL).clock_report.log)
+	status=0; \
+	IN_DB=$< PARASITICS_DIR=$(SIGNOFF_RUN)/parasitics \
+	    $(call run_layout,scripts/clock_report.tcl,$(FINAL).clock_report.log) || status=1; \
 	IN_DB=$< PARASITICS_DIR=$(SIGNOFF_RUN)/parasitics SDC_FILE=$(SDC_SHIFT) \
-	    $(call run_layout,scripts/clock_report.tcl,$(FINAL).clock_report_shift.log)
+	    $(call run_layout,scripts/clock_report.tcl,$(FINAL).clock_report_shift.log) || status=1; \
+	exit $$status
 
 .PHONY: clock_report clock_report_routed
 
@@ -454,9 +458,12 @@ eco_power_sources: $(ECO_FINAL).def
 
 eco_clock_report_routed: $(ECO_FINAL).odb | $(LAYOUT_SRAM_LIB)
 	test $(ECO_SIGNOFF_RUN)/layout/final.odb -nt $(ECO_FINAL).def || { echo "$(ECO_SIGNOFF_RUN) is older than $(ECO_FINAL).def, run the sign-off first" >&2; exit 1; }
-	IN_DB=$< PARASITICS_DIR=$(ECO_SIGNOFF_RUN)/parasitics $(call run_layout,scripts/clock_report.tcl,$(ECO_FINAL).clock_report.log)
+	status=0; \
+	IN_DB=$< PARASITICS_DIR=$(ECO_SIGNOFF_RUN)/parasitics \
+	    $(call run_layout,scripts/clock_report.tcl,$(ECO_FINAL).clock_report.log) || status=1; \
 	IN_DB=$< PARASITICS_DIR=$(ECO_SIGNOFF_RUN)/parasitics SDC_FILE=$(SDC_SHIFT) \
-	    $(call run_layout,scripts/clock_report.tcl,$(ECO_FINAL).clock_report_shift.log)
+	    $(call run_layout,scripts/clock_report.tcl,$(ECO_FINAL).clock_report_shift.log) || status=1; \
+	exit $$status
 
 # The base's chains of 523 and 88 flops, with two PROTECT flops in each of the four
 # pix_clk chains nearest the limiter's spare group, as the ECO stage's log lists them.
@@ -603,9 +610,12 @@ metal_power_sources: $(METAL_FINAL).def
 
 metal_clock_report_routed: $(METAL_FINAL).odb | $(LAYOUT_SRAM_LIB)
 	test $(METAL_SIGNOFF_RUN)/layout/final.odb -nt $(METAL_FINAL).def || { echo "$(METAL_SIGNOFF_RUN) is older than $(METAL_FINAL).def, run the sign-off first" >&2; exit 1; }
-	IN_DB=$< PARASITICS_DIR=$(METAL_SIGNOFF_RUN)/parasitics $(call run_layout,scripts/clock_report.tcl,$(METAL_FINAL).clock_report.log)
+	status=0; \
+	IN_DB=$< PARASITICS_DIR=$(METAL_SIGNOFF_RUN)/parasitics \
+	    $(call run_layout,scripts/clock_report.tcl,$(METAL_FINAL).clock_report.log) || status=1; \
 	IN_DB=$< PARASITICS_DIR=$(METAL_SIGNOFF_RUN)/parasitics SDC_FILE=$(SDC_SHIFT) \
-	    $(call run_layout,scripts/clock_report.tcl,$(METAL_FINAL).clock_report_shift.log)
+	    $(call run_layout,scripts/clock_report.tcl,$(METAL_FINAL).clock_report_shift.log) || status=1; \
+	exit $$status
 
 # The channel protection revision's chains, with the LOCK register in the first, as the
 # stage's log lists them.
@@ -825,10 +835,12 @@ compact_clock_report: $(COMPACT_LAYOUT_DIR)/6_post_cts.odb | $(LAYOUT_SRAM_LIB)
 
 compact_clock_report_routed: $(COMPACT_FINAL).odb | $(LAYOUT_SRAM_LIB)
 	test $(COMPACT_SIGNOFF_RUN)/layout/final.odb -nt $(COMPACT_FINAL).def || { echo "$(COMPACT_SIGNOFF_RUN) is older than $(COMPACT_FINAL).def, run the sign-off first" >&2; exit 1; }
+	status=0; \
 	$(COMPACT_ENV) SDC_FILE=$(SDC_FUNC) IN_DB=$< PARASITICS_DIR=$(COMPACT_SIGNOFF_RUN)/parasitics \
-	    $(call run_layout,scripts/clock_report.tcl,$(COMPACT_FINAL).clock_report.log)
+	    $(call run_layout,scripts/clock_report.tcl,$(COMPACT_FINAL).clock_report.log) || status=1; \
 	$(COMPACT_ENV) SDC_FILE=$(SDC_SHIFT) IN_DB=$< PARASITICS_DIR=$(COMPACT_SIGNOFF_RUN)/parasitics \
-	    $(call run_layout,scripts/clock_report.tcl,$(COMPACT_FINAL).clock_report_shift.log)
+	    $(call run_layout,scripts/clock_report.tcl,$(COMPACT_FINAL).clock_report_shift.log) || status=1; \
+	exit $$status
 
 compact_scan_shift: $(COMPACT_FINAL).v
 	SCAN_JOBS=$(THREADS) tclsh scripts/scan_shift.tcl $(COMPACT_FINAL).v $(COMPACT_SCAN_DIR)
@@ -1062,10 +1074,12 @@ fast_clock_report: $(FAST_LAYOUT_DIR)/6_post_cts.odb | $(LAYOUT_SRAM_LIB)
 
 fast_clock_report_routed: $(FAST_FINAL).odb | $(LAYOUT_SRAM_LIB)
 	test $(FAST_SIGNOFF_RUN)/layout/final.odb -nt $(FAST_FINAL).def || { echo "$(FAST_SIGNOFF_RUN) is older than $(FAST_FINAL).def, run the sign-off first" >&2; exit 1; }
+	status=0; \
 	$(FAST_ENV) IN_DB=$< PARASITICS_DIR=$(FAST_SIGNOFF_RUN)/parasitics \
-	    $(call run_layout,scripts/clock_report.tcl,$(FAST_FINAL).clock_report.log)
+	    $(call run_layout,scripts/clock_report.tcl,$(FAST_FINAL).clock_report.log) || status=1; \
 	$(FAST_ENV) SDC_FILE="$(FAST_SDC_SHIFT)" IN_DB=$< PARASITICS_DIR=$(FAST_SIGNOFF_RUN)/parasitics \
-	    $(call run_layout,scripts/clock_report.tcl,$(FAST_FINAL).clock_report_shift.log)
+	    $(call run_layout,scripts/clock_report.tcl,$(FAST_FINAL).clock_report_shift.log) || status=1; \
+	exit $$status
 
 fast_scan_shift: $(FAST_FINAL).v
 	SCAN_JOBS=$(THREADS) tclsh scripts/scan_shift.tcl $(FAST_FINAL).v $(FAST_SCAN_DIR)
@@ -1413,10 +1427,12 @@ lp_clock_report: $(LP_LAYOUT_DIR)/6_post_cts.odb | $(LAYOUT_SRAM_LIB)
 
 lp_clock_report_routed: $(LP_FINAL).odb | $(LAYOUT_SRAM_LIB)
 	test $(LP_SIGNOFF_RUN)/layout/final.odb -nt $(LP_FINAL).def || { echo "$(LP_SIGNOFF_RUN) is older than $(LP_FINAL).def, run the sign-off first" >&2; exit 1; }
+	status=0; \
 	$(LP_ENV) IN_DB=$< PARASITICS_DIR=$(LP_SIGNOFF_RUN)/parasitics \
-	    $(call run_layout,scripts/clock_report.tcl,$(LP_FINAL).clock_report.log)
+	    $(call run_layout,scripts/clock_report.tcl,$(LP_FINAL).clock_report.log) || status=1; \
 	$(LP_ENV) SDC_FILE="$(LP_SDC_SHIFT)" IN_DB=$< PARASITICS_DIR=$(LP_SIGNOFF_RUN)/parasitics \
-	    $(call run_layout,scripts/clock_report.tcl,$(LP_FINAL).clock_report_shift.log)
+	    $(call run_layout,scripts/clock_report.tcl,$(LP_FINAL).clock_report_shift.log) || status=1; \
+	exit $$status
 
 lp_scan_shift: $(LP_FINAL).v
 	SCAN_JOBS=$(THREADS) tclsh scripts/scan_shift.tcl $(LP_FINAL).v $(LP_SCAN_DIR)
