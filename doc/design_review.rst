@@ -467,11 +467,14 @@ something unstated.
      - The plan's clock figures (0.620 ns skew, 3.445 ns insertion) leave the
        frozen tree over its skew limit.
      - H
-     - Those figures predate the routed tree. The base's routed tree reads
-       3.497 ns and 0.437 ns. The revision keeps the tree's cells, places,
-       sinks and wires, held through the ECO's routes, and reads 3.423 ns and
-       0.394 ns, since the nets that the ECO routes again keep a free track
-       beside the tree (Channel protection ECO stage, run 13).
+     - Those figures predate the routed tree. On sign-off's wires (clean run
+       at 65261d7) the base's routed tree reads 3.647 ns of insertion and
+       0.569 ns of skew. The revision keeps the tree's cells, places, sinks
+       and wires, held through the ECO's routes, and reads 3.638 ns and
+       0.554 ns. Skew is met; insertion is over its 3.5 ns limit on both, a
+       known issue (Clock-path slew on sign-off's wires). On the ECO stage's
+       lighter extraction they had read 3.497 and 3.423 ns (Channel
+       protection ECO stage, run 13).
      - ``make clock_report_routed``, ``make eco_clock_report_routed`` and
        ``make eco_clock_wires``.
    * - E15

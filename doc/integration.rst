@@ -95,8 +95,8 @@ functional constraints add two-cycle paths from LIMIT and PROTECT into the
 limiter's cycle 12 registers. At sign-off (release 1.1, ss_100C_1v60) the
 base reads +0.396 ns of setup slack and the revision +0.067 ns. The
 revision keeps every clock net and SRAM pin wire of the base exactly as
-routed, and its pix_clk insertion reads 3.423 ns against the base's
-3.497 ns: the nets that its ECO routes again keep a free track
+routed, and on sign-off's wires (clean run at 65261d7) its pix_clk insertion
+reads 3.638 ns against the base's 3.647 ns: the nets that its ECO routes again keep a free track
 beside the tree, which the base's own route does not. Each revision's timing
 models come from its own extraction, so a chip timed with the base's views
 must take the revision's views when it takes that revision.
@@ -195,7 +195,8 @@ spacing, so sign-off's frozen check reports 92 nets rerouted
 register's name as one cell removed and one added, while its base-layer entry
 finds every cell in its place. The held clock and SRAM pin wires are equal
 shape for shape (``make metal_clock_wires``), and the revision's pix_clk
-insertion reads 3.443 ns, 20 ps over the channel protection revision's, from
+insertion reads 3.657 ns on sign-off's wires, 19 ps over the channel protection
+revision's, from
 the new wires that now run beside the tree.
 
 Change list
@@ -312,25 +313,30 @@ of the west macro column, which starts at x = 330.3 um.
 Timing and power against the base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At sign-off (runs/compact_layout.rst, ss_100C_1v60 unless named):
+At sign-off (the clean run at 65261d7, after the farthest west arm of the tree
+moved, runs/clock_slew_signoff_wires.rst; ss_100C_1v60 unless named):
 
 =================================================  ================  ================
 Figure                                             Compact           Base (1.2)
 =================================================  ================  ================
 pix_clk setup, func                                +0.343 ns         +0.396 ns
 hold, func, ff                                     +0.113 ns         +0.122 ns
-pixel input budget, setup / hold                   +0.456 / +0.689   +0.544 / +0.673
-pixel output budget, setup / hold                  +1.027 / +1.269   +1.546 / +1.288
+pixel input budget, setup / hold                   +0.420 / +0.765   +0.544 / +0.673
+pixel output budget, setup / hold                  +1.002 / +1.292   +1.546 / +1.288
 AHB inputs, setup / hold                           +5.690 / +0.516   +6.777 / +0.557
 AHB outputs, setup / hold                          +7.788 / +1.029   +7.727 / +1.039
-pix_clk insertion, every sink                      3.410 ns          3.497 ns
-pix_clk skew, every sink                           0.444 ns          0.437 ns
-tree-pin transition, ss                            0.696 ns          0.736 ns
+pix_clk insertion, every sink (1)                  3.550 ns          3.647 ns
+pix_clk skew, every sink (1)                       0.577 ns          0.569 ns
+tree-pin transition, ss (1)                        0.703 ns          0.800 ns
 power on the workload, tt                          68.26 mW          68.1 mW
 static drop, worse rail                            0.17%             0.20%
 =================================================  ================  ================
 
-Every port budget keeps at least 0.45 ns at ss. The pixel links and the AHB
+(1) The routed clock report on each build's sign-off wires. The derivative and
+the base miss the 3.5 ns insertion limit there, and the base the 0.75 ns
+clock-path limit (README, Known issues).
+
+Every port budget keeps at least 0.42 ns at ss. The pixel links and the AHB
 inputs keep less slack than on the base, the AHB outputs a little more; the
 worst path of each group is in the sign-off report (slack check). Power is the
 base's within 0.2 mW. The wire length is 3.12 m against the base's 2.90 m,
@@ -386,12 +392,16 @@ pixel input budget 4.4 ns, setup / hold            +0.491 / +0.678     +0.544 / 
 pixel output budget 5.0 ns, setup / hold           +0.839 / +1.197     +1.546 / +1.288
 AHB inputs 10 ns, setup / hold                     +6.840 / +0.539     +6.777 / +0.557
 AHB outputs 10 ns, setup / hold                    +7.583 / +1.039     +7.727 / +1.039
-pix_clk insertion, every sink                      3.359 ns            3.497 ns
-pix_clk skew, every sink                           0.466 ns            0.437 ns
-tree-pin transition, ss                            0.629 ns            0.736 ns
+pix_clk insertion, every sink (1)                  3.487 ns            3.647 ns
+pix_clk skew, every sink (1)                       0.588 ns            0.569 ns
+tree-pin transition, ss (1)                        0.687 ns            0.800 ns
 power on the workload, tt                          76.70 mW            68.12 mW
 static drop, worse rail                            0.23%               0.20%
 =================================================  ==================  ==================
+
+(1) The routed clock report on each build's sign-off wires, clean run at
+65261d7. Both the base's and the metal-only revision's tree break the 0.75 ns
+clock-path limit and the 3.5 ns insertion limit there (README, Known issues).
 
 The pixel links keep the requirements' 4.4 and 5.0 ns outside the block at
 100 MHz, with 0.49 ns and 0.84 ns in hand inside. The chip's own paths to the
@@ -456,11 +466,15 @@ pixel input budget 4.4 ns, setup / hold            +1.010 / +0.688     +0.055 / 
 pixel output budget 5.0 ns, setup / hold           +1.319 / +1.243     +1.531 / +1.299
 AHB inputs 10 ns, setup / hold                     +5.787 / +0.586     +6.776 / +0.557
 AHB outputs 10 ns, setup / hold                    +7.603 / +1.000     +7.725 / +1.040
-pix_clk insertion, every sink                      3.290 ns            3.443 ns
-pix_clk skew, every sink                           0.449 ns            0.399 ns
-tree-pin transition, ss                            0.628 ns            0.728 ns
+pix_clk insertion, every sink (1)                  3.380 ns            3.657 ns
+pix_clk skew, every sink (1)                       0.513 ns            0.568 ns
+tree-pin transition, ss (1)                        0.676 ns            0.806 ns
 power on the workload, tt                          30.80 mW            68.11 mW
 =================================================  ==================  ==================
+
+(1) The routed clock report on each build's sign-off wires, clean run at
+65261d7. Both the base's and the metal-only revision's tree break the 0.75 ns
+clock-path limit and the 3.5 ns insertion limit there (README, Known issues).
 
 The power on the workload falls by 37.3 mW. Nearly all of it is the macros'
 clock pins, which now pulse only at the edges where a port samples an access.

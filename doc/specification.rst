@@ -675,8 +675,15 @@ router step them between met3 and met4 tracks through single via3 cuts every
 Insertion and skew are measured by the project's own script over every sink,
 the macro clock pins included, since sign-off's clock figures count registers
 only. ``make clock_report_routed`` reads the routed layout after the ECO stage
-with its extraction (sky130A's maximum rules and the kit's via resistances) at
-ss_100C_1v60 with propagated clocks and the 5% late derate.
+on the wires that the build's sign-off run extracted for each corner
+(sky130A's maximum rules at ss_100C_1v60, minimum at ff_n40C_1v95, nominal at
+tt_025C_1v80, with the kit's via resistances), with propagated clocks and the
+5% late derate, and holds every tree pin to the constraints' clock-path slew
+limit at each corner in both modes. Before d83da6e it read the ECO stage's own
+extraction, which gives long nets 7 to 17% less capacitance, at every corner;
+on sign-off's wires the released tree reads later and its centre trunk's arm
+inputs break the slew limit (Clock-path slew on sign-off's wires, in the
+project's runs).
 
 ================================================  ==========  ========  =====================
 Run                                               Insertion   Skew      Sinks
@@ -684,6 +691,7 @@ Run                                               Insertion   Skew      Sinks
 fourth tree, placement estimates                  3.271 ns    0.300 ns  4,200, 16 on macros
 fifth tree with leaf buffers, routed, 4f5a5b4     3.682 ns    0.501 ns  4,224, 16 on macros
 sixth tree at the default rule, routed            3.450 ns    0.381 ns  4,224, 16 on macros
+release 1.5's tree, sign-off's wires              3.647 ns    0.569 ns  4,224, 16 on macros
 limit                                             3.5 ns      0.6 ns
 ================================================  ==========  ========  =====================
 

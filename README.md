@@ -16,17 +16,23 @@ gated, which draws 30.80 mW on the workload against 68.11 mW.
 
 ## Targets and results
 
-The figures are the clean run of `make signoff` at 6dc7d0f, which holds every
-pixel reset of the tests at its 100 ns minimum
-([Reset minimum in every test](runs/reset_minimum.rst)). Its six layouts equal
-those of release 1.5 (42214b5, [Release 1.5](runs/signoff_11.rst)) byte for
-byte. The five released ones equal release
+The figures are the clean run of `make signoff` at 65261d7
+([Clock-path slew on sign-off's wires](runs/clock_slew_signoff_wires.rst)).
+Five of its six layouts equal those of release 1.5 (42214b5,
+[Release 1.5](runs/signoff_11.rst)) byte for byte; the compact derivative's
+farthest west arm of the clock tree moved, and its figures are that run's. The
+five released ones equal release
 1.4.1's, which equal 1.4's and, for the four released before,
 1.3's, so their figures are those recorded in 1.2 and 1.3; the faster grade's
 equal its record run at 3156c11 ([layout record](runs/fast_layout.rst)), and
 the power recovery stepping's its `--record` sign-off at b0ebe84
-([Sign-off of the power recovery stepping](runs/lp_signoff.rst)). Every record
-check of release 1.5 passed against those rows. Figures through the SRAMs rest
+([Sign-off of the power recovery stepping](runs/lp_signoff.rst)). The clock
+rows are the routed clock report on each build's sign-off wires (d83da6e
+onward): in that run for four builds, and for the faster grade and the
+stepping on the same layouts at e250325 with sign-off's electrical check
+run for the wires. Before, the report read the ECO stage's own, lighter
+extraction.
+Figures through the SRAMs rest
 on the macro's typical-only Liberty view and are estimates. The base's and
 metal-only revision's falling-edge read figures are
 `scripts/macro_clock_timing.tcl` on release 1.4.1's sign-off runs. The revisions' own ECO
@@ -34,19 +40,19 @@ targets and other figures are in [Releases](runs/releases.rst).
 
 | Target (specification) | Limit | Base | Channel protection | Metal-only | Compact | Faster grade | Power recovery stepping | Source |
 |---|---|---|---|---|---|---|---|---|
-| run record (commit) | | 6dc7d0f, as release 1.5 (42214b5) and 1.2 (afa50a3) | same | same | 6dc7d0f, as release 1.5 and 1.3 (77bf89d) | 6dc7d0f, as release 1.5 and its record run (3156c11) | 6dc7d0f, as release 1.5 and its --record sign-off at b0ebe84 | |
+| run record (commit) | | 65261d7, as release 1.5 (42214b5) and 1.2 (afa50a3) | same | same | 65261d7, arm moved | 65261d7, as release 1.5 and its record run (3156c11) | 65261d7, as release 1.5 and its --record sign-off at b0ebe84 | |
 | pix_clk setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | +0.396 ns | +0.067 ns | +0.055 ns | +0.343 ns | +0.313 ns at 10 ns | +0.720 ns | sign-off slack |
 | hold, func, ff_n40C_1v95 (ss) | slack >= 0 | +0.122 ns (+0.476) | +0.121 ns (+0.481) | +0.121 ns (+0.481) | +0.113 ns (+0.455) | +0.114 ns (+0.455) | +0.115 ns (+0.381) | sign-off slack |
 | shift (25 MHz) setup, ss | slack >= 0 | +0.396 ns | +0.287 ns | +0.180 ns | +0.865 ns | +6.248 ns | +1.111 ns | sign-off slack |
 | hold uncertainty | 50 ps | 50 ps on both clocks | 50 ps | 50 ps | 50 ps | 50 ps | 50 ps | constraints/colorsep_func.sdc, sign-off sdc |
-| pixel input budget 4.4 ns, worst setup / hold, func (shift) | slack >= 0 | +0.544 / +0.673 (+22.333 / +0.673) | +0.067 / +0.665 (+21.856 / +0.665) | +0.055 / +0.668 (+21.844 / +0.668) | +0.456 / +0.689 (+22.245 / +0.689) | +0.491 / +0.678 (+23.991 / +0.678) | +1.010 / +0.688 (+22.799 / +0.688) | `make signoff_figures` and forms |
-| pixel output budget 5.0 ns, worst setup / hold, func (shift) | slack >= 0 | +1.546 / +1.288 (+23.935 / +1.288) | +1.532 / +1.298 (+23.921 / +1.298) | +1.531 / +1.299 (+23.920 / +1.299) | +1.027 / +1.269 (+23.416 / +1.269) | +0.839 / +1.197 (+24.939 / +1.197) | +1.319 / +1.243 (+23.708 / +1.243) | `make signoff_figures` and forms |
+| pixel input budget 4.4 ns, worst setup / hold, func (shift) | slack >= 0 | +0.544 / +0.673 (+22.333 / +0.673) | +0.067 / +0.665 (+21.856 / +0.665) | +0.055 / +0.668 (+21.844 / +0.668) | +0.420 / +0.765 (+22.209 / +0.765) | +0.491 / +0.678 (+23.991 / +0.678) | +1.010 / +0.688 (+22.799 / +0.688) | `make signoff_figures` and forms |
+| pixel output budget 5.0 ns, worst setup / hold, func (shift) | slack >= 0 | +1.546 / +1.288 (+23.935 / +1.288) | +1.532 / +1.298 (+23.921 / +1.298) | +1.531 / +1.299 (+23.920 / +1.299) | +1.002 / +1.292 (+23.391 / +1.292) | +0.839 / +1.197 (+24.939 / +1.197) | +1.319 / +1.243 (+23.708 / +1.243) | `make signoff_figures` and forms |
 | AHB budget 10 ns, inputs, worst setup / hold, func (shift) | slack >= 0 | +6.777 / +0.557 (+26.177 / +0.557) | +6.776 / +0.557 (+26.176 / +0.557) | +6.776 / +0.557 (+26.176 / +0.557) | +5.690 / +0.516 (+25.090 / +0.516) | +6.840 / +0.539 (+26.240 / +0.539) | +5.787 / +0.586 (+25.187 / +0.586) | `make signoff_figures` and forms |
 | AHB budget 10 ns, outputs, worst setup / hold, func (shift) | slack >= 0 | +7.727 / +1.039 (+27.127 / +1.039) | +7.725 / +1.040 (+27.125 / +1.040) | +7.725 / +1.040 (+27.125 / +1.040) | +7.788 / +1.029 (+27.188 / +1.029) | +7.583 / +1.039 (+26.983 / +1.039) | +7.603 / +1.000 (+27.003 / +1.000) | `make signoff_figures` and forms |
-| clock insertion, every sink incl. SRAM clock pins, ss | 3.5 ns | 3.497 ns | 3.423 ns | 3.443 ns | 3.410 ns | 3.359 ns | 3.290 ns (3.40 ns aimed at, reached) | `make clock_report_routed` and forms |
-| clock skew, every sink, ss | 0.6 ns | 0.437 ns | 0.394 ns | 0.399 ns | 0.444 ns | 0.466 ns | 0.449 ns | `make clock_report_routed` and forms |
-| clock-path transition, every tree pin, ss (tt, ff), both modes | 0.75 ns (constraints) | 0.736 ns (0.566, 0.509) | 0.712 ns (0.548, 0.493) | 0.728 ns (0.559, 0.503) | 0.696 ns (0.499, 0.431) | 0.629 ns (0.471, 0.421) | 0.628 ns (0.470, 0.419) | `make clock_report_routed` and forms |
-| register clock-pin slew, tt (ss, ff) | 150 ps | 141 ps (210, 111) | 143 ps (213, 112) | 144 ps (215, 113) | 148 ps (222, 116) | 138 ps (205, 111) | 142 ps (211, 111) | clock report, sign-off clocks |
+| clock insertion, every sink incl. SRAM clock pins, ss, sign-off's wires | 3.5 ns | 3.647 ns, missed | 3.638 ns, missed | 3.657 ns, missed | 3.550 ns, missed | 3.487 ns | 3.380 ns (3.290 ns on the stage's own wires, where 3.40 ns was aimed at) | `make clock_report_routed` and forms |
+| clock skew, every sink, ss, sign-off's wires | 0.6 ns | 0.569 ns | 0.554 ns | 0.568 ns | 0.577 ns | 0.588 ns | 0.513 ns | `make clock_report_routed` and forms |
+| clock-path transition, every tree pin, ss (tt, ff), both modes, sign-off's wires | 0.75 ns (constraints) | 0.800 ns (0.520, 0.375), missed | 0.791 ns (0.513, 0.373), missed | 0.806 ns (0.524, 0.379), missed | 0.703 ns (0.458, 0.326) | 0.687 ns (0.439, 0.309) | 0.676 ns (0.431, 0.303) | `make clock_report_routed` and forms |
+| register clock-pin slew, tt (ss, ff), sign-off's wires | 150 ps | 124 ps (196, 94) | 126 ps (199, 96) | 127 ps (201, 96) | 131 ps (207, 99) | 128 ps (201, 97) | 127 ps (201, 96) | clock report, sign-off clocks |
 | throughput, sustained workload | 4 cycles a pixel | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | sign-off bench |
 | latency, accept to output valid | 22 cycles | 20 | 20 | 20 | 20 | 20 | 20 | sign-off bench |
 | outline 1.3:1, 46% start, die area goal | 5,800,000 um2 | 2740.68 x 2113.44 um, 5,792,263 um2 | same | same | not its target: the slot below | the base's slot: 2740.68 x 2113.44 um, pins, core and grid equal to the base's | the base's slot, as the grade's | sign-off goals, `make floorplan_check` |
@@ -68,7 +74,7 @@ targets and other figures are in [Releases](runs/releases.rst).
 | macro clock pins pulse exactly at the edges where a select is low, but the first after a reset | assertion holds | | | | | | every bench run from zero, all-ones and random starts (36); held-open and per-port copies caught | `make lp_gate_assertion` and its self-test |
 | macro clock gates' enable checks, ss (ff) | slack >= 0 | | | | | | setup +8.108 ns, hold +1.151 ns (+0.339) | `make lp_macro_clock_timing` |
 | falling-edge read, macro pin to capture registers, worst of 16 ports, ss | slack >= 0 | +3.127 ns | | +3.131 ns | | | +3.031 ns | `make lp_macro_clock_timing`, `macro_clock_timing_reference` |
-| cell area | | 432,378 um2 | 434,415 um2 | 434,415 um2 | 449,317 um2 | 475,692 um2 | 447,683 um2 | sign-off placement |
+| cell area | | 432,378 um2 | 434,415 um2 | 434,415 um2 | 449,422 um2 | 475,692 um2 | 447,683 um2 | sign-off placement |
 | wire length | | 2.90 m | 2.98 m | 2.99 m | 3.12 m | 3.10 m | 2.95 m | sign-off routing |
 
 ## Closed and open
@@ -76,11 +82,55 @@ targets and other figures are in [Releases](runs/releases.rst).
 Release 1.5 signs off all six builds: the base, the channel protection and
 metal-only revisions, the compact derivative, the faster grade and the power
 recovery stepping each give SIGNOFF PASS with the release bars, from one clean
-checkout of 42214b5. Every pixel reset of the tests now lasts its 100 ns
-minimum, and a clean run of the same kind at 6dc7d0f gives SIGNOFF PASS on all six
-again, with the same layouts
-([Reset minimum in every test](runs/reset_minimum.rst)). In both runs every
-project check passes but these, listed in
+checkout of 42214b5. In the clean run at 65261d7, with the compact
+derivative's tree changed and the other five layouts unchanged, the base, both
+revisions and the derivative give SIGNOFF PASS; the faster grade and the
+stepping were still being signed off when this was written ([Clock-path slew on sign-off's wires](runs/clock_slew_signoff_wires.rst)).
+
+### Known issues
+
+The constraints limit clock-path slew to 0.75 ns. Sign-off's electrical check
+does not show a miss of that limit, and the project's routed clock report,
+which reads every tree pin at each corner in both modes, read the ECO stage's
+own extraction until d83da6e. On sign-off's wires (clean run at 65261d7, both
+modes) the release 1.5 trees of three builds break it at ss, on the four arm
+inverters at the spine's centre, all fed by the centre trunk. They stay
+unmet:
+
+- colorsep:electrical:slew/func/ss_100C_1v60 and
+  colorsep:electrical:slew/shift/ss_100C_1v60: 4 pins over, worst
+  `clk_arm_1_0_cell/A` 0.800 ns (limit 0.75).
+- colorsep-eco:electrical:slew/func/ss_100C_1v60 and
+  colorsep-eco:electrical:slew/shift/ss_100C_1v60: 4 pins over, worst
+  `clk_arm_1_0_cell/A` 0.791 ns.
+- colorsep-metal:electrical:slew/func/ss_100C_1v60 and
+  colorsep-metal:electrical:slew/shift/ss_100C_1v60: 4 pins over, worst
+  `clk_arm_1_0_cell/A` 0.806 ns.
+
+The trunk's inverter drives 2.56 mm of wire from the pin in the south-west
+corner, and the wire's own RC, not the arms, sets the far end's slew. The
+change that met the limit on the base (a buffer at the pin and the centre
+trunk's inverter moved 1.06 mm along its route: 0.700 ns) moved the centre's
+clock against the west's, and the channel protection revision's ECO then
+missed setup by 0.121 ns, so the base and both revisions keep their released
+tree. The compact derivative's miss (colorsep-compact, 1 pin over, 0.755 ns at
+`clk_arm_0_3_cell/A`) is closed: its farthest west arm moved beside the
+trunk's route, and it reads 0.703 ns in both modes.
+
+The same report shows pix_clk insertion over its 3.5 ns limit on four builds,
+which the lighter extraction had read under it (3.497, 3.423, 3.443 and
+3.410 ns): the base 3.647 ns, the channel protection revision 3.638 ns, the
+metal-only revision 3.657 ns and the compact derivative 3.550 ns (3.551 ns
+before its arm moved). The
+faster grade (3.487 ns) and the stepping (3.380 ns) meet it. These stay unmet.
+`make signoff` therefore fails on `clock_report_routed`,
+`eco_clock_report_routed`, `metal_clock_report_routed` and
+`compact_clock_report_routed`; they stand here and not in signoff/pending,
+whose rows name sign-off's own checks.
+
+### Other open items
+
+In the clean run every other project check passes but these, listed in
 [signoff/pending](signoff/pending):
 
 - `equivalence_final`, `eco_equivalence`, `metal_equivalence`, `compact_equivalence`, `fast_equivalence`, `lp_equivalence`: the direct proof of each final netlist gives no verdict in 1800 s. The two-step proofs pass and stand in ([Final netlists proved in two steps](runs/equivalence_two_step.rst)).
@@ -100,16 +150,15 @@ Also open, outside `make signoff` and CI:
   ([Crossing at its delay bounds](runs/crossing_bounds.rst),
   [Reset minimum in every test](runs/reset_minimum.rst)).
 
-The crossing's two figures were derived again at the crossing bounds in this
-release: the handshake assertion's window (six `hclk` edges, five in the
-faster grade) and the minimum length of `pix_rst_n` (100 ns, `hresetn` 60 ns).
-No netlist or layout changed. The power figure of 30.80 mW is over the whole
+Release 1.5 derived the crossing's two figures again at the crossing bounds:
+the handshake assertion's window (six `hclk` edges, five in the faster grade)
+and the minimum length of `pix_rst_n` (100 ns, `hresetn` 60 ns). The power figure of 30.80 mW is over the whole
 workload run, which streams pixels for about 19 us of its 815 us. An engine
 that streams without a pause draws about 49 mW
 ([Specification](doc/specification.rst), Power recovery stepping).
 
-Margins short of their aims: the base's tree keeps 3 ps of its 3.5 ns insertion
-limit, the grade's divide step +0.816 ns against +1.10 ns expected, and one
+Margins short of their aims: the base's tree keeps 31 ps of its 0.6 ns skew
+limit on sign-off's wires, the grade's divide step +0.816 ns against +1.10 ns expected, and one
 control mutant of the grade survives the testbench, proved unreachable. These
 and other limits are listed under each release in Releases.
 
@@ -145,7 +194,8 @@ spare map is judged on its final layout in `make signoff`, because at
 placement the spares are 4.12% of its cells, over the 4% that the final
 layout keeps (3.86%). In a clean clone with an empty HOME it passed 28 of 28
 steps at 42214b5 (30 min, beside the release run), at d16741b (26 min), at
-6dc7d0f (28 min, beside the clean sign-off) and at 9aea2d6 (32 min).
+6dc7d0f (28 min, beside the clean sign-off), at 9aea2d6 (32 min) and at
+65261d7 (47 min, beside the clean sign-off).
 
 ## Releases
 
