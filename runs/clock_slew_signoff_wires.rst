@@ -148,17 +148,16 @@ channel protection  SIGNOFF PASS    30 passed
 metal-only          SIGNOFF PASS    30 passed
 compact             SIGNOFF PASS    29 passed; setup +0.343 ns, hold +0.113 ns (ff),
                                     cell area 449,422 um2 (449,317 before)
-faster grade        not yet read    release 1.5's layout; still running when this
-                                    was written
-stepping            not yet read    release 1.5's layout; queued when this was
-                                    written
+faster grade        SIGNOFF PASS    29 passed
+stepping            SIGNOFF PASS    29 passed
 ==================  ==============  =================================================
 
 The routed clock report on each build's sign-off wires (``make
 clock_report_routed`` and its forms in the run for the functional mode; the
 shift mode of the four failing builds read with the same script and wires
 afterwards, since the recipe at 65261d7 stopped at the first mode that failed,
-which 5b64946 mends):
+which 5b64946 mends; that recipe, run on the base of this clean run, read
+both modes and failed):
 
 =================  ============  ==========  ====================================  =========================
 Build              Insertion     Skew        Worst tree pin, ss (tt, ff),          Register clock pins, tt
@@ -169,13 +168,10 @@ channel            3.638 ns      0.554 ns    0.791 ns (0.513, 0.373); 4 over    
 protection
 metal-only         3.657 ns      0.568 ns    0.806 ns (0.524, 0.379); 4 over       127 ps (201, 96)
 compact            3.550 ns      0.577 ns    0.703 ns (0.458, 0.326)               131 ps (207, 99)
-faster grade (2)   3.487 ns      0.588 ns    0.687 ns (0.439, 0.309)               128 ps (201, 97)
-stepping (2)       3.380 ns      0.513 ns    0.676 ns (0.431, 0.303)               127 ps (201, 96)
+faster grade       3.487 ns      0.588 ns    0.687 ns (0.439, 0.309)               128 ps (201, 97)
+stepping           3.380 ns      0.513 ns    0.676 ns (0.431, 0.303)               127 ps (201, 96)
 limit              3.5 ns        0.6 ns      0.75 ns                               150 ps
 =================  ============  ==========  ====================================  =========================
-
-(2) On the same layout in the build of main at e250325, with ``signoff run
---only electrical`` for the wires (functional mode).
 
 The compact derivative's port budgets (``make compact_signoff_figures``):
 pixel input +0.420 / +0.765 ns (+0.456 / +0.689 before), pixel output

@@ -27,11 +27,8 @@ five released ones equal release
 equal its record run at 3156c11 ([layout record](runs/fast_layout.rst)), and
 the power recovery stepping's its `--record` sign-off at b0ebe84
 ([Sign-off of the power recovery stepping](runs/lp_signoff.rst)). The clock
-rows are the routed clock report on each build's sign-off wires (d83da6e
-onward): in that run for four builds, and for the faster grade and the
-stepping on the same layouts at e250325 with sign-off's electrical check
-run for the wires. Before, the report read the ECO stage's own, lighter
-extraction.
+rows are the routed clock report on each build's sign-off wires in that run
+(d83da6e onward); before, it read the ECO stage's own, lighter extraction.
 Figures through the SRAMs rest
 on the macro's typical-only Liberty view and are estimates. The base's and
 metal-only revision's falling-edge read figures are
@@ -84,8 +81,8 @@ metal-only revisions, the compact derivative, the faster grade and the power
 recovery stepping each give SIGNOFF PASS with the release bars, from one clean
 checkout of 42214b5. In the clean run at 65261d7, with the compact
 derivative's tree changed and the other five layouts unchanged, the base, both
-revisions and the derivative give SIGNOFF PASS; the faster grade and the
-stepping were still being signed off when this was written ([Clock-path slew on sign-off's wires](runs/clock_slew_signoff_wires.rst)).
+revisions, the derivative, the faster grade and the stepping all give SIGNOFF
+PASS ([Clock-path slew on sign-off's wires](runs/clock_slew_signoff_wires.rst)).
 
 ### Known issues
 
