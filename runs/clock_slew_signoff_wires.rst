@@ -178,6 +178,13 @@ pixel input +0.420 / +0.765 ns (+0.456 / +0.689 before), pixel output
 +1.002 / +1.292 ns (+1.027 / +1.269), AHB inputs and outputs, the divide
 step (+2.168 / +2.297 ns), power (68.26 mW) and static drop (0.17%) as before.
 
+The closing line: 92 passed, 11 failed, in 15,594 s (4 h 20 min, CI beside it
+for 47 min). The failures are the four routed clock reports above (base, both
+revisions, compact), the six direct proofs of the final netlists, which gave
+no verdict in 1800 s, and ``fast_config_mutant_equivalence``; the last seven
+are in signoff/pending as before, with their stand-ins passing. Every other
+project check passed, the gate-level runs among them.
+
 CI (``.ci/run`` in a clean clone of 65261d7 with an empty HOME, beside the
 sign-off): 28 of 28 steps in 47 min.
 

@@ -123,7 +123,8 @@ faster grade (3.487 ns) and the stepping (3.380 ns) meet it. These stay unmet.
 `make signoff` therefore fails on `clock_report_routed`,
 `eco_clock_report_routed`, `metal_clock_report_routed` and
 `compact_clock_report_routed`; they stand here and not in signoff/pending,
-whose rows name sign-off's own checks.
+whose rows name sign-off's own checks. The clean run's closing line is 92
+passed, 11 failed: these four and the seven below.
 
 ### Other open items
 
