@@ -161,9 +161,7 @@ clock_report: $(LAYOUT_DIR)/6_post_cts.odb | $(LAYOUT_SRAM_LIB)
 	IN_DB=$< $(call run_layout,scripts/clock_report.tcl,$(LAYOUT_DIR)/6_post_cts.clock_report.log)
 
 # The same on the routed layout, in each mode, on the wires that the sign-off run extracted
-# (maximum RC at ss, minimum at ff), so the build's sign-off runs first. The layout stages'
-# own extraction gives long nets 7 to 17% less capacitance, and read at every corner it
-# passed trunk inputs that reach 0.80 ns of slew at ss on sign-off's wires. Both modes run,
+# (maximum RC at ss, minimum at ff), so the build's sign-off runs first. Both modes run,
 # and the step fails if either fails.
 clock_report_routed: $(FINAL).odb | $(LAYOUT_SRAM_LIB)
 	test $(SIGNOFF_RUN)/layout/final.odb -nt $(FINAL).def || { echo "$(SIGNOFF_RUN) is older than $(FINAL).def, run the sign-off first" >&2; exit 1; }

@@ -68,19 +68,14 @@ set spare_fabric_clock hclk
 set spare_reach 150.0
 
 # Clock tree
-# One clkbuf_16 at the pin drives both trunk inverters, so the port's driver sees its small
+# One clkbuf_16 at the pin drives the trunk inverters, so the port's driver sees its small
 # input (7 fF against two clkinv_16 inputs of 38 fF and their wire) and the trunks get a
-# sharp edge. The trial tree on the first placement read 3.270 ns of insertion with it and
-# 3.313 ns without, and 0.635 ns against 0.648 ns of tree-pin slew at ss.
+# sharp edge.
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-
-# Tree cells moved on the routed layout
-# On sign-off's extraction of the routed derivative (the layout of release 1.5), the west
-# trunk gave its farthest arm, in the north quarter, 0.755 ns of slew at ss, over the
-# constraints' 0.75 ns on clock paths. That arm stood at the middle of its taps, 510 um east
-# of the trunk's route up the west region. It moves beside the route, which takes that wire
-# off the trunk and puts it behind the arm: sign-off's wires then give 0.703 ns of tree-pin
-# slew at ss, 0.577 ns of skew (0.510 before) and 3.550 ns of insertion (3.551 before). A
-# buffer at the arm's branch gave 0.702 ns but 0.734 ns of skew, and the trunk's inverter
-# moved 0.72 mm along its route 3.746 ns of insertion.
-set clock_tree_moves {clk_arm_0_3 330.0 1590.0}
+# The taps in the east column's channels get arms of their own at the centre, and the four
+# arms of the channels and the east region hang on a trunk of their own from the pin, as in
+# the faster grade; the two northern quarters of the west take a fourth trunk. The
+# base's two trunks put the derivative's latest sinks over the 3.5 ns insertion limit on
+# sign-off's wires (runs/clock_limits_signoff.rst).
+set clock_east_arms apart
+set clock_tree_moves {}

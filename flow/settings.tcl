@@ -154,20 +154,12 @@ set clock_pad_window 0.30
 set clock_pad_rounds 12
 # Tree cells moved on the routed layout
 # The ECO stage moves each tree cell of clock_tree_moves to the place given (um), along its
-# routed wires. The base moves none, and its centre trunk breaks the constraints' 0.75 ns
-# on clock paths at ss: on sign-off's extraction of the routed base (the layout of release
-# 1.5) its four arm inputs read 0.800 ns. The trunk's inverter stands at the pin in the
+# routed wires. The base moves none. Its centre trunk's inverter stands at the pin in the
 # south-west corner and drives 2.56 mm of wire, 0.45 pF and 723 ohm, up the west region and
-# east to the spine; the wire outweighs the arms' 0.16 pF. Every change tried that met the
-# limit moved the centre's clock against the west's, and the base's tree keeps 31 ps of skew
-# and the channel protection revision 67 ps of setup in hand (runs/clock_slew_signoff_wires):
-# - a second trunk from the pin for two of the arms: 0.803 ns on the new trunk, insertion
-#   3.870 ns;
-# - a buffer halfway along the trunk: 0.712 ns, skew 0.745 ns;
-# - a buffer at the pin before both trunks and the centre trunk's inverter moved 1.06 mm
-#   along its route: 0.700 ns, skew 0.500 ns, insertion 3.596 ns, but the channel
-#   protection revision's ECO then missed setup by 0.121 ns on the stage's own extraction,
-#   and by 0.047 ns with a pad before the limiter's result leaf.
+# east to the spine. On sign-off's wires the four arm inputs at its end break the
+# constraints' 0.75 ns on clock paths at ss, and the latest sinks the 3.5 ns insertion
+# limit; both stand in signoff/pending, and the trees tried against them are in
+# runs/clock_limits_signoff.rst.
 set clock_tree_moves {}
 set leaf_skew 0.25
 set insertion_limit 3.5

@@ -27,8 +27,8 @@ if {[catch {
   # Wires
   # PARASITICS_DIR names a folder with one SPEF for each corner, named as the kit's Liberty
   # files end: sign-off's extraction, maximum RC at ss and minimum at ff. It gives long nets
-  # 7 to 17% more capacitance than the layout stages' own, whose slow file, read at every
-  # corner through SPEF_FILE, passed tree pins at 0.736 ns that reach 0.80 ns on sign-off's.
+  # 7 to 17% more capacitance than the layout stages' own slow file, which SPEF_FILE may
+  # name instead, read at every corner.
   # Without either, the wires are estimated from the placement.
   set corner_files {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
   if {[info exists ::env(PARASITICS_DIR)]} {
