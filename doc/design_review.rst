@@ -147,7 +147,9 @@ Findings on the plan
      - L
      - A trial tree on the first placement measures the insertion before the
        floorplan is built on.
-     - The insertion and skew script on the trial tree.
+     - The insertion and skew script on the trial tree, and ``make
+       clock_report_routed`` on the routed layout, which fails: 3.647 ns on
+       sign-off's wires (clean run at 2f06fcb), open in signoff/pending.
    * - 13
      - Port 1's controls (``addr1``, ``csb1``, ``clk1``) lie at the end of each
        macro away from port 0's, and the early plan had no place for their
@@ -468,13 +470,13 @@ something unstated.
        frozen tree over its skew limit.
      - H
      - Those figures predate the routed tree. On sign-off's wires (clean run
-       at 65261d7) the base's routed tree reads 3.647 ns of insertion and
+       at 2f06fcb) the base's routed tree reads 3.647 ns of insertion and
        0.569 ns of skew. The revision keeps the tree's cells, places, sinks
        and wires, held through the ECO's routes, and reads 3.638 ns and
-       0.554 ns. Skew is met; insertion is over its 3.5 ns limit on both, a
-       known issue (Clock-path slew on sign-off's wires). On the ECO stage's
-       lighter extraction they had read 3.497 and 3.423 ns (Channel
-       protection ECO stage, run 13).
+       0.554 ns. Skew is met; insertion is over its 3.5 ns limit on both, and
+       the tree pins at the centre trunk's end over the 0.75 ns clock-path
+       limit, so neither build is signed off. Both misses stand in
+       signoff/pending (Clock insertion and clock-path slew at sign-off).
      - ``make clock_report_routed``, ``make eco_clock_report_routed`` and
        ``make eco_clock_wires``.
    * - E15
@@ -637,8 +639,8 @@ check that covers it; the figures are those of the runs named.
        150 um. Each cluster holds every gate kind that the two ECOs took, fa_1
        and nor2b_1 among them. The share is taken at the 132 clusters that the
        reach needs.
-     - ``make compact_spare_map`` (every site within 130.3 um, spares 2.60% of
-       the cell area), seen to fail on the channel protection revision's DEF
+     - ``make compact_spare_map`` (every site within 130.3 um, spares 2.62% of
+       the cell area in the clean run at 2f06fcb), seen to fail on the channel protection revision's DEF
        (runs/compact_layout.rst).
    * - C5
      - The plan counted 1,024 bits into the spine; 512 captured bits cross in

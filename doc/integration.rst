@@ -95,9 +95,11 @@ functional constraints add two-cycle paths from LIMIT and PROTECT into the
 limiter's cycle 12 registers. At sign-off (release 1.1, ss_100C_1v60) the
 base reads +0.396 ns of setup slack and the revision +0.067 ns. The
 revision keeps every clock net and SRAM pin wire of the base exactly as
-routed, and on sign-off's wires (clean run at 65261d7) its pix_clk insertion
+routed, and on sign-off's wires (clean run at 2f06fcb) its pix_clk insertion
 reads 3.638 ns against the base's 3.647 ns: the nets that its ECO routes again keep a free track
-beside the tree, which the base's own route does not. Each revision's timing
+beside the tree, which the base's own route does not. Both are over the 3.5 ns
+limit, and both trees break the 0.75 ns clock-path limit at ss, so neither
+build is signed off (README, Known issues). Each revision's timing
 models come from its own extraction, so a chip timed with the base's views
 must take the revision's views when it takes that revision.
 
@@ -313,34 +315,34 @@ of the west macro column, which starts at x = 330.3 um.
 Timing and power against the base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At sign-off (the clean run at 65261d7, after the farthest west arm of the tree
-moved, runs/clock_slew_signoff_wires.rst; ss_100C_1v60 unless named):
+At sign-off (the clean run at 2f06fcb, with the tree on five trunks,
+runs/clock_limits_signoff.rst; ss_100C_1v60 unless named):
 
 =================================================  ================  ================
 Figure                                             Compact           Base (1.2)
 =================================================  ================  ================
-pix_clk setup, func                                +0.343 ns         +0.396 ns
+pix_clk setup, func                                +0.477 ns         +0.396 ns
 hold, func, ff                                     +0.113 ns         +0.122 ns
-pixel input budget, setup / hold                   +0.420 / +0.765   +0.544 / +0.673
-pixel output budget, setup / hold                  +1.002 / +1.292   +1.546 / +1.288
-AHB inputs, setup / hold                           +5.690 / +0.516   +6.777 / +0.557
-AHB outputs, setup / hold                          +7.788 / +1.029   +7.727 / +1.039
-pix_clk insertion, every sink (1)                  3.550 ns          3.647 ns
-pix_clk skew, every sink (1)                       0.577 ns          0.569 ns
-tree-pin transition, ss (1)                        0.703 ns          0.800 ns
-power on the workload, tt                          68.26 mW          68.1 mW
+pixel input budget, setup / hold                   +0.746 / +0.595   +0.544 / +0.673
+pixel output budget, setup / hold                  +0.860 / +1.216   +1.546 / +1.288
+AHB inputs, setup / hold                           +5.680 / +0.517   +6.777 / +0.557
+AHB outputs, setup / hold                          +7.776 / +1.025   +7.727 / +1.039
+pix_clk insertion, every sink (1)                  3.350 ns          3.647 ns
+pix_clk skew, every sink (1)                       0.494 ns          0.569 ns
+tree-pin transition, ss (1)                        0.639 ns          0.800 ns
+power on the workload, tt                          67.68 mW          68.1 mW
 static drop, worse rail                            0.17%             0.20%
 =================================================  ================  ================
 
-(1) The routed clock report on each build's sign-off wires. The derivative and
-the base miss the 3.5 ns insertion limit there, and the base the 0.75 ns
-clock-path limit (README, Known issues).
+(1) The routed clock report on each build's sign-off wires. The derivative
+meets the 3.5 ns insertion limit and the 0.75 ns clock-path limit there; the
+base misses both and is not signed off (README, Known issues).
 
-Every port budget keeps at least 0.42 ns at ss. The pixel links and the AHB
-inputs keep less slack than on the base, the AHB outputs a little more; the
-worst path of each group is in the sign-off report (slack check). Power is the
-base's within 0.2 mW. The wire length is 3.12 m against the base's 2.90 m,
-0.22 m more; the derivative also carries the 132 spare clusters' tie nets
+Every port budget keeps at least 0.51 ns at ss. The pixel output and the AHB
+inputs keep less slack than on the base, the pixel input and the AHB outputs
+a little more; the worst path of each group is in the sign-off report (slack
+check). Power is the base's within 0.5 mW. The wire length is 3.11 m against
+the base's 2.90 m, 0.21 m more; the derivative also carries the 132 spare clusters' tie nets
 over the whole core. A chip timed with another revision's views must take the
 derivative's own views with it.
 
@@ -355,7 +357,7 @@ registers on the pixel clock's own net and one beside the AHB slave on
 ``hclk``). Every site of the core outside the macros lies within 130.3 um
 (Manhattan) of an unused spare gate, inside the 150 um that the ECO stage
 reaches, so a later metal-only change can find gates anywhere; the spares take
-2.60% of the standard-cell area. Flops are scarcer: registers behind a clock
+2.62% of the standard-cell area (clean run at 2f06fcb). Flops are scarcer: registers behind a clock
 gate sit on gated leaves, which a spare flop cannot join, so a change that
 needs a new register away from those nine clusters needs new cells.
 ``make compact_spare_map`` lists the clusters and kinds in
@@ -400,8 +402,9 @@ static drop, worse rail                            0.23%               0.20%
 =================================================  ==================  ==================
 
 (1) The routed clock report on each build's sign-off wires, clean run at
-65261d7. Both the base's and the metal-only revision's tree break the 0.75 ns
-clock-path limit and the 3.5 ns insertion limit there (README, Known issues).
+2f06fcb. Both the base's and the metal-only revision's tree break the 0.75 ns
+clock-path limit and the 3.5 ns insertion limit there, and neither build is
+signed off (README, Known issues).
 
 The pixel links keep the requirements' 4.4 and 5.0 ns outside the block at
 100 MHz, with 0.49 ns and 0.84 ns in hand inside. The chip's own paths to the
@@ -473,8 +476,9 @@ power on the workload, tt                          30.80 mW            68.11 mW
 =================================================  ==================  ==================
 
 (1) The routed clock report on each build's sign-off wires, clean run at
-65261d7. Both the base's and the metal-only revision's tree break the 0.75 ns
-clock-path limit and the 3.5 ns insertion limit there (README, Known issues).
+2f06fcb. Both the base's and the metal-only revision's tree break the 0.75 ns
+clock-path limit and the 3.5 ns insertion limit there, and neither build is
+signed off (README, Known issues).
 
 The power on the workload falls by 37.3 mW. Nearly all of it is the macros'
 clock pins, which now pulse only at the edges where a port samples an access.

@@ -679,11 +679,12 @@ on the wires that the build's sign-off run extracted for each corner
 (sky130A's maximum rules at ss_100C_1v60, minimum at ff_n40C_1v95, nominal at
 tt_025C_1v80, with the kit's via resistances), with propagated clocks and the
 5% late derate, and holds every tree pin to the constraints' clock-path slew
-limit at each corner in both modes. Before d83da6e it read the ECO stage's own
-extraction, which gives long nets 7 to 17% less capacitance, at every corner;
-on sign-off's wires the released tree reads later and its centre trunk's arm
-inputs break the slew limit (Clock-path slew on sign-off's wires, in the
-project's runs).
+limit at each corner in both modes. On those wires the base's tree misses the
+3.5 ns insertion limit and, at the four arm inputs at the end of its centre
+trunk, the 0.75 ns clock-path limit at ss: its centre trunk's inverter stands at
+the pin and drives 2.56 mm of wire to the spine. Both misses stand in
+signoff/pending, and the base and its two revisions are not signed off (Clock
+insertion and clock-path slew at sign-off, in the project's runs).
 
 ================================================  ==========  ========  =====================
 Run                                               Insertion   Skew      Sinks
@@ -691,7 +692,7 @@ Run                                               Insertion   Skew      Sinks
 fourth tree, placement estimates                  3.271 ns    0.300 ns  4,200, 16 on macros
 fifth tree with leaf buffers, routed, 4f5a5b4     3.682 ns    0.501 ns  4,224, 16 on macros
 sixth tree at the default rule, routed            3.450 ns    0.381 ns  4,224, 16 on macros
-release 1.5's tree, sign-off's wires              3.647 ns    0.569 ns  4,224, 16 on macros
+routed tree, sign-off's wires, run at 2f06fcb     3.647 ns    0.569 ns  4,224, 16 on macros
 limit                                             3.5 ns      0.6 ns
 ================================================  ==========  ========  =====================
 
@@ -989,19 +990,18 @@ straps across the block fed only at their west and east ends, 35 straps a
 net, so 70 feed points a net in signoff/colorsep_compact.sources.toml, which
 ``make compact_power_sources`` holds to the layout.
 
-The clock tree is the base's structure and script: the placed trunk from the
-southwest corner to the middle of the spine, the arms, sectors and taps, and
-the project's own leaves, with the macro clock pins on the register tree. One
-``clkbuf_16`` at the pin now drives both trunk inverters, so the port's driver
-sees its small input and the trunks a sharp edge. The trial tree on the first
-placement, with every spare cluster and its flops in place, read 3.270 ns of
-insertion with that buffer against 3.313 ns without it. Two arms for each part
-gained 21 ps but broke 0.75 ns at eight arm inputs, and a third trunk for the
-east arms read 3.434 ns, so neither is used. On the placement with the final
-spare grid the trial tree reads 3.311 ns and 0.678 ns of tree-pin slew at ss:
-0.189 ns of insertion in hand, 11 ps short of the 0.2 ns aimed at, and 72 ps of
-slew, against 30 ps aimed at (Compact derivative, first placement, trial tree
-and layout).
+The clock tree is the faster grade's structure on the base's script: one
+``clkbuf_16`` at the pin drives five trunk inverters beside it, so the port's
+driver sees a small input and the trunks a sharp edge. The trunks feed the
+spine's arms, two arms of the east column's channels at the centre, the east
+region's arms and the west region's southern and northern halves; the arms
+drive sectors and taps, and the project's own leaves, with the macro clock
+pins on the register tree. With the base's two trunks the derivative's latest
+sinks hung on the long west and centre trunks, and on sign-off's wires its
+insertion broke the 3.5 ns limit. On the five trunks, the routed clock report
+on sign-off's wires (clean run at 2f06fcb) reads 3.350 ns of insertion,
+0.494 ns of skew and 0.639 ns of tree-pin slew at ss
+(Clock insertion and clock-path slew at sign-off).
 
 Spare cells are spread over the whole core for changes that are not known yet.
 Clusters stand on a grid whose rows run 126.5 um apart from the middle of the
@@ -1019,7 +1019,7 @@ leaves, and to the cluster nearest the AHB slave's registers, on ``hclk``:
 18 flops in 9 clusters, outside the scan chains. Every register behind a clock
 gate is on a gated leaf, which a spare flop cannot join. Every site of the
 core outside the macros lies within 130.3 um (Manhattan) of a spare gate, and
-the ECO stage's reach is 150 um; the spares take 2.60% of the standard-cell
+the ECO stage's reach is 150 um; the spares take 2.62% of the standard-cell
 area. ``make compact_spare_map`` reports both and fails on any site beyond
 150 um.
 

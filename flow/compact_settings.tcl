@@ -72,10 +72,10 @@ set spare_reach 150.0
 # input (7 fF against two clkinv_16 inputs of 38 fF and their wire) and the trunks get a
 # sharp edge.
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-# The taps in the east column's channels get arms of their own at the centre, and the four
-# arms of the channels and the east region hang on a trunk of their own from the pin, as in
-# the faster grade; the two northern quarters of the west take a fourth trunk. The
-# base's two trunks put the derivative's latest sinks over the 3.5 ns insertion limit on
-# sign-off's wires (runs/clock_limits_signoff.rst).
+# The taps in the east column's channels get two arms of their own at the centre, and five
+# trunk inverters at the pin drive the spine's arms, the channels', the east region's and
+# the west's southern and northern halves, as in the faster grade. The base's two trunks
+# put the derivative's latest sinks over the 3.5 ns insertion limit on sign-off's wires
+# (runs/clock_limits_signoff.rst).
 set clock_east_arms apart
 set clock_tree_moves {}

@@ -6,6 +6,15 @@ the RTL to GDS and their hand-off views, and passed the ``signoff`` command on
 each build that it signs off. Every figure through the SRAMs rests on the macro's typical-only Liberty
 view and is an estimate.
 
+The project's routed clock report reads each build's sign-off wires since
+d83da6e. On them the layouts of the base and of the channel protection and
+metal-only revisions, equal since release 1.2, and the compact derivative's of
+releases 1.3 to 1.5 miss the 3.5 ns ``pix_clk`` insertion limit and the
+constraints' 0.75 ns clock-path limit. No release signs those builds off; the
+faster grade (from release 1.4) and the power recovery stepping (1.5) are
+signed off. The layouts of releases 1.0 and 1.1 were not read on sign-off's
+wires.
+
 Release 1.5
 -----------
 
@@ -27,7 +36,12 @@ check of each.
     SIGNOFF PASS colorsep-lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
     96 passed, 7 failed
 
-All six builds are signed off. The release brings the power recovery
+The ``signoff`` command passed all six builds. The faster grade and the
+stepping are signed off. The base, the two revisions and the compact
+derivative of this release are not: on the wires of their sign-off runs their
+routed clock reports fail, with ``pix_clk`` insertion over 3.5 ns and tree
+pins over the constraints' 0.75 ns at ss on all four (Clock insertion and
+clock-path slew at sign-off). The release brings the power recovery
 stepping, the metal-only function with the SRAM clock pins gated, at 30.80 mW
 on the workload against 68.11 mW (Sign-off of the power recovery stepping).
 The crossing's handshake assertion checks a window derived from the crossing
