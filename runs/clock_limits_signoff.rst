@@ -84,8 +84,12 @@ out again on it (``make metal_gds`` in the scratch build):
      ``u_cfg_cdc._1299_/A2``. That net, from the repeater ``load_slew8871``
      that the ECO's repair added, is routed 2.42 mm long for a span of
      0.41 by 0.03 mm: west to x = 352 um, south to the core's edge at
-     y = 31 um, east and north again. Its global route runs straight east.
-     The cause of the detour was not found.
+     y = 31 um, east and north again. Its global route runs straight east
+     through the macro channel between banks 0 and 1. In that stretch of the
+     channel the five-trunk tree has 1.86 mm of clock wire on met3 against
+     1.39 mm with two trunks, and the ECO holds every clock wire with a free
+     track on each side; that the detour comes from there is likely but was
+     not shown.
 
    A broader form of the same rule (every net whose wires lie over such a pin,
    835 nets) gave -0.067 ns and 2.86 ns of slew on the same net, routed
@@ -172,6 +176,6 @@ Weaknesses
 
 - The five-trunk base was judged on one ECO stage run of each form; its
   revisions' closure on it was not pursued further, and the detour of the
-  patch's nets is not explained.
+  patch's net is not proved to come from the channel's clock wires.
 - The figures of the trials are from ``--only electrical,timing`` runs, not
   whole sign-off runs; the derivative's whole sign-off is the clean run's.
