@@ -82,6 +82,14 @@ signoff_11 (42214b5) fast   make signoff, release, PASS   +0.313        0       
 signoff_11 (42214b5) lp     make signoff, release, PASS   +0.720        0          +0.115      0             0             447,683
 reset_minimum (6dc7d0f)     make signoff, six PASS (16)
 clock_slew_signoff_wires    make signoff, six PASS (17)
+clock_limits_signoff 1      --only electrical,timing      +0.477        0          +0.113      0
+                            compact, five trunks (18)
+clock_limits_signoff 2      --only electrical,timing      +0.269        0          +0.123      0
+                            base, five trunks (19)
+clock_limits_signoff 3      channel protection ECO on     -0.135                   +0.130
+                            five trunks (flow) (20)
+clock_limits_signoff        make signoff at 2f06fcb,      +0.477        0          +0.113      0             0             445,763
+                            compact, six PASS (21)
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.
@@ -125,6 +133,19 @@ clock_slew_signoff_wires    make signoff, six PASS (17)
      PASS; the compact derivative's tree arm moved, the other five layouts
      those of signoff_11; the routed clock reports, now on sign-off's wires,
      fail on four builds (clock_slew_signoff_wires).
+(18) The compact derivative's tree on five trunks in a scratch build; its
+     routed clock report on that run's wires passed both modes, 3.350 ns and
+     0.639 ns (clock_limits_signoff).
+(19) The base's tree on five trunks in a scratch build; its routed clock
+     report passed, 3.447 ns and 0.682 ns, but the channel protection ECO did
+     not close on that layout (clock_limits_signoff).
+(20) The ECO stage's own figures after its second route, with a trial rule
+     that routes again the nets lying over a pin of a rerouted net; 2.90 ns of
+     slew on one detoured net; not taken (clock_limits_signoff).
+(21) make signoff with --record in a clean clone of 2f06fcb: all six builds
+     PASS, 93 passed and 10 failed, all ten in signoff/pending; the base's and
+     both revisions' routed clock reports fail, so those three builds are not
+     signed off (clock_limits_signoff).
 
 ``scan_and_xprop``, ``spare_cells``, ``mutants_1``, ``flow_signoff_correlation``,
 ``equivalence_two_step``, ``handoff_sdc``, ``mask_xor``, ``spare_map``,

@@ -5,7 +5,7 @@ The requirements limit ``pix_clk`` insertion to 3.5 ns, and the constraints
 limit clock-path slew to 0.75 ns at every tree pin. The routed clock report
 (``make clock_report_routed`` and its forms) reads both on the wires of each
 build's sign-off run, in both modes. In the clean run at 65261d7
-([Clock-path slew on sign-off's wires](clock_slew_signoff_wires.rst)) it
+(Clock-path slew on sign-off's wires) it
 failed on four builds:
 
 ===============================  ==========  ==========  ============================
@@ -125,7 +125,7 @@ five trunks behind a root buffer (above)        3.447 ns    0.492 ns    0.682 ns
 limit                                           3.5 ns      0.6 ns      0.75 ns
 ==============================================  ==========  ==========  ==========  =========================
 
-The first three are in [Clock-path slew on sign-off's wires]. The cause of the
+The first three are in Clock-path slew on sign-off's wires. The cause of the
 miss on the kept tree: the centre trunk's inverter stands at the pin in the
 south-west corner and drives 2.56 mm of wire, 0.45 pF and 723 ohm, to the
 spine, so the far end's slew and the centre's arrival come from that wire.
@@ -170,6 +170,30 @@ at 65261d7):
 - spares within 130.3 um of every site, 2.62% of the cell area;
 - power 67.68 mW (68.26), static drop 0.17% (3.0 mV), cell area 445,763 um2
   (449,422), wire length 3.11 m (3.12).
+
+The other five builds, in that order after it::
+
+    SIGNOFF PASS colorsep: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS colorsep-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS colorsep-metal: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS colorsep-fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS colorsep-lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    93 passed, 10 failed
+
+The run took 268 min, with CI beside it for its first hour. The ten failed
+steps are all in ``signoff/pending``: the three routed clock reports of the
+base and both revisions, with the figures of the clean run at 65261d7
+(insertion 3.647, 3.638 and 3.657 ns; worst tree pin at ss 0.800, 0.791 and
+0.806 ns at ``clk_arm_1_0_cell/A``; skew 0.569, 0.554 and 0.568 ns), the six
+direct proofs of the final netlists (no verdict in 1800 s) and the faster
+grade's mutant equivalence run. The faster grade's and the stepping's routed
+clock reports passed with the figures of that run (3.487 and 3.380 ns, 0.687
+and 0.676 ns). ``--record`` renewed the derivative's rows of
+``runs/signoff.csv``; the other builds' rows did not change.
+
+So the compact derivative, the faster grade and the power recovery stepping
+are signed off, and the base, the channel protection revision and the
+metal-only revision are not.
 
 Weaknesses
 ----------

@@ -20,20 +20,20 @@ colorsep-compact,bench_cycles_per_pixel,4
 colorsep-compact,bench_latency_cycles,20
 colorsep-compact,bench_measure_end_ns,814986
 colorsep-compact,bench_measure_start_ns,795952
-colorsep-compact,cell_area_um2,449422
+colorsep-compact,cell_area_um2,445763
 colorsep-compact,core_area_um2,4.4539e+06
 colorsep-compact,die_area_um2,4.54301e+06
 colorsep-compact,excepted_endpoints,4652
 colorsep-compact,exceptions,18
-colorsep-compact,hold_slack_ns,0.112645
+colorsep-compact,hold_slack_ns,0.112757
 colorsep-compact,max_delays_ns,51.764
 colorsep-compact,multicycles,3
 colorsep-compact,period_ns,11.764
-colorsep-compact,power_mw,68.2649
-colorsep-compact,setup_slack_ns,0.343224
+colorsep-compact,power_mw,67.6784
+colorsep-compact,setup_slack_ns,0.476615
 colorsep-compact,synth_cells,33635
 colorsep-compact,timed_endpoints,19713
-colorsep-compact,wire_length_um,3.12213e+06
+colorsep-compact,wire_length_um,3.10629e+06
 colorsep-eco,bench_cycles_per_pixel,4
 colorsep-eco,bench_latency_cycles,20
 colorsep-eco,bench_measure_end_ns,814986

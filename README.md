@@ -74,14 +74,19 @@ targets and other figures are in [Releases](runs/releases.rst).
 
 ## Closed and open
 
-Signed off: the faster grade and the power recovery stepping, and the compact
-derivative, each with SIGNOFF PASS and every project check of its build
-passed in the clean run at 2f06fcb.
+Signed off: the compact derivative, the faster grade and the power recovery
+stepping, each with SIGNOFF PASS in the clean run at 2f06fcb and every
+project check of its build passed there but its direct proof (and the
+grade's mutant equivalence run), which give no verdict and whose stand-ins
+pass (Other open items, [signoff/pending](signoff/pending)).
 
 Not signed off: the base, the channel protection revision and the metal-only
 revision. Each gives SIGNOFF PASS, but its routed clock report fails on
 sign-off's wires, and the three reports stand in
 [signoff/pending](signoff/pending).
+
+That run's closing line is 93 passed, 10 failed (268 min): the three routed
+clock reports below, and the seven steps under Other open items.
 
 ### Known issues
 
