@@ -176,8 +176,8 @@ placement the spares are 4.12% of its cells, over the 4% that the final
 layout keeps (3.86%). In a clean clone with an empty HOME it passed 28 of 28
 steps at 42214b5 (30 min, beside the release run), at d16741b (26 min), at
 6dc7d0f (28 min, beside the clean sign-off), at 9aea2d6 (32 min), at
-65261d7 (47 min, beside the clean sign-off) and at 2f06fcb (57 min, beside
-the clean sign-off).
+65261d7 (47 min, beside the clean sign-off), at 2f06fcb (57 min, beside
+the clean sign-off) and at 6fed4e0 (33 min).
 
 ## Releases
 
