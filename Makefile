@@ -124,7 +124,7 @@ $(eval $(call layout_stage,clock_tree,5_clock_tree,$(PLACED).odb,$(SDC_FUNC) flo
 $(eval $(call layout_stage,post_cts,6_post_cts,$(LAYOUT_DIR)/5_clock_tree.odb,$(SDC_FUNC) flow/sram_pins.tcl))
 $(eval $(call layout_stage,route,7_route,$(LAYOUT_DIR)/6_post_cts.odb,$(SDC_FUNC) $(LAYOUT_SRAM_LEF) flow/sram_pins.tcl))
 $(eval $(call layout_stage,final,8_final,$(LAYOUT_DIR)/7_route.odb,$(SDC_FUNC)))
-$(eval $(call layout_stage,eco,9_eco,$(ROUTED).odb,$(SDC_FUNC) flow/sram_pins.tcl flow/via_resistance.tcl flow/eco_steps.tcl flow/held_wires.tcl))
+$(eval $(call layout_stage,eco,9_eco,$(ROUTED).odb,$(SDC_FUNC) flow/sram_pins.tcl flow/via_resistance.tcl flow/eco_steps.tcl flow/held_wires.tcl flow/clock_pads.tcl))
 
 # The placement, clock tree, final and ECO scripts write their DEF beside their database.
 $(PLACED).def: $(PLACED).odb
@@ -778,7 +778,7 @@ $(eval $(call compact_stage,clock_tree,5_clock_tree,$(COMPACT_PLACED).odb,$(COMP
 $(eval $(call compact_stage,post_cts,6_post_cts,$(COMPACT_LAYOUT_DIR)/5_clock_tree.odb,$(COMPACT_SDC_FUNC) flow/sram_pins.tcl))
 $(eval $(call compact_stage,route,7_route,$(COMPACT_LAYOUT_DIR)/6_post_cts.odb,$(COMPACT_SDC_FUNC) $(LAYOUT_SRAM_LEF) flow/sram_pins.tcl))
 $(eval $(call compact_stage,final,8_final,$(COMPACT_LAYOUT_DIR)/7_route.odb,$(COMPACT_SDC_FUNC)))
-$(eval $(call compact_stage,eco,9_eco,$(COMPACT_ROUTED).odb,$(COMPACT_SDC_FUNC) flow/sram_pins.tcl flow/via_resistance.tcl flow/eco_steps.tcl flow/held_wires.tcl))
+$(eval $(call compact_stage,eco,9_eco,$(COMPACT_ROUTED).odb,$(COMPACT_SDC_FUNC) flow/sram_pins.tcl flow/via_resistance.tcl flow/eco_steps.tcl flow/held_wires.tcl flow/clock_pads.tcl))
 
 # The placement and ECO stages write their DEF and parasitics beside their database.
 $(COMPACT_PLACED).def: $(COMPACT_PLACED).odb
@@ -1016,7 +1016,7 @@ $(eval $(call fast_stage,clock_tree,5_clock_tree,$(FAST_PLACED).odb,$(FAST_SDC_F
 $(eval $(call fast_stage,post_cts,6_post_cts,$(FAST_LAYOUT_DIR)/5_clock_tree.odb,$(FAST_SDC_FUNC) flow/sram_pins.tcl))
 $(eval $(call fast_stage,route,7_route,$(FAST_LAYOUT_DIR)/6_post_cts.odb,$(FAST_SDC_FUNC) $(LAYOUT_SRAM_LEF) flow/sram_pins.tcl))
 $(eval $(call fast_stage,final,8_final,$(FAST_LAYOUT_DIR)/7_route.odb,$(FAST_SDC_FUNC)))
-$(eval $(call fast_stage,eco,9_eco,$(FAST_ROUTED).odb,$(FAST_SDC_FUNC) flow/sram_pins.tcl flow/via_resistance.tcl flow/eco_steps.tcl flow/held_wires.tcl))
+$(eval $(call fast_stage,eco,9_eco,$(FAST_ROUTED).odb,$(FAST_SDC_FUNC) flow/sram_pins.tcl flow/via_resistance.tcl flow/eco_steps.tcl flow/held_wires.tcl flow/clock_pads.tcl))
 
 # The placement and ECO stages write their DEF and parasitics beside their database.
 $(FAST_PLACED).def: $(FAST_PLACED).odb
@@ -1366,11 +1366,11 @@ $(eval $(call lp_stage,power_grid,2_power_grid,$(LP_LAYOUT_DIR)/1_floorplan.odb)
 $(eval $(call lp_stage,scan_swap,3_scan_swap,$(LP_LAYOUT_DIR)/2_power_grid.odb))
 $(eval $(call lp_stage,place,4_place,$(LP_LAYOUT_DIR)/3_scan_swap.odb,flow/scan_chains.tcl flow/spares.tcl flow/spare_grid.tcl flow/clock_trace.tcl $(LP_SDC_FUNC)))
 $(eval $(call lp_stage,clock_tree,5_clock_tree,$(LP_PLACED).odb,$(LP_SDC_FUNC) flow/clock_trace.tcl))
-$(eval $(call lp_stage,clock_balance,5_clock_balance,$(LP_LAYOUT_DIR)/5_clock_tree.odb,$(LP_SDC_FUNC)))
+$(eval $(call lp_stage,clock_balance,5_clock_balance,$(LP_LAYOUT_DIR)/5_clock_tree.odb,$(LP_SDC_FUNC) flow/clock_pads.tcl))
 $(eval $(call lp_stage,post_cts,6_post_cts,$(LP_LAYOUT_DIR)/5_clock_balance.odb,$(LP_SDC_FUNC) flow/sram_pins.tcl))
 $(eval $(call lp_stage,route,7_route,$(LP_LAYOUT_DIR)/6_post_cts.odb,$(LP_SDC_FUNC) $(LAYOUT_SRAM_LEF) flow/sram_pins.tcl))
 $(eval $(call lp_stage,final,8_final,$(LP_LAYOUT_DIR)/7_route.odb,$(LP_SDC_FUNC)))
-$(eval $(call lp_stage,eco,9_eco,$(LP_ROUTED).odb,$(LP_SDC_FUNC) flow/sram_pins.tcl flow/via_resistance.tcl flow/eco_steps.tcl flow/held_wires.tcl))
+$(eval $(call lp_stage,eco,9_eco,$(LP_ROUTED).odb,$(LP_SDC_FUNC) flow/sram_pins.tcl flow/via_resistance.tcl flow/eco_steps.tcl flow/held_wires.tcl flow/clock_pads.tcl))
 
 # The placement and ECO stages write their DEF and parasitics beside their database.
 $(LP_PLACED).def: $(LP_PLACED).odb

@@ -21,71 +21,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm pix_clk] getNet]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc clock_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} {
-      return $iterm
-    }
-  }
-  error "no clock input on [$inst getName]"
-}
-
-proc is_pad {inst} {
-  return [string match clk_pad_* [$inst getName]]
-}
-
-# Pads on the path from the pin to a sink, nearest the sink first
-proc pads_before {sink} {
-  global clock_net
-  set pads {}
-  set net [$sink getNet]
-  while {$net ne "" && $net ne $clock_net} {
-    set inst [driver_of $net]
-    if {$inst eq ""} {
-      break
-    }
-    if {[is_pad $inst]} {
-      lappend pads $inst
-    }
-    set net [[clock_input $inst] getNet]
-  }
-  return $pads
-}
-
-# A pad leaves the tree: its loads move to its input net. The tree's cells are kept from
-# repair, so each is let go while its input moves.
-proc remove_pad {pad} {
-  set input_net [[$pad findITerm A] getNet]
-  set output_net [[$pad findITerm X] getNet]
-  foreach iterm [$output_net getITerms] {
-    set inst [$iterm getInst]
-    if {$inst ne $pad} {
-      set kept [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $input_net
-      $inst setDoNotTouch $kept
-    }
-  }
-  $pad setDoNotTouch 0
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $output_net
-}
+source flow/clock_pads.tcl
 
 # Sinks of the pixel clock
-set sinks {}
-foreach pin [all_registers -clock [get_clocks pix_clk] -clock_pins] {
-  lappend sinks [sta::sta_to_db_pin $pin]
-}
+set sinks [pixel_clock_sinks]
 puts "clock balance: [llength $sinks] sinks of pix_clk"
 
 # Rounds
@@ -97,31 +36,7 @@ set removed 0
 for {set round 0} {1} {incr round} {
   global_route
   estimate_parasitics -global_routing
-  set latest 0.0
-  set earliest inf
-  foreach sink $sinks {
-    set arrival [get_property [sta::db_to_sta_pin $sink] arrival_max_rise]
-    set arrival_of($sink) $arrival
-    set latest [expr {max($latest, $arrival)}]
-    set earliest [expr {min($earliest, $arrival)}]
-  }
-  set late_pads {}
-  set latest_padded 0
-  foreach sink $sinks {
-    if {$arrival_of($sink) < $latest - $clock_balance_window} {
-      continue
-    }
-    set pads [pads_before $sink]
-    if {[llength $pads] > 0} {
-      if {$arrival_of($sink) == $latest} {
-        set latest_padded 1
-      }
-      set pad [lindex $pads end]
-      if {[lsearch -exact $late_pads $pad] < 0} {
-        lappend late_pads $pad
-      }
-    }
-  }
+  lassign [late_pads $sinks $clock_net $clock_balance_window] earliest latest latest_padded late_pads
   puts [format "clock balance: round %d, sinks %.3f to %.3f ns, %d pads on the late paths" \
     $round $earliest $latest [llength $late_pads]]
   if {!$latest_padded} {

@@ -78,4 +78,6 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 # put the derivative's latest sinks over the 3.5 ns insertion limit on sign-off's wires
 # (runs/clock_limits_signoff.rst).
 set clock_east_arms apart
+# The ECO stage adds no tree buffer and moves no tree cell.
+set clock_trunk_repeaters {}
 set clock_tree_moves {}

@@ -23,10 +23,64 @@ read_via_resistance $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 source flow/sram_pins.tcl
 source flow/eco_steps.tcl
 
+source flow/clock_pads.tcl
+
+# Tree buffers
+# Each entry of clock_trunk_repeaters names a tree net, the clock buffer that the ECO stage
+# puts on it at the given place, and the tree cells whose inputs move behind the buffer. A
+# buffer keeps the sinks' polarity; it and its net are kept from changes, as the tree's cells
+# and nets are.
+proc add_trunk_repeaters {repeaters master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  foreach {trunk name x y loads} $repeaters {
+    set trunk_net [$block findNet $trunk]
+    if {$trunk_net eq "NULL"} {
+      error "eco: no tree net $trunk"
+    }
+    set inst [odb::dbInst_create $block $master ${name}_cell]
+    set units [$block getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    # The tree's cells and nets are kept from changes; the hold is lifted for the moves alone.
+    set net_kept [$trunk_net isDoNotTouch]
+    $trunk_net setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $trunk_net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    foreach load $loads {
+      set cell [$block findInst ${load}_cell]
+      if {$cell eq "NULL"} {
+        error "eco: no tree cell ${load}_cell"
+      }
+      set iterm [$cell findITerm A]
+      if {[$iterm getNet] ne $trunk_net} {
+        error "eco: ${load}_cell/A is not on $trunk"
+      }
+      set cell_kept [$cell isDoNotTouch]
+      $cell setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $cell setDoNotTouch $cell_kept
+    }
+    $trunk_net setDoNotTouch $net_kept
+    $net setDoNotTouch $net_kept
+    $inst setDoNotTouch 1
+    puts [format "eco: repeater %s on %s at (%.1f, %.1f), %d loads behind it" $name $trunk $x $y \
+      [llength $loads]]
+  }
+  global_connect
+}
+
 # Tree cells moved
 # Each entry of clock_tree_moves names a tree cell and the place (um) that it moves to, along
-# its routed wires. Its nets are routed again, in a round of their own before the extraction
-# that the repair reads, so that the repair sees the new clock arrivals.
+# its routed wires.
 proc move_tree_cells {moves} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -43,22 +97,34 @@ proc move_tree_cells {moves} {
   }
 }
 
-if {[llength $clock_tree_moves] > 0} {
+# Tree changes
+# The repeaters and moves are legalized and routed in a round of their own. The tree's delay
+# pads were set on placement estimates against the tree as built, so a change that makes
+# some sinks earlier leaves others late behind pads that they no longer need. The pads are
+# therefore judged again on the routed wires, with the slow corner's extraction: the pad
+# nearest the pin on a padded path leaves the tree where every sink behind it stays within
+# clock_pad_window of the latest sink without it, the tree stage's own aim, and the changed
+# nets are routed again, until no pad can go. All of this comes before the extraction that the repair reads, so the repair
+# sees the new clock arrivals.
+set tree_changes [concat [lmap {trunk name x y loads} $clock_trunk_repeaters {set name}] \
+  [lmap {name x y} $clock_tree_moves {set name}]]
+if {[llength $tree_changes] > 0} {
   set held_nets [dict create]
   held_metal_rows
   remove_fillers
   set cell_before [cell_places]
   set pins_before [all_net_pins]
   global_route -start_incremental
+  add_trunk_repeaters $clock_trunk_repeaters $clock_buffer
   move_tree_cells $clock_tree_moves
-  # The moved cells are legalized as new ones are, so they are left out of the cells that
+  # The moved cells are legalized as the new ones are, so they are left out of the cells that
   # the legalization holds in place.
   set held_in_place $cell_before
   foreach {name x y} $clock_tree_moves {
     dict unset held_in_place ${name}_cell
   }
   legalize_changes $held_in_place
-  foreach {name x y} $clock_tree_moves {
+  foreach name $tree_changes {
     set inst [$block findInst ${name}_cell]
     lassign [$inst getLocation] placed_x placed_y
     puts [format "eco: tree cell %s placed at (%.1f, %.1f)" $name [expr {$placed_x / 1000.0}] \
@@ -66,6 +132,35 @@ if {[llength $clock_tree_moves] > 0} {
     $inst setPlacementStatus FIRM
   }
   route_changes $cell_before $pins_before $report_stem.tree
+
+  set clock_net [[$block findBTerm pix_clk] getNet]
+  set removed 0
+  for {set round 0} {1} {incr round} {
+    extract_corners $report_stem.balance
+    set ::clock_tree_built 1
+    read_stage_sdc $::env(SDC_FILE) $report_stem.balance
+    set_propagated_clock [all_clocks]
+    set sinks [pixel_clock_sinks]
+    lassign [unneeded_pads $sinks $clock_net $clock_pad_window] earliest latest pads
+    puts [format "eco: clock balance round %d, sinks %.3f to %.3f ns at ss, %d pads not needed" \
+      $round $earliest $latest [llength $pads]]
+    if {[llength $pads] == 0} {
+      break
+    }
+    if {$round >= $clock_pad_rounds} {
+      error "eco: the latest sink of pix_clk is still behind pads after $round rounds"
+    }
+    set cell_before [cell_places]
+    set pins_before [all_net_pins]
+    global_route -start_incremental
+    foreach pad $pads {
+      puts "eco: pad [$pad getName] leaves the tree"
+      remove_pad $pad
+      incr removed
+    }
+    route_changes $cell_before $pins_before $report_stem.balance
+  }
+  puts "eco: clock balance, $removed pads removed"
 }
 
 extract_corners $report_stem.before

@@ -74,8 +74,9 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 # east region hang on a trunk of their own from the pin. The two northern quarters of the west
 # take a fourth trunk, since one west trunk reached 0.77 ns of slew at its farthest arm.
 set clock_east_arms apart
-# The apart arms hang on four trunks, which meet the clock-path limit, so the ECO stage
-# moves no tree cell.
+# The apart arms hang on five trunk inverters behind the root buffer, which meet the
+# clock-path limit, so the ECO stage adds no tree buffer and moves no tree cell.
+set clock_trunk_repeaters {}
 set clock_tree_moves {}
 
 # Clock balance on global routes (flow/clock_balance.tcl)

@@ -152,15 +152,20 @@ set clock_root_buffer ""
 set clock_pad_cell sky130_fd_sc_hd__clkbuf_1
 set clock_pad_window 0.30
 set clock_pad_rounds 12
-# Tree cells moved on the routed layout
-# The ECO stage moves each tree cell of clock_tree_moves to the place given (um), along its
-# routed wires. The base moves none. Its centre trunk's inverter stands at the pin in the
-# south-west corner and drives 2.56 mm of wire, 0.45 pF and 723 ohm, up the west region and
-# east to the spine. On sign-off's wires the four arm inputs at its end break the
-# constraints' 0.75 ns on clock paths at ss, and the latest sinks the 3.5 ns insertion
-# limit; both stand in signoff/pending, and the trees tried against them are in
-# runs/clock_limits_signoff.rst.
-set clock_tree_moves {}
+# Tree changes on the routed layout
+# The ECO stage adds a clock buffer on a tree net for each entry of clock_trunk_repeaters (the
+# net, the buffer's name, its place in um, and the tree cells that move behind it), moves each
+# tree cell of clock_tree_moves to the place given, along its routed wires, and then takes
+# out the delay pads that the tree's window (clock_pad_window) no longer needs.
+# The centre trunk's wire runs 2.56 mm from the pin in the south-west corner, up the west
+# region and east to the spine, 0.45 pF and 723 ohm on sign-off's extraction; driven from
+# the pin, its far end, the four arm inputs at the spine, sees 0.800 ns of slew at ss,
+# over the constraints' 0.75 ns on clock paths. The pin therefore drives one buffer, which
+# drives the west trunk's inverter beside it and the centre trunk's inverter, moved 1.06 mm
+# along the trunk's route, up the west region, so that each drives part of the wire
+# (runs/clock_slew_eco_tree.rst).
+set clock_trunk_repeaters {pix_clk clk_root 14.0 64.0 {clk_trunk clk_trunk_west}}
+set clock_tree_moves {clk_trunk 390.0 750.0}
 set leaf_skew 0.25
 set insertion_limit 3.5
 set skew_limit 0.6
