@@ -143,10 +143,15 @@ foreach tie $metal_ties {
 }
 
 # Pins moved
+# Each entry names the net that the pin is on in the revision's netlist, so that a patch read
+# against another netlist stops rather than moves the wrong pin.
 foreach rewire $metal_rewires {
-  lassign $rewire name pin net_name
+  lassign $rewire name pin old_name net_name
   set iterm [[find_inst $name] findITerm $pin]
   set old [$iterm getNet]
+  if {$old eq "NULL" || [$old getName] ne $old_name} {
+    error "metal: $name/$pin is not on $old_name"
+  }
   $iterm disconnect
   $iterm connect [find_net $net_name]
   puts "metal: $name/$pin from [$old getName] to $net_name"

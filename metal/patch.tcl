@@ -39,25 +39,26 @@ set metal_ties {
 }
 
 # Existing pins moved to another net
+# instance, pin, the net it is on, the net it moves to
 # The read-back terms of register data bits 0 and 1 take the revision and lock terms, the
 # register clock-gate enables and the PROTECT decode take the lock, and the table write
 # strobe takes it too. The enables that net2355 drove join those that rebuffer2356 drives,
 # but for NODES: its clock gate's second copy has the least setup margin of them, so NODES
 # takes the lock on its decode instead, which arrives early.
 set metal_rewires {
-  {u_cfg_cdc._0851_ A metal_register_data1_n}
-  {u_cfg_cdc._0820_ A2 metal_register_data0_term}
-  {rebuffer2356 A metal_write_unlocked_n}
-  {u_config_regs.g_breakpoint[2].u_gate_word._02_ A2 net2356}
-  {u_config_regs.g_breakpoint[6].u_gate_word._02_ A2 net2356}
-  {u_config_regs.g_breakpoint[7].u_gate_word._02_ A2 net2356}
-  {u_config_regs.g_reciprocal[18].u_gate_word._02_ A2 net2356}
-  {u_config_regs.g_reciprocal[19].u_gate_word._02_ A2 net2356}
-  {u_config_regs.g_reciprocal[20].u_gate_word._02_ A2 net2356}
-  {u_config_regs.g_reciprocal[21].u_gate_word._02_ A2 net2356}
-  {u_config_regs.u_gate_nodes._02_ A1 metal_nodes_select_n}
-  {load_slew9117 A metal_protect_select}
-  {_4846_ B metal_table_write}
+  {u_cfg_cdc._0851_ A net2526 metal_register_data1_n}
+  {u_cfg_cdc._0820_ A2 u_cfg_cdc._0071_ metal_register_data0_term}
+  {rebuffer2356 A net2355 metal_write_unlocked_n}
+  {u_config_regs.g_breakpoint[2].u_gate_word._02_ A2 net2355 net2356}
+  {u_config_regs.g_breakpoint[6].u_gate_word._02_ A2 net2355 net2356}
+  {u_config_regs.g_breakpoint[7].u_gate_word._02_ A2 net2355 net2356}
+  {u_config_regs.g_reciprocal[18].u_gate_word._02_ A2 net2355 net2356}
+  {u_config_regs.g_reciprocal[19].u_gate_word._02_ A2 net2355 net2356}
+  {u_config_regs.g_reciprocal[20].u_gate_word._02_ A2 net2355 net2356}
+  {u_config_regs.g_reciprocal[21].u_gate_word._02_ A2 net2355 net2356}
+  {u_config_regs.u_gate_nodes._02_ A1 net2251 metal_nodes_select_n}
+  {load_slew9067 A net2117 metal_protect_select}
+  {_4846_ B _3095_ metal_table_write}
 }
 
 # Scan
