@@ -148,8 +148,8 @@ Findings on the plan
      - A trial tree on the first placement measures the insertion before the
        floorplan is built on.
      - The insertion and skew script on the trial tree, and ``make
-       clock_report_routed`` on the routed layout, which fails: 3.647 ns on
-       sign-off's wires (clean run at 2f06fcb), open in signoff/pending.
+       clock_report_routed`` on the routed layout, which fails: 3.596 ns on
+       sign-off's wires (clean run at 69ab3e9), open in signoff/pending.
    * - 13
      - Port 1's controls (``addr1``, ``csb1``, ``clk1``) lie at the end of each
        macro away from port 0's, and the early plan had no place for their
@@ -470,13 +470,14 @@ something unstated.
        frozen tree over its skew limit.
      - H
      - Those figures predate the routed tree. On sign-off's wires (clean run
-       at 2f06fcb) the base's routed tree reads 3.647 ns of insertion and
-       0.569 ns of skew. The revision keeps the tree's cells, places, sinks
-       and wires, held through the ECO's routes, and reads 3.638 ns and
-       0.554 ns. Skew is met; insertion is over its 3.5 ns limit on both, and
-       the tree pins at the centre trunk's end over the 0.75 ns clock-path
-       limit, so neither build is signed off. Both misses stand in
-       signoff/pending (Clock insertion and clock-path slew at sign-off).
+       at 69ab3e9) the base's routed tree reads 3.596 ns of insertion,
+       0.499 ns of skew and 0.700 ns at its worst tree pin at ss. The
+       revision keeps the tree's cells, places, sinks and wires, held through
+       the ECO's routes, and reads 3.565 ns, 0.491 ns and 0.710 ns. Skew and
+       the 0.75 ns clock-path limit are met; insertion is over its 3.5 ns
+       limit on both, so neither build is signed off. The miss stands in
+       signoff/pending (Clock-path slew with a root buffer on the routed
+       tree).
      - ``make clock_report_routed``, ``make eco_clock_report_routed`` and
        ``make eco_clock_wires``.
    * - E15

@@ -92,14 +92,15 @@ PROTECT does so like any other register write (Software sequence).
 
 In timing the revision keeps the base's port budgets and clock, and its
 functional constraints add two-cycle paths from LIMIT and PROTECT into the
-limiter's cycle 12 registers. At sign-off (release 1.1, ss_100C_1v60) the
-base reads +0.396 ns of setup slack and the revision +0.067 ns. The
+limiter's cycle 12 registers. At sign-off (clean run at 69ab3e9, ss_100C_1v60) the
+base reads +0.414 ns of setup slack and the revision +0.198 ns. The
 revision keeps every clock net and SRAM pin wire of the base exactly as
-routed, and on sign-off's wires (clean run at 2f06fcb) its pix_clk insertion
-reads 3.638 ns against the base's 3.647 ns: the nets that its ECO routes again keep a free track
-beside the tree, which the base's own route does not. Both are over the 3.5 ns
-limit, and both trees break the 0.75 ns clock-path limit at ss, so neither
-build is signed off (README, Known issues). Each revision's timing
+routed, and on sign-off's wires its pix_clk insertion
+reads 3.565 ns against the base's 3.596 ns: the nets that its ECO routes again keep a free track
+beside the tree, which the base's own route does not. Both trees meet the
+0.75 ns clock-path limit at every tree pin (0.710 and 0.700 ns at ss), and
+both are over the 3.5 ns insertion limit, so neither build is signed off
+(README, Known issues). Each revision's timing
 models come from its own extraction, so a chip timed with the base's views
 must take the revision's views when it takes that revision.
 
@@ -197,9 +198,10 @@ spacing, so sign-off's frozen check reports 92 nets rerouted
 register's name as one cell removed and one added, while its base-layer entry
 finds every cell in its place. The held clock and SRAM pin wires are equal
 shape for shape (``make metal_clock_wires``), and the revision's pix_clk
-insertion reads 3.657 ns on sign-off's wires, 19 ps over the channel protection
+insertion reads 3.573 ns on sign-off's wires, 8 ps over the channel protection
 revision's, from
-the new wires that now run beside the tree.
+the new wires that now run beside the tree; its tree pins meet the 0.75 ns
+clock-path limit (0.710 ns at ss).
 
 Change list
 ~~~~~~~~~~~
@@ -315,28 +317,30 @@ of the west macro column, which starts at x = 330.3 um.
 Timing and power against the base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At sign-off (the clean run at 2f06fcb, with the tree on five trunks,
-runs/clock_limits_signoff.rst; ss_100C_1v60 unless named):
+At sign-off (the derivative: the clean run at 2f06fcb, with the tree on five
+trunks, runs/clock_limits_signoff.rst; the base: the clean run at 69ab3e9,
+runs/clock_slew_eco_tree.rst; ss_100C_1v60 unless named):
 
 =================================================  ================  ================
-Figure                                             Compact           Base (1.2)
+Figure                                             Compact           Base
 =================================================  ================  ================
-pix_clk setup, func                                +0.477 ns         +0.396 ns
+pix_clk setup, func                                +0.477 ns         +0.414 ns
 hold, func, ff                                     +0.113 ns         +0.122 ns
-pixel input budget, setup / hold                   +0.746 / +0.595   +0.544 / +0.673
-pixel output budget, setup / hold                  +0.860 / +1.216   +1.546 / +1.288
-AHB inputs, setup / hold                           +5.680 / +0.517   +6.777 / +0.557
+pixel input budget, setup / hold                   +0.746 / +0.595   +0.595 / +0.601
+pixel output budget, setup / hold                  +0.860 / +1.216   +1.565 / +1.270
+AHB inputs, setup / hold                           +5.680 / +0.517   +6.776 / +0.559
 AHB outputs, setup / hold                          +7.776 / +1.025   +7.727 / +1.039
-pix_clk insertion, every sink (1)                  3.350 ns          3.647 ns
-pix_clk skew, every sink (1)                       0.494 ns          0.569 ns
-tree-pin transition, ss (1)                        0.639 ns          0.800 ns
-power on the workload, tt                          67.68 mW          68.1 mW
+pix_clk insertion, every sink (1)                  3.350 ns          3.596 ns
+pix_clk skew, every sink (1)                       0.494 ns          0.499 ns
+tree-pin transition, ss (1)                        0.639 ns          0.700 ns
+power on the workload, tt                          67.68 mW          67.9 mW
 static drop, worse rail                            0.17%             0.20%
 =================================================  ================  ================
 
 (1) The routed clock report on each build's sign-off wires. The derivative
 meets the 3.5 ns insertion limit and the 0.75 ns clock-path limit there; the
-base misses both and is not signed off (README, Known issues).
+base meets the clock-path limit, misses the insertion limit and is not signed
+off (README, Known issues).
 
 Every port budget keeps at least 0.51 ns at ss. The pixel output and the AHB
 inputs keep less slack than on the base, the pixel input and the AHB outputs
@@ -383,28 +387,29 @@ Timing and power against the base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At the grade's sign-off (Faster grade, trials from placement to sign-off, in
-runs; ss_100C_1v60 unless named), against the base at 85 MHz:
+runs; ss_100C_1v60 unless named), against the base at 85 MHz (clean run at
+69ab3e9):
 
 =================================================  ==================  ==================
 Figure                                             Grade, 100 MHz      Base, 85 MHz
 =================================================  ==================  ==================
-pix_clk setup, func                                +0.313 ns           +0.396 ns
+pix_clk setup, func                                +0.313 ns           +0.414 ns
 hold, func, ff                                     +0.114 ns           +0.122 ns
-pixel input budget 4.4 ns, setup / hold            +0.491 / +0.678     +0.544 / +0.673
-pixel output budget 5.0 ns, setup / hold           +0.839 / +1.197     +1.546 / +1.288
-AHB inputs 10 ns, setup / hold                     +6.840 / +0.539     +6.777 / +0.557
+pixel input budget 4.4 ns, setup / hold            +0.491 / +0.678     +0.595 / +0.601
+pixel output budget 5.0 ns, setup / hold           +0.839 / +1.197     +1.565 / +1.270
+AHB inputs 10 ns, setup / hold                     +6.840 / +0.539     +6.776 / +0.559
 AHB outputs 10 ns, setup / hold                    +7.583 / +1.039     +7.727 / +1.039
-pix_clk insertion, every sink (1)                  3.487 ns            3.647 ns
-pix_clk skew, every sink (1)                       0.588 ns            0.569 ns
-tree-pin transition, ss (1)                        0.687 ns            0.800 ns
-power on the workload, tt                          76.70 mW            68.12 mW
+pix_clk insertion, every sink (1)                  3.487 ns            3.596 ns
+pix_clk skew, every sink (1)                       0.588 ns            0.499 ns
+tree-pin transition, ss (1)                        0.687 ns            0.700 ns
+power on the workload, tt                          76.70 mW            67.92 mW
 static drop, worse rail                            0.23%               0.20%
 =================================================  ==================  ==================
 
-(1) The routed clock report on each build's sign-off wires, clean run at
-2f06fcb. Both the base's and the metal-only revision's tree break the 0.75 ns
-clock-path limit and the 3.5 ns insertion limit there, and neither build is
-signed off (README, Known issues).
+(1) The routed clock report on each build's sign-off wires, clean runs at
+2f06fcb (the grade) and 69ab3e9 (the base). The base's tree meets the 0.75 ns
+clock-path limit there and misses the 3.5 ns insertion limit, and the base is
+not signed off (README, Known issues).
 
 The pixel links keep the requirements' 4.4 and 5.0 ns outside the block at
 100 MHz, with 0.49 ns and 0.84 ns in hand inside. The chip's own paths to the
@@ -458,27 +463,28 @@ Timing and power against the metal-only revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At the stepping's sign-off (Sign-off of the power recovery stepping, in runs;
-ss_100C_1v60 unless named), against the metal-only revision of release 1.4.1:
+ss_100C_1v60 unless named), against the metal-only revision (clean run at
+69ab3e9):
 
 =================================================  ==================  ==================
 Figure                                             Stepping            Metal-only
 =================================================  ==================  ==================
-pix_clk setup, func                                +0.720 ns           +0.055 ns
-hold, func, ff                                     +0.115 ns           +0.121 ns
-pixel input budget 4.4 ns, setup / hold            +1.010 / +0.688     +0.055 / +0.668
-pixel output budget 5.0 ns, setup / hold           +1.319 / +1.243     +1.531 / +1.299
-AHB inputs 10 ns, setup / hold                     +5.787 / +0.586     +6.776 / +0.557
-AHB outputs 10 ns, setup / hold                    +7.603 / +1.000     +7.725 / +1.040
-pix_clk insertion, every sink (1)                  3.380 ns            3.657 ns
-pix_clk skew, every sink (1)                       0.513 ns            0.568 ns
-tree-pin transition, ss (1)                        0.676 ns            0.806 ns
-power on the workload, tt                          30.80 mW            68.11 mW
+pix_clk setup, func                                +0.720 ns           +0.161 ns
+hold, func, ff                                     +0.115 ns           +0.123 ns
+pixel input budget 4.4 ns, setup / hold            +1.010 / +0.688     +0.191 / +0.589
+pixel output budget 5.0 ns, setup / hold           +1.319 / +1.243     +1.555 / +1.276
+AHB inputs 10 ns, setup / hold                     +5.787 / +0.586     +6.776 / +0.559
+AHB outputs 10 ns, setup / hold                    +7.603 / +1.000     +7.732 / +1.039
+pix_clk insertion, every sink (1)                  3.380 ns            3.573 ns
+pix_clk skew, every sink (1)                       0.513 ns            0.491 ns
+tree-pin transition, ss (1)                        0.676 ns            0.710 ns
+power on the workload, tt                          30.80 mW            67.90 mW
 =================================================  ==================  ==================
 
-(1) The routed clock report on each build's sign-off wires, clean run at
-2f06fcb. Both the base's and the metal-only revision's tree break the 0.75 ns
-clock-path limit and the 3.5 ns insertion limit there, and neither build is
-signed off (README, Known issues).
+(1) The routed clock report on each build's sign-off wires, clean runs at
+2f06fcb (the stepping) and 69ab3e9 (the metal-only revision). The revision's
+tree meets the 0.75 ns clock-path limit there and misses the 3.5 ns insertion
+limit, and the revision is not signed off (README, Known issues).
 
 The power on the workload falls by 37.3 mW. Nearly all of it is the macros'
 clock pins, which now pulse only at the edges where a port samples an access.

@@ -654,8 +654,14 @@ follows.
   spine.
 * Trunks. One ``clkinv_16`` at the pin drives each trunk branch, one to the
   centre of the spine (about 2.4 mm) and one to the four west arms, so the west
-  arms are not fed back from the centre. The trunk wire runs on met3 and met4,
-  whose resistance is low enough that a strong driver beats repeaters.
+  arms are not fed back from the centre. The trunk wire runs on met3 and met4.
+* Root buffer and trunk inverter on the routed layout. Driven from the pin, the
+  centre trunk's 2.56 mm of wire gives its far end, the four arm inputs at the
+  spine, more than the 0.75 ns clock-path limit at ss on sign-off's wires. The
+  ECO stage therefore puts a ``clkbuf_16`` at the pin ahead of both trunk
+  inverters and moves the centre trunk's inverter 1.06 mm along its route, up
+  the west region, so that the buffer drives the first part of the wire and the
+  inverter the rest.
 
 Every path passes exactly four inverters (trunk, arm, sector and tap), so every
 sink sees the polarity of the pin. Paths through light or central branches
@@ -663,7 +669,11 @@ come early, so the stage then pads them. In each round every leaf driver whose
 latest sink is more than 0.30 ns ahead of the latest sink of the tree gets one
 more ``clkbuf_1`` in front of it. A sink that is early against its own leaf as
 well gets a pad at its pin. The rounds go on until nothing is early, and the
-stage fails after 12. In the fourth trial every macro clock pin had a stand-in
+stage fails after 12. The root buffer and the moved inverter make the centre's
+sinks earlier, so the ECO stage judges the pads again on the routed wires with
+the slow corner's extraction: the pad nearest the pin on a padded path goes
+where every sink behind it stays within 0.30 ns of the latest sink without it,
+and the changed nets are routed again until no pad can go. In the fourth trial every macro clock pin had a stand-in
 of its own with four to six pads in front of it, and the tree held 521 pads
 (Fourth clock tree, in the project's own build). Each gate, copy and stand-in
 drives one ``clkbuf_16`` beside it, which drives its registers, so that every
@@ -679,12 +689,12 @@ on the wires that the build's sign-off run extracted for each corner
 (sky130A's maximum rules at ss_100C_1v60, minimum at ff_n40C_1v95, nominal at
 tt_025C_1v80, with the kit's via resistances), with propagated clocks and the
 5% late derate, and holds every tree pin to the constraints' clock-path slew
-limit at each corner in both modes. On those wires the base's tree misses the
-3.5 ns insertion limit and, at the four arm inputs at the end of its centre
-trunk, the 0.75 ns clock-path limit at ss: its centre trunk's inverter stands at
-the pin and drives 2.56 mm of wire to the spine. Both misses stand in
-signoff/pending, and the base and its two revisions are not signed off (Clock
-insertion and clock-path slew at sign-off, in the project's runs).
+limit at each corner in both modes. On those wires the base's tree meets the
+clock-path limit at every tree pin (worst 0.700 ns at ss) and the skew limit,
+and misses the 3.5 ns insertion limit by 96 ps at a sink that no pad delays;
+that miss stands in signoff/pending, and the base and its two revisions are
+not signed off (Clock-path slew with a root buffer on the routed tree, in the
+project's runs).
 
 ================================================  ==========  ========  =====================
 Run                                               Insertion   Skew      Sinks
@@ -692,13 +702,14 @@ Run                                               Insertion   Skew      Sinks
 fourth tree, placement estimates                  3.271 ns    0.300 ns  4,200, 16 on macros
 fifth tree with leaf buffers, routed, 4f5a5b4     3.682 ns    0.501 ns  4,224, 16 on macros
 sixth tree at the default rule, routed            3.450 ns    0.381 ns  4,224, 16 on macros
-routed tree, sign-off's wires, run at 2f06fcb     3.647 ns    0.569 ns  4,224, 16 on macros
+routed tree, sign-off's wires, run at 69ab3e9     3.596 ns    0.499 ns  4,224, 16 on macros
 limit                                             3.5 ns      0.6 ns
 ================================================  ==========  ========  =====================
 
 The placement estimates price vias as free, so the routed tree reads about
-0.1 ns later than its estimate along the spine branch, and the latest sink
-still sits behind two pads that were set on the estimate.
+0.1 ns later than its estimate along the spine branch. On the routed base the
+latest sink carries no pad, and the tree holds 488 pads, 118 fewer than before
+the ECO stage judged them again.
 
 ``hclk`` enters beside the AHB pins and feeds only the 88 sinks of the fabric
 region, so the tree builder's small tree gives 0.790 ns of insertion and 4 ps of

@@ -90,6 +90,16 @@ clock_limits_signoff 3      channel protection ECO on     -0.135                
                             five trunks (flow) (20)
 clock_limits_signoff        make signoff at 2f06fcb,      +0.477        0          +0.113      0             0             445,763
                             compact, six PASS (21)
+clock_slew_eco_tree 1       ECO stage, channel            -0.063        -0.179     +0.123
+                            protection, latest pads (22)
+clock_slew_eco_tree 2       --only electrical,timing      +0.414        0          +0.122      0
+                            base, pads judged (23)
+clock_slew_eco_tree         make signoff at 69ab3e9,      +0.414        0          +0.122      0             0             431,837
+                            base, PASS (24)
+clock_slew_eco_tree         make signoff at 69ab3e9,      +0.198        0          +0.123      0             0             433,874
+                            eco, PASS (24)
+clock_slew_eco_tree         make signoff at 69ab3e9,      +0.161        0          +0.123      0             0             433,874
+                            metal, PASS (24)
 ==========================  ============================  ============  =========  ==========  ============  ============  ===========
 
 (1) A recovery check in shift mode; functional setup passed at every corner.
@@ -146,6 +156,17 @@ clock_limits_signoff        make signoff at 2f06fcb,      +0.477        0       
      PASS, 93 passed and 10 failed, all ten in signoff/pending; the base's and
      both revisions' routed clock reports fail, so those three builds are not
      signed off (clock_limits_signoff).
+(22) The ECO stage's own figures for the channel protection revision on the
+     base with the root buffer, where pads left the tree only while the latest
+     sink was behind one; not taken (clock_slew_eco_tree).
+(23) The base with the root buffer, the moved trunk inverter and the pads
+     judged again on routed wires, in a scratch build; its routed clock report
+     met the clock-path limit (0.700 ns) and missed insertion (3.596 ns)
+     (clock_slew_eco_tree).
+(24) make signoff with --record in a clean clone of 69ab3e9, the base and both
+     revisions signed off by the command (SIGNOFF PASS), all six builds made
+     again; the three routed clock reports meet the clock-path limit and fail
+     on insertion, so those builds are not signed off (clock_slew_eco_tree).
 
 ``scan_and_xprop``, ``spare_cells``, ``mutants_1``, ``flow_signoff_correlation``,
 ``equivalence_two_step``, ``handoff_sdc``, ``mask_xor``, ``spare_map``,

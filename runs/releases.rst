@@ -13,7 +13,12 @@ releases 1.3 to 1.5 miss the 3.5 ns ``pix_clk`` insertion limit and the
 constraints' 0.75 ns clock-path limit. No release signs those builds off; the
 faster grade (from release 1.4) and the power recovery stepping (1.5) are
 signed off. The layouts of releases 1.0 and 1.1 were not read on sign-off's
-wires.
+wires. After release 1.5, the compact derivative's tree on five trunks meets
+both limits (2f06fcb), and the base's tree with a clock buffer at the pin and
+its centre trunk's inverter moved up its route meets the clock-path limit on
+the base and both revisions, whose insertion stays over 3.5 ns (69ab3e9,
+Clock-path slew with a root buffer on the routed tree); neither change is
+released.
 
 Release 1.5
 -----------

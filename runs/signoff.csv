@@ -3,19 +3,19 @@ colorsep,bench_cycles_per_pixel,4
 colorsep,bench_latency_cycles,20
 colorsep,bench_measure_end_ns,814986
 colorsep,bench_measure_start_ns,795952
-colorsep,cell_area_um2,432378
+colorsep,cell_area_um2,431837
 colorsep,core_area_um2,5.69029e+06
 colorsep,die_area_um2,5.79226e+06
 colorsep,excepted_endpoints,4604
 colorsep,exceptions,16
-colorsep,hold_slack_ns,0.121508
+colorsep,hold_slack_ns,0.121612
 colorsep,max_delays_ns,51.764
 colorsep,period_ns,11.764
-colorsep,power_mw,68.1238
-colorsep,setup_slack_ns,0.395692
+colorsep,power_mw,67.9201
+colorsep,setup_slack_ns,0.413749
 colorsep,synth_cells,33208
 colorsep,timed_endpoints,19610
-colorsep,wire_length_um,2.89703e+06
+colorsep,wire_length_um,2.89678e+06
 colorsep-compact,bench_cycles_per_pixel,4
 colorsep-compact,bench_latency_cycles,20
 colorsep-compact,bench_measure_end_ns,814986
@@ -38,20 +38,20 @@ colorsep-eco,bench_cycles_per_pixel,4
 colorsep-eco,bench_latency_cycles,20
 colorsep-eco,bench_measure_end_ns,814986
 colorsep-eco,bench_measure_start_ns,795952
-colorsep-eco,cell_area_um2,434415
+colorsep-eco,cell_area_um2,433874
 colorsep-eco,core_area_um2,5.69029e+06
 colorsep-eco,die_area_um2,5.79226e+06
 colorsep-eco,excepted_endpoints,4680
 colorsep-eco,exceptions,18
-colorsep-eco,hold_slack_ns,0.120713
+colorsep-eco,hold_slack_ns,0.122584
 colorsep-eco,max_delays_ns,51.764
 colorsep-eco,multicycles,3
 colorsep-eco,period_ns,11.764
-colorsep-eco,power_mw,68.1004
-colorsep-eco,setup_slack_ns,0.06736
+colorsep-eco,power_mw,67.8891
+colorsep-eco,setup_slack_ns,0.198312
 colorsep-eco,synth_cells,33543
 colorsep-eco,timed_endpoints,19650
-colorsep-eco,wire_length_um,2.98411e+06
+colorsep-eco,wire_length_um,2.98329e+06
 colorsep-fast,bench_cycles_per_pixel,4
 colorsep-fast,bench_latency_cycles,20
 colorsep-fast,bench_measure_end_ns,734780
@@ -93,17 +93,17 @@ colorsep-metal,bench_cycles_per_pixel,4
 colorsep-metal,bench_latency_cycles,20
 colorsep-metal,bench_measure_end_ns,814986
 colorsep-metal,bench_measure_start_ns,795952
-colorsep-metal,cell_area_um2,434415
+colorsep-metal,cell_area_um2,433874
 colorsep-metal,core_area_um2,5.69029e+06
 colorsep-metal,die_area_um2,5.79226e+06
 colorsep-metal,excepted_endpoints,4684
 colorsep-metal,exceptions,18
-colorsep-metal,hold_slack_ns,0.120704
+colorsep-metal,hold_slack_ns,0.122582
 colorsep-metal,max_delays_ns,51.764
 colorsep-metal,multicycles,3
 colorsep-metal,period_ns,11.764
-colorsep-metal,power_mw,68.1107
-colorsep-metal,setup_slack_ns,0.05503
+colorsep-metal,power_mw,67.896
+colorsep-metal,setup_slack_ns,0.160933
 colorsep-metal,synth_cells,33635
 colorsep-metal,timed_endpoints,19655
-colorsep-metal,wire_length_um,2.9867e+06
+colorsep-metal,wire_length_um,2.98582e+06

@@ -10,44 +10,49 @@ the compact derivative, the metal-only function in a 2,150 um square slot,
 21.6% smaller than the base, the faster grade, the metal-only function at
 100 MHz (25 Mpixel/s) in the base's slot, and the power recovery stepping, the
 metal-only function at 85 MHz in the base's slot with the SRAM clock pins
-gated, which draws 30.80 mW on the workload against 68.11 mW.
+gated, which draws 30.80 mW on the workload against the metal-only
+revision's 67.90 mW.
 
 ![Routed layout of the channel protection revision](doc/layout.png)
 
 ## Targets and results
 
-The figures are the clean run of `make signoff` at 2f06fcb
-([Clock insertion and clock-path slew at sign-off](runs/clock_limits_signoff.rst)).
-Five of its six layouts equal those of release 1.5 (42214b5,
-[Release 1.5](runs/signoff_11.rst)) byte for byte; the compact derivative's
-clock tree is new, and its figures are that run's. The five released ones
-equal release 1.4.1's, which equal 1.4's and, for the four released before,
-1.3's, so their figures are those recorded in 1.2 and 1.3; the faster grade's
-equal its record run at 3156c11 ([layout record](runs/fast_layout.rst)), and
-the power recovery stepping's its `--record` sign-off at b0ebe84
-([Sign-off of the power recovery stepping](runs/lp_signoff.rst)). The clock
-rows are the routed clock report on each build's sign-off wires in that run.
+The base's and both revisions' figures are the clean run of `make signoff`
+at 69ab3e9, which gave SIGNOFF PASS on those three and built all six again
+([Clock-path slew with a root buffer on the routed tree](runs/clock_slew_eco_tree.rst)).
+The other three builds' figures are the clean run at 2f06fcb
+([Clock insertion and clock-path slew at sign-off](runs/clock_limits_signoff.rst)),
+whose layouts the run at 69ab3e9 rebuilt byte for byte. Of those, the faster
+grade's and the power recovery stepping's layouts equal release 1.5's
+(42214b5, [Release 1.5](runs/signoff_11.rst)), and their figures equal the
+grade's record run at 3156c11 ([layout record](runs/fast_layout.rst)) and
+the stepping's `--record` sign-off at b0ebe84
+([Sign-off of the power recovery stepping](runs/lp_signoff.rst)); the
+compact derivative's tree on five trunks is new at 2f06fcb. The clock rows are
+the routed clock report on each build's sign-off wires in those runs.
 Figures through the SRAMs rest
 on the macro's typical-only Liberty view and are estimates. The base's and
 metal-only revision's falling-edge read figures are
-`scripts/macro_clock_timing.tcl` on release 1.4.1's sign-off runs. The revisions' own ECO
+`scripts/macro_clock_timing.tcl` on the sign-off runs at 69ab3e9
+(`make macro_clock_timing_reference`, with the revision's run and constraints
+for the metal-only revision). The revisions' own ECO
 targets and other figures are in [Releases](runs/releases.rst).
 
 | Target (specification) | Limit | Base | Channel protection | Metal-only | Compact | Faster grade | Power recovery stepping | Source |
 |---|---|---|---|---|---|---|---|---|
-| run record (commit) | | 2f06fcb, as release 1.5 (42214b5) and 1.2 (afa50a3) | same | same | 2f06fcb, tree on five trunks | 2f06fcb, as release 1.5 and its record run (3156c11) | 2f06fcb, as release 1.5 and its --record sign-off at b0ebe84 | |
-| pix_clk setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | +0.396 ns | +0.067 ns | +0.055 ns | +0.477 ns | +0.313 ns at 10 ns | +0.720 ns | sign-off slack |
-| hold, func, ff_n40C_1v95 (ss) | slack >= 0 | +0.122 ns (+0.476) | +0.121 ns (+0.481) | +0.121 ns (+0.481) | +0.113 ns (+0.432) | +0.114 ns (+0.455) | +0.115 ns (+0.381) | sign-off slack |
-| shift (25 MHz) setup, ss | slack >= 0 | +0.396 ns | +0.287 ns | +0.180 ns | +1.048 ns | +6.248 ns | +1.111 ns | sign-off slack |
+| run record (commit) | | 69ab3e9, tree with a root buffer and pads judged on routed wires | 69ab3e9, the base's tree | 69ab3e9, the base's tree | 2f06fcb, tree on five trunks | 2f06fcb, as release 1.5 and its record run (3156c11) | 2f06fcb, as release 1.5 and its --record sign-off at b0ebe84 | |
+| pix_clk setup, func, ss_100C_1v60, 5% OCV, 3% uncertainty | slack >= 0 | +0.414 ns | +0.198 ns | +0.161 ns | +0.477 ns | +0.313 ns at 10 ns | +0.720 ns | sign-off slack |
+| hold, func, ff_n40C_1v95 (ss) | slack >= 0 | +0.122 ns (+0.328) | +0.123 ns (+0.328) | +0.123 ns (+0.328) | +0.113 ns (+0.432) | +0.114 ns (+0.455) | +0.115 ns (+0.381) | sign-off slack |
+| shift (25 MHz) setup, ss | slack >= 0 | +0.414 ns | +0.255 ns | +0.161 ns | +1.048 ns | +6.248 ns | +1.111 ns | sign-off slack |
 | hold uncertainty | 50 ps | 50 ps on both clocks | 50 ps | 50 ps | 50 ps | 50 ps | 50 ps | constraints/colorsep_func.sdc, sign-off sdc |
-| pixel input budget 4.4 ns, worst setup / hold, func (shift) | slack >= 0 | +0.544 / +0.673 (+22.333 / +0.673) | +0.067 / +0.665 (+21.856 / +0.665) | +0.055 / +0.668 (+21.844 / +0.668) | +0.746 / +0.595 (+22.535 / +0.595) | +0.491 / +0.678 (+23.991 / +0.678) | +1.010 / +0.688 (+22.799 / +0.688) | `make signoff_figures` and forms |
-| pixel output budget 5.0 ns, worst setup / hold, func (shift) | slack >= 0 | +1.546 / +1.288 (+23.935 / +1.288) | +1.532 / +1.298 (+23.921 / +1.298) | +1.531 / +1.299 (+23.920 / +1.299) | +0.860 / +1.216 (+23.249 / +1.216) | +0.839 / +1.197 (+24.939 / +1.197) | +1.319 / +1.243 (+23.708 / +1.243) | `make signoff_figures` and forms |
-| AHB budget 10 ns, inputs, worst setup / hold, func (shift) | slack >= 0 | +6.777 / +0.557 (+26.177 / +0.557) | +6.776 / +0.557 (+26.176 / +0.557) | +6.776 / +0.557 (+26.176 / +0.557) | +5.680 / +0.517 (+25.080 / +0.517) | +6.840 / +0.539 (+26.240 / +0.539) | +5.787 / +0.586 (+25.187 / +0.586) | `make signoff_figures` and forms |
-| AHB budget 10 ns, outputs, worst setup / hold, func (shift) | slack >= 0 | +7.727 / +1.039 (+27.127 / +1.039) | +7.725 / +1.040 (+27.125 / +1.040) | +7.725 / +1.040 (+27.125 / +1.040) | +7.776 / +1.025 (+27.176 / +1.025) | +7.583 / +1.039 (+26.983 / +1.039) | +7.603 / +1.000 (+27.003 / +1.000) | `make signoff_figures` and forms |
-| clock insertion, every sink incl. SRAM clock pins, ss, sign-off's wires | 3.5 ns | 3.647 ns, missed | 3.638 ns, missed | 3.657 ns, missed | 3.350 ns | 3.487 ns | 3.380 ns (3.290 ns on the stage's own wires, where 3.40 ns was aimed at) | `make clock_report_routed` and forms |
-| clock skew, every sink, ss, sign-off's wires | 0.6 ns | 0.569 ns | 0.554 ns | 0.568 ns | 0.494 ns | 0.588 ns | 0.513 ns | `make clock_report_routed` and forms |
-| clock-path transition, every tree pin, ss (tt, ff), both modes, sign-off's wires | 0.75 ns (constraints) | 0.800 ns (0.520, 0.375), missed | 0.791 ns (0.513, 0.373), missed | 0.806 ns (0.524, 0.379), missed | 0.639 ns (0.403, 0.286) | 0.687 ns (0.439, 0.309) | 0.676 ns (0.431, 0.303) | `make clock_report_routed` and forms |
-| register clock-pin slew, tt (ss, ff), sign-off's wires | 150 ps | 124 ps (196, 94) | 126 ps (199, 96) | 127 ps (201, 96) | 130 ps (206, 98) | 128 ps (201, 97) | 127 ps (201, 96) | clock report, sign-off clocks |
+| pixel input budget 4.4 ns, worst setup / hold, func (shift) | slack >= 0 | +0.595 / +0.601 (+22.384 / +0.601) | +0.198 / +0.589 (+21.987 / +0.589) | +0.191 / +0.589 (+21.980 / +0.589) | +0.746 / +0.595 (+22.535 / +0.595) | +0.491 / +0.678 (+23.991 / +0.678) | +1.010 / +0.688 (+22.799 / +0.688) | `make signoff_figures` and forms |
+| pixel output budget 5.0 ns, worst setup / hold, func (shift) | slack >= 0 | +1.565 / +1.270 (+23.954 / +1.270) | +1.556 / +1.275 (+23.945 / +1.275) | +1.555 / +1.276 (+23.944 / +1.276) | +0.860 / +1.216 (+23.249 / +1.216) | +0.839 / +1.197 (+24.939 / +1.197) | +1.319 / +1.243 (+23.708 / +1.243) | `make signoff_figures` and forms |
+| AHB budget 10 ns, inputs, worst setup / hold, func (shift) | slack >= 0 | +6.776 / +0.559 (+26.176 / +0.559) | +6.776 / +0.559 (+26.176 / +0.559) | +6.776 / +0.559 (+26.176 / +0.559) | +5.680 / +0.517 (+25.080 / +0.517) | +6.840 / +0.539 (+26.240 / +0.539) | +5.787 / +0.586 (+25.187 / +0.586) | `make signoff_figures` and forms |
+| AHB budget 10 ns, outputs, worst setup / hold, func (shift) | slack >= 0 | +7.727 / +1.039 (+27.127 / +1.039) | +7.732 / +1.039 (+27.132 / +1.039) | +7.732 / +1.039 (+27.132 / +1.039) | +7.776 / +1.025 (+27.176 / +1.025) | +7.583 / +1.039 (+26.983 / +1.039) | +7.603 / +1.000 (+27.003 / +1.000) | `make signoff_figures` and forms |
+| clock insertion, every sink incl. SRAM clock pins, ss, sign-off's wires | 3.5 ns | 3.596 ns, missed | 3.565 ns, missed | 3.573 ns, missed | 3.350 ns | 3.487 ns | 3.380 ns (3.290 ns on the stage's own wires, where 3.40 ns was aimed at) | `make clock_report_routed` and forms |
+| clock skew, every sink, ss, sign-off's wires | 0.6 ns | 0.499 ns | 0.491 ns | 0.491 ns | 0.494 ns | 0.588 ns | 0.513 ns | `make clock_report_routed` and forms |
+| clock-path transition, every tree pin, ss (tt, ff), both modes, sign-off's wires | 0.75 ns (constraints) | 0.700 ns (0.434, 0.320) | 0.710 ns (0.441, 0.328) | 0.710 ns (0.441, 0.329) | 0.639 ns (0.403, 0.286) | 0.687 ns (0.439, 0.309) | 0.676 ns (0.431, 0.303) | `make clock_report_routed` and forms |
+| register clock-pin slew, tt (ss, ff), sign-off's wires | 150 ps | 124 ps (196, 94) | 127 ps (200, 96) | 128 ps (202, 97) | 130 ps (206, 98) | 128 ps (201, 97) | 127 ps (201, 96) | clock report, sign-off clocks |
 | throughput, sustained workload | 4 cycles a pixel | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 | sign-off bench |
 | latency, accept to output valid | 22 cycles | 20 | 20 | 20 | 20 | 20 | 20 | sign-off bench |
 | outline 1.3:1, 46% start, die area goal | 5,800,000 um2 | 2740.68 x 2113.44 um, 5,792,263 um2 | same | same | not its target: the slot below | the base's slot: 2740.68 x 2113.44 um, pins, core and grid equal to the base's | the base's slot, as the grade's | sign-off goals, `make floorplan_check` |
@@ -55,7 +60,7 @@ targets and other figures are in [Releases](runs/releases.rst).
 | signal layers | met1 to met4 | met1 to met4, met5 supply only | same | same | same | same | same | sign-off routing, floorplan check |
 | static drop per rail, 2.5 mW a macro, fed at the met5 strap ends | 3% | 0.20% (3.7 mV) | 0.20% (3.7 mV) | 0.20% (3.7 mV) | 0.17% (3.0 mV) | 0.23% (4.1 mV) | 0.09% (1.7 mV) | sign-off ir |
 | DRC, LVS, antennas, router | none | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | sign-off |
-| divide step, one cycle, routed, ss: loop / from operands | slack >= 0 | +2.814 / +2.835 ns | +2.813 / +2.812 ns | +2.813 / +2.812 ns | +2.158 / +2.145 ns | +0.816 / +0.767 ns | +2.688 / +2.657 ns | `make signoff_figures` and forms |
+| divide step, one cycle, routed, ss: loop / from operands | slack >= 0 | +2.814 / +2.835 ns | +2.811 / +2.812 ns | +2.811 / +2.812 ns | +2.158 / +2.145 ns | +0.816 / +0.767 ns | +2.688 / +2.657 ns | `make signoff_figures` and forms |
 | final netlist against RTL, two steps | equivalent | proved | proved | proved | proved | proved | proved | `make equivalence_synth`, `equivalence_final_synth` and forms |
 | hand-off SDC, port slack against the project constraints | within 1 ps | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps | `make handoff_sdc_check` and forms |
 | spare gates within the ECO stage's reach of every site, Manhattan; spares' share of the cell area | 150 um; 3% | | | | 130.3 um; 2.62% (132 clusters) | 129.3 um; 3.67% (199 clusters, limit 4%) | 129.3 um; 3.86% (199 clusters, limit 4%) | `make compact_spare_map`, `fast_spare_map`, `lp_spare_map` |
@@ -65,11 +70,11 @@ targets and other figures are in [Releases](runs/releases.rst).
 | handshake back to zero, every crossing path at its bound | assertion holds, six hclk edges (five in the grade) | 64 of 64 runs over 16 phases; the four-edge copy caught in 16 of 16 runs at the bounds | the base's cfg_cdc | the base's | the base's | 64 of 64; the four-edge copy caught in 16 of 16 | the base's | `make crossing_delays` |
 | abandoned write after a pix_rst_n at its minimum, every crossing path at its bound | never, at 100 ns | 0 of 610 runs at 100 ns (6 of 610 at 60 ns) | the base's cfg_cdc | the base's | the base's | 0 of 610 at 100 ns (5 of 610 at 60 ns) | the base's | `make crossing_reset_length` |
 | pins, die and core against the base's | equal | | | | | 222 pins, die and core rows equal | 222 pins, die and core rows equal | `make fast_pins`, `lp_pins` |
-| power on the workload, tt | | 68.12 mW | 68.10 mW | 68.11 mW | 67.68 mW | 76.70 mW | 30.80 mW (goal 52.0 mW) | sign-off power |
+| power on the workload, tt | | 67.92 mW | 67.89 mW | 67.90 mW | 67.68 mW | 76.70 mW | 30.80 mW (goal 52.0 mW) | sign-off power |
 | macro clock pins pulse exactly at the edges where a select is low, but the first after a reset | assertion holds | | | | | | every bench run from zero, all-ones and random starts (36); held-open and per-port copies caught | `make lp_gate_assertion` and its self-test |
 | macro clock gates' enable checks, ss (ff) | slack >= 0 | | | | | | setup +8.108 ns, hold +1.151 ns (+0.339) | `make lp_macro_clock_timing` |
-| falling-edge read, macro pin to capture registers, worst of 16 ports, ss | slack >= 0 | +3.127 ns | | +3.131 ns | | | +3.031 ns | `make lp_macro_clock_timing`, `macro_clock_timing_reference` |
-| cell area | | 432,378 um2 | 434,415 um2 | 434,415 um2 | 445,763 um2 | 475,692 um2 | 447,683 um2 | sign-off placement |
+| falling-edge read, macro pin to capture registers, worst of 16 ports, ss | slack >= 0 | +2.955 ns | | +2.919 ns | | | +3.031 ns | `make lp_macro_clock_timing`, `macro_clock_timing_reference` |
+| cell area | | 431,837 um2 | 433,874 um2 | 433,874 um2 | 445,763 um2 | 475,692 um2 | 447,683 um2 | sign-off placement |
 | wire length | | 2.90 m | 2.98 m | 2.99 m | 3.11 m | 3.10 m | 2.95 m | sign-off routing |
 
 ## Closed and open
@@ -78,40 +83,59 @@ Signed off: the compact derivative, the faster grade and the power recovery
 stepping, each with SIGNOFF PASS in the clean run at 2f06fcb and every
 project check of its build passed there but its direct proof (and the
 grade's mutant equivalence run), which give no verdict and whose stand-ins
-pass (Other open items, [signoff/pending](signoff/pending)).
+pass (Other open items, [signoff/pending](signoff/pending)). Their layouts
+are unchanged since: the clean run at 69ab3e9 built them again, byte for
+byte.
 
 Not signed off: the base, the channel protection revision and the metal-only
-revision. Each gives SIGNOFF PASS, but its routed clock report fails on
-sign-off's wires, and the three reports stand in
-[signoff/pending](signoff/pending).
+revision. In the clean run at 69ab3e9 each gives SIGNOFF PASS, but its routed
+clock report fails on pix_clk insertion (Known issues), and the three reports
+stand in [signoff/pending](signoff/pending).
 
-That run's closing line is 93 passed, 10 failed (268 min): the three routed
-clock reports below, and the seven steps under Other open items.
+Closed at 69ab3e9: clock-path slew at every tree pin of those three builds,
+which sign-off's electrical check does not hold to the constraints' 0.75 ns
+on clock paths, so only the routed clock report shows it. The items
+`colorsep:electrical:slew/func/ss_100C_1v60` and
+`colorsep:electrical:slew/shift/ss_100C_1v60` read 0.700 ns at worst
+(`clk_sector_17_cell/A`), `colorsep-eco:electrical:slew/func/ss_100C_1v60`
+and `colorsep-eco:electrical:slew/shift/ss_100C_1v60` 0.710 ns, and
+`colorsep-metal:electrical:slew/func/ss_100C_1v60` and
+`colorsep-metal:electrical:slew/shift/ss_100C_1v60` 0.710 ns, with no tree
+pin over the limit at any corner in either mode
+([Clock-path slew with a root buffer on the routed tree](runs/clock_slew_eco_tree.rst)).
+
+That run's closing line is 41 passed, 9 failed (193 min, SIGNOFF PASS on all
+three): the three routed clock reports, on
+insertion, and the six direct proofs under Other open items. The compact
+derivative's, the grade's and the stepping's own checks last ran in the clean
+run at 2f06fcb (93 passed, 10 failed, the three reports and seven steps under
+Other open items).
 
 ### Known issues
 
-- `clock_report_routed` (base): pix_clk insertion 3.647 ns against the 3.5 ns
-  limit, and 0.800 ns of slew at ss on four tree pins, the inputs of the arm
-  inverters at the spine's centre (worst `clk_arm_1_0_cell/A`), against the
-  constraints' 0.75 ns on clock paths, in both modes.
+- `clock_report_routed` (base): pix_clk insertion 3.596 ns on sign-off's wires
+  at ss against the 3.5 ns limit, at `g_bank[5].u_bank.din0_q[4]`, a sink that
+  no pad delays.
 - `eco_clock_report_routed` (channel protection revision): insertion
-  3.638 ns, slew 0.791 ns on the same four pins.
-- `metal_clock_report_routed` (metal-only revision): insertion 3.657 ns,
-  slew 0.806 ns on the same four pins.
+  3.565 ns at the same sink.
+- `metal_clock_report_routed` (metal-only revision): insertion 3.573 ns at the
+  same sink.
 
-The cause is the base's centre trunk: its inverter stands at the pin in the
-south-west corner and drives 2.56 mm of wire, 0.45 pF and 723 ohm, to the
-spine, and the far end's slew and the centre's arrival come from that wire.
-The revisions are ECOs on the base's routed database and keep its tree. A tree
-on five trunks behind a root buffer, as in the faster grade, meets both limits
-on the base (3.447 ns, 0.682 ns), but the channel protection revision's ECO
-does not close on that layout, so the base keeps its tree; the four trees
-tried are in [Clock insertion and clock-path slew at
-sign-off](runs/clock_limits_signoff.rst).
+Skew and clock-path slew are met on all three. The tree's trunk inverters
+stand at the pin in the south-west corner, and the centre trunk runs 2.56 mm
+to the spine. On the routed layout the ECO stage puts a clock buffer at the
+pin ahead of both trunk inverters and moves the centre trunk's inverter
+1.06 mm along its route, which meets the slew limit, and takes out the 118
+pads that the tree no longer needs; the latest sink then carries no pad. A
+tree on five trunks behind a root buffer, as in the faster grade, meets
+3.447 ns on the base, but the channel protection revision's ECO does not close
+on that layout ([Clock insertion and clock-path slew at
+sign-off](runs/clock_limits_signoff.rst)).
 
 ### Other open items
 
-In the clean run every other project check passes but these, also listed in
+In the clean runs (69ab3e9 for the base and both revisions, 2f06fcb for the
+other three) every other project check passes but these, also listed in
 [signoff/pending](signoff/pending):
 
 - `equivalence_final`, `eco_equivalence`, `metal_equivalence`, `compact_equivalence`, `fast_equivalence`, `lp_equivalence`: the direct proof of each final netlist gives no verdict in 1800 s. The two-step proofs pass and stand in ([Final netlists proved in two steps](runs/equivalence_two_step.rst)).
@@ -138,8 +162,8 @@ workload run, which streams pixels for about 19 us of its 815 us. An engine
 that streams without a pause draws about 49 mW
 ([Specification](doc/specification.rst), Power recovery stepping).
 
-Margins short of their aims: the base's tree keeps 31 ps of its 0.6 ns skew
-limit on sign-off's wires, the grade's divide step +0.816 ns against +1.10 ns expected, and one
+Margins short of their aims: the faster grade's tree keeps 12 ps of its 0.6 ns
+skew limit on sign-off's wires (0.588 ns), the grade's divide step +0.816 ns against +1.10 ns expected, and one
 control mutant of the grade survives the testbench, proved unreachable. These
 and other limits are listed under each release in Releases.
 
@@ -152,7 +176,8 @@ the specific tools stays in tools/ ([Tools](tools/README.rst)).
 
 `make signoff` rebuilds the six builds from a clean checkout to GDS and
 hand-off views, four steps at a time, then runs `signoff run` on each
-configuration in signoff/ one at a time. Each build's project checks run in
+configuration in signoff/ one at a time (`SIGNOFF_BUILDS` names fewer;
+the six are still built). Each build's project checks run in
 the background while the next build is signed off, and the direct proofs run
 two at a time beside them. Every step's log is in build/steps or build/proofs,
 and the closing line counts them all. Only SIGNOFF PASS signs a build off. Other targets: `make bench`, `bench_unwritten`,
@@ -177,7 +202,8 @@ layout keeps (3.86%). In a clean clone with an empty HOME it passed 28 of 28
 steps at 42214b5 (30 min, beside the release run), at d16741b (26 min), at
 6dc7d0f (28 min, beside the clean sign-off), at 9aea2d6 (32 min), at
 65261d7 (47 min, beside the clean sign-off), at 2f06fcb (57 min, beside
-the clean sign-off) and at 6fed4e0 (33 min).
+the clean sign-off), at 6fed4e0 (33 min) and at 69ab3e9 (62 min, beside the
+clean sign-off).
 
 ## Releases
 
